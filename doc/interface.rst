@@ -1,0 +1,221 @@
+BOTTROP-VRE interface
+=====================
+
+BOTTROP-VRE has four lane inputs from the deserializer PHY, a 32-bit request port and a
+32-bit slice port to the host link, and scan ports. This note gives every port, the lane
+word format, the request and status formats, and what is seen at the ports when requests,
+resets and errors meet. It is written so that a testbench can be built from it alone.
+
+Ports
+-----
+
+All functional ports are on `core_clk` except the lane inputs, which are on their own lane
+clock. Resets are active low and asserted asynchronously.
+
+================  ====  ====  ===========  ==========================================
+Port              Dir   Bits  Clock        Description
+================  ====  ====  ===========  ==========================================
+``core_clk``      in    1                  Core clock, 80 MHz (20 MHz in scan shift)
+``core_rst_n``    in    1     async        Core reset, clears every register
+``lane_clk``      in    4                  Lane i clock from the PHY, 72 MHz
+``lane_rst_n``    in    4     async        Lane i reset
+``lane_data``     in    32    lane_clk[i]  Lane i data on bits 8i+7 to 8i
+``lane_ctrl``     in    4     lane_clk[i]  Lane i control flag
+``req_data``      in    32    core_clk     Request word
+``req_valid``     in    1     core_clk     Request word valid
+``req_ready``     out   1     core_clk     Request word accepted when high with valid
+``slice_data``    out   32    core_clk     Slice beat, four bytes
+``slice_valid``   out   1     core_clk     Slice beat valid
+``slice_last``    out   1     core_clk     Last beat of a response
+``slice_ready``   in    1     core_clk     Host can take a beat
+``test_mode``     in    1     static       0 in functional mode, 1 in scan shift
+``scan_en``       in    1     core_clk     Scan shift enable, 0 in functional mode
+``scan_in``       in    8     core_clk     Scan chain inputs
+``scan_out``      out   8     core_clk     Scan chain outputs
+================  ====  ====  ===========  ==========================================
+
+A transfer happens on a rising edge of `core_clk` where both valid and ready are high, on
+the request port and on the slice port alike. `req_ready`, `slice_valid`, `slice_data` and
+`slice_last` come straight from registers. Once `slice_valid` is high it stays high, with
+`slice_data` and `slice_last` unchanged, until the beat is transferred.
+
+The lane pins are sampled on the rising edge of their lane clock. The PHY holds them valid
+from 2.0 ns to 7.0 ns after that edge at the pin.
+
+Lane words
+----------
+
+A lane word is ``{lane_ctrl[i], lane_data[8i+7:8i]}``.
+
+=========  ===========  =================================================
+ctrl       data         Meaning
+=========  ===========  =================================================
+0          any          Sample word
+1          1xxx_xxxx    Idle (0xFF is sent), dropped at the input register
+1          0Fss_ssss    Marker: F is the frame-start flag, s the 6-bit
+                        profile sequence number
+=========  ===========  =================================================
+
+A profile is one marker on every lane followed by 16 sample words on every lane. Sample k
+of the 64-sample profile travels on lane k mod 4 as that lane's word k div 4. The four
+markers of one profile carry the same sequence number and the same F. The sequence number
+counts up by one from profile to profile, modulo 64. F is set on the first profile of each
+frame of 1024 profiles and clear on all others. Idle words may come between profiles, never
+inside one. A lane carries at least 17 words per profile, and lanes are at most 8 words
+apart.
+
+The aligner holds a marker at the head of a lane buffer until all four heads show a
+marker. A lane whose sequence number is behind another lane's (by 1 to 31, modulo 64) drops
+its marker and the samples after it. When all four agree, the profile is merged at four
+samples a core cycle. A marker that has waited 24 core cycles without a marker on every
+other lane is dropped, together with the samples after it, so that a lane that lost its
+marker or was reset cannot hold the others' buffers full. A full lane buffer drops the
+incoming word and records an overflow for that lane.
+
+Requests
+--------
+
+One request word is one request. The opcode is in bits 31 to 28. Bits that the table does
+not name are reserved: they are ignored and should be sent as zero.
+
+======  ============  ======================================  =====================
+Opcode  Name          Fields                                  Response
+======  ============  ======================================  =====================
+0x1     ``ARM``       threshold in [9:0], default depth in    none
+                      [25:20]
+0x2     ``ENFACE``    depth z in [3:0]                        256 beats
+0x3     ``BSCAN``     row y in [4:0]                          128 beats
+0x4     ``SURFACE``   none                                    256 beats
+0x5     ``STATUS``    none                                    1 beat, status word
+other   none          none                                    none, sets
+                                                              ``bad_opcode``
+======  ============  ======================================  =====================
+
+``ARM`` is the configuration packet. It stores the threshold and the default depth
+(a default depth above 48 is taken as 48), clears the status word and arms one volume.
+
+`req_ready` is low:
+
+- while `core_rst_n` is low, and for up to four cycles after its release,
+- from the edge that accepts ``ARM`` until the volume has ended and its last write is done
+  (the armed state counts as acquisition),
+- from the edge that accepts ``ENFACE``, ``BSCAN``, ``SURFACE`` or ``STATUS`` until the
+  edge that transfers the response's last beat.
+
+So exactly one request is in progress at a time, and a request that meets a busy block
+waits at the port with `req_valid` high until `req_ready` rises. An unknown opcode is
+accepted and dropped in one cycle, and `req_ready` stays high.
+
+Volume
+------
+
+An armed volume starts at the first profile whose four markers carry F. Earlier profiles
+are merged and dropped. Profile n of the volume (n = 0 to 1023) is column x = n mod 32,
+y = n div 32. For each column the surface detector finds the surface depth, and the
+flattened column keeps samples surface to surface+15. The volume ends after the 1024th
+profile is written.
+
+The volume ends early, with ``error`` set and the cause recorded, when any of these occurs
+while armed or acquiring:
+
+=================  ==============================================================
+Cause              Condition
+=================  ==============================================================
+``lane_overflow``  A lane buffer dropped a word (one bit a lane)
+``lane_reset``     A lane reset was seen (one bit a lane)
+``sequence_break`` A profile's sequence number is not the previous one plus 1, or a
+                   profile was cut short (lane reset or lost words) while acquiring
+``frame_error``    F set on a profile other than profile 0 of the volume
+``timeout``        No complete profile merged for 4096 core cycles
+=================  ==============================================================
+
+Profiles already being written when the error occurs are completed. No later profile is
+written, so a column is never shifted: columns after the last written one keep their old
+contents. `req_ready` then rises.
+
+Detector
+--------
+
+Samples x[0] to x[63] are unsigned bytes, and x[-1] and x[-2] are read as x[0]. For every
+i from 0 to SEARCH_DEPTH-1:
+
+- s[i] = x[i-1] + 2 x[i] + x[i+1]
+- g[i] = s[i+1] - s[i-1], a signed value
+
+The surface is the first i with g[i] greater than the threshold (both taken as signed
+integers), or the default depth when there is none. SEARCH_DEPTH is a parameter of the
+block, from 32 to 48. Voxel z (0 to 15) of the column is x[surface + z].
+
+Responses
+---------
+
+Byte k of a beat is ``slice_data[8k+7:8k]``. `slice_last` is high on the last beat of
+every response.
+
+=============  =======  =====================================================
+Request        Beats    Beat t, byte k
+=============  =======  =====================================================
+``ENFACE`` z   256      voxel (x, y, z) with y = t div 8, x = 4 (t mod 8) + k
+``BSCAN`` y    128      voxel (x, y, z) with z = t div 8, x = 4 (t mod 8) + k
+``SURFACE``    256      surface depth of column c = 4t + k (x = c mod 32,
+                        y = c div 32) in bits [5:0], bits [7:6] zero
+``STATUS``     1        the status word
+=============  =======  =====================================================
+
+A read returns what the memories hold. Before the first volume, or for columns that an
+early end left unwritten, that is the last value written there (unknown after power-up).
+
+With `slice_ready` held high, the first beat of ``ENFACE`` and ``BSCAN`` is transferred 6
+cycles after the accepting edge, the first beat of ``SURFACE`` 7 cycles after it, and the
+``STATUS`` beat at most 7 cycles after it. ``ENFACE`` and ``SURFACE`` beats then follow one a cycle and two cycles apart
+respectively, so ``ENFACE`` ends at cycle 261, ``BSCAN`` at 133 and ``SURFACE`` at 517.
+`slice_ready` may be low at any beat, which stalls the response without loss.
+
+Status word
+-----------
+
+=========  ==================  ===============================================
+Bits       Field               Meaning
+=========  ==================  ===============================================
+0          ``done``            The last volume ended with 1024 profiles
+1          ``error``           The last volume ended early
+2          ``armed``           Always 0 when read (the port is busy while armed)
+3          ``bad_opcode``      An unknown opcode came since the last status read
+7:4        ``lane_overflow``   Lane i overflowed in the last volume
+11:8       ``lane_reset``      Lane i was reset in the last volume
+12         ``sequence_break``  The last volume saw a sequence break
+13         ``frame_error``     The last volume saw F out of place
+14         ``timeout``         The last volume timed out
+15         reserved            0
+26:16      ``profiles``        Profiles written in the last volume, 0 to 1024
+31:27      reserved            0
+=========  ==================  ===============================================
+
+``ARM`` clears the word but for ``bad_opcode``. ``STATUS`` clears ``bad_opcode`` after
+reporting it. A core reset clears the whole word.
+
+Resets
+------
+
+`core_rst_n` clears every register of the block, both sides of each lane buffer included,
+at once. Its release reaches each clock domain through a two-stage reset synchronizer. A
+response in progress is cut off: `slice_valid` falls with the reset and the remaining beats
+are never sent. The memories keep their contents. A request presented in the first cycle
+after the release waits until `req_ready` rises and is then accepted.
+
+`lane_rst_n[i]` touches only lane i. Its lane side stops writing into lane i's buffer two
+lane clock edges after the reset is asserted and starts again two edges after its release.
+The aligner discards the lane's words up to its next marker. Its core side sees the reset through a two-stage synchronizer
+and, while it is seen, reads lane i's buffer empty. The aligner drops a profile in
+progress. A volume that is armed or acquiring ends with ``error`` and ``lane_reset[i]``,
+and the other lanes' buffers drain by the 24-cycle marker rule. A lane reset has no effect
+at the request and slice ports in any other state.
+
+Scan
+----
+
+With `test_mode` high, `core_clk` clocks every register, lane registers included, each
+reset synchronizer is bypassed so that `core_rst_n` resets directly, and the clock gates
+are held open while `scan_en` is high. There are eight chains, `scan_in[i]` to
+`scan_out[i]`: one for each lane's registers and four for the core. `scan_out` is driven
+low until the chains are stitched. In functional mode `test_mode` and `scan_en` are 0.
