@@ -1,0 +1,310 @@
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set failures 0
+set skipped {}
+
+proc verdict {name ok text} {
+    if {$ok} {
+        puts "PASS  $name: $text"
+    } else {
+        puts "FAIL  $name: $text"
+        incr ::failures
+    }
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc box_area {box} {
+    expr {[microns [$box dx]] * [microns [$box dy]]}
+}
+
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+
+# The flow's settings come from the environment, as make exports them, with PLACED_DEF and
+# FLOORPLAN_DEF (the first floorplan) naming the layouts.
+read_def $::env(PLACED_DEF)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# STARTING UTILIZATION
+# Synthesized cells and macros over the core, as the first floorplan lists them.
+set channel [open $::env(FLOORPLAN_DEF) r]
+set text [read $channel]
+close $channel
+set components [string range $text [string first "\nCOMPONENTS" $text] [string first "\nEND COMPONENTS" $text]]
+set used 0.0
+foreach {line name master} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)} $components] {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        error "utilization: no LEF for $master"
+    }
+    set used [expr {$used + [microns [$cell getWidth]] * [microns [$cell getHeight]]}]
+}
+set utilization [expr {100.0 * $used / [box_area $core]}]
+verdict utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 0.5}] \
+    [format "%.2f%% of the core at the floorplan, target %s%%" $utilization $::env(CORE_UTILIZATION)]
+
+# OUTLINE
+foreach {name box} [list core $core die $die] {
+    set ratio [expr {double([$box dx]) / [$box dy]}]
+    verdict outline_$name [expr {abs($ratio - $::env(CORE_ASPECT)) <= 0.01 * $::env(CORE_ASPECT)}] \
+        [format "%s %.2f x %.2f um, %.4f:1" $name [microns [$box dx]] [microns [$box dy]] $ratio]
+}
+
+# PIN SIDES AND ORDER
+set channel [open $::env(PIN_ORDER) r]
+gets $channel
+set expected {}
+while {[gets $channel line] >= 0} {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    lassign [split $line "\t"] edge group port
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> bus first last]} {
+        set step [expr {$first > $last ? -1 : 1}]
+        for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+            dict lappend expected $edge "$bus\[$bit\]"
+        }
+    } else {
+        dict lappend expected $edge $port
+    }
+}
+close $channel
+
+set placed {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}] \
+        west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    dict lappend placed $edge [list [$bterm getName] [expr {$edge in {south north} ? $x : $y}]]
+}
+foreach edge {south west east north} {
+    set want [expr {[dict exists $expected $edge] ? [dict get $expected $edge] : {}}]
+    set have [expr {[dict exists $placed $edge] ? [lmap pin [lsort -integer -index 1 [dict get $placed $edge]] {lindex $pin 0}] : {}}]
+    verdict pins_$edge [expr {$want eq $have}] "[llength $have] pins, [expr {$want eq $have ? {in the table's order} : {not as the table lists them}}]"
+}
+
+# MACROS
+# North row data pins face south, south row data pins face north; bank b+4 lies under bank b.
+proc data_side {inst} {
+    set box [$inst getBBox]
+    set iterm [$inst findITerm dout0\[0\]]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+    set distances [list south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+        west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
+    return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+}
+
+set banks {}
+set map ""
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8" && [regexp {u_bank(\d+)\.} [$inst getName] -> index]} {
+        dict set banks $index $inst
+    } elseif {$master eq "sky130_sram_1kbyte_1rw1r_8x1024_8"} {
+        set map $inst
+    }
+}
+verdict macro_count [expr {[lsort -integer [dict keys $banks]] eq {0 1 2 3 4 5 6 7} && $map ne ""}] \
+    "[dict size $banks] banks and [expr {$map ne {}}] surface map"
+
+set margin $::env(MACRO_EDGE_MARGIN)
+set gap $::env(MACRO_BANK_GAP)
+dict for {index inst} $banks {
+    set north [expr {$index < 4}]
+    set orient [$inst getOrient]
+    set allowed [expr {$north ? {R0 MY} : {MX R180}}]
+    set side [data_side $inst]
+    verdict bank${index}_orientation [expr {$orient in $allowed && $side eq ($north ? "south" : "north")}] \
+        "$orient, data pins on the $side face"
+    if {!$north && [dict exists $banks [expr {$index - 4}]]} {
+        set above [[dict get $banks [expr {$index - 4}]] getBBox]
+        set below [$inst getBBox]
+        verdict bank${index}_column [expr {[$above xMin] == [$below xMin]}] "under bank [expr {$index - 4}]"
+    }
+}
+if {[dict size $banks] == 8} {
+    set north_box [[dict get $banks 0] getBBox]
+    set south_box [[dict get $banks 4] getBBox]
+    set channel_width [microns [expr {[$north_box yMin] - [$south_box yMax]}]]
+    verdict channel [expr {$channel_width >= $::env(MACRO_CHANNEL) && $channel_width <= $::env(MACRO_CHANNEL) + $::env(MACRO_ROW_GRID)}] \
+        [format "%.1f um between the rows" $channel_width]
+    set spacing [microns [expr {[[[dict get $banks 1] getBBox] xMin] - [[[dict get $banks 0] getBBox] xMax]}]]
+    verdict bank_gap [expr {abs($spacing - $gap) < 0.01}] [format "%.2f um between banks 0 and 1" $spacing]
+    set west [microns [expr {[$north_box xMin] - [$core xMin]}]]
+    set north_margin [microns [expr {[$core yMax] - [$north_box yMax]}]]
+    verdict edge_margin [expr {abs($west - $margin) < 0.5 && $north_margin >= $margin && $north_margin < $margin + $::env(MACRO_ROW_GRID)}] \
+        [format "%.2f um west, %.2f um north" $west $north_margin]
+    set corridor_west [[[dict get $banks 5] getBBox] xMax]
+    set corridor_east [[[dict get $banks 6] getBBox] xMin]
+    set centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
+    verdict corridor [expr {abs(($corridor_west + $corridor_east) / 2.0 - $centre) < 1000}] \
+        [format "%.1f um wide at the core's centre line" [microns [expr {$corridor_east - $corridor_west}]]]
+    if {$map ne ""} {
+        set map_box [$map getBBox]
+        verdict surface_map [expr {[$map_box xMin] >= $corridor_east && [$map_box yMax] < [$south_box yMin]}] \
+            "[$map getOrient], in the southern band east of the corridor"
+    }
+}
+
+# KEEP-OUTS
+# No standard cell within MACRO_HALO of a macro.
+set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach keep $macro_boxes {
+        lassign $keep x1 y1 x2 y2
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+            incr intruders
+            break
+        }
+    }
+}
+verdict keep_outs [expr {$intruders == 0}] "$intruders cells within $::env(MACRO_HALO) um of a macro"
+
+# LAYERS
+# Signals on met1 to met4. Supply rails and straps on met1, met4 and met5 only; the landing pads of
+# the via stacks between them are not straps.
+verdict signal_layers [expr {$::env(SIGNAL_LAYERS) eq "met1-met4"}] "the flow routes signals on $::env(SIGNAL_LAYERS)"
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict set pin_layers [[$box getTechLayer] getName] 1
+        }
+    }
+}
+verdict pin_layers [expr {[llength [lsearch -all -inline -not -regexp [dict keys $pin_layers] {^met[1-4]$}]] == 0}] \
+    "signal pins on [lsort [dict keys $pin_layers]]"
+set supply_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getWireShapeType] in {STRIPE FOLLOWPIN RING}} {
+                dict set supply_layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+}
+verdict supply_layers [expr {[lsort [dict keys $supply_layers]] eq {met1 met4 met5}}] "supply wires on [lsort [dict keys $supply_layers]]"
+
+# SCAN
+# Every flop is a scan flop with SCE on scan_en. Chains are traced from each scan_out once stitched.
+# Nets are followed back through the buffers and inverter pairs that repair inserts; a source behind
+# an odd number of inverters does not count.
+proc source_of {net} {
+    set inverted 0
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                return [expr {$inverted ? "" : [$bterm getName]}]
+            }
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clk)?inv_\d+$} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {__(clk)?buf_\d+$} $master]} {
+            return [expr {$inverted ? "" : $driver}]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set plain 0
+set scan_flops {}
+set held 0
+set wrong_enable 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__e?df[a-z]+_\d+$} $master]} {
+        incr plain
+    } elseif {[regexp {__s(e)?df[a-z]+_\d+$} $master]} {
+        lappend scan_flops $inst
+        if {[source_of [[$inst findITerm SCE] getNet]] ne "scan_en"} {
+            incr wrong_enable
+        }
+        if {[source_of [[$inst findITerm SCD] getNet]] eq [$inst findITerm Q]} {
+            incr held
+        }
+    }
+}
+verdict scan_flops [expr {$plain == 0 && $wrong_enable == 0}] \
+    "[llength $scan_flops] scan flops, $plain plain flops, $wrong_enable with SCE off scan_en"
+
+if {$held == [llength $scan_flops]} {
+    lappend skipped "chains: not stitched yet, every scan flop holds its own Q on SCD"
+} else {
+    set on_chain {}
+    foreach bit {0 1 2 3 4 5 6 7} {
+        set from [source_of [[$block findBTerm "scan_out\[$bit\]"] getNet]]
+        set length 0
+        set first_stage 0
+        while {$from ne "" && $from ne "scan_in\[$bit\]" && $length <= [llength $scan_flops]} {
+            if {[string match scan_in* $from] || [[$from getMTerm] getName] ne "Q"} {
+                break
+            }
+            set flop [$from getInst]
+            if {$length == 0 && [regexp {\.meta(\[|\$|$)} [$flop getName]]} {
+                set first_stage 1
+            }
+            dict incr on_chain [$flop getName]
+            incr length
+            set from [source_of [[$flop findITerm SCD] getNet]]
+        }
+        set complete [expr {$from eq "scan_in\[$bit\]"}]
+        verdict chain$bit [expr {$complete && !$first_stage}] \
+            "$length flops[expr {$complete ? {} : {, not traced back to its scan_in}}][expr {$first_stage ? {, ends on a first synchronizer stage} : {}}]"
+    }
+    set twice [llength [lsearch -all -not [dict values $on_chain] 1]]
+    verdict chain_cover [expr {[dict size $on_chain] == [llength $scan_flops] && $twice == 0}] \
+        "[dict size $on_chain] of [llength $scan_flops] scan flops on the chains, $twice more than once"
+}
+
+foreach item $skipped {
+    puts "SKIP  $item"
+}
+if {$failures} {
+    puts "FLOORPLAN CHECK FAIL: $failures items"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS[expr {[llength $skipped] ? " ([llength $skipped] item skipped, listed above)" : ""}]"
