@@ -67,10 +67,15 @@ apart.
 The aligner holds a marker at the head of a lane buffer until all four heads show a
 marker. A lane whose sequence number is behind another lane's (by 1 to 31, modulo 64) drops
 its marker and the samples after it. When all four agree, the profile is merged at four
-samples a core cycle. A marker that has waited 24 core cycles without a marker on every
-other lane is dropped, together with the samples after it, so that a lane that lost its
-marker or was reset cannot hold the others' buffers full. A full lane buffer drops the
-incoming word and records an overflow for that lane.
+samples a core cycle. While the aligner is not merging, a lane whose head is a sample
+discards it.
+
+When a marker has waited 24 core cycles without a marker on every other lane, or while any
+lane reset is seen, the aligner flushes: it discards the words of all four lanes until each
+buffer has been seen empty, and then looks for markers again. All lanes then restart from
+their next marker with no backlog, so that a lane that lost its marker, went quiet or was
+reset cannot keep the others' buffers full. A full lane buffer drops the incoming word and
+records an overflow for that lane.
 
 Requests
 --------
@@ -110,7 +115,8 @@ Volume
 ------
 
 An armed volume starts at the first profile whose four markers carry F. Earlier profiles
-are merged and dropped. Profile n of the volume (n = 0 to 1023) is column x = n mod 32,
+are merged and dropped. The block stays armed for as long as complete profiles keep
+arriving without F, since the head sends F once every 1024 profiles. Profile n of the volume (n = 0 to 1023) is column x = n mod 32,
 y = n div 32. For each column the surface detector finds the surface depth, and the
 flattened column keeps samples surface to surface+15. The volume ends after the 1024th
 profile is written.
@@ -118,16 +124,16 @@ profile is written.
 The volume ends early, with ``error`` set and the cause recorded, when any of these occurs
 while armed or acquiring:
 
-=================  ==============================================================
-Cause              Condition
-=================  ==============================================================
-``lane_overflow``  A lane buffer dropped a word (one bit a lane)
-``lane_reset``     A lane reset was seen (one bit a lane)
-``sequence_break`` A profile's sequence number is not the previous one plus 1, or a
-                   profile was cut short (lane reset or lost words) while acquiring
-``frame_error``    F set on a profile other than profile 0 of the volume
-``timeout``        No complete profile merged for 4096 core cycles
-=================  ==============================================================
+==================  ==============================================================
+Cause               Condition
+==================  ==============================================================
+``lane_overflow``   A lane buffer dropped a word (one bit a lane)
+``lane_reset``      A lane reset was seen (one bit a lane)
+``sequence_break``  A profile's sequence number is not the previous one plus 1, or a
+                    profile was cut short (lane reset or lost words) while acquiring
+``frame_error``     F set on a profile other than profile 0 of the volume
+``timeout``         No complete profile merged for 4096 core cycles
+==================  ==============================================================
 
 Profiles already being written when the error occurs are completed. No later profile is
 written, so a column is never shifted: columns after the last written one keep their old
@@ -142,8 +148,9 @@ i from 0 to SEARCH_DEPTH-1:
 - s[i] = x[i-1] + 2 x[i] + x[i+1]
 - g[i] = s[i+1] - s[i-1], a signed value
 
-The surface is the first i with g[i] greater than the threshold (both taken as signed
-integers), or the default depth when there is none. SEARCH_DEPTH is a parameter of the
+The threshold is an unsigned 10-bit value (0 to 1023). The surface is the first i with
+g[i] greater than the threshold, compared as integers, or the default depth when there is
+none. SEARCH_DEPTH is a parameter of the
 block, from 32 to 48. Voxel z (0 to 15) of the column is x[surface + z].
 
 Responses
@@ -167,9 +174,10 @@ early end left unwritten, that is the last value written there (unknown after po
 
 With `slice_ready` held high, the first beat of ``ENFACE`` and ``BSCAN`` is transferred 6
 cycles after the accepting edge, the first beat of ``SURFACE`` 7 cycles after it, and the
-``STATUS`` beat at most 7 cycles after it. ``ENFACE`` and ``SURFACE`` beats then follow one a cycle and two cycles apart
-respectively, so ``ENFACE`` ends at cycle 261, ``BSCAN`` at 133 and ``SURFACE`` at 517.
-`slice_ready` may be low at any beat, which stalls the response without loss.
+``STATUS`` beat at most 7 cycles after it. ``ENFACE`` and ``BSCAN`` beats then follow one
+a cycle and ``SURFACE`` beats two cycles apart, so ``ENFACE`` ends at cycle 261, ``BSCAN`` at
+133 and ``SURFACE`` at 517. `slice_ready` may be low at any beat, which stalls the response
+without loss.
 
 Status word
 -----------
@@ -205,11 +213,10 @@ after the release waits until `req_ready` rises and is then accepted.
 
 `lane_rst_n[i]` touches only lane i. Its lane side stops writing into lane i's buffer two
 lane clock edges after the reset is asserted and starts again two edges after its release.
-The aligner discards the lane's words up to its next marker. Its core side sees the reset through a two-stage synchronizer
-and, while it is seen, reads lane i's buffer empty. The aligner drops a profile in
-progress. A volume that is armed or acquiring ends with ``error`` and ``lane_reset[i]``,
-and the other lanes' buffers drain by the 24-cycle marker rule. A lane reset has no effect
-at the request and slice ports in any other state.
+The aligner discards the lane's words up to its next marker. Its core side sees the reset
+through a two-stage synchronizer and, while it is seen, reads lane i's buffer empty. The
+aligner drops a profile in progress and flushes all four lanes while the reset is seen. A
+volume that is armed or acquiring ends with ``error`` and ``lane_reset[i]``. A lane reset has no effect at the request and slice ports in any other state.
 
 Scan
 ----

@@ -1,0 +1,221 @@
+BOTTROP-VRE integration notes
+=============================
+
+BOTTROP-VRE is delivered as one hard block, ``bottrop_vre``, placed four times on the
+acquisition ASIC, once for each quadrant of the sensor head. Each copy sits between its
+deserializer PHY and the host link, and all of its functional pins are on its south edge,
+facing both. Ports and behaviour are specified in *BOTTROP-VRE interface*, and the design in
+*BOTTROP-VRE specification*.
+
+Figures marked "(run NN)" come from the layout run that produces the hand-off and are
+filled in from its record. No such run has been made yet, so all of them are open.
+
+Pins
+----
+
+All functional pins are on the south edge on met2, centred on the die, in the order below
+from west to east. Within a bus the bits fall from west to east, most significant bit first.
+Pins are 5.52 um apart, with 11.04 um between groups, so the 115 south pins span
+108 x 5.52 + 6 x 11.04 = 662.4 um. The LEF of each release gives the coordinates of each pin.
+
+=======  ===================================================================  =====
+Group    Pins, west to east                                                   Count
+=======  ===================================================================  =====
+lane 0   ``lane_clk[0]``, ``lane_rst_n[0]``, ``lane_ctrl[0]``,                11
+         ``lane_data[7]`` to ``lane_data[0]``
+lane 1   ``lane_clk[1]``, ``lane_rst_n[1]``, ``lane_ctrl[1]``,                11
+         ``lane_data[15]`` to ``lane_data[8]``
+lane 2   ``lane_clk[2]``, ``lane_rst_n[2]``, ``lane_ctrl[2]``,                11
+         ``lane_data[23]`` to ``lane_data[16]``
+lane 3   ``lane_clk[3]``, ``lane_rst_n[3]``, ``lane_ctrl[3]``,                11
+         ``lane_data[31]`` to ``lane_data[24]``
+core     ``core_clk``, ``core_rst_n``                                         2
+request  ``req_data[31]`` to ``req_data[0]``, ``req_valid``, ``req_ready``    34
+slice    ``slice_data[31]`` to ``slice_data[0]``, ``slice_valid``,            35
+         ``slice_last``, ``slice_ready``
+=======  ===================================================================  =====
+
+The west edge holds ``test_mode``, ``scan_en`` and ``scan_in[7]`` to ``scan_in[0]`` from south
+to north, and the east edge ``scan_out[7]`` to ``scan_out[0]`` from south to north, both on met3
+and centred at a fifth of the die height. The block has 133 signal pins in all.
+
+The lane groups face the PHY and the request and slice groups face the host link, so the
+chip-level wires between them stay short and run on one side of the block.
+
+Clocks and budgets at the pins
+------------------------------
+
+The block is timed in two modes, ``func`` and ``shift``. Budgets are at the block's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Budget
+   * - ``core_clk``
+     -
+     - 12.5 ns (80 MHz), 50 ns (20 MHz) in ``shift``. Insertion at most 3.5 ns (run NN),
+       skew at most 0.7 ns
+   * - ``lane_clk[i]``
+     -
+     - 13.889 ns (72 MHz). Insertion at most 3.0 ns (run NN), skew at most 0.5 ns
+   * - ``lane_data[8i+7:8i]``, ``lane_ctrl[i]``
+     - ``lane_clk[i]``
+     - valid from 2.0 ns to 7.0 ns after the lane clock edge at the pin
+   * - ``req_data``, ``req_valid``, ``slice_ready``
+     - ``core_clk``
+     - arrive 0 to 5.0 ns after the clock edge
+   * - ``req_ready``
+     - ``core_clk``
+     - 5.0 ns output delay
+   * - ``slice_data``, ``slice_valid``, ``slice_last``
+     - ``core_clk``
+     - 5.5 ns output delay
+   * - ``core_rst_n``, ``lane_rst_n[i]``
+     - asynchronous
+     - synchronized inside the block
+   * - ``test_mode``
+     - static
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_en``
+     - ``core_clk`` in ``shift``
+     - 0 in ``func``, arrive 0 to 10.0 ns after the clock edge in ``shift``
+   * - ``scan_in``
+     - ``core_clk`` in ``shift``
+     - arrive 0 to 10.0 ns after the clock edge
+   * - ``scan_out``
+     - ``core_clk`` in ``shift``
+     - 10.0 ns output delay
+
+The lane budget counts from the lane clock edge at the block's pin, so the PHY's window must
+hold there, after the chip's wires. The request and slice budgets count from the mean arrival
+of ``core_clk`` at the block's registers, not from the ``core_clk`` pin. The chip must
+therefore clock the host link's registers so that they see the same edge, which means
+balancing its tree to the block's insertion as the Liberty view gives it.
+
+Inputs were timed as driven by a sky130_fd_sc_hd__buf_4 and outputs with a load of 20 fF.
+The chip's drivers must be at least that strong, and its loads no larger.
+
+Reset sequencing
+----------------
+
+``core_rst_n`` and ``lane_rst_n[3:0]`` are active low and asserted asynchronously. Each is
+released inside the block through two-stage synchronizers, so the chip may release them at any
+time. There is no required order between them.
+
+- At power-up, ``core_rst_n`` is asserted and released once ``core_clk`` runs. A lane whose clock does not
+  run yet stays in reset on its lane side and writes nothing, and joins once its clock starts.
+- After ``core_rst_n`` rises, ``req_ready`` rises within four cycles. A request presented
+  earlier waits and is then accepted.
+- A pulse on ``lane_rst_n[i]`` must last at least three lane clock periods (41.7 ns) so that
+  both of its synchronizers see it.
+- The PHY holds ``lane_rst_n[i]`` low while lane i's recovered clock is not locked or may
+  glitch, and releases it once the clock is clean.
+- ``test_mode`` changes only while ``core_rst_n`` is low, because it switches the lane clock
+  roots through plain multiplexers.
+
+The memories keep their contents through both resets, so a read after a reset returns the
+last volume written.
+
+Modes and test pins
+-------------------
+
+==========  ===============  ============  ================================================
+Mode        ``test_mode``    ``scan_en``   Clocks
+==========  ===============  ============  ================================================
+``func``    0                0             ``core_clk`` at 80 MHz, lanes on the lane clocks
+``shift``   1                1             ``core_clk`` at 20 MHz on all registers
+==========  ===============  ============  ================================================
+
+In ``shift`` the lane clock pins are not used and may run or stop. The reset synchronizers are
+bypassed, so ``core_rst_n`` resets directly. The eight chains run from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 3 hold the registers of lanes 0 to 3, and chains 4 to 7 the core
+registers, balanced (lengths from run NN). The memory contents are not kept through a scan shift.
+
+A capture cycle (``test_mode`` 1, ``scan_en`` 0) is not a timed mode of the block. Patterns
+must mask the registers that capture from another clock domain, which are the first stages of
+the synchronizers and the registers fed by the lane buffers.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V, which also feeds the macros'
+``vccd1`` and ``vssd1``. Its supply pins are the met5 straps of its grid, as the LEF shows.
+The block uses met1 to met4 for signals and met4 and met5 for power, so the chip routes
+nothing over it.
+
+The block's static drop is at most 3% of the supply (54 mV) on each rail, measured from its
+supply pins at the workload's power. The chip's drop up to those pins adds to it and must be
+budgeted at the chip level. The macros alone take about 72 mW, or 40 mA, counting the 6 mW
+for each 512 x 32 bank and 3 mW for the 1024 x 8 that the sign-off charges on top of their
+clock power. The block's total at the workload is run NN.
+
+Neighbours
+----------
+
+The PHY must:
+
+- send the lane format of *BOTTROP-VRE interface*, section Lane words: a marker and 16 samples
+  on each lane for each profile, idle words only between profiles, at least 17 words a
+  profile, sequence numbers counting up by one, and F on the first profile of each frame of
+  1024 profiles,
+- keep its four lanes within 8 words of each other at the block's pins,
+- run the four lane clocks at one frequency of 72 MHz, in any phase,
+- hold the lane data valid from 2.0 ns to 7.0 ns after the lane clock edge at the block's pins,
+- reset a lane, as above, whenever it loses lock, rather than let the lane go quiet. A quiet
+  lane during acquisition ends the volume only by the 4096-cycle timeout.
+
+The host link must:
+
+- hold ``req_valid`` and ``req_data`` until the request is accepted, and take a beat only with
+  ``slice_valid`` high, delimiting each response by ``slice_last``,
+- expect ``req_ready`` to stay low for a whole acquisition. After ``ARM`` the block waits up to
+  a frame for F and then takes a frame of 1024 profiles. A frame lasts at least 242 us at the
+  full lane rate, so ``req_ready`` can stay low for about 0.5 ms or more,
+- meet the budgets above, clocked from the same ``core_clk`` tree.
+
+Reads take 261 cycles for an en-face slice, 133 for a B-scan and 517 for the surface map with
+``slice_ready`` held high. The surface map is served at two entries a cycle.
+
+Hand-off
+--------
+
+Each release contains these views, built by the Makefile from the final routed layout.
+
+=========  ======================================================================================
+View       Content
+=========  ======================================================================================
+GDS        the full layout, the kit's SRAM layouts merged in
+LEF        abstract with the outline, signal and supply pins, and obstructions on met1 to met5
+Liberty    port timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+netlist    final Verilog with the scan chains stitched, sky130_fd_sc_hd cells and the two SRAMs
+SPEF       extracted parasitics, max RC at the slow corner, nominal at typical, min RC at fast
+SDC        the ``func`` and ``shift`` constraints
+report     Gray pointer skew for each bus at ss and ff
+=========  ======================================================================================
+
+Every port path starts or ends at a register next to the pins and none passes through an
+SRAM, so the Liberty view does not rest on the SRAMs' typical-only timing. The block's internal timing
+does, and its SRAM figures are estimates.
+
+Gray pointer skew report
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each bit of a Gray pointer bus the report gives the data-path delay from the launching
+register's clock pin to the synchronizer's first-stage D pin, as the crossing bound counts it
+(clock latency ignored), with extracted parasitics. The spread is the longest bit less the
+shortest. Limits are 5.0 ns for the longest bit and 0.8 ns for the spread, at both corners.
+
+==================================  ===========  ==========  ===========  ==========
+Bus (5 bits each)                   ss longest   ss spread   ff longest   ff spread
+==================================  ===========  ==========  ===========  ==========
+lane 0 write pointer, lane to core  run NN       run NN      run NN       run NN
+lane 0 read pointer, core to lane   run NN       run NN      run NN       run NN
+lane 1 write pointer, lane to core  run NN       run NN      run NN       run NN
+lane 1 read pointer, core to lane   run NN       run NN      run NN       run NN
+lane 2 write pointer, lane to core  run NN       run NN      run NN       run NN
+lane 2 read pointer, core to lane   run NN       run NN      run NN       run NN
+lane 3 write pointer, lane to core  run NN       run NN      run NN       run NN
+lane 3 read pointer, core to lane   run NN       run NN      run NN       run NN
+==================================  ===========  ==========  ===========  ==========
