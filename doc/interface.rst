@@ -64,18 +64,24 @@ frame of 1024 profiles and clear on all others. Idle words may come between prof
 inside one. A lane carries at least 17 words per profile, and lanes are at most 8 words
 apart.
 
-The aligner holds a marker at the head of a lane buffer until all four heads show a
-marker. A lane whose sequence number is behind another lane's (by 1 to 31, modulo 64) drops
-its marker and the samples after it. When all four agree, the profile is merged at four
-samples a core cycle. While the aligner is not merging, a lane whose head is a sample
-discards it.
+The aligner starts by holding a marker at the head of each lane buffer until all four heads
+show a marker. A lane whose sequence number is behind another lane's (by 1 to 31, modulo 64)
+drops its marker and the samples after it. While no profile is being passed, a lane whose
+head is a sample discards it. When all four markers agree, the four lanes form a group that
+pops in step, four samples a core cycle, profile after profile.
 
-When a marker has waited 24 core cycles without a marker on every other lane, or while any
-lane reset is seen, the aligner flushes: it discards the words of all four lanes until each
-buffer has been seen empty, and then looks for markers again. All lanes then restart from
-their next marker with no backlog, so that a lane that lost its marker, went quiet or was
-reset cannot keep the others' buffers full. A full lane buffer drops the incoming word and
-records an overflow for that lane.
+The group passes every profile at the rate of its slowest lane. A profile is merged when all
+four lanes are in the group and their markers agree, and is skipped otherwise, so that a lost
+marker flag costs that profile alone. A lane that is reset, or shows a marker where a sample
+is due because it lost words, leaves the group; it discards samples and rejoins at the next
+marker slot that carries the sequence number the group expects. At a marker slot the group
+waits for a missing lane at most 12 core cycles (8 words of skew and the synchronizers), and
+only for a lane that has shown it trails the group or while the group holds no backlog;
+otherwise it waits 2 cycles. After a profile passes unmerged four times in a row, or when no
+group lane shows a marker at a slot, every lane discards until its buffer has run empty and a
+new group is formed. A full lane buffer drops the incoming word and records an overflow for
+that lane. So no marker is held without limit, and a lane that lost its marker, went quiet or
+was reset cannot keep the other lanes' buffers full.
 
 Requests
 --------
@@ -215,8 +221,9 @@ after the release waits until `req_ready` rises and is then accepted.
 lane clock edges after the reset is asserted and starts again two edges after its release.
 The aligner discards the lane's words up to its next marker. Its core side sees the reset
 through a two-stage synchronizer and, while it is seen, reads lane i's buffer empty. The
-aligner drops a profile in progress and flushes all four lanes while the reset is seen. A
-volume that is armed or acquiring ends with ``error`` and ``lane_reset[i]``. A lane reset has no effect at the request and slice ports in any other state.
+aligner drops a profile in progress, and lane i leaves the group until its next marker slot.
+A volume that is armed or acquiring ends with ``error`` and ``lane_reset[i]``. A lane reset
+has no effect at the request and slice ports in any other state.
 
 Scan
 ----

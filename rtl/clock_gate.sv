@@ -1,0 +1,16 @@
+// Latch-based clock gate that opens while scan shifts.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_2 u_gate (
+    .CLK (clk),
+    .GATE(enable),
+    .SCE (scan_en),
+    .GCLK(gclk)
+  );
+
+endmodule
