@@ -1,7 +1,7 @@
 // Sizes and request codes common to the core units.
 package bottrop_pkg;
 
-  localparam int SEARCH_DEPTH = 40;       // samples searched for the surface, 32 to 48
+  localparam int SEARCH_DEPTH = 48;       // samples searched for the surface, 32 to 48
   localparam int MAX_SURFACE = 48;        // deepest surface, so that 16 samples remain
   localparam int VOLUME_PROFILES = 1024;
   localparam int TIMEOUT_CYCLES = 4096;   // core cycles without a whole profile while armed
