@@ -35,9 +35,22 @@
     "files": ["tb/bottrop_model_pkg.sv", "tb/bottrop_vre_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=skew",
+      "+test=skew +seed=2",
+      "+test=errors",
+      "+test=errors +seed=2",
+      "+test=arm_collide",
+      "+test=lane_resets",
+      "+test=lane_resets +seed=2",
+      "+test=resets",
+      "+test=quiet",
+      "+test=frame_restart",
+      "+test=stalls"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/bottrop_model_pkg.sv",

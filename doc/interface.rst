@@ -72,8 +72,9 @@ pops in step, four samples a core cycle, profile after profile.
 
 The group passes every profile at the rate of its slowest lane. A profile is merged when all
 four lanes are in the group and their markers agree, and is skipped otherwise, so that a lost
-marker flag costs that profile alone. A lane that is reset, or shows a marker where a sample
-is due because it lost words, leaves the group; it discards samples and rejoins at the next
+marker flag costs that profile alone. A lane that is reset, shows a marker where a sample
+is due because it lost words, or brings no sample for 4 core cycles inside a profile, leaves
+the group; it discards samples and rejoins at the next
 marker slot that carries the sequence number the group expects. At a marker slot the group
 waits for a missing lane at most 12 core cycles (8 words of skew and the synchronizers), and
 only for a lane that has shown it trails the group or while the group holds no backlog;
@@ -121,7 +122,9 @@ Volume
 ------
 
 An armed volume starts at the first profile whose four markers carry F. Earlier profiles
-are merged and dropped. The block stays armed for as long as complete profiles keep
+are merged and dropped. A profile is taken when its last beat is merged, so the first profile
+of the volume is the first F profile whose last beat is merged two or more cycles after the
+edge that accepted ``ARM``. The block stays armed for as long as complete profiles keep
 arriving without F, since the head sends F once every 1024 profiles. Profile n of the volume (n = 0 to 1023) is column x = n mod 32,
 y = n div 32. For each column the surface detector finds the surface depth, and the
 flattened column keeps samples surface to surface+15. The volume ends after the 1024th
@@ -136,7 +139,8 @@ Cause               Condition
 ``lane_overflow``   A lane buffer dropped a word (one bit a lane)
 ``lane_reset``      A lane reset was seen (one bit a lane)
 ``sequence_break``  A profile's sequence number is not the previous one plus 1, or a
-                    profile was cut short (lane reset or lost words) while acquiring
+                    profile was cut short (a lane reset, lost words, or a lane that
+                    stopped inside it) while armed or acquiring
 ``frame_error``     F set on a profile other than profile 0 of the volume
 ``timeout``         No complete profile merged for 4096 core cycles
 ==================  ==============================================================
