@@ -1,0 +1,15 @@
+Runs
+====
+
+One row a run that decided something. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for
+hold, in ns, with ideal clocks before the clock tree. Area is the placed standard-cell area
+without taps and macros.
+
+====  ==========  ================  ========  =======  ========  =========  =====  =================
+Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC    Cell area (um2)
+====  ==========  ================  ========  =======  ========  =========  =====  =================
+01    (working)   detailed place    +1.46     0        not read  none seen  n/a    not recorded
+02    634d2b4     detailed place    +1.02     0        +0.093    0.095 gp   n/a    180,439
+====  ==========  ================  ========  =======  ========  =========  =====  =================
+
+Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``.
