@@ -10,9 +10,9 @@ $(FLOW_DIR)/eqcheck/in/ref.v: $(RTL_FILES) $(DESIGN_JSON) $(VIEW_LIBS)
 	$(SYNTH) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 		--findings $(@D)/ref.findings -o $@ $(RTL_FILES)
 
-$(FLOW_DIR)/eqcheck/in/net.v: $(FLOW_DIR)/7_detail_place.odb tools/eqcheck_netlist.tcl
+$(FLOW_DIR)/eqcheck/in/net.v: $(PLACED).odb tools/eqcheck_netlist.tcl
 	@mkdir -p $(@D)
-	tclsh tools/eqcheck_netlist.tcl $(FLOW_DIR)/7_detail_place.v $@ scan_out
+	tclsh tools/eqcheck_netlist.tcl $(PLACED).v $@ scan_out
 
 $(FLOW_DIR)/eqcheck/job.yaml: $(EQUIV_JOB_TEMPLATE) $(FLOW_DIR)/eqcheck/in/ref.v $(FLOW_DIR)/eqcheck/in/net.v $(NETLIST)
 	rm -rf $(@D)/in/stages
