@@ -12,11 +12,12 @@ VIEWS_DIR := $(FLOW_DIR)/views
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).synth.v
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES := $(wildcard constraints/*.sdc)
-VIEW_LIBS := $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-             $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+VIEW_LIBS := $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name)_TT_1p8V_25C.lib)
+VIEW_LEFS := $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name).lef)
 export FLOW_DIR VIEWS_DIR NETLIST
 
-.PHONY: views synth floorplan place picture equivalence check-floorplan early clean-flow FORCE
+.PHONY: views synth floorplan place clock global-route route final picture equivalence check-floorplan check-clocks gray-skew early clean-flow FORCE
 
 # CONTENT KEYS
 # A stage runs again only when the content of its inputs or the value of its settings changes, so an
@@ -29,12 +30,12 @@ endef
 
 # MACRO VIEWS
 $(VIEWS_DIR)/views.key: FORCE
-	$(call key,flow/macro_views.tcl $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*kbyte_1rw1r_*_8_TT_1p8V_25C.lib,)
+	$(call key,flow/macro_views.tcl $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(name)_TT_1p8V_25C.lib $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(name).lef),)
 
-$(VIEW_LIBS) &: $(VIEWS_DIR)/views.key
+$(VIEW_LIBS) $(VIEW_LEFS) &: $(VIEWS_DIR)/views.key
 	tclsh flow/macro_views.tcl $(VIEWS_DIR)
 
-views: $(VIEW_LIBS)
+views: $(VIEW_LIBS) $(VIEW_LEFS)
 
 # SYNTHESIS
 $(SYNTH_DIR)/synth.key: $(VIEW_LIBS) FORCE
@@ -50,7 +51,7 @@ synth: $(NETLIST)
 
 # PLACE AND ROUTE STAGES
 # $(call stage,NAME,SCRIPT,INPUT,VARIABLES): one database and DEF a stage, from the one before.
-FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FILES) $(VIEW_LIBS) tools/tools.mk
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FILES) $(VIEW_LIBS) $(VIEW_LEFS) tools/tools.mk
 FLOW_COMMON_VARS := DESIGN_NAME FLOW_SDC SIGNAL_LAYERS CLOCK_LAYERS
 
 define stage
@@ -69,28 +70,83 @@ $(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_scan.odb,PIN_PITCH PIN_GROUP_GAP S
 $(eval $(call stage,4_macros,macros,$(FLOW_DIR)/3_pins.odb,MACRO_EDGE_MARGIN MACRO_BANK_GAP MACRO_CHANNEL MACRO_MAP_GAP MACRO_ROW_GRID MACRO_TOP_OFFSET LANE_REGION_DENSITY))
 $(eval $(call stage,5_grid,grid,$(FLOW_DIR)/4_macros.odb,TAP_DISTANCE MACRO_HALO GRID_MET4_WIDTH GRID_MET4_PITCH GRID_MET5_WIDTH GRID_MET5_PITCH))
 $(eval $(call stage,6_global_place,global_place,$(FLOW_DIR)/5_grid.odb,PLACE_DENSITY PLACE_SEED))
-$(eval $(call stage,7_detail_place,detail_place,$(FLOW_DIR)/6_global_place.odb,))
+$(eval $(call stage,7_scan_chains,scan_chains,$(FLOW_DIR)/6_global_place.odb,SCAN_SDC SCAN_STRIP_WIDTH MAX_FANOUT PLACE_DENSITY PLACE_SEED))
+$(eval $(call stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_chains.odb,))
+$(eval $(call stage,9_clock_tree,clock_tree,$(FLOW_DIR)/8_detail_place.odb,MAX_FANOUT CTS_MAX_SKEW CTS_CLUSTER_DIAMETER CORE_CLOCK_PLAN LANE_CLOCK_PLAN SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage,10_global_route,global_route,$(FLOW_DIR)/9_clock_tree.odb,GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage,11_detail_route,detail_route,$(FLOW_DIR)/10_global_route.odb,))
+$(eval $(call stage,12_final,finish,$(FLOW_DIR)/11_detail_route.odb,FILL_CELLS MAX_FANOUT))
+
+PLACED := $(FLOW_DIR)/8_detail_place
+FINAL := $(FLOW_DIR)/12_final
 
 floorplan: $(FLOW_DIR)/5_grid.odb
-place: $(FLOW_DIR)/7_detail_place.odb
+place: $(PLACED).odb
+clock: $(FLOW_DIR)/9_clock_tree.odb
+global-route: $(FLOW_DIR)/10_global_route.odb
+route: $(FLOW_DIR)/12_final.odb
 
-# PICTURE
-# The router draws no picture, so the open OpenROAD build renders the placed DEF.
-$(FLOW_DIR)/$(DESIGN_NAME).png: $(FLOW_DIR)/7_detail_place.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/7_detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+# FINAL VIEWS
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FINAL).odb
+	cp $(FINAL).odb $(FLOW_DIR)/final.odb
+	cp $(FINAL).def $(FLOW_DIR)/final.def
+
+# The GDS is streamed from the final DEF, with the cells' and the SRAMs' own layouts.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM_GDS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEW_LEFS)
+GDS_CELLS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAM_NAMES),$(SRAM_GDS_DIR)/$(name).gds)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd def_file=$< -rd lefs="$(GDS_LEFS)" \
+		-rd cells="$(GDS_CELLS)" -rd gds_file=$@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+
+# Parasitics of the final layout at each corner, for the final timing reports and the checks below.
+SPEF_FILES := $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef
+
+$(SPEF_FILES) &: $(FLOW_DIR)/final.odb flow/extract.tcl
+	DB_IN=$(FLOW_DIR)/final.odb $(PNR) -log $(FLOW_DIR)/logs/13_extract.log flow/extract.tcl > /dev/null \
+		|| { tail -20 $(FLOW_DIR)/logs/13_extract.log; exit 1; }
+
+final: $(FLOW_DIR)/final.gds $(SPEF_FILES)
+
+# PICTURES
+# The router draws no picture, so the open OpenROAD build renders the placed and the final DEF.
+$(FLOW_DIR)/$(DESIGN_NAME).png: $(PLACED).odb flow/picture.tcl
+	PICTURE_DEF=$(PLACED).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/picture.log flow/picture.tcl > /dev/null
 
-picture: $(FLOW_DIR)/$(DESIGN_NAME).png
+$(FLOW_DIR)/$(DESIGN_NAME)_final.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/picture_final.log flow/picture.tcl > /dev/null
+
+picture: $(FLOW_DIR)/$(DESIGN_NAME).png $(FLOW_DIR)/$(DESIGN_NAME)_final.png
 
 # CHECKS
-check-floorplan: $(FLOW_DIR)/7_detail_place.odb
-	FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def PLACED_DEF=$(FLOW_DIR)/7_detail_place.def \
+check-floorplan: $(PLACED).odb
+	FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def PLACED_DEF=$(PLACED).def \
 		$(PNR) scripts/check_floorplan.tcl
 
-early: $(FLOW_DIR)/7_detail_place.odb
-	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/7_detail_place.def --out build/flow_early
+# Clock insertion and skew, and the Gray pointer skew table, from the routed layout at both corners.
+ROUTED_CHECK_ENV = ROUTED_DEF=$(FLOW_DIR)/final.def SPEF_SLOW=$(FLOW_DIR)/final_slow.spef SPEF_FAST=$(FLOW_DIR)/final_fast.spef
+
+check-clocks: $(FLOW_DIR)/final.def $(SPEF_FILES)
+	$(ROUTED_CHECK_ENV) $(PNR) -log $(FLOW_DIR)/logs/check_clocks.log scripts/check_clocks.tcl > /dev/null; \
+		status=$$?; sed -n '/^clock  /,$$p' $(FLOW_DIR)/logs/check_clocks.log; exit $$status
+
+$(FLOW_DIR)/gray_skew.txt: $(FLOW_DIR)/final.def $(SPEF_FILES) scripts/gray_skew.tcl scripts/routed_design.tcl
+	$(ROUTED_CHECK_ENV) GRAY_REPORT=$@ $(PNR) -log $(FLOW_DIR)/logs/gray_skew.log scripts/gray_skew.tcl > /dev/null \
+		|| { tail -22 $(FLOW_DIR)/logs/gray_skew.log; rm -f $@; exit 1; }
+	@cat $@
+
+gray-skew: $(FLOW_DIR)/gray_skew.txt
+
+early: $(PLACED).odb
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED).def --out build/flow_early
 
 include tools/equivalence.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+include verify.mk

@@ -22,7 +22,7 @@ source constraints/host_link.sdc
 source constraints/scan_ports.sdc
 
 # SCAN ENABLE
-set_input_delay {*}$scan_clock -max $scan_budget [get_ports scan_en]
-set_input_delay {*}$scan_clock -min 0.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -max $scan_budget [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
 
 source constraints/crossings.sdc

@@ -39,3 +39,35 @@ export SIGNAL_LAYERS := met1-met4
 export CLOCK_LAYERS := met3-met4
 export PLACE_DENSITY := 0.6
 export PLACE_SEED := 1
+export MAX_FANOUT := 20
+
+# SCAN CHAINS
+export SCAN_SDC := constraints/shift.sdc
+export SCAN_STRIP_WIDTH := 16
+
+# CLOCK TREE
+# Plans are insertion and skew in ns at the slow corner, before repair and routing.
+export CTS_MAX_SKEW := 0
+export CTS_CLUSTER_DIAMETER := 60
+export CORE_CLOCK_PLAN := 3.0 0.5
+export LANE_CLOCK_PLAN := 2.5 0.3
+
+# TIMING REPAIR
+# Both repairs aim past zero, because the estimates before detailed routing differ from extraction.
+export SETUP_MARGIN := 0.05
+export HOLD_MARGIN := 0.1
+
+# GLOBAL ROUTING
+# The congestion map shows overflow only at the tops of the lane regions and beside the lane pins,
+# under 0.2% of the die and on free tracks, with every layer under 11% used. The detailed router
+# clears it in a few passes, so every layer keeps the platform's 0.2.
+export GRT_ADJUST_MET1 := 0.2
+export GRT_ADJUST_MET2 := 0.2
+export GRT_ADJUST_MET3 := 0.2
+export GRT_ADJUST_MET4 := 0.2
+export ANTENNA_MARGIN := 30
+
+# FINISHING
+export FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+export EXTRACT_RULES_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export EXTRACT_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

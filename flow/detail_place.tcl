@@ -1,3 +1,4 @@
+set scan_stitched 1
 source flow/setup.tcl
 check_macros
 check_supplies
@@ -21,5 +22,5 @@ check_supplies
 estimate_parasitics -placement
 report_placed_design $::flow_dir/reports
 
-save_stage 7_detail_place
-write_verilog $::flow_dir/7_detail_place.v
+save_stage 8_detail_place
+write_verilog $::flow_dir/8_detail_place.v

@@ -2,11 +2,12 @@ lassign $argv out_dir
 if {$out_dir eq ""} {
     error "usage: tclsh flow/macro_views.tcl OUT_DIR"
 }
-set source_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+set source_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 file mkdir $out_dir
 
+# LIBERTY
 foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8} {
-    set channel [open $source_dir/${name}_TT_1p8V_25C.lib r]
+    set channel [open $source_dir/lib/${name}_TT_1p8V_25C.lib r]
     set text [read $channel]
     close $channel
 
@@ -22,4 +23,32 @@ foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_
     puts -nonewline $channel $text
     close $channel
     puts "$name: $removed pin limits removed"
+}
+
+# LEF
+# The kit's LEFs carry no antenna values, so a net into an SRAM input could break the antenna rule
+# in the GDS while the router's check passes. Each input pin of the copies gets a gate area, so that
+# antenna repair sees those nets.
+foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8} {
+    set channel [open $source_dir/lef/$name.lef r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+
+    set text {}
+    set pins 0
+    foreach line $lines {
+        lappend text $line
+        if {[regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent]} {
+            lappend text "${indent}ANTENNAGATEAREA 0.06 ;"
+            incr pins
+        }
+    }
+    if {$pins == 0} {
+        error "macro_views.tcl: no input pins found in $name.lef"
+    }
+
+    set channel [open $out_dir/$name.lef w]
+    puts -nonewline $channel [join $text "\n"]
+    close $channel
+    puts "$name: gate area on $pins input pins"
 }

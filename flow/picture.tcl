@@ -1,10 +1,9 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
-set kit $::env(PDK_ROOT)/sky130A/libs.ref
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+read_lef $::env(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_lef $::env(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
 read_def $::env(PICTURE_DEF)
 
 # PICTURE

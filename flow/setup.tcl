@@ -8,12 +8,18 @@ source flow/checks.tcl
 
 # LIBRARIES
 # The SRAMs have a typical view only, so both corners read the same run-time copy.
-define_corners slow fast
-read_liberty -corner slow $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner fast $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set slow_libs [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib]
+set fast_libs [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 foreach view [lsort [glob $::env(VIEWS_DIR)/sky130_sram_*.lib]] {
-    read_liberty -corner slow $view
-    read_liberty -corner fast $view
+    lappend slow_libs $view
+    lappend fast_libs $view
+}
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
 }
 
 # CELLS
@@ -23,8 +29,8 @@ set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 if {$::env(DB_IN) eq ""} {
     read_lef $platform/lef/sky130_fd_sc_hd.tlef
     read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-    read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-    read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+    read_lef $::env(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+    read_lef $::env(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
     read_verilog $::env(NETLIST)
     link_design $design
 } else {
@@ -38,6 +44,5 @@ source $platform/setRC.tcl
 # CONSTRAINTS
 # A stage that edits the netlist first reads the constraints after its edit.
 if {![info exists defer_constraints]} {
-    read_constraints $::env(FLOW_SDC)
-    check_constraints
+    read_modes
 }

@@ -16,9 +16,11 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/pnr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/pnr/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # SCAN SHIFT PORTS
 # In shift the functional ports keep their functional budgets on core_clk, and the scan ports take a
@@ -74,3 +76,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement, and functional mode holds scan_en at 0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.write_gray", "u_lane_rx*.read_gray", "u_lane_rx*.overflow_toggle"]
+reason = "Gray-coded buffer pointers and the overflow toggle, launched from registers straight into two-flop synchronizers; one bit changes at a time"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_rx*.u_lane_reset_sync.meta", "u_lane_rx*.u_reset_seen_sync.meta"]
+reason = "the lane reset pin is taken only by a two-flop synchronizer in its lane domain, which stops writes, and another in the core domain, which flushes the buffer; it clears no register directly"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n"]
+reason = "in scan shift test_mode bypasses every reset synchronizer, so the tester drives the asynchronous resets from the pin and holds it inactive while shifting"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.sync", "u_lane_rx*.u_write_reset.meta", "u_lane_rx*.u_write_reset.sync"]
+reason = "the core reset is asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_rx*.storage"]
+to = ["u_lane_rx*.head_word"]
+reason = "buffer words are read into the head register only after the write pointer that covers them has passed its synchronizer, so they are stable when taken"

@@ -1,0 +1,114 @@
+source scripts/routed_design.tcl
+
+# LIMITS
+# The specification's insertion delay and skew for each clock, in ns.
+set limits {
+    core_clk  {3.5 0.7}
+    lane_clk0 {3.0 0.5}
+    lane_clk1 {3.0 0.5}
+    lane_clk2 {3.0 0.5}
+    lane_clk3 {3.0 0.5}
+}
+
+# SINKS
+# The registers that the clock reaches under the mode's case analysis, and for core_clk the SRAMs'
+# clock pins as well. A register that no clock reaches fails the check. A macro clock pin that a tie
+# cell holds low (port 1 of the banks) is no sink.
+proc tied_low {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 1
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match *__conb_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set macro_pins {}
+foreach cell [get_cells -hierarchical *] {
+    if {![string match sky130_sram_* [get_property $cell ref_name]]} {
+        continue
+    }
+    foreach port {clk0 clk1} {
+        set pin [get_pins -quiet [get_full_name $cell]/$port]
+        if {$pin ne "" && ![tied_low $pin]} {
+            lappend macro_pins $pin
+        }
+    }
+}
+if {[llength $macro_pins] != 10} {
+    error "clocks: [llength $macro_pins] SRAM clock pins are driven, not 10 (eight banks' clk0, the map's clk0 and clk1)"
+}
+
+# INSERTION AND SKEW
+# Insertion is the latest late arrival of the rising edge at a sink, and skew the latest less the
+# earliest late arrival, at each corner. The latest late arrival less the earliest early one, which
+# adds the derates on both sides without crediting the shared trunk, is listed beside it.
+set failures 0
+set rows {}
+foreach corner {slow fast} {
+    dict for {clock limit} $limits {
+        lassign $limit insertion_limit skew_limit
+        set candidates [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+        if {$clock eq "core_clk"} {
+            set candidates [concat $candidates $macro_pins]
+        }
+        set sinks {}
+        set latest {0 ""}
+        set earliest_late 1e9
+        set earliest_early 1e9
+        foreach pin $candidates {
+            set name [get_full_name $pin]
+            if {[dict exists $sinks $name]} {
+                continue
+            }
+            lassign [pin_arrival $pin $clock $corner] early late
+            if {$early eq "" || $late eq ""} {
+                set clocked 0
+                foreach other [dict keys $limits] {
+                    if {[llength [pin_arrival $pin $other $corner]]} {
+                        set clocked 1
+                    }
+                }
+                if {!$clocked || [lsearch -exact $macro_pins $pin] >= 0} {
+                    error "clocks: no arrival of $clock at $name at the $corner corner"
+                }
+                continue
+            }
+            dict set sinks $name $late
+            if {$late > [lindex $latest 0]} {
+                set latest [list $late $name]
+            }
+            set earliest_early [expr {min($earliest_early, $early)}]
+            if {$late < $earliest_late} {
+                set earliest_late $late
+                set earliest_name $name
+            }
+        }
+        if {![dict size $sinks]} {
+            error "clocks: $clock reaches no register at the $corner corner"
+        }
+        set insertion [lindex $latest 0]
+        set skew [expr {$insertion - $earliest_late}]
+        set derated [expr {$insertion - $earliest_early}]
+        set pass [expr {$insertion <= $insertion_limit && $skew <= $skew_limit}]
+        if {!$pass} {
+            incr failures
+        }
+        lappend rows [format "%-9s %-4s %5d %9.3f %7.3f %7.3f   %3.1f / %3.1f  %s" $clock $corner [dict size $sinks] \
+            $insertion $skew $derated $insertion_limit $skew_limit [expr {$pass ? "PASS" : "FAIL"}]]
+        lappend rows [format "          latest %s, earliest %s" [lindex $latest 1] $earliest_name]
+    }
+}
+
+puts "design $::env(ROUTED_DEF), parasitics $::env(SPEF_SLOW) and $::env(SPEF_FAST)"
+puts "clock     corner sinks insertion  skew  derated  limits     verdict"
+puts [join $rows "\n"]
+if {$failures} {
+    puts "CLOCK CHECK FAIL: $failures of [expr {[llength $rows] / 2}] clock and corner pairs"
+    exit 1
+}
+puts "CLOCK CHECK PASS"

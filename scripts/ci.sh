@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Runs each continuous-integration step, counts the results and fails when any step fails.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=""
+
+run_step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "   FAILED in $((SECONDS - start)) s; last lines of $log:"
+        tail -25 "$log" | sed 's/^/   | /'
+    fi
+    grep -E "^(PASS|FAIL|SIGNOFF) " "$log" | sed 's/^/   /' || true
+}
+
+# FUNCTION
+run_step bench make bench
+run_step mutants make mutants
+
+# LAYOUT THROUGH PLACEMENT
+run_step place make place
+run_step equivalence make equivalence
+run_step early make early
+run_step floorplan make check-floorplan
+
+echo
+[ -n "$failures" ] && echo "failed steps:$failures"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
