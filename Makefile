@@ -150,3 +150,4 @@ include tools/equivalence.mk
 clean-flow:
 	rm -rf $(FLOW_DIR)
 include verify.mk
+include scan.mk

@@ -18,5 +18,5 @@ ci:
 
 # WHOLE SIGN-OFF
 # Rebuilds every stage to GDS, runs the project's own checks and then the whole sign-off.
-signoff: final picture check-floorplan check-clocks gray-skew equivalence
+signoff: final picture check-floorplan check-clocks gray-skew equivalence scan-shift
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
