@@ -7,8 +7,9 @@ deserializer PHY and the host link, and all of its functional pins are on its so
 facing both. Ports and behaviour are specified in *BOTTROP-VRE interface*, and the design in
 *BOTTROP-VRE specification*.
 
-Figures marked "(run NN)" come from the layout run that produces the hand-off and are
-filled in from its record. No such run has been made yet, so all of them are open.
+Layout figures here come from run 03, the routed flow of commit 28f8b09, and are read from
+the flow's own reports. The sign-off run has not been made yet. It will confirm the timing
+figures and give the power and static drop, which are still open.
 
 Pins
 ----
@@ -55,11 +56,13 @@ The block is timed in two modes, ``func`` and ``shift``. Budgets are at the bloc
      - Budget
    * - ``core_clk``
      -
-     - 12.5 ns (80 MHz), 50 ns (20 MHz) in ``shift``. Insertion at most 3.5 ns (run NN),
-       skew at most 0.7 ns
+     - 12.5 ns (80 MHz), 50 ns (20 MHz) in ``shift``. Insertion at most 3.5 ns and skew at
+       most 0.7 ns. Run 03 gives 3.045 ns and 0.412 ns at ss, 1.096 ns and 0.127 ns at ff,
+       macro clock pins included
    * - ``lane_clk[i]``
      -
-     - 13.889 ns (72 MHz). Insertion at most 3.0 ns (run NN), skew at most 0.5 ns
+     - 13.889 ns (72 MHz). Insertion at most 3.0 ns and skew at most 0.5 ns. Run 03 gives
+       1.17 to 1.33 ns and 0.04 to 0.14 ns at ss, 0.43 to 0.49 ns and at most 0.05 ns at ff
    * - ``lane_data[8i+7:8i]``, ``lane_ctrl[i]``
      - ``lane_clk[i]``
      - valid from 2.0 ns to 7.0 ns after the lane clock edge at the pin
@@ -82,17 +85,18 @@ The block is timed in two modes, ``func`` and ``shift``. Budgets are at the bloc
      - ``core_clk`` in ``shift``
      - 0 in ``func``, arrive 0 to 10.0 ns after the clock edge in ``shift``
    * - ``scan_in``
-     - ``core_clk`` in ``shift``
-     - arrive 0 to 10.0 ns after the clock edge
+     - ``core_clk`` in ``shift``, in ``func`` the lane clock for bits 0 to 3
+     - arrive 0 to 10.0 ns after the clock edge in ``shift``, 0 to 2.5 ns in ``func``
    * - ``scan_out``
-     - ``core_clk`` in ``shift``
-     - 10.0 ns output delay
+     - ``core_clk`` in ``shift``, in ``func`` the lane clock for bits 0 to 3
+     - 10.0 ns output delay in ``shift``, 2.5 ns in ``func``
 
 The lane budget counts from the lane clock edge at the block's pin, so the PHY's window must
 hold there, after the chip's wires. The request and slice budgets count from the mean arrival
 of ``core_clk`` at the block's registers, not from the ``core_clk`` pin. The chip must
 therefore clock the host link's registers so that they see the same edge, which means
-balancing its tree to the block's insertion as the Liberty view gives it.
+balancing its tree to the block's insertion as the Liberty view gives it (about 3.0 ns at ss
+and 1.1 ns at ff in run 03).
 
 Inputs were timed as driven by a sky130_fd_sc_hd__buf_4 and outputs with a load of 20 fF.
 The chip's drivers must be at least that strong, and its loads no larger.
@@ -104,8 +108,9 @@ Reset sequencing
 released inside the block through two-stage synchronizers, so the chip may release them at any
 time. There is no required order between them.
 
-- At power-up, ``core_rst_n`` is asserted and released once ``core_clk`` runs. A lane whose clock does not
-  run yet stays in reset on its lane side and writes nothing, and joins once its clock starts.
+- At power-up, ``core_rst_n`` is asserted and released once ``core_clk`` runs. A lane whose
+  clock does not run yet stays in reset on its lane side and writes nothing, and joins once
+  its clock starts.
 - After ``core_rst_n`` rises, ``req_ready`` rises within four cycles. A request presented
   earlier waits and is then accepted.
 - A pulse on ``lane_rst_n[i]`` must last at least three lane clock periods (41.7 ns) so that
@@ -130,8 +135,9 @@ Mode        ``test_mode``    ``scan_en``   Clocks
 
 In ``shift`` the lane clock pins are not used and may run or stop. The reset synchronizers are
 bypassed, so ``core_rst_n`` resets directly. The eight chains run from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 3 hold the registers of lanes 0 to 3, and chains 4 to 7 the core
-registers, balanced (lengths from run NN). The memory contents are not kept through a scan shift.
+``scan_out[i]``. Chains 0 to 3 hold the registers of lanes 0 to 3, 179 each, and chains 4 to
+7 the core registers, with 701, 702, 701 and 702 flops. The memory contents are not kept
+through a scan shift.
 
 A capture cycle (``test_mode`` 1, ``scan_en`` 0) is not a timed mode of the block. Patterns
 must mask the registers that capture from another clock domain, which are the first stages of
@@ -149,7 +155,8 @@ The block's static drop is at most 3% of the supply (54 mV) on each rail, measur
 supply pins at the workload's power. The chip's drop up to those pins adds to it and must be
 budgeted at the chip level. The macros alone take about 72 mW, or 40 mA, counting the 6 mW
 for each 512 x 32 bank and 3 mW for the 1024 x 8 that the sign-off charges on top of their
-clock power. The block's total at the workload is run NN.
+clock power. The block's total at the workload and its static drop come from the sign-off
+run.
 
 Neighbours
 ----------
@@ -163,8 +170,10 @@ The PHY must:
 - keep its four lanes within 8 words of each other at the block's pins,
 - run the four lane clocks at one frequency of 72 MHz, in any phase,
 - hold the lane data valid from 2.0 ns to 7.0 ns after the lane clock edge at the block's pins,
-- reset a lane, as above, whenever it loses lock, rather than let the lane go quiet. A quiet
-  lane during acquisition ends the volume only by the 4096-cycle timeout.
+- reset a lane, as above, whenever it loses lock, rather than let the lane go quiet. A lane
+  that stops inside a profile during acquisition ends the volume within a few cycles with a
+  sequence break, but one that goes quiet between profiles ends it only by the 4096-cycle
+  timeout.
 
 The host link must:
 
@@ -175,8 +184,10 @@ The host link must:
   full lane rate, so ``req_ready`` can stay low for about 0.5 ms or more,
 - meet the budgets above, clocked from the same ``core_clk`` tree.
 
-Reads take 261 cycles for an en-face slice, 133 for a B-scan and 517 for the surface map with
-``slice_ready`` held high. The surface map is served at two entries a cycle.
+With ``slice_ready`` held high, the first beat leaves 6 cycles after the accepting edge for an
+en-face slice or a B-scan and 7 cycles after it for the surface map. Reads then end at 261
+cycles for an en-face slice, 133 for a B-scan and 517 for the surface map, as measured by the
+testbench. The surface map is served at two entries a cycle.
 
 Hand-off
 --------
@@ -196,8 +207,8 @@ report     Gray pointer skew for each bus at ss and ff
 =========  ======================================================================================
 
 Every port path starts or ends at a register next to the pins and none passes through an
-SRAM, so the Liberty view does not rest on the SRAMs' typical-only timing. The block's internal timing
-does, and its SRAM figures are estimates.
+SRAM, so the Liberty view does not rest on the SRAMs' typical-only timing. The block's
+internal timing does, and its SRAM figures are estimates.
 
 Gray pointer skew report
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,17 +216,15 @@ Gray pointer skew report
 For each bit of a Gray pointer bus the report gives the data-path delay from the launching
 register's clock pin to the synchronizer's first-stage D pin, as the crossing bound counts it
 (clock latency ignored), with extracted parasitics. The spread is the longest bit less the
-shortest. Limits are 5.0 ns for the longest bit and 0.8 ns for the spread, at both corners.
+shortest. Each lane has two buses of 5 bits, the write pointer from lane to core and the read
+pointer from core to lane, so the report has 16 rows for the two corners.
 
-==================================  ===========  ==========  ===========  ==========
-Bus (5 bits each)                   ss longest   ss spread   ff longest   ff spread
-==================================  ===========  ==========  ===========  ==========
-lane 0 write pointer, lane to core  run NN       run NN      run NN       run NN
-lane 0 read pointer, core to lane   run NN       run NN      run NN       run NN
-lane 1 write pointer, lane to core  run NN       run NN      run NN       run NN
-lane 1 read pointer, core to lane   run NN       run NN      run NN       run NN
-lane 2 write pointer, lane to core  run NN       run NN      run NN       run NN
-lane 2 read pointer, core to lane   run NN       run NN      run NN       run NN
-lane 3 write pointer, lane to core  run NN       run NN      run NN       run NN
-lane 3 read pointer, core to lane   run NN       run NN      run NN       run NN
-==================================  ===========  ==========  ===========  ==========
+==============================  ============  ===============================================
+Figure                          Limit         Run 03
+==============================  ============  ===============================================
+rows within both limits                       16 of 16
+worst spread                    0.8 ns        0.355 ns, lane 2 read pointer at ss
+longest bit                     5.0 ns        1.093 ns
+==============================  ============  ===============================================
+
+The report of each release gives every bus at both corners.

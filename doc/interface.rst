@@ -64,25 +64,27 @@ frame of 1024 profiles and clear on all others. Idle words may come between prof
 inside one. A lane carries at least 17 words per profile, and lanes are at most 8 words
 apart.
 
-The aligner starts by holding a marker at the head of each lane buffer until all four heads
-show a marker. A lane whose sequence number is behind another lane's (by 1 to 31, modulo 64)
-drops its marker and the samples after it. While no profile is being passed, a lane whose
-head is a sample discards it. When all four markers agree, the four lanes form a group that
-pops in step, four samples a core cycle, profile after profile.
+The aligner pairs the lanes' markers and then pops the four lanes together, four samples a
+core cycle. The lanes that pop together form a group. Without a group, a marker that meets
+markers at all four heads is compared with them: a lane whose sequence number is behind
+another lane's (by 1 to 31, modulo 64) drops its marker and the samples after it, and equal
+numbers form a group of all four lanes. Otherwise the first lane to show a marker forms a
+group alone. A lane outside the group discards samples and joins at a marker slot that
+carries the sequence number the group expects there.
 
 The group passes every profile at the rate of its slowest lane. A profile is merged when all
-four lanes are in the group and their markers agree, and is skipped otherwise, so that a lost
-marker flag costs that profile alone. A lane that is reset, shows a marker where a sample
-is due because it lost words, or brings no sample for 4 core cycles inside a profile, leaves
-the group; it discards samples and rejoins at the next
-marker slot that carries the sequence number the group expects. At a marker slot the group
-waits for a missing lane at most 12 core cycles (8 words of skew and the synchronizers), and
-only for a lane that has shown it trails the group or while the group holds no backlog;
-otherwise it waits 2 cycles. After a profile passes unmerged four times in a row, or when no
-group lane shows a marker at a slot, every lane discards until its buffer has run empty and a
-new group is formed. A full lane buffer drops the incoming word and records an overflow for
-that lane. So no marker is held without limit, and a lane that lost its marker, went quiet or
-was reset cannot keep the other lanes' buffers full.
+four lanes are in the group and their markers agree, and is skipped (popped, not merged)
+otherwise, so that a lost marker flag costs that profile alone. A lane that is reset, shows
+a marker where a sample is due because it lost words, or brings no sample for 4 core cycles
+inside a profile leaves the group. At a marker slot the group waits at most 12 core cycles
+for a missing lane (8 words of skew and the synchronizers), and only for a lane that has
+shown it trails the group or while the group lanes hold no backlog; otherwise it waits 2
+cycles. A group lane that stays empty for 12 cycles at a slot leaves the group. When a fifth
+profile in a row would be skipped while no lane is in reset, or no group lane shows the
+expected marker at a slot, every lane discards until its buffer has run empty and a new
+group is formed. A full lane buffer drops the incoming word and records an overflow for that
+lane. So no marker is held without limit, and a lane that lost its marker, went quiet or was
+reset cannot keep the other lanes' buffers full.
 
 Requests
 --------

@@ -6,8 +6,9 @@ ASIC, one for each 32 x 32 quadrant of the sensor head. It receives four lanes o
 profiles from the deserializer PHY beside it, assembles a volume of 32 x 32 columns, finds
 the sample surface in each column, keeps the 16 depths that start at the surface, and serves
 en-face slices, B-scans and the surface map to the host link. It is built in sky130 with
-sky130_fd_sc_hd as one flat level, ``bottrop_vre``, of about 36,000 placed cells and nine
-SRAM macros, with an 80 MHz core clock.
+sky130_fd_sc_hd as one flat level, ``bottrop_vre``, with nine SRAM macros and an 80 MHz core
+clock. The plan put it at about 36,000 placed cells, and the block as built is well below
+that figure (see Size).
 
 What is seen at the ports (port list, lane word, request and status formats, responses,
 resets and errors) is specified in *BOTTROP-VRE interface*, which wins where the two
@@ -23,10 +24,10 @@ Data flow
 Unit               Clock       Job
 ================== =========== ===============================================================
 ``lane_rx`` (x4)   lane i,     input register at the pin, idle words dropped, elastic buffer
-                   core        of 16 words x 9 bits with 5-bit Gray pointers
-``lane_align``     core        pairs the four lanes' markers by sequence number and merges
-                               four samples a cycle
-``surface_detect`` core        stages each 64-sample profile in flops (two buffers), smooths
+                   core        of 16 words x 9 bits with 5-bit Gray pointers, head register
+``lane_align``     core        pairs the four lanes' markers by sequence number and passes
+                               profiles in step as a group, four samples a cycle
+``surface_detect`` core        stages each profile in flops (fill and hold buffers), smooths
                                and differentiates the searched samples, finds the surface
 ``flatten_shift``  core        keeps samples surface to surface+15 as four 32-bit words
 ``volume_write``   core        acquisition control, bank map and write sequence
@@ -61,74 +62,152 @@ It drops idle words, so only markers and samples are written into the buffer. Th
 holds 16 words of 9 bits in flops on the lane clock. Its write pointer crosses to the core
 and its read pointer to the lane as 5-bit Gray counts through two-stage synchronizers. A full
 buffer drops the incoming word and flips an overflow toggle, which reaches the core through
-a synchronizer.
+a synchronizer. Each lane domain holds 179 flops.
+
+On the core side a head register takes each word out of the storage as soon as the
+synchronized write pointer shows it. The only path from lane-clock storage into the core is
+then the read multiplexer in front of that register, and the aligner works on core-clock
+flops. The head register holds one word beyond the 16 of the storage.
 
 The depth follows from the skew that the buffer must absorb while the leading lane's marker
 waits at its head. Eight words at 72 MHz are 111 ns, or 8.9 core cycles. With up to one word
 of phase and about three words of pointer synchronization on top, the leading lane fills at
 most about 14 of its 16 entries. Note that the core drains a buffer at one word a cycle while
-0.9 words a cycle arrive, so a backlog shrinks by only 0.1 word a cycle.
+0.9 words a cycle arrive, so a backlog shrinks by only 0.1 word a cycle, and a buffer whose
+head is held fills about 15 cycles after the hold begins.
 
 Alignment and merge
 -------------------
 
-``lane_align`` works on the four buffer heads in the core clock. Between profiles it
-discards a sample at a head and holds a marker until all four heads show a marker. It then
-compares the sequence numbers modulo 64. A lane whose number is behind another lane's by 1
-to 31 drops its marker and discards up to its next marker. When all four agree, the four
-markers are popped together and the profile is merged in 16 lock-step pops, each taking one
-sample from each lane, so samples 4t to 4t+3 leave in the t-th pop. A cycle in which a head
-is empty is a bubble.
+``lane_align`` works on the four buffer heads in the core clock. The lanes that pop in step
+form a group, which passes one profile after another at the pace of its slowest lane. A
+profile is merged when all four lanes are in the group and their four markers carry the same
+sequence number. The four markers are then popped together and the profile leaves in 16
+pops, each taking one sample from each lane, so samples 4t to 4t+3 leave in the t-th pop. A
+cycle in which a member's head is empty is a bubble. A profile that the group cannot merge
+is passed without being merged (skipped), so that a lost marker flag or a missing lane costs
+that profile alone.
 
 Arrival time alone cannot pair the markers. With back-to-back 17-word profiles, a lane that
 is 8 words ahead shows its next marker 9 words (10.0 core cycles) before the other lanes'
 current one, against 8.9 cycles for a legitimate skew of 8 words. The difference is within
 the synchronizers' uncertainty of about a cycle on each lane, so the sequence number decides.
 
-A marker that has waited 24 core cycles without markers at all the other heads is dropped,
-and its lane discards up to its next marker. The limit is above the longest legitimate wait
-(8.9 cycles of skew plus about three cycles of phase and synchronizer uncertainty) and keeps
-a lane that lost its marker or was reset from holding the other lanes indefinitely. Note
-that a held marker's buffer fills about 15 cycles after the marker reaches the head, so the
-waiting lanes record an overflow before the limit is reached.
+A simpler aligner that holds each marker at its head up to a fixed limit locks up under
+back-to-back profiles, because a held lane fills in about 15 cycles, loses its next marker,
+and the lanes then keep waiting on each other (*BOTTROP-VRE design review*, row d). The group
+therefore waits only at marker slots and only for a bounded time, and breaks up when it keeps
+failing to merge.
 
-In lock-step, a lane reset or a marker at a head where a sample is expected cuts the profile
-short, and the aligner returns to the marker search.
+Forming the group
+~~~~~~~~~~~~~~~~~
+
+Without a group, a lane whose head is a sample discards it, and the first lane to show a
+marker starts a group of its own, which expects that marker's number at its slot. When all
+four heads show a marker in the same cycle, the numbers are compared modulo 64. A lane that
+is behind another by 1 to 31 drops its marker and the samples after it. When no lane is
+behind although the numbers differ (for example 32 apart), every lane drops its marker. The
+comparison is registered and used in the next cycle, which is safe because a head changes
+only when it is popped.
+
+A lane outside the group discards samples and holds a marker that carries the number the
+group expects next, and it joins the group at that slot. At a slot it may instead hold the
+marker after the expected one (it lost its flag for this slot), and the group then goes on
+without it. Any other marker is dropped. When all four heads show agreeing markers at a slot,
+the merge starts with every lane in the group.
+
+Marker slot
+~~~~~~~~~~~
+
+At a marker slot the group waits for a lane that has not shown its marker:
+
+- up to 12 core cycles for a lane that showed the marker of the profile the group was
+  passing, because it trails the group and will bring the next marker soon,
+- up to 12 core cycles for a lane whose buffer is empty while every member has run empty
+  since the last slot, so that the members hold no backlog (lanes idle between frames),
+- otherwise 2 cycles, which is as long as the compare of a full slot takes.
+
+Twelve cycles cover 8 words of skew (8.9 cycles) and the synchronizers. A wait for a lane
+that does not come leaves every member with extra backlog, which drains only at 0.1 word a
+cycle. A lane that discards samples at the slot has as likely passed its marker already, so
+it gets the short wait. The decision to skip is registered and carried out in the next cycle,
+while the members still stand at the slot, to keep it off the pop path.
+
+Leaving and breaking up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside a profile a member leaves the group when its lane is reset, when it shows a marker
+where a sample is due (it lost words), or when it brings no sample for 4 core cycles (its
+lane stopped). A lane word comes every 1.1 core cycles and the pointer synchronizer adds at
+most one cycle, so 4 cycles leave a margin for a running lane. A merged profile that loses a
+member after its first beat has left is cut short and reported to ``volume_write`` as an
+abort. At a slot, a member whose buffer stays empty for 12 cycles while another member shows
+its marker leaves as well. The lane that left discards up to its next marker and rejoins at a
+slot that carries the number the group expects.
+
+The group breaks up when no member shows the expected marker at a slot, or when, after four
+profiles in a row have been skipped with every lane out of reset, a fifth would be skipped.
+The lanes then stand at unknown places with unknown backlog, most often after an overflow.
+Every lane therefore discards all its words until each buffer has run empty at least once,
+which takes at most some 170 cycles at the core clock's rate margin, and a new group forms
+from there. So no marker is held without limit, and a lane that lost its marker, went quiet
+or was reset cannot keep the other lanes' buffers full.
+
+The merge outputs (beat, first beat, sequence number, F and abort) are registered.
 
 Surface detection
 -----------------
 
-``surface_detect`` stages each merged profile in one of two 64-sample flop buffers, so that
-one fills while the other is searched and shifted. For each searched index i from 0 to
-SEARCH_DEPTH-1, in parallel, it forms
+``surface_detect`` collects beats 0 to 14 of each merged profile in a fill buffer of 15
+words of 32 bits. When the last beat arrives and the volume takes the profile (see Writes),
+the fill buffer and the last beat are loaded together into a 64-sample hold buffer, which
+stays unchanged until the next profile is taken at least 16 cycles later. The search and the
+flattening shifter read the hold buffer while the next profile fills the fill buffer. Both
+buffers are flops behind clock gates.
+
+For each searched index i from 0 to SEARCH_DEPTH-1, in parallel, it forms
 
 - s[i] = x[i-1] + 2 x[i] + x[i+1] (10 bits),
 - g[i] = s[i+1] - s[i-1] (11 bits, signed),
 
-with samples below index 0 read as x[0]. The surface is the first i whose g[i] exceeds the
-programmed threshold, else the programmed default depth. The search reads samples up to
-x[SEARCH_DEPTH+1], at most x[49]. The comparison and the field widths are given in
-*BOTTROP-VRE interface*, section Detector.
+with samples below index 0 read as x[0], so s[-1] is 4 x[0]. The surface is the first i whose
+g[i] exceeds the programmed threshold, else the programmed default depth. The threshold is
+unsigned, and the test g[i] > t is made as s[i+1] - s[i-1] - (t + 1) >= 0 in 12 bits, where
+-(t + 1) is the complement of t, so no incrementer is needed. The search reads samples up to
+x[SEARCH_DEPTH+1], at most x[49]. The field widths are given in *BOTTROP-VRE interface*,
+section Detector.
 
-The kernel, the compares and the SEARCH_DEPTH-input priority encoder are split over
-registered stages of about eight logic levels each, which suits the slow corner at 80 MHz.
-The result is ready well within the 16 cycles in which the next profile fills the other
-buffer, and the staged profile is held until the shifter has read it.
+The search is split into registered stages to suit the slow corner at 80 MHz:
 
-SEARCH_DEPTH is the parameter that moves the size most. It is planned at 40 and may be set
-from 32 to 48 after the first synthesis, to bring the block nearest its planned size. A
-change of kernel would restate the cell estimate.
+#. the hold buffer, loaded at the take,
+#. the smoothed values s[0] to s[SEARCH_DEPTH],
+#. one comparison bit for each searched index,
+#. the first hit within each group of eight indices,
+#. the surface, taken from the first group with a hit, or the default depth.
+
+The surface is ready five cycles after the take, well within the 16 cycles before the next
+take.
+
+SEARCH_DEPTH is the parameter that moves the size most. It was planned at 40, with 32 to 48
+allowed after the first synthesis. At 40 the block synthesized to 10,359 cells (run 01), and
+each searched sample costs about 64 cells, so no setting in the range comes near the planned
+36,000 cells. SEARCH_DEPTH is set to 48, the end of the range nearest the plan. A change of
+kernel would restate the cell estimate.
 
 Flattening
 ----------
 
-``flatten_shift`` selects samples surface to surface+15 of the staged profile and delivers
+``flatten_shift`` selects samples surface to surface+15 of the held profile and delivers
 them as four 32-bit words. Word d holds depths 4d to 4d+3, with depth 4d+b in byte b. The
 surface is at most 48, so surface+15 is at most 63 and stays inside the profile.
 
-The selection is a byte shifter over 49 positions in six binary stages. Its select drives
-more than 20 loads, so it is registered once for each 32-bit group and the flow's repair
-splits it further by adding buffers. The fanout limit of 20 is not raised.
+The selection is made by three levels of 4:1 byte multiplexers, which shift by 16, 4 and 1
+times the matching two bits of the surface. The first two levels form one registered stage
+that keeps 19 bytes, and the last level the next stage, so the words are ready three cycles
+after the surface. Each select drives more than 20 loads, so it is registered once for each
+32-bit group that it steers (eight copies of surface[5:4], five of surface[3:2] and four of
+surface[1:0]), and the flow's repair splits it further by adding buffers. The fanout limit
+of 20 is not raised.
 
 Volume store and bank map
 -------------------------
@@ -157,38 +236,46 @@ along y       (13, 0 to 7, 0)      5 6 7 0 1 2 3 4  4, 20, 36 ... 116
 along depth   (13, 6, 0 to 3)      3 4 5 6          100 to 103
 ============  ===================  ===============  =================
 
-For x = 8 to 15 the address {6, 01, 0} is 6 x 16 + 1 x 4 + 0 = 100, shared by all eight
+For x = 8 to 15 the address {6, 01, 0} is 6 x 16 + 1 x 4 + 0 = 100, common to all eight
 words. Columns in an aligned group of eight along x share one address, and the four columns
 of a slice beat always lie in one such group, so a beat broadcasts a single address.
 
 Writes
 ------
 
-Each merged profile gives four words and one surface entry. ``volume_write`` puts the four
-words on four consecutive cycles onto one 32-bit write bus that reaches all eight banks, and
-selects the bank by its chip select. It then writes the surface entry. All writes use port
-0 with the write mask all ones. Five write cycles per profile against at least 17 cycles
-between merged profiles leaves the write path idle most of the time.
+A profile is taken when its last beat is merged, provided that no early end occurs in that
+cycle and the volume is either acquiring or armed with F on the profile. Each taken profile
+gives four words and one surface entry. ``volume_write`` puts the four words on four
+consecutive cycles onto one 32-bit write bus that reaches all eight banks, and selects the
+bank by its chip select. It then writes the surface entry. All writes use port 0 with the
+write mask all ones. The words leave the shifter eight cycles after the take, and the
+surface entry is issued 13 cycles after it, so a profile's writes are done before the next
+profile can be taken.
 
 ``volume_write`` also counts profiles, checks the sequence number and F, and ends the volume
 after the 1024th profile is written. The early ends (lane overflow, lane reset, sequence
 break, frame error and timeout) and what the status word shows are given in *BOTTROP-VRE
-interface*, section Volume. The timeout of 4096 core cycles (51.2 us) is about 217 profile
-times, far above any gap of a running PHY. A volume ends at the first cause. The causes seen
-up to and including the cycle in which it ends are recorded, and later events are not.
+interface*, section Volume. A profile cut short by the aligner counts as a sequence break,
+which covers a lane that stops inside a profile. The timeout of 4096 core cycles (51.2 us)
+counts from the arming or the last whole profile and is about 217 profile times, far above
+any gap of a running PHY. A volume ends at the first cause. The causes seen up to and
+including the cycle in which it ends are recorded, and later events are not. After the end
+the volume waits until the writes of a profile already taken are done, and only then is
+``req_ready`` raised.
 
 Reads
 -----
 
 Because acquisition and readout do not overlap, the banks are read on port 0 as well, and
 the pins in use sit on one face of each bank. Port 1 of each bank is tied off (``csb1``
-high, ``clk1`` low, ``addr1`` low). The surface map is written on port 0 and read on both
-ports.
+high, ``clk1`` low, ``addr1`` low). One address bus serves all eight banks, taking the write
+address during a write and the read address otherwise. The surface map is written on port 0
+and read on both ports.
 
 The macros capture their inputs on the rising edge and give read data after the falling
 edge. In the kit's model the data goes unknown again 1 ns after the next rising edge, even
-without a read. Each bank's output is therefore gated by a registered enable before it is
-combined, and the read register captures on the rising edge after the read.
+without a read. Each byte of each bank's output is therefore gated by a registered enable
+before it is combined, and the read register captures on the rising edge after the read.
 
 Read orders
 ~~~~~~~~~~~
@@ -198,8 +285,8 @@ Read orders
   so the address is broadcast.
 - ``BSCAN`` y: 128 beats, depth row by depth row, each row x = 0 to 31 in eight beats, on the
   same datapath with d and the byte taken from z = t div 8.
-- ``SURFACE``: entries 4t to 4t+3 in beat t. Even entries are read on port 0 and odd ones on
-  port 1, two a cycle, so a beat takes two cycles and the map takes 512 cycles.
+- ``SURFACE``: entries 4t to 4t+3 in beat t. Read s takes entry 2s on port 0 and entry 2s+1
+  on port 1, so a beat takes two reads and the map takes 512 cycles.
 
 Two entries a cycle is the most that one 1024 x 8 memory with two ports can give. The
 requirement of four voxels a cycle is therefore met by the en-face slices and B-scans only,
@@ -212,9 +299,11 @@ Bank b drives byte (z mod 4) of its word onto slot b mod 4, gated by its registe
 Banks b and b+4 share a slot through an AND-OR, which stays local because bank b+4 is placed
 under bank b. The 32-bit read register sits at the centre of the macro channel and captures
 on the rising edge after the read, half a cycle after the macros drive data on the falling
-edge. The rotate stage, exactly one cycle, puts the slots into x order, taking byte k of the
-beat from slot (x0 + y + d + k) mod 4. Its select, like the shifter's, is registered for
-each 32-bit group and split further by the flow.
+edge. It is split into two 16-bit halves (slots 0 and 1, slots 2 and 3) with their own
+clock gates, so that a surface beat can fill one half on each of its two reads. The rotate
+stage, exactly one cycle, puts the slots into x order, taking byte k of the beat from slot
+(x0 + y + d + k) mod 4. Its 2-bit select steers one 32-bit group, so it is registered once,
+and the flow's repair splits it like the shifter's.
 
 For ``ENFACE`` z = 6, beat t = 11 reads row y = 1, x = 12 to 15, word d = 1, byte 2. The banks
 are 6, 7, 0 and 1 at the broadcast address {1, 01, 1} = 21, on slots 2, 3, 0 and 1, and the
@@ -230,21 +319,22 @@ Edges are counted from the rising edge of ``core_clk`` that accepts the request,
 Edge  ``ENFACE`` and ``BSCAN``                      ``SURFACE``
 ====  ============================================  ============================================
 0     request accepted into the request register    request accepted into the request register
-1     decoded, first address and enables            decoded, first address pair registered
+1     decoded, first address and bank selects       decoded, first address pair registered
       registered
-2     banks capture the address, data after the     map captures entries 0 and 1
-      falling edge
+2     banks capture the address, byte enables       map captures entries 0 and 1
+      registered, data after the falling edge
 3     read register                                 bytes 0 and 1 of the read register take
                                                     entries 0 and 1, map captures entries 2
                                                     and 3
 4     rotate register                               bytes 2 and 3 take entries 2 and 3
-5     output FIFO head drives ``slice_valid``       rotate register
-6     first beat transferred                        output FIFO head drives ``slice_valid``
+5     output register drives ``slice_valid``        rotate register
+6     first beat transferred                        output register drives ``slice_valid``
 7                                                   first beat transferred
 ====  ============================================  ============================================
 
-The output FIFO holds at least eight beats, and the sequencer issues a read only when its
-beat will find room, so ``slice_ready`` can stall a response at any beat without loss.
+The output register is the head of an output FIFO with eight more entries behind it. The
+sequencer issues a beat only against a credit, nine in all, and the credit returns when the
+beat leaves the port, so ``slice_ready`` can stall a response at any beat without loss.
 
 Throughput
 ----------
@@ -254,18 +344,23 @@ profile every 16 cycles without back-pressure. The lanes bring at most one profi
 words, which at 72 MHz is 236 ns or 18.9 core cycles, so the write path is not the limit.
 A volume of 1024 back-to-back profiles takes about 19,340 core cycles (242 us).
 
-The bench reports these figures in its workload run, with ``slice_ready`` held high.
+The bench reports these figures in its workload run, with ``slice_ready`` held high. The
+measured column is the bench on commit 634d2b4.
 
-=======================  =============================================  =========  =====
-Figure                   Counted                                        By design  Limit
-=======================  =============================================  =========  =====
-``first_voxel_cycles``   accepting edge to the first beat, worst of     7          7
+=======================  =============================================  =========  ========  =====
+Figure                   Counted                                        By design  Measured  Limit
+=======================  =============================================  =========  ========  =====
+``first_voxel_cycles``   accepting edge to the first beat, worst of     7          7         7
                          ``ENFACE``, ``BSCAN`` and ``SURFACE``
-``enface_cycles``        accepting edge to the last beat of ``ENFACE``  261        262
-``bscan_cycles``         accepting edge to the last beat of ``BSCAN``   133        134
-surface map              accepting edge to the last beat of             517        none
-                         ``SURFACE``, printed only
-=======================  =============================================  =========  =====
+``enface_cycles``        accepting edge to the last beat of ``ENFACE``  261        261       262
+``bscan_cycles``         accepting edge to the last beat of ``BSCAN``   133        133       134
+``surface_cycles``       accepting edge to the last beat of             517        517       none
+                         ``SURFACE``
+=======================  =============================================  =========  ========  =====
+
+The first beat of ``ENFACE`` and ``BSCAN`` left at 6 cycles and that of ``SURFACE`` at 7. The
+workload run also measured 19,503 cycles (``volume_cycles``) from the accepted ``ARM`` to the
+end of a whole volume, which includes the wait for the first profile with F.
 
 Note that the first-voxel figure has no margin. Any added register on the read path of the
 surface map breaks it.
@@ -289,8 +384,9 @@ Clocks and crossings
    * - ``lane_clk0`` to ``lane_clk3``
      - ``lane_clk[0]`` to ``lane_clk[3]``
      - 13.889 ns
-     - at most 3.0 ns (1.5 ns planned), 0.5 ns
-     - lane i's input register, buffer storage and write pointer, about 170 flops
+     - at most 3.0 ns, 0.5 ns
+     - lane i's input register, buffer storage, write pointer and lane-side synchronizers,
+       179 flops
 
 The four lane clocks share one frequency with unrelated phases, and each is asynchronous to
 the others and to ``core_clk``. The lane trees are kept short because the PHY's data can
@@ -300,7 +396,8 @@ Each lane has these crossings:
 
 - the write pointer, 5-bit Gray, lane to core,
 - the read pointer, 5-bit Gray, core to lane,
-- the buffer storage, read by the core under the synchronized write pointer,
+- the buffer storage, read into the core's head register under the synchronized write
+  pointer,
 - the overflow toggle, lane to core,
 - ``lane_rst_n[i]``, into a synchronizer in the lane domain and another in the core domain,
 - the release of ``core_rst_n``, through a reset synchronizer in each domain.
@@ -310,8 +407,9 @@ Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most 5
 Gray pointer bits are launched from registers and captured by the synchronizer's first
 stage with no logic between, and the bits of a bus are placed side by side, so that their
 arrivals spread by at most 0.8 ns and the longest takes at most 5.0 ns at both corners. The
-storage read is safe because a word is written at least a core cycle before the synchronized
-pointer exposes it, and its 5.0 ns bound keeps that margin.
+storage read is safe because the head register takes a word only after the write pointer
+that covers it has passed its synchronizer, at least two core cycles after the lane clock
+wrote it, and the 5.0 ns bound keeps that margin.
 
 Resets
 ------
@@ -326,9 +424,10 @@ Reset              Effect                                            Release
                    the buffer pointers.                              and in each lane domain
 ``lane_rst_n[i]``  clears no register. On the lane side it stops     two-stage synchronizer in
                    writes into lane i's buffer and the pointer       lane i's domain and in the
-                   holds. On the core side the buffer is read empty  core domain
-                   in Gray steps, the aligner drops a profile in
-                   progress, and an armed or acquiring volume ends
+                   holds. On the core side the head is hidden and    core domain
+                   the buffer is read empty in Gray steps. Lane i
+                   leaves the group, a profile in progress is cut
+                   short, and an armed or acquiring volume ends
                    with ``lane_reset[i]``.
 =================  ================================================  ===========================
 
@@ -352,10 +451,16 @@ Mode        ``test_mode``    ``scan_en``   Clocks
 
 In ``shift`` a ``clock_mux`` puts ``core_clk`` onto each lane root, each reset synchronizer
 is bypassed so that ``core_rst_n`` resets directly, and the clock gates pass the clock
-through their SCE pin. There are eight chains, one for each lane domain and four balanced
-core chains, with scan flops with and without reset. They are stitched by location after the
-first global placement, and no chain ends on a synchronizer's first stage. ``scan_out`` is
-driven low in the RTL until the chains are stitched.
+through their SCE pin. Every flop is a scan flop, with or without reset. There are eight
+chains, stitched by location after the first global placement:
+
+- chains 0 to 3 hold the flops of lanes 0 to 3, 179 each,
+- chains 4 to 7 hold the core flops, cut into four bands from south to north, of 701, 702,
+  701 and 702 flops.
+
+No chain ends on a synchronizer's first stage. ``scan_out`` is driven low in the RTL, and the
+stitching replaces that tie with the chain ends. ``scan_en`` gets its own buffer tree, with a
+fanout of at most 18 in run 03.
 
 In ``shift`` both ends of each crossing are on ``core_clk``, through trees of different
 insertion, and a scan flop's D checks stay live whatever SCE is. We therefore write the
@@ -363,17 +468,18 @@ crossing exceptions from and to the crossing registers rather than between clock
 they hold in both modes. The reason is that no chain crosses a domain and D is not sampled
 while ``scan_en`` is 1, and the scan shift simulation asserts it.
 
-The scan ports are budgeted against ``core_clk`` in ``shift`` only, a fifth of the period
-on each side for the tester. In ``func``, ``test_mode`` and ``scan_en`` are held at 0.
+The scan ports take a fifth of the core clock period on each side for the tester, in both
+modes. In ``func`` the ports of chains 0 to 3 are timed on their own lane clocks, since their
+flops are, and ``test_mode`` and ``scan_en`` are held at 0.
 
-==============  ==================================
-Port            Budget in ``shift`` (50 ns)
-==============  ==================================
-``scan_in``     input delay 0 to 10.0 ns
-``scan_en``     input delay 0 to 10.0 ns
-``scan_out``    output delay 0 to 10.0 ns
-``test_mode``   held at 1
-==============  ==================================
+==============  ==================================  ==================================
+Port            Budget in ``shift`` (50 ns)         Budget in ``func`` (12.5 ns)
+==============  ==================================  ==================================
+``scan_in``     input delay 0 to 10.0 ns            input delay 0 to 2.5 ns
+``scan_en``     input delay 0 to 10.0 ns            held at 0
+``scan_out``    output delay 0 to 10.0 ns           output delay 0 to 2.5 ns
+``test_mode``   held at 1                           held at 0
+==============  ==================================  ==================================
 
 A capture cycle (``test_mode`` 1, ``scan_en`` 0) is not a timed mode of this block. Its
 patterns must mask the registers that capture from another domain, which means the
@@ -385,34 +491,60 @@ Floorplan
 The core is a 2:1 rectangle sized for 46% starting utilization from the synthesized cell
 area and the macro area, rounded to whole rows (2.72 um) and sites (0.46 um). The die adds
 10.58 um at each side and 5.44 um at top and bottom, so it keeps the 2:1 shape. The macro
-sizes are those of the kit's LEF views.
+sizes are those of the kit's LEF views. The block's sizes below are those of run 02, the
+placement of commit 634d2b4 at SEARCH_DEPTH 48.
 
-=========================  ===============================================  ======================
-Item                       Derivation                                       Size
-=========================  ===============================================  ======================
-512 x 32 bank              LEF                                              683.1 x 416.54 um,
-                                                                            0.2845 mm2
-1024 x 8 surface map       LEF                                              455.3 x 446.46 um,
-                                                                            0.2033 mm2
-macro area                 8 x 0.2845 + 0.2033                              2.480 mm2
-cell area                  first synthesis                                  (figure from run NN)
-core area                  (2.480 mm2 + cell area) / 0.46                   (figure from run NN)
-core width W               square root of (2 x core area)                   (figure from run NN)
-core height H              W / 2                                            (figure from run NN)
-corridor                   W - 4 x 683.1 - 2 x 60 - 2 x 40 = W - 2,932.4    (figure from run NN)
-southern band              H - 40 - 2 x 416.54 - 120 = H - 993.1            (figure from run NN)
-rows under the map         H - 993.1 - 60 - 446.46 = H - 1,499.6, at        (figure from run NN)
-                           least 60 um
-crossbar reach             W / 2 - 40 - 153.2 + 60, from the farthest       (figure from run NN),
-                           ``dout0`` pin of an outer bank to the channel    1,650 um budgeted
-                           centre
-=========================  ===============================================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
 
-For orientation, 0.25 mm2 of cells gives a core of 3,445 x 1,723 um, a corridor of 513 um,
-223 um of rows under the map and a reach of 1,590 um, and 0.30 mm2 gives 3,476 x 1,738 um,
-a corridor of 544 um, 239 um under the map and a reach of 1,605 um. The farthest ``dout0`` pin of an outer bank is 153.2 um from its outer
-edge in the orientations below. The corridor is derived from the width and not fixed, since
-a fixed one stops fitting when the cell area comes out smaller.
+   * - Item
+     - Derivation
+     - Size
+   * - 512 x 32 bank
+     - LEF
+     - 683.1 x 416.54 um, 0.2845 mm2
+   * - 1024 x 8 surface map
+     - LEF
+     - 455.3 x 446.46 um, 0.2033 mm2
+   * - macro area
+     - 8 x 0.2845 + 0.2033
+     - 2.480 mm2
+   * - core W x H
+     - (macro area + synthesized cell area) / 0.46, as a 2:1 rectangle on the row and site
+       grid
+     - 3372.72 x 1686.40 um (620 rows of 7,332 sites), 5.688 mm2
+   * - starting utilization
+     - cells and macros over the core area
+     - 46.04%
+   * - die
+     - W + 2 x 10.58, H + 2 x 5.44
+     - 3393.88 x 1697.28 um
+   * - north margin
+     - 40 um, moved down to the 6.9 um grid
+     - 41.9 um
+   * - channel
+     - 120 um, moved down to the 6.9 um grid
+     - 121.7 um
+   * - corridor
+     - W - 4 x 683.1 - 2 x 60 - 2 x 40 = W - 2,932.4
+     - 440.3 um
+   * - southern band
+     - H - north margin - 2 x 416.54 - channel
+     - 689.7 um
+   * - rows under the map
+     - southern band - gap above the map (60 um, moved down to the grid, 66.5 um) - 446.46,
+       at least 60 um
+     - 176.8 um
+   * - crossbar reach
+     - W / 2 - 40 - 153.2 + 60, from the farthest ``dout0`` pin of an outer bank to the
+       channel centre
+     - 1,553 um, 1,650 um budgeted
+
+The farthest ``dout0`` pin of an outer bank is 153.2 um from its outer edge in the
+orientations below. The corridor is derived from the width and not fixed, since a fixed one
+stops fitting when the cell area comes out smaller. After the clock tree, repair and routing
+(run 03) the utilization is 47.9%.
 
 Pins
 ~~~~
@@ -427,21 +559,23 @@ Macros
 ~~~~~~
 
 The banks stand in two rows of four along the north edge, facing each other across a
-horizontal channel of 120 um. The north row holds banks 0 to 3 from west to east, and bank
-b+4 is placed under bank b. The port-0 data pins (``din0``, ``dout0``, ``wmask0``) lie on one
-long face of the macro, and the port-0 address, select and clock pins on a side edge within
-185 um of that face. The north row is therefore MY in the west half and R0 in the east half,
-and the south row R180 in the west half and MX in the east half. The data pins then face the
-channel, and the address and control pins of the inner banks point at the centre.
+horizontal channel of at least 120 um. The north row holds banks 0 to 3 from west to east,
+and bank b+4 is placed under bank b. The port-0 data pins (``din0``, ``dout0``, ``wmask0``)
+lie on one long face of the macro, and the port-0 address, select and clock pins on a side
+edge within 185 um of that face. The north row is therefore MY in the west half and R0 in the
+east half, and the south row R180 in the west half and MX in the east half. The data pins
+then face the channel, and the address and control pins of the inner banks point at the
+centre.
 
 Banks are 60 um apart and at least 40 um from the core edges, which leaves tapped rows for
 the port-1 ties. The top edge of each row is aligned to a 6.9 um grid that the router needs,
-so the north margin can grow by up to 6.9 um. The south row leaves a corridor at the centre of width W - 2,932.4 um, through which
-write data rises, read data falls and the core clock trunk runs.
+so the north margin and the channel can each grow by up to 6.9 um. The south row leaves a
+corridor at the centre of width W - 2,932.4 um, through which write data rises, read data
+falls and the core clock trunk runs.
 
-The surface map sits in the southern band at the east side of the corridor's foot, 60 um
-under the south row, with rows on all sides because both its ports are used. Its port-0 data
-pins face the south edge and its controls the corridor.
+The surface map sits in the southern band at the east side of the corridor's foot, at least
+60 um under the south row, with rows on all sides because both its ports are used. Its
+port-0 data pins face the south edge and its controls the corridor.
 
 Logic
 ~~~~~
@@ -449,6 +583,8 @@ Logic
 The southern band holds the lane receivers directly above their pins in placement regions,
 then the merge, detector and shifter under the corridor, and the packet port and output FIFO
 above their pins. The read sequencer, crossbar and read register are in the channel centre.
+Each lane region is as wide as the lane's share of the south edge and is filled to a density
+of 0.3, because 0.5 overflowed the routing at the lane pins.
 
 Clock structure
 ---------------
@@ -460,9 +596,24 @@ macro clock pins against the read register, because that skew comes straight out
 half-cycle read path.
 
 Each lane root starts at its ``clock_mux`` next to the lane's pins and serves only the lane's
-region above them, about 170 flops, with about 1.5 ns of insertion planned against the limit
-of 3.0 ns. Clock gates (``clock_gate`` on sky130_fd_sc_hd__sdlclkp) gate the staging buffers,
-the detector pipeline and the read path by their enables.
+region above them, 179 flops, against the limit of 3.0 ns. Clock gates (``clock_gate`` on
+sky130_fd_sc_hd__sdlclkp) gate the staging buffers, the detector pipeline, the shifter, the
+read path and the output FIFO by their enables, 31 gates in all.
+
+The trees are built balanced, with the tree builder's skew bound at 0 so that it spends no
+skew on timing, and with leaf clusters of at most 60 um, because wider leaves in the crowded
+lane regions came out late once routed. Run 03 measured them on the routed database with
+extracted parasitics, with the macro clock pins counted in ``core_clk``:
+
+=====================  ===========================  ===========================  ===============
+Clock                  Insertion, skew at ss        Insertion, skew at ff        Limit
+=====================  ===========================  ===========================  ===============
+``core_clk``           3.045 ns, 0.412 ns           1.096 ns, 0.127 ns           3.5 ns, 0.7 ns
+each lane clock        1.17 to 1.33 ns, 0.04 to     0.43 to 0.49 ns, at most     3.0 ns, 0.5 ns
+                       0.14 ns                      0.05 ns
+=====================  ===========================  ===========================  ===============
+
+The lane trees stay below the 1.9 ns that lane input hold allows.
 
 Timing plan at the slow corner
 ------------------------------
@@ -501,6 +652,47 @@ about 1.5 ns of the 5.90 ns for skew.
 The view also puts a 0.04 ns slew limit on the address and mask pins, which no cell meets.
 Those pins are listed as macro pin limits in the sign-off configuration and held to the SDC's
 slew limit, and the flow reads a run-time copy of the view without the limit.
+
+Results
+~~~~~~~
+
+Run 02 is the placement of commit 634d2b4 with ideal clocks. Run 03 is the routed flow of
+commit 28f8b09, and its figures come from the flow's own timer and reports. The sign-off run,
+which has not been made yet, is to confirm them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Check
+     - Run
+     - Result
+   * - setup, ``func``, ss
+     - 02, placed
+     - ``core_clk`` +1.02 ns, lane clocks +4.72 to +5.23 ns, crossing bounds +0.78 ns
+   * - hold, ``func``, ff
+     - 02, placed
+     - +0.093 ns, before hold repair
+   * - setup, ``func``
+     - 03, routed
+     - +0.94 ns at ss, +3.83 ns at ff
+   * - hold, ``func``
+     - 03, routed
+     - +0.34 ns at ss, +0.09 ns at ff
+   * - setup and hold, ``shift``
+     - 03, routed
+     - met at ss and ff
+   * - Gray pointer buses
+     - 03, routed
+     - all 16 bus and corner rows within the limits, worst spread 0.355 ns (lane 2 read
+       pointer, ss), longest bit 1.093 ns
+   * - routing
+     - 03, routed
+     - no router DRC and no antenna violation after detailed routing
+
+The worst placed core path in run 02 ran 25 cells through the aligner's slot and pop decision
+into a lane's read pointer, and the worst crossing bound was the storage read into the head
+register.
 
 Power and IR drop
 -----------------
@@ -544,53 +736,113 @@ macros.
    * - cells, from the workload
      -
      -
-     - (figure from run NN)
+     - from the sign-off run
 
 The macros alone draw about 40 mA from the 1.80 V rail. The Liberty figures are typical-only
-estimates.
+estimates. The cells' power at the workload and the static drop on each rail come from the
+sign-off run, which has not been made yet.
 
 Size
 ----
 
-The planned size is about 36,000 placed cells, and all cell counts are estimates. The
-listed units come to roughly 15,000 to 18,000 placed cells with about 3,600 flops, about half
-the planned figure. The first synthesis counts the cells (figure from run NN), SEARCH_DEPTH
-is then set within 32 to 48 to come nearest, and if the block is still off, the planned size
-is corrected. Nothing is padded or cut to reach a size.
+The plan put the block at about 36,000 placed cells, and all cell counts are estimates. The
+plan's own estimate for its units was 15,000 to 18,000 placed cells with about 3,600 flops,
+about half that figure. The block as built lands at the low end of that estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - Count
+     - Run
+     - Cells
+   * - synthesized, SEARCH_DEPTH 40
+     - 01
+     - 10,359 (3,373 registers)
+   * - synthesized, SEARCH_DEPTH 48
+     - 02
+     - 11,001 (3,522 registers)
+   * - placed, before the clock tree
+     - 02
+     - 14,626 (2,233 buffers, 2,194 inverters) and 40,234 tap cells
+   * - placed, routed database
+     - 03
+     - 15,756 and 9 macros
+
+The routed count is made up of 3,522 scan flops, 6,508 logic cells, 2,648 buffers, 2,890
+inverters, 31 clock gates, 129 tie cells and 28 diodes. SEARCH_DEPTH is already at the end of
+its range, so the gap to the planned 36,000 cells stays an open item. Nothing is padded or
+cut to reach a size.
 
 Verification
 ------------
 
 The self-checking testbench and its reference model are written from this specification and
-*BOTTROP-VRE interface*, independently of the RTL. Its runs:
+*BOTTROP-VRE interface*, independently of the RTL. The bench has nine tests, run as 12 runs
+with the seeds below.
 
-======================  ========================================================================
-Run                     Case
-======================  ========================================================================
-``+test=workload``      sustained acquisition and readout of ENFACE, BSCAN and SURFACE with
-                        ``slice_ready`` high, read-back against the model, the figures above,
-                        and the activity for power
-``+test=skew``          back-to-back numbered profiles, skew swept 0 to 8 words at random
-                        phases and ppm, arming at random moments, and skew beyond the buffer
-``+test=lane_reset``    lane resets shorter and longer than a profile, in mid-volume and at
-                        random phases, a profile starting in the first lane cycle after the
-                        release, then the next volume
-``+test=lost_marker``   a marker with its flag cleared in mid-volume, then the next volume
-``+test=collide``       ``ARM`` and a slice request on consecutive cycles
-``+test=reset``         core reset alone in mid-traffic, and a request in the first cycle
-                        after its release
-``+test=timeout``       lanes quiet during acquisition
-``+test=stall``         ``slice_ready`` low at random beats
-``+test=frame``         arming mid-frame, and F on a profile other than the first
-======================  ========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
 
-Each early end but the timeout must show ``error`` with its cause within a profile time, and
-the next volume must be correct. For a lost marker the waiting lanes may overflow before the
-break is seen, so the bench accepts ``lane_overflow`` on the other lanes,
-``sequence_break``, or both.
+   * - Test
+     - Seeds
+     - Case
+   * - ``workload``
+     - 1
+     - a whole volume at 5 to 8 words of skew, read back in full, with ``ENFACE``, ``BSCAN``
+       and ``SURFACE`` timed with ``slice_ready`` high. It prints the figures above and gives
+       the activity for power.
+   * - ``skew``
+     - 1, 2
+     - profiles whose samples carry the profile number, lane clocks at random phases and
+       within about 430 ppm, skew swept 0 to 8 words with two volumes at each step armed at
+       random moments, and one lane leading by 14 to 16 words in mid-volume
+   * - ``errors``
+     - 1, 2
+     - in mid-volume, a lane reset shorter and one longer than a profile, a marker sent
+       without its flag, and one lane leading by 15 words or more, then a whole volume
+   * - ``arm_collide``
+     - 1
+     - ``ARM`` and a slice or ``STATUS`` request on consecutive cycles, in both orders
+   * - ``lane_resets``
+     - 1, 2
+     - lane resets of 60 to 700 ns at random phases in mid-volume and during readout, in one
+       trial on two lanes at once, each followed by a correct volume
+   * - ``resets``
+     - 1
+     - a core reset during readout, during acquisition and while idle, and a lane reset alone
+       during readout, each followed by a request in the first cycle after the release
+   * - ``quiet``
+     - 1
+     - armed with idle lanes, lane clocks stopped inside a profile, the head falling silent,
+       and the head silent with the lane clocks stopped, then a correct volume
+   * - ``frame_restart``
+     - 1
+     - a lane reset just before the last profile of a frame, then a new frame whose first
+       profile must start the volume
+   * - ``stalls``
+     - 1
+     - an unknown opcode before ``ARM``, an ``ARM`` with reserved bits set and a default depth
+       above 48, and 30 random back-to-back requests with ``slice_ready`` low 20 to 70% of
+       the time
+
+Each early end but the timeout must show ``error`` with its cause within 40 core cycles of
+the fault, and the next volume must be correct. For a lost marker the waiting lanes may
+overflow before the break is seen, so the bench accepts ``lane_overflow`` on the other lanes,
+``sequence_break``, or both. A lane reset may add ``sequence_break`` to ``lane_reset``. A lane
+that stops inside a profile must end the volume with ``sequence_break``, and lanes that go
+quiet must end it with ``timeout``, 4096 to 4144 cycles after the last whole profile.
+
+On commit 634d2b4 all 12 runs pass in the sign-off's bench check, and its mutant check
+passes. The runs on the synthesized and final netlists belong to the sign-off run and have not
+been made yet.
 
 Beside the sign-off, the project's own checks are a scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after reset, the
 per-bus Gray pointer skew report at both corners, clock insertion and skew for each clock,
 and a floorplan check (outline, utilization, pin sides and order, macro orientation,
-keep-outs, layers and chains). Results are kept in the run records and the review table.
+keep-outs, layers and chains). The floorplan check passed in run 02, before the chains were
+stitched, and the clock and Gray pointer checks passed in run 03. The scan shift and
+four-state simulations have no recorded result yet. Results are kept in the run records and
+the review table.
