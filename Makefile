@@ -151,3 +151,4 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 include verify.mk
 include scan.mk
+include handoff.mk
