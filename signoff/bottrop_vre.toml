@@ -107,3 +107,9 @@ scheme = "qualified"
 from = ["u_lane_rx*.storage"]
 to = ["u_lane_rx*.head_word"]
 reason = "buffer words are read into the head register only after the write pointer that covers them has passed its synchronizer, so they are stable when taken"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["req_data[10]", "req_data[11]", "req_data[12]", "req_data[13]", "req_data[14]", "req_data[15]", "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[26]", "req_data[27]"]
+reason = "reserved bits of the request word, which the interface specification says are ignored"
