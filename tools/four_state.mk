@@ -1,0 +1,11 @@
+# FOUR-STATE SIMULATION
+# scripts/four_state.sh writes the file list and reads the log. The kit's cell models compile
+# without timing only with FUNCTIONAL defined and UNIT_DELAY empty.
+include tools/tools.mk
+
+FOUR_STATE_TOP := four_state_tb
+FOUR_STATE_OPTIONS := --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --seed 1
+
+.PHONY: four-state
+four-state:
+	$(SIM) sim -f $(FILE_LIST) --top $(FOUR_STATE_TOP) $(FOUR_STATE_OPTIONS) > $(LOG) 2>&1
