@@ -45,7 +45,7 @@
       "+test=errors +seed=2",
       "+test=arm_collide",
       "+test=lane_resets",
-      "+test=lane_resets +seed=2",
+      "+test=lane_resets +seed=2 +lost_marker_span=8",
       "+test=resets",
       "+test=quiet",
       "+test=frame_restart",

@@ -169,3 +169,14 @@ from the flow's own timer and reports and are still to be confirmed by the sign-
        slot is bounded (12 core cycles, else 2), and after repeated profiles pass unmerged
        every lane discards until its buffer has run empty and a new group forms.
      - ``errors``, ``lane_resets`` and ``frame_restart``. Run.
+   * - e
+     - With the group aligner and 16-entry buffers, a lane that goes quiet while the others
+       stream, or a lost marker flag shortly after a late lane rejoins, still overflows the
+       other lanes: the group's 12-cycle wait adds about 11 words to a backlog of up to 14.
+       A skew past the buffer could also leave the volume waiting for the 4096-cycle timeout.
+     - serious
+     - Lane buffers of 32 words with 6-bit Gray pointers, and a profile that the aligner
+       passes unmerged while acquiring ends the volume with ``sequence_break``.
+     - ``quiet`` (one lane quiet while the others stream), ``lane_resets`` (a lost marker
+       four profiles after a late lane's reset), ``skew`` and ``errors`` (34 to 36 words of
+       skew). Run.

@@ -82,8 +82,8 @@ shown it trails the group or while the group lanes hold no backlog; otherwise it
 cycles. A group lane that stays empty for 12 cycles at a slot leaves the group. When a fifth
 profile in a row would be skipped while no lane is in reset, or no group lane shows the
 expected marker at a slot, every lane discards until its buffer has run empty and a new
-group is formed. A full lane buffer drops the incoming word and records an overflow for that
-lane. So no marker is held without limit, and a lane that lost its marker, went quiet or was
+group is formed. Each lane buffer holds 32 words, and a head register one more. A full lane
+buffer drops the incoming word and records an overflow for that lane. So no marker is held without limit, and a lane that lost its marker, went quiet or was
 reset cannot keep the other lanes' buffers full.
 
 Requests
@@ -142,7 +142,8 @@ Cause               Condition
 ``lane_reset``      A lane reset was seen (one bit a lane)
 ``sequence_break``  A profile's sequence number is not the previous one plus 1, or a
                     profile was cut short (a lane reset, lost words, or a lane that
-                    stopped inside it) while armed or acquiring
+                    stopped inside it) while armed or acquiring, or the aligner passed
+                    a profile unmerged or broke up its group while acquiring
 ``frame_error``     F set on a profile other than profile 0 of the volume
 ``timeout``         No complete profile merged for 4096 core cycles
 ==================  ==============================================================

@@ -24,7 +24,7 @@ Data flow
 Unit               Clock       Job
 ================== =========== ===============================================================
 ``lane_rx`` (x4)   lane i,     input register at the pin, idle words dropped, elastic buffer
-                   core        of 16 words x 9 bits with 5-bit Gray pointers, head register
+                   core        of 32 words x 9 bits with 6-bit Gray pointers, head register
 ``lane_align``     core        pairs the four lanes' markers by sequence number and passes
                                profiles in step as a group, four samples a cycle
 ``surface_detect`` core        stages each profile in flops (fill and hold buffers), smooths
@@ -59,20 +59,24 @@ first profile of each frame of 1024 profiles. Idle words may come between profil
 
 The input register of each lane is placed at the lane's pins and clocked by the lane clock.
 It drops idle words, so only markers and samples are written into the buffer. The buffer
-holds 16 words of 9 bits in flops on the lane clock. Its write pointer crosses to the core
-and its read pointer to the lane as 5-bit Gray counts through two-stage synchronizers. A full
+holds 32 words of 9 bits in flops on the lane clock. Its write pointer crosses to the core
+and its read pointer to the lane as 6-bit Gray counts through two-stage synchronizers. A full
 buffer drops the incoming word and flips an overflow toggle, which reaches the core through
 a synchronizer. Each lane domain holds 179 flops.
 
 On the core side a head register takes each word out of the storage as soon as the
 synchronized write pointer shows it. The only path from lane-clock storage into the core is
 then the read multiplexer in front of that register, and the aligner works on core-clock
-flops. The head register holds one word beyond the 16 of the storage.
+flops. The head register holds one word beyond the 32 of the storage.
 
 The depth follows from the skew that the buffer must absorb while the leading lane's marker
 waits at its head. Eight words at 72 MHz are 111 ns, or 8.9 core cycles. With up to one word
-of phase and about three words of pointer synchronization on top, the leading lane fills at
-most about 14 of its 16 entries. Note that the core drains a buffer at one word a cycle while
+of phase and about three words of pointer synchronization on top, the leading lane holds
+about 14 words in clean traffic. The plan's 16 words left no room for the group's wait at a
+marker slot: a lane that went quiet, or a lost marker shortly after a late lane rejoined,
+made the group wait up to 12 cycles (about 11 more words) on top of that backlog, and the
+other lanes overflowed. With 32 words the worst case, 14 words of backlog plus a full wait
+and the synchronizer lag, stays near 28. Note that the core drains a buffer at one word a cycle while
 0.9 words a cycle arrive, so a backlog shrinks by only 0.1 word a cycle, and a buffer whose
 head is held fills about 15 cycles after the hold begins.
 
@@ -394,8 +398,8 @@ change 2.0 ns after the lane clock edge at the pin.
 
 Each lane has these crossings:
 
-- the write pointer, 5-bit Gray, lane to core,
-- the read pointer, 5-bit Gray, core to lane,
+- the write pointer, 6-bit Gray, lane to core,
+- the read pointer, 6-bit Gray, core to lane,
 - the buffer storage, read into the core's head register under the synchronized write
   pointer,
 - the overflow toggle, lane to core,
@@ -797,7 +801,7 @@ with the seeds below.
      - 1, 2
      - profiles whose samples carry the profile number, lane clocks at random phases and
        within about 430 ppm, skew swept 0 to 8 words with two volumes at each step armed at
-       random moments, and one lane leading by 14 to 16 words in mid-volume
+       random moments, and one lane leading by 34 to 36 words in mid-volume
    * - ``errors``
      - 1, 2
      - in mid-volume, a lane reset shorter and one longer than a profile, a marker sent

@@ -144,6 +144,7 @@ module bottrop_vre #(
   logic [5:0]  merge_seq;
   logic        merge_frame;
   logic        merge_abort;
+  logic        merge_skip;
 
   lane_align u_lane_align (
     .clk        (core_clk),
@@ -157,7 +158,8 @@ module bottrop_vre #(
     .merge_start(merge_start),
     .merge_seq  (merge_seq),
     .merge_frame(merge_frame),
-    .merge_abort(merge_abort)
+    .merge_abort(merge_abort),
+    .merge_skip (merge_skip)
   );
 
   // SURFACE AND FLATTENING
@@ -231,6 +233,7 @@ module bottrop_vre #(
     .merge_seq        (merge_seq),
     .merge_frame      (merge_frame),
     .merge_abort      (merge_abort),
+    .merge_skip       (merge_skip),
     .profile_last     (profile_last),
     .take             (take),
     .lane_overflow    (lane_overflow),

@@ -11,7 +11,8 @@ module lane_align (
   output logic        merge_start,
   output logic [5:0]  merge_seq,
   output logic        merge_frame,
-  output logic        merge_abort
+  output logic        merge_abort,
+  output logic        merge_skip            // a profile passed unmerged, or the group broke up
 );
 
   localparam int WAIT_LIMIT = 12;   // core cycles the group waits for a lane
@@ -376,12 +377,14 @@ module lane_align (
       merge_valid <= 1'b0;
       merge_start <= 1'b0;
       merge_abort <= 1'b0;
+      merge_skip <= 1'b0;
       merge_seq <= '0;
       merge_frame <= 1'b0;
     end else begin
       merge_valid <= beat;
       merge_start <= beat && beat_count == '0;
       merge_abort <= abort && beat_count != '0;
+      merge_skip <= skip_go || disband;
       if (start_merge) begin
         merge_seq <= head_seq[0];
         merge_frame <= head_word[6];

@@ -15,7 +15,10 @@ module lane_rx (
   output logic       reset_seen
 );
 
-  function automatic logic [4:0] to_gray(input logic [4:0] binary);
+  localparam int INDEX_BITS = 5;                // 32 words
+  localparam int POINTER_BITS = INDEX_BITS + 1;
+
+  function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] binary);
     return binary ^ (binary >> 1);
   endfunction
 
@@ -59,17 +62,17 @@ module lane_rx (
 
   // WRITE SIDE
 
-  logic [8:0] storage [16];
-  logic [4:0] write_pointer;
-  logic [4:0] write_gray;
-  logic [4:0] read_gray;
-  logic [4:0] read_gray_lane;
+  logic [8:0]              storage [2**INDEX_BITS];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] read_gray_lane;
   logic       full;
   logic       write;
   logic       overflow_toggle;
 
   sync_2ff #(
-    .WIDTH(5)
+    .WIDTH(POINTER_BITS)
   ) u_read_gray_sync (
     .clk  (lane_clk),
     .rst_n(write_rst_n),
@@ -77,7 +80,7 @@ module lane_rx (
     .q    (read_gray_lane)
   );
 
-  assign full = write_gray == {~read_gray_lane[4:3], read_gray_lane[2:0]};
+  assign full = write_gray == {~read_gray_lane[POINTER_BITS-1:POINTER_BITS-2], read_gray_lane[POINTER_BITS-3:0]};
   assign write = pin_valid && lane_running && !full;
 
   always_ff @(posedge lane_clk or negedge write_rst_n) begin
@@ -85,14 +88,14 @@ module lane_rx (
       write_pointer <= '0;
       write_gray <= '0;
     end else if (write) begin
-      write_pointer <= write_pointer + 5'd1;
-      write_gray <= to_gray(write_pointer + 5'd1);
+      write_pointer <= write_pointer + 1'b1;
+      write_gray <= to_gray(write_pointer + 1'b1);
     end
   end
 
   always_ff @(posedge lane_clk) begin
     if (write) begin
-      storage[write_pointer[3:0]] <= pin_word;
+      storage[write_pointer[INDEX_BITS-1:0]] <= pin_word;
     end
   end
 
@@ -107,12 +110,12 @@ module lane_rx (
 
   // CORE DOMAIN CROSSINGS
 
-  logic [4:0] write_gray_core;
+  logic [POINTER_BITS-1:0] write_gray_core;
   logic       overflow_core;
   logic       overflow_last;
 
   sync_2ff #(
-    .WIDTH(5)
+    .WIDTH(POINTER_BITS)
   ) u_write_gray_sync (
     .clk  (core_clk),
     .rst_n(core_rst_sync_n),
@@ -150,9 +153,9 @@ module lane_rx (
   // works on core-clock flops. While the lane reset is seen the head is hidden and every
   // word is taken, which reads the buffer empty.
 
-  logic [3:0] read_index;
-  logic [4:0] read_next;        // read pointer plus one, ready before the load
-  logic [4:0] read_gray_next;
+  logic [INDEX_BITS-1:0]   read_index;
+  logic [POINTER_BITS-1:0] read_next;       // read pointer plus one, ready before the load
+  logic [POINTER_BITS-1:0] read_gray_next;
   logic       head_full;
   logic       empty;
   logic       take;
@@ -165,15 +168,15 @@ module lane_rx (
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       read_index <= '0;
-      read_next <= 5'd1;
+      read_next <= POINTER_BITS'(1);
       read_gray <= '0;
-      read_gray_next <= to_gray(5'd1);
+      read_gray_next <= to_gray(POINTER_BITS'(1));
       head_word <= '0;
     end else if (load) begin
-      read_index <= read_next[3:0];
-      read_next <= read_next + 5'd1;
+      read_index <= read_next[INDEX_BITS-1:0];
+      read_next <= read_next + 1'b1;
       read_gray <= read_gray_next;
-      read_gray_next <= to_gray(read_next + 5'd1);
+      read_gray_next <= to_gray(read_next + 1'b1);
       head_word <= storage[read_index];
     end
   end

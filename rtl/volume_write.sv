@@ -8,6 +8,7 @@ module volume_write (
   input  logic [5:0]   merge_seq,
   input  logic         merge_frame,
   input  logic         merge_abort,
+  input  logic         merge_skip,
   input  logic         profile_last,
   output logic         take,
   input  logic [3:0]   lane_overflow,
@@ -79,7 +80,8 @@ module volume_write (
 
   assign overflow_now = listening ? lane_overflow : 4'd0;
   assign reset_now = listening ? lane_reset : 4'd0;
-  assign break_now = listening && (merge_abort || (profile_last && have_previous && profile_seq != previous_seq + 6'd1));
+  assign break_now = listening && (merge_abort || (merge_skip && state == ACQUIRE) ||
+                                   (profile_last && have_previous && profile_seq != previous_seq + 6'd1));
   assign frame_now = listening && profile_last && state == ACQUIRE && profile_frame;
   assign timeout_now = listening && !profile_last && quiet_cycles == 12'(TIMEOUT_CYCLES - 1);
   assign error_now = overflow_now != 4'd0 || reset_now != 4'd0 || break_now || frame_now || timeout_now;
