@@ -2,7 +2,7 @@
 # Each sign-off step gets its own output folder, since a run empties the folder it writes.
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 
-.PHONY: bench mutants coverage ci signoff
+.PHONY: bench mutants coverage four-state ci signoff
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -13,10 +13,14 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff_coverage
 
+# No control output may be unknown after reset, with registers and memories starting unknown.
+four-state:
+	scripts/four_state.sh
+
 ci:
 	scripts/ci.sh
 
 # WHOLE SIGN-OFF
 # Rebuilds every stage to GDS, runs the project's own checks and then the whole sign-off.
-signoff: final picture check-floorplan check-clocks gray-skew equivalence scan-shift
+signoff: final picture check-floorplan check-clocks gray-skew equivalence scan-shift four-state
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full

@@ -29,6 +29,8 @@ run_step() {
 # FUNCTION
 run_step bench make bench
 run_step mutants make mutants
+run_step coverage make coverage
+run_step four_state make four-state
 
 # LAYOUT THROUGH PLACEMENT
 run_step place make place
