@@ -21,6 +21,7 @@ ci:
 	scripts/ci.sh
 
 # WHOLE SIGN-OFF
-# Rebuilds every stage to GDS, runs the project's own checks and then the whole sign-off.
+# Rebuilds every stage to GDS, runs the project's own checks and then the whole sign-off. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 signoff: final picture check-floorplan check-clocks gray-skew equivalence scan-shift four-state
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full
