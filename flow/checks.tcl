@@ -73,19 +73,38 @@ proc held_by_tie_cell {name} {
 }
 
 # An input whose every load is an arc that case analysis turns off, as a lane clock pin is in scan
-# shift, reaches nothing.
+# shift, reaches nothing. Buffers and inverters that the tree builder puts in front of the lane clock
+# mux are followed to their own loads.
 proc blocked_by_constants {name} {
     with_output_to_variable edges {report_disabled_edges}
     set net [get_nets -quiet -of_objects [get_ports $name]]
     if {$net eq ""} {
         return 0
     }
+    return [net_blocked_by_constants $net $edges 0]
+}
+
+proc net_blocked_by_constants {net edges depth} {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {![llength $loads]} {
+    if {![llength $loads] || $depth > 8} {
         return 0
     }
     foreach pin $loads {
-        set inst [get_full_name [get_cells -of_objects $pin]]
+        set cell [get_cells -of_objects $pin]
+        set inst [get_full_name $cell]
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        # An antenna diode has no output, so it passes nothing on.
+        if {![llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} {
+            continue
+        }
+        if {[is_buffer $master] || [is_inverter $master]} {
+            set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            set next [get_nets -quiet -of_objects $output]
+            if {$next eq "" || ![net_blocked_by_constants $next $edges [expr {$depth + 1}]]} {
+                return 0
+            }
+            continue
+        }
         set port [get_property $pin lib_pin_name]
         if {![regexp -line "^[regsub -all {[][$\\.*+?(){}^|]} $inst {\\&}] $port \\S+ constant" $edges]} {
             return 0

@@ -133,8 +133,10 @@ puts [format "macros: corridor %.1f um, channel %.1f um, north margin %.1f um" \
 check_macros
 
 # LANE REGIONS
-# Each lane receiver is held in a region above its own pins. A region is as wide as the lane's share
-# of the south edge and as tall as its cells need at LANE_REGION_DENSITY.
+# Each lane receiver is held in a region above its pins. The four regions stand side by side in lane
+# order, centred on the lane pins, each LANE_REGION_WIDTH wide (at least the lane's share of the south
+# edge) and as tall as its cells need at LANE_REGION_DENSITY. A region one pin group wide grew to
+# 520 um tall once the buffers held 32 words, and its clock trees then missed their skew limits.
 set pin_x {}
 foreach bterm [$block getBTerms] {
     if {[regexp {^lane_\w+\[(\d+)\]$} [$bterm getName] -> bit]} {
@@ -147,6 +149,8 @@ set lane_centres [lmap lane {0 1 2 3} {
     expr {([tcl::mathfunc::min {*}[dict get $pin_x $lane]] + [tcl::mathfunc::max {*}[dict get $pin_x $lane]]) / 2}
 }]
 set lane_pitch [expr {([lindex $lane_centres 3] - [lindex $lane_centres 0]) / 3}]
+set region_width [expr {max($lane_pitch, $::env(LANE_REGION_WIDTH))}]
+set regions_left [expr {([lindex $lane_centres 0] + [lindex $lane_centres 3]) / 2 - 2 * $region_width}]
 
 foreach lane {0 1 2 3} {
     set members {}
@@ -158,18 +162,18 @@ foreach lane {0 1 2 3} {
             set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
         }
     }
-    set height [expr {$area / $::env(LANE_REGION_DENSITY) / $lane_pitch}]
-    set left [expr {[lindex $lane_centres $lane] - $lane_pitch / 2}]
+    set height [expr {$area / $::env(LANE_REGION_DENSITY) / $region_width}]
+    set left [expr {$regions_left + $lane * $region_width}]
     set region [odb::dbRegion_create $block lane_rx$lane]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [expr {round($left * $dbu)}] [$core yMin] \
-        [expr {round(($left + $lane_pitch) * $dbu)}] [expr {[$core yMin] + round($height * $dbu)}]
+        [expr {round(($left + $region_width) * $dbu)}] [expr {[$core yMin] + round($height * $dbu)}]
     set group [odb::dbGroup_create $region lane_rx$lane]
     foreach inst $members {
         $group addInst $inst
     }
     puts [format "macros: region lane_rx%d %.1f x %.1f um for %d cells of %.0f um2" \
-        $lane $lane_pitch $height [llength $members] $area]
+        $lane $region_width $height [llength $members] $area]
 }
 
 save_stage 4_macros
