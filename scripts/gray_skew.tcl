@@ -58,7 +58,7 @@ foreach lane {0 1 2 3} {
                 dict set captures $bit $cell
             }
         }
-        if {[lsort -integer [dict keys $captures]] ne {0 1 2 3 4}} {
+        if {[lsort -integer [dict keys $captures]] ne {0 1 2 3 4 5}} {
             error "gray skew: lane $lane $bus pointer has synchronizer bits [lsort -integer [dict keys $captures]]"
         }
         foreach corner {slow fast} {

@@ -1,0 +1,80 @@
+# BOTTROP-VRE
+
+BOTTROP-VRE is one volume resectioning engine of a full-field OCT acquisition ASIC. It takes
+four 72 MHz lanes of depth profiles from the deserializer PHY, aligns them, finds the sample
+surface in each of 32 x 32 columns, keeps the 16 depths below it in eight 512x32 SRAM banks and
+a 1024x8 surface map, and serves en-face slices, B-scans and the surface map to the host link.
+It is one flat level, `bottrop_vre`, in sky130hd at an 80 MHz core clock, signed off in the
+modes `func` and `shift`.
+
+![Placed layout](doc/layout.png)
+
+**Status: not signed off.** The last whole sign-off (run 03, 16-word lane buffers) passed
+28 checks, DRC, LVS, timing in both modes at every corner, power and IR drop among them. The
+lane buffers then grew to 32 words to fix two aligner faults, and `make signoff` on that
+layout (run 04) stopped at the project's Gray pointer check: lane 1's write pointer spreads
+0.859 ns at ss against 0.8 ns. Open items are in `signoff/pending`: that spread, the whole
+run of the current layout, and the planned size, which the block is well below. RTL freeze is declared at commit 3b08e99: from then on every RTL change
+needs a reason from a report, a review or a failing test, and CI runs coverage and the
+four-state check too.
+
+## Targets and results
+
+Figures name their run (`runs/`). SRAM
+timing and power rest on the macros' typical-only views and are estimates.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.952 ns (run 03); flow's routed report +2.67 ns (run 04) |
+| Hold slack, every mode and corner | at least 0 | +0.097 ns at ff (run 03) |
+| First voxel after a request is accepted | at most 7 cycles | 7 (SURFACE), 6 (ENFACE, BSCAN) |
+| En-face slice | at most 262 cycles | 261 |
+| B-scan | at most 134 cycles | 133 |
+| Surface map | two entries a cycle | 517 cycles |
+| core_clk insertion and skew, ss | 3.5 ns, 0.7 ns | 3.229 ns, 0.508 ns |
+| Lane clock insertion and skew, ss | 3.0 ns, 0.5 ns | at most 1.78 ns, 0.121 ns |
+| Gray pointer skew, 8 buses, ss and ff | spread 0.8 ns, longest 5.0 ns | 15 of 16 pass; lane 1 write 0.859 ns spread at ss (open, run 04) |
+| Static IR drop | 3% a rail | 0.041% (run 03, fed over all met5 straps) |
+| Maximum fanout | 20 | met (electrical check) |
+| Outline, starting utilization | 2:1, 46% | 2.0000:1, 46.04% |
+| Placed cells | about 36,000 | 16,199 at SEARCH_DEPTH 48 (run 03, open) |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS pass, 0 antenna (run 03) |
+| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 29 of 30 and 19 of 20 |
+
+The surface map is served at two entries a cycle, since one two-port 1024x8 memory gives no
+more. The requirement's four voxels a cycle is met by en-face slices and B-scans. The block
+is flat, so flat timing across a hierarchy does not apply.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | self-checking testbench and reference model |
+| `constraints/` | SDC for the modes `func` and `shift`, by clock and interface |
+| `flow/` | place-and-route stages, pin order table and settings |
+| `tools/` | synthesis script, tool commands and versions (see `tools/README.rst`) |
+| `scripts/` | project checks (floorplan, clocks, Gray pointer skew, scan shift, four-state) and CI |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Building and testing
+
+The test command, run by `.ci/run`, is `make ci`. It runs the testbench, its mutants and
+coverage through the sign-off command, the four-state check, the flow through detailed placement, the equivalence proof of the
+placed netlist against the RTL, the sign-off command's early check on the placed DEF, and the
+floorplan check. `make signoff` rebuilds everything from a clean checkout to GDS and runs the
+project checks (floorplan, clock insertion and skew, Gray pointer skew, scan shift through all
+eight chains, four-state, equivalence) and the whole sign-off; it runs outside CI.
+`make handoff` writes the hand-off views (GDS, abstract LEF, Liberty at three corners,
+netlist, SPEF, flat SDC per mode) into `build/handoff/`, with the Gray pointer skew report in
+`build/pnr/gray_skew.txt`.
+
+Needed on the machine: the sign-off command `signoff`, the synthesis, place-and-route,
+simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for the
+picture and the GDS, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
+`$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/bottrop_vre.toml` signs the block
+off.
+
+`build/` is not committed. Every result in it is rebuilt by make from committed files.
