@@ -1,7 +1,7 @@
 Run 04: layout with 32-word lane buffers
 ========================================
 
-Commit 6b1f0ab (regions 200 um wide) ran ``make signoff SIGNOFF_FLAGS=--record``. The flow
+Commit 09e5718 (regions 200 um wide) ran ``make signoff SIGNOFF_FLAGS=--record``. The flow
 reached the routed database and GDS, the floorplan and clock checks passed, and the run
 stopped at the Gray pointer check, so the whole sign-off did not run.
 

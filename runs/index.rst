@@ -11,7 +11,7 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 01    (working)   detailed place    +1.46     0        not read  none seen  n/a    not recorded
 02    634d2b4     detailed place    +1.02     0        +0.093    0.095 gp   n/a    180,439
 03    28f8b09     whole sign-off    +0.952    0        +0.097    0          0      193,895
-04    6b1f0ab     routed, checks    +2.67     0        not read  0          n/a    not read
+04    09e5718     routed, checks    +2.67     0        not read  0          n/a    not read
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
 Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``.
