@@ -401,7 +401,7 @@ proc is_scan_flop {inst} {
 }
 
 proc is_first_stage {inst} {
-    regexp {\.meta(\[\d+\])?(\$|$)} [$inst getName]
+    regexp {\.meta(\\?\[\d+\\?\])?(\$|$)} [$inst getName]
 }
 
 # Chains 0 to 3 hold the registers of lanes 0 to 3 and chains 4 to 7 the core registers, in four
