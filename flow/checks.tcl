@@ -228,6 +228,42 @@ proc check_supplies {} {
 }
 
 # STAGE RESULTS
+# LEGALIZATION WITH REGIONS
+# The legalizer keeps cells that belong to no group out of a region, so buffers that the clock tree
+# builder or a repair put inside a lane region were pushed to its edge: every lane clock leaf stood
+# above its region and drove its flops from up to 150 um away. Before legalizing, each cell that
+# stands inside a region and belongs to no group joins that region's group, so it stays near the
+# place its step chose.
+proc legalize {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach region [$block getRegions] {
+        set group [$block findGroup [$region getName]]
+        if {$group eq "NULL"} {
+            error "legalize: region [$region getName] has no group"
+        }
+        set boxes [$region getBoundaries]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ni {PLACED SUGGESTED UNPLACED}
+                || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach boundary $boxes {
+                if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+        }
+    }
+    puts "legalize: $joined cells inside a region joined its group"
+    detailed_placement
+}
+
 proc save_stage {name} {
     write_db $::flow_dir/$name.odb
     write_def $::flow_dir/$name.def

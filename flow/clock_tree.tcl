@@ -33,7 +33,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect
 
 # LEGALIZATION
-detailed_placement
+legalize
 check_placement -verbose
 check_supplies
 
