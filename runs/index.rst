@@ -2,8 +2,9 @@ Runs
 ====
 
 One row a run that decided something. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for
-hold, in ns, with ideal clocks before the clock tree. Area is the placed standard-cell area
-without taps and macros.
+hold, in ns, with ideal clocks for a placed run and from the sign-off's register paths for a
+routed one (run 04 from the flow's own timer). Overflow is global placement's (gp) or global
+routing's overflowed tracks (grt). Area is the placed standard-cell area without taps and macros.
 
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC    Cell area (um2)
@@ -12,6 +13,8 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 02    634d2b4     detailed place    +1.02     0        +0.093    0.095 gp   n/a    180,439
 03    28f8b09     whole sign-off    +0.952    0        +0.097    0          0      193,895
 04    09e5718     routed, checks    +2.67     0        not read  0          n/a    not read
+05    6415625     whole sign-off    +0.533    0        +0.068    1,520 grt  0      227,710
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
-Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``.
+Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``,
+``05_whole_signoff_pass.rst``.
