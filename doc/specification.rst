@@ -62,7 +62,7 @@ It drops idle words, so only markers and samples are written into the buffer. Th
 holds 32 words of 9 bits in flops on the lane clock. Its write pointer crosses to the core
 and its read pointer to the lane as 6-bit Gray counts through two-stage synchronizers. A full
 buffer drops the incoming word and flips an overflow toggle, which reaches the core through
-a synchronizer. Each lane domain holds 179 flops.
+a synchronizer. Each lane domain holds 327 flops.
 
 On the core side a head register takes each word out of the storage as soon as the
 synchronized write pointer shows it. The only path from lane-clock storage into the core is
@@ -390,7 +390,7 @@ Clocks and crossings
      - 13.889 ns
      - at most 3.0 ns, 0.5 ns
      - lane i's input register, buffer storage, write pointer and lane-side synchronizers,
-       179 flops
+       327 flops
 
 The four lane clocks share one frequency with unrelated phases, and each is asynchronous to
 the others and to ``core_clk``. The lane trees are kept short because the PHY's data can
@@ -458,13 +458,15 @@ is bypassed so that ``core_rst_n`` resets directly, and the clock gates pass the
 through their SCE pin. Every flop is a scan flop, with or without reset. There are eight
 chains, stitched by location after the first global placement:
 
-- chains 0 to 3 hold the flops of lanes 0 to 3, 179 each,
-- chains 4 to 7 hold the core flops, cut into four bands from south to north, of 701, 702,
-  701 and 702 flops.
+- chains 0 to 3 hold the flops of lanes 0 to 3, 327 each,
+- chains 4 to 7 hold the core flops, cut into four bands from south to north, of 707, 708,
+  708 and 708 flops,
+
+4,139 scan flops in all (run 05).
 
 No chain ends on a synchronizer's first stage. ``scan_out`` is driven low in the RTL, and the
 stitching replaces that tie with the chain ends. ``scan_en`` gets its own buffer tree, with a
-fanout of at most 18 in run 03.
+fanout of at most 18 in run 05 (4,170 SCE pins, clock gates included).
 
 In ``shift`` both ends of each crossing are on ``core_clk``, through trees of different
 insertion, and a scan flop's D checks stay live whatever SCE is. We therefore write the
@@ -548,7 +550,7 @@ placement of commit 634d2b4 at SEARCH_DEPTH 48.
 The farthest ``dout0`` pin of an outer bank is 153.2 um from its outer edge in the
 orientations below. The corridor is derived from the width and not fixed, since a fixed one
 stops fitting when the cell area comes out smaller. After the clock tree, repair and routing
-(run 03) the utilization is 47.9%.
+(run 05) the utilization is 48.0%.
 
 Pins
 ~~~~
@@ -600,24 +602,30 @@ macro clock pins against the read register, because that skew comes straight out
 half-cycle read path.
 
 Each lane root starts at its ``clock_mux`` next to the lane's pins and serves only the lane's
-region above them, 179 flops, against the limit of 3.0 ns. Clock gates (``clock_gate`` on
+region above them, 327 flops, against the limit of 3.0 ns. Clock gates (``clock_gate`` on
 sky130_fd_sc_hd__sdlclkp) gate the staging buffers, the detector pipeline, the shifter, the
 read path and the output FIFO by their enables, 31 gates in all.
 
 The trees are built balanced, with the tree builder's skew bound at 0 so that it spends no
 skew on timing, and with leaf clusters of at most 60 um, because wider leaves in the crowded
-lane regions came out late once routed. Run 03 measured them on the routed database with
-extracted parasitics, with the macro clock pins counted in ``core_clk``:
+lane regions came out late once routed. Buffers that the tree builder places inside a lane
+region join the region's group before legalization. Otherwise the legalizer pushes them out to
+the region's edge, up to 150 um from their flops. Run 05 measured the trees on the routed
+database with extracted parasitics, with the macro clock pins counted in ``core_clk``:
 
 =====================  ===========================  ===========================  ===============
 Clock                  Insertion, skew at ss        Insertion, skew at ff        Limit
 =====================  ===========================  ===========================  ===============
-``core_clk``           3.045 ns, 0.412 ns           1.096 ns, 0.127 ns           3.5 ns, 0.7 ns
-each lane clock        1.17 to 1.33 ns, 0.04 to     0.43 to 0.49 ns, at most     3.0 ns, 0.5 ns
-                       0.14 ns                      0.05 ns
+``core_clk``           2.819 ns, 0.300 ns           1.004 ns, 0.108 ns           3.5 ns, 0.7 ns
+each lane clock        1.143 to 1.760 ns, 0.109     0.424 to 0.616 ns, at most   3.0 ns, 0.5 ns
+                       to 0.232 ns                  0.070 ns
 =====================  ===========================  ===========================  ===============
 
 The lane trees stay below the 1.9 ns that lane input hold allows.
+
+Each Gray pointer register and its synchronizer's first stage are placed bit over bit at their
+common centre before legalization, so that the six bits have equal short wires and the first
+stages share a clock leaf.
 
 Timing plan at the slow corner
 ------------------------------
@@ -660,9 +668,9 @@ slew limit, and the flow reads a run-time copy of the view without the limit.
 Results
 ~~~~~~~
 
-Run 02 is the placement of commit 634d2b4 with ideal clocks. Run 03 is the routed flow of
-commit 28f8b09, and its figures come from the flow's own timer and reports. The sign-off run,
-which has not been made yet, is to confirm them.
+Run 02 is the placement of commit 634d2b4 with ideal clocks. Run 03 is the routed layout of
+commit 28f8b09 with 16-word lane buffers, and run 05 the routed layout of commit 6415625 with
+32-word buffers. The figures of runs 03 and 05 come from the whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -686,6 +694,19 @@ which has not been made yet, is to confirm them.
    * - setup and hold, ``shift``
      - 03, routed
      - met at ss and ff
+   * - setup, ``func``
+     - 05, routed
+     - +0.533 ns at ss (storage read into a head register), +3.680 ns at ff
+   * - hold, every mode
+     - 05, routed
+     - +0.068 ns at ff, +0.410 ns at ss
+   * - recovery, ``shift``
+     - 05, routed
+     - +0.024 ns at ss, ``core_rst_n`` through the reset bypass, under the 5.0 ns bound
+   * - Gray pointer buses
+     - 05, routed
+     - all 16 bus and corner rows within the limits, worst spread 0.396 ns (lane 2 write
+       pointer, ss), longest bit 1.160 ns
    * - Gray pointer buses
      - 03, routed
      - all 16 bus and corner rows within the limits, worst spread 0.355 ns (lane 2 read
@@ -737,14 +758,14 @@ macros.
      -
      -
      - 71.7 mW
-   * - cells, from the workload
+   * - whole block, from the workload (run 05)
      -
      -
-     - from the sign-off run
+     - 87.6 mW
 
 The macros alone draw about 40 mA from the 1.80 V rail. The Liberty figures are typical-only
-estimates. The cells' power at the workload and the static drop on each rail come from the
-sign-off run, which has not been made yet.
+estimates. Run 05 gave 87.6 mW for the whole block on the workload at 12.5 ns, and a static
+drop of 0.038% on VDD and 0.041% on VSS, with the grid fed over all its met5 pin shapes.
 
 Size
 ----
@@ -772,9 +793,15 @@ about half that figure. The block as built lands at the low end of that estimate
    * - placed, routed database
      - 03
      - 15,756 and 9 macros
+   * - synthesized, 32-word lane buffers
+     - 05
+     - 13,082 (4,139 registers)
+   * - placed, routed database
+     - 05
+     - 18,059 and 9 macros
 
-The routed count is made up of 3,522 scan flops, 6,508 logic cells, 2,648 buffers, 2,890
-inverters, 31 clock gates, 129 tie cells and 28 diodes. SEARCH_DEPTH is already at the end of
+The routed count of run 05 is made up of 4,139 scan flops, 7,809 logic cells, 3,094 buffers,
+2,768 inverters, 31 clock gates, 129 tie cells and 89 diodes. SEARCH_DEPTH is already at the end of
 its range, so the gap to the planned 36,000 cells stays an open item. Nothing is padded or
 cut to reach a size.
 
@@ -838,15 +865,25 @@ overflow before the break is seen, so the bench accepts ``lane_overflow`` on the
 that stops inside a profile must end the volume with ``sequence_break``, and lanes that go
 quiet must end it with ``timeout``, 4096 to 4144 cycles after the last whole profile.
 
-On commit 634d2b4 all 12 runs pass in the sign-off's bench check, and its mutant check
-passes. The runs on the synthesized and final netlists belong to the sign-off run and have not
-been made yet.
+In run 05 all 12 runs pass in the sign-off's bench check, and again on the synthesized and
+the final netlist from four starting states each. Coverage is 99.67% of lines and 99.55% of
+branches. The overflow toggle of a full lane buffer is the only code not reached, because no
+run fills a 32-word buffer. The mutant check catches 29 of 30 and 19 of 20 mutants. Both
+survivors are equivalent at the ports. An inverted first stage in lane 1's overflow
+synchronizer gives one overflow pulse two cycles after reset, before an ``ARM`` can be
+accepted, and overflow is ignored while idle. A ``hit_valid`` without reset can differ only
+when ``test_mode`` bypasses the reset synchronizer.
 
 Beside the sign-off, the project's own checks are a scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after reset, the
 per-bus Gray pointer skew report at both corners, clock insertion and skew for each clock,
 and a floorplan check (outline, utilization, pin sides and order, macro orientation,
-keep-outs, layers and chains). The floorplan check passed in run 02, before the chains were
-stitched, and the clock and Gray pointer checks passed in run 03. The scan shift and
-four-state simulations have no recorded result yet. Results are kept in the run records and
-the review table.
+keep-outs, layers and chains). All five passed in run 05, with the equivalence proof of the
+routed netlist. Results are kept in the run records and the review table.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 3b08e99. From then on every RTL change needs a reason from a
+report, a review or a failing test, and CI runs coverage and the four-state check beside the
+bench and the mutants. No RTL has changed since the freeze.
