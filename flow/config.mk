@@ -24,8 +24,10 @@ export MACRO_ROW_GRID := 6.9
 export MACRO_TOP_OFFSET := 0.8
 
 # LANE REGIONS
+# The regions hold the lane logic as well as its registers since run 06. At 0.3 they stood 260 um tall,
+# the core logic moved up with them, and the core_clk tree grew two levels (3.25 ns before routing).
 export LANE_REGION_WIDTH := 200
-export LANE_REGION_DENSITY := 0.3
+export LANE_REGION_DENSITY := 0.4
 
 # POWER GRID
 export TAP_DISTANCE := 14
@@ -58,9 +60,9 @@ export SETUP_MARGIN := 0.05
 export HOLD_MARGIN := 0.1
 
 # GLOBAL ROUTING
-# The congestion map shows overflow only at the tops of the lane regions and beside the lane pins,
-# under 0.2% of the die and on free tracks, with every layer under 11% used. The detailed router
-# clears it in a few passes, so every layer keeps the platform's 0.2.
+# The congestion map shows 22 overflowed tracks in six tiles of the surface detector's profile logic,
+# and none elsewhere. The detailed router clears them in its first passes, so every layer keeps the
+# platform's 0.2.
 export GRT_ADJUST_MET1 := 0.2
 export GRT_ADJUST_MET2 := 0.2
 export GRT_ADJUST_MET3 := 0.2

@@ -152,15 +152,62 @@ set lane_pitch [expr {([lindex $lane_centres 3] - [lindex $lane_centres 0]) / 3}
 set region_width [expr {max($lane_pitch, $::env(LANE_REGION_WIDTH))}]
 set regions_left [expr {([lindex $lane_centres 0] + [lindex $lane_centres 3]) / 2 - 2 * $region_width}]
 
-foreach lane {0 1 2 3} {
-    set members {}
-    set area 0.0
-    foreach inst [$block getInsts] {
-        if {[string match u_lane_rx$lane.* [$inst getName]]} {
-            lappend members $inst
-            set master [$inst getMaster]
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+# Synthesis names the registers after their module but not the gates, so each region also takes
+# every gate whose inputs all come from its lane's registers or from such gates: the read
+# multiplexer, the pointer logic and the compares. With the registers alone, the read multiplexer
+# sat above the region and about 1,200 storage outputs crossed its top edge, which overflowed
+# global routing there and lengthened the storage-to-head-register paths.
+set drivers {}
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set drivers [$net getName] [[$iterm getInst] getName]
         }
+    }
+}
+proc lane_logic {lane} {
+    set owned {}
+    foreach inst [$::block getInsts] {
+        if {[string match u_lane_rx$lane.* [$inst getName]]} {
+            dict set owned [$inst getName] $inst
+        }
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [$::block getInsts] {
+            if {[dict exists $owned [$inst getName]] || [string match u_* [$inst getName]]
+                || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set inputs 0
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                incr inputs
+                set net [[$iterm getNet] getName]
+                if {![dict exists $::drivers $net] || ![dict exists $owned [dict get $::drivers $net]]} {
+                    set inside 0
+                    break
+                }
+            }
+            if {$inside && $inputs} {
+                dict set owned [$inst getName] $inst
+                set grown 1
+            }
+        }
+    }
+    dict values $owned
+}
+
+foreach lane {0 1 2 3} {
+    set members [lane_logic $lane]
+    set area 0.0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     }
     set height [expr {$area / $::env(LANE_REGION_DENSITY) / $region_width}]
     set left [expr {$regions_left + $lane * $region_width}]
