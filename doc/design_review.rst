@@ -11,9 +11,9 @@ with the group aligner. All serious findings are fixed in *BOTTROP-VRE specifica
 The last column names the testbench runs by their test names and the layout runs that cover
 each row. "Run" means that what is named has run and passed, and "planned" that it has not
 run yet. Run 02 is the placement of commit 634d2b4, run 03 the first whole sign-off (commit
-28f8b09, 16-word lane buffers) and run 05 the whole sign-off of commit 6415625 with 32-word
-buffers, which passed. In run 05 all 12 bench runs pass on the RTL and on the synthesized and
-final netlists.
+28f8b09, 16-word lane buffers), and runs 05 and 06 the whole sign-offs of commits 6415625 and
+9f83dd2 with 32-word buffers, which passed. In run 06 all 12 bench runs pass on the RTL and on
+the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ final netlists.
        longer than a profile, a marker without its flag and skew past the buffer, and
        ``quiet`` for lanes stopped inside a profile. Each ends the volume with its cause
        within 40 cycles, and the next volume is correct. Run. Since the buffers hold 32
-       words no run fills one, so the overflow toggle itself is not reached (run 05
+       words no run fills one, so the overflow toggle itself is not reached (run 06
        coverage, two lines of ``lane_rx``). Open.
    * - 4
      - ``ARM`` at edge 0 leaves ``req_ready`` high, an ``ENFACE`` accepted at edge 2 reads
@@ -76,7 +76,7 @@ final netlists.
        synchronizer and reaches the core through a two-flop synchronizer, after which the core
        reads the buffer empty in Gray steps.
      - ``lane_resets`` at random phases and ``resets``. Run. Sign-off crossing check
-       (``lane_rst_n[i]`` enters core logic only at a synchronizer's first stage), run 05.
+       (``lane_rst_n[i]`` enters core logic only at a synchronizer's first stage), run 06.
        Run.
    * - 6
      - In ``shift`` both ends of each crossing are on ``core_clk``. Exceptions written between
@@ -89,7 +89,7 @@ final netlists.
      - Run 03, the flow's timer: ``shift`` meets setup and hold at ss and ff. Run 03, the
        flow's Gray check: 16 of 16 bus and corner rows within 0.8 ns and 5.0 ns. Run. The
        early check and sign-off timing in ``shift``, and the scan shift simulation through
-       all eight chains, run 05. Run. A capture cycle (``test_mode`` 1, ``scan_en`` 0)
+       all eight chains, run 06. Run. A capture cycle (``test_mode`` 1, ``scan_en`` 0)
        across a crossing is not timed.
    * - 7
      - The farthest ``dout0`` pin of an outer bank is about 1.6 mm from the read register,
@@ -108,7 +108,7 @@ final netlists.
      - minor
      - The read register captures on the rising edge after the read.
      - Read-back in every bench run on RTL with the kit's SRAM model, and the same runs on
-       the synthesized and final netlists in sign-off (run 05). Run.
+       the synthesized and final netlists in sign-off (run 06). Run.
    * - 9
      - A corridor fixed at 550 um no longer fits a narrower core (37 um short at 0.25 mm2 of
        cells).
@@ -122,16 +122,16 @@ final netlists.
      - minor
      - The grid is sized for about 70 mW in the macros. The limits stay, since the larger
        figure only makes the drop check stricter.
-     - Power and static drop of the sign-off run: 87.6 mW, 0.038% on VDD and 0.041% on VSS
-       (run 05). Run.
+     - Power and static drop of the sign-off run: 86.8 mW, 0.038% on VDD and 0.041% on VSS
+       (run 06). Run.
    * - 11
      - The listed units come to roughly 15,000 to 18,000 placed cells with about 3,600 flops,
        about half of the planned 36,000.
      - minor
      - None in the design. SEARCH_DEPTH is set to 48, the end of its range nearest the plan,
-       and the block is 13,082 synthesized cells and 18,059 placed cells (run 05) against
+       and the block is 13,082 synthesized cells and 17,837 placed cells (run 06) against
        the planned 36,000. The gap stays an open item. Nothing is padded or cut.
-     - Cell counts of run 01 (10,359 at SEARCH_DEPTH 40), runs 02, 03 and 05. Run. The size
+     - Cell counts of run 01 (10,359 at SEARCH_DEPTH 40), runs 02, 03 and 06. Run. The size
        itself stays open.
    * - 12
      - The specification's cell bar of 72,000 lets the size check pass up to 108,000
@@ -140,7 +140,7 @@ final netlists.
      - None. The bar is a ceiling against a runaway netlist, synthesis settings alone move the
        count by about half, and the 36,000 figure is tracked by the project's own count
        against SEARCH_DEPTH.
-     - Run 05 synthesis, 13,082 cells. Run. Listed as open, since the locked bar differs
+     - Run 06 synthesis, 13,082 cells. Run. Listed as open, since the locked bar differs
        from the statement of work.
    * - a
      - A volume can start at any profile, so a volume armed mid-frame has every column

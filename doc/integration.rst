@@ -7,7 +7,7 @@ deserializer PHY and the host link, and all of its functional pins are on its so
 facing both. Ports and behaviour are specified in *BOTTROP-VRE interface*, and the design in
 *BOTTROP-VRE specification*.
 
-Layout figures here come from run 05, the whole sign-off of commit 6415625, which passed.
+Layout figures here come from run 06, the whole sign-off of commit 9f83dd2, which passed.
 
 Pins
 ----
@@ -55,12 +55,12 @@ The block is timed in two modes, ``func`` and ``shift``. Budgets are at the bloc
    * - ``core_clk``
      -
      - 12.5 ns (80 MHz), 50 ns (20 MHz) in ``shift``. Insertion at most 3.5 ns and skew at
-       most 0.7 ns. Run 05 gives 2.819 ns and 0.300 ns at ss, 1.004 ns and 0.108 ns at ff,
+       most 0.7 ns. Run 06 gives 2.615 ns and 0.329 ns at ss, 0.957 ns and 0.126 ns at ff,
        macro clock pins included
    * - ``lane_clk[i]``
      -
-     - 13.889 ns (72 MHz). Insertion at most 3.0 ns and skew at most 0.5 ns. Run 05 gives
-       1.143 to 1.760 ns and at most 0.232 ns at ss, 0.424 to 0.616 ns and at most 0.070 ns
+     - 13.889 ns (72 MHz). Insertion at most 3.0 ns and skew at most 0.5 ns. Run 06 gives
+       1.136 to 1.248 ns and at most 0.137 ns at ss, 0.430 to 0.461 ns and at most 0.056 ns
        at ff
    * - ``lane_data[8i+7:8i]``, ``lane_ctrl[i]``
      - ``lane_clk[i]``
@@ -94,8 +94,8 @@ The lane budget counts from the lane clock edge at the block's pin, so the PHY's
 hold there, after the chip's wires. The request and slice budgets count from the mean arrival
 of ``core_clk`` at the block's registers, not from the ``core_clk`` pin. The chip must
 therefore clock the host link's registers so that they see the same edge, which means
-balancing its tree to the block's insertion as the Liberty view gives it (a mean of 2.64 ns
-at ss and 0.96 ns at ff at the port registers in run 05).
+balancing its tree to the block's insertion as the Liberty view gives it (a mean of 2.44 ns
+at ss and 0.91 ns at ff at the port registers in run 06).
 
 Inputs were timed as driven by a sky130_fd_sc_hd__buf_4 and outputs with a load of 20 fF.
 The chip's drivers must be at least that strong, and its loads no larger.
@@ -135,7 +135,7 @@ Mode        ``test_mode``    ``scan_en``   Clocks
 In ``shift`` the lane clock pins are not used and may run or stop. The reset synchronizers are
 bypassed, so ``core_rst_n`` resets directly. The eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 3 hold the registers of lanes 0 to 3, 327 each, and chains 4 to
-7 the core registers, with 707, 708, 708 and 708 flops (4,139 in all, run 05). The memory contents are not kept
+7 the core registers, with 707, 708, 708 and 708 flops (4,139 in all, run 06). The memory contents are not kept
 through a scan shift.
 
 A capture cycle (``test_mode`` 1, ``scan_en`` 0) is not a timed mode of the block. Patterns
@@ -220,11 +220,11 @@ smallest. Each lane has two buses of 6 bits, the write pointer from lane to core
 pointer from core to lane, so the report has 16 rows for the two corners.
 
 ==============================  ============  ===============================================
-Figure                          Limit         Run 05
+Figure                          Limit         Run 06
 ==============================  ============  ===============================================
 rows within both limits                       16 of 16
-worst spread                    0.8 ns        0.396 ns, lane 2 write pointer at ss
-longest bit                     5.0 ns        1.160 ns
+worst spread                    0.8 ns        0.153 ns, lane 0 write pointer at ss
+longest bit                     5.0 ns        0.972 ns
 ==============================  ============  ===============================================
 
 The report of each release gives every bus at both corners.

@@ -462,11 +462,11 @@ chains, stitched by location after the first global placement:
 - chains 4 to 7 hold the core flops, cut into four bands from south to north, of 707, 708,
   708 and 708 flops,
 
-4,139 scan flops in all (run 05).
+4,139 scan flops in all (run 06).
 
 No chain ends on a synchronizer's first stage. ``scan_out`` is driven low in the RTL, and the
 stitching replaces that tie with the chain ends. ``scan_en`` gets its own buffer tree, with a
-fanout of at most 18 in run 05 (4,170 SCE pins, clock gates included).
+fanout of at most 18 in run 06 (4,170 SCE pins, clock gates included).
 
 In ``shift`` both ends of each crossing are on ``core_clk``, through trees of different
 insertion, and a scan flop's D checks stay live whatever SCE is. We therefore write the
@@ -550,7 +550,7 @@ placement of commit 634d2b4 at SEARCH_DEPTH 48.
 The farthest ``dout0`` pin of an outer bank is 153.2 um from its outer edge in the
 orientations below. The corridor is derived from the width and not fixed, since a fixed one
 stops fitting when the cell area comes out smaller. After the clock tree, repair and routing
-(run 05) the utilization is 48.0%.
+(run 06) the utilization is 47.9%.
 
 Pins
 ~~~~
@@ -589,8 +589,10 @@ Logic
 The southern band holds the lane receivers directly above their pins in placement regions,
 then the merge, detector and shifter under the corridor, and the packet port and output FIFO
 above their pins. The read sequencer, crossbar and read register are in the channel centre.
-Each lane region is as wide as the lane's share of the south edge and is filled to a density
-of 0.3, because 0.5 overflowed the routing at the lane pins.
+Each lane region is 200 um wide, at least the lane's share of the south edge, and holds the
+lane's registers and every gate whose inputs all come from them, filled to a density of 0.4.
+With the registers alone, the read multiplexer was placed above the region and about 1,200
+storage outputs crossed its top edge, which overflowed global routing there by 1,520 tracks.
 
 Clock structure
 ---------------
@@ -610,15 +612,15 @@ The trees are built balanced, with the tree builder's skew bound at 0 so that it
 skew on timing, and with leaf clusters of at most 60 um, because wider leaves in the crowded
 lane regions came out late once routed. Buffers that the tree builder places inside a lane
 region join the region's group before legalization. Otherwise the legalizer pushes them out to
-the region's edge, up to 150 um from their flops. Run 05 measured the trees on the routed
+the region's edge, up to 150 um from their flops. Run 06 measured the trees on the routed
 database with extracted parasitics, with the macro clock pins counted in ``core_clk``:
 
 =====================  ===========================  ===========================  ===============
 Clock                  Insertion, skew at ss        Insertion, skew at ff        Limit
 =====================  ===========================  ===========================  ===============
-``core_clk``           2.819 ns, 0.300 ns           1.004 ns, 0.108 ns           3.5 ns, 0.7 ns
-each lane clock        1.143 to 1.760 ns, 0.109     0.424 to 0.616 ns, at most   3.0 ns, 0.5 ns
-                       to 0.232 ns                  0.070 ns
+``core_clk``           2.615 ns, 0.329 ns           0.957 ns, 0.126 ns           3.5 ns, 0.7 ns
+each lane clock        1.136 to 1.248 ns, 0.081     0.430 to 0.461 ns, at most   3.0 ns, 0.5 ns
+                       to 0.137 ns                  0.056 ns
 =====================  ===========================  ===========================  ===============
 
 The lane trees stay below the 1.9 ns that lane input hold allows.
@@ -669,8 +671,8 @@ Results
 ~~~~~~~
 
 Run 02 is the placement of commit 634d2b4 with ideal clocks. Run 03 is the routed layout of
-commit 28f8b09 with 16-word lane buffers, and run 05 the routed layout of commit 6415625 with
-32-word buffers. The figures of runs 03 and 05 come from the whole sign-off run.
+commit 28f8b09 with 16-word lane buffers, and run 06 the routed layout of commit 9f83dd2 with
+32-word buffers and the lane logic in the lane regions. The figures of runs 03 and 05 come from the whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -694,19 +696,19 @@ commit 28f8b09 with 16-word lane buffers, and run 05 the routed layout of commit
    * - setup and hold, ``shift``
      - 03, routed
      - met at ss and ff
-   * - setup, ``func``
-     - 05, routed
-     - +0.533 ns at ss (storage read into a head register), +3.680 ns at ff
+   * - setup, ``func`` and ``shift``
+     - 06, routed
+     - +0.724 ns at ss (storage read into a head register), +3.807 ns at ff
    * - hold, every mode
-     - 05, routed
-     - +0.068 ns at ff, +0.410 ns at ss
+     - 06, routed
+     - +0.085 ns at ff, +0.407 ns at ss
    * - recovery, ``shift``
-     - 05, routed
-     - +0.024 ns at ss, ``core_rst_n`` through the reset bypass, under the 5.0 ns bound
+     - 06, routed
+     - +1.230 ns at ss, ``core_rst_n`` through the reset bypass, under the 5.0 ns bound
    * - Gray pointer buses
-     - 05, routed
-     - all 16 bus and corner rows within the limits, worst spread 0.396 ns (lane 2 write
-       pointer, ss), longest bit 1.160 ns
+     - 06, routed
+     - all 16 bus and corner rows within the limits, worst spread 0.153 ns (lane 0 write
+       pointer, ss), longest bit 0.972 ns
    * - Gray pointer buses
      - 03, routed
      - all 16 bus and corner rows within the limits, worst spread 0.355 ns (lane 2 read
@@ -758,13 +760,13 @@ macros.
      -
      -
      - 71.7 mW
-   * - whole block, from the workload (run 05)
+   * - whole block, from the workload (run 06)
      -
      -
-     - 87.6 mW
+     - 86.8 mW
 
 The macros alone draw about 40 mA from the 1.80 V rail. The Liberty figures are typical-only
-estimates. Run 05 gave 87.6 mW for the whole block on the workload at 12.5 ns, and a static
+estimates. Run 06 gave 86.8 mW for the whole block on the workload at 12.5 ns, and a static
 drop of 0.038% on VDD and 0.041% on VSS, with the grid fed over all its met5 pin shapes.
 
 Size
@@ -794,14 +796,14 @@ about half that figure. The block as built lands at the low end of that estimate
      - 03
      - 15,756 and 9 macros
    * - synthesized, 32-word lane buffers
-     - 05
+     - 06
      - 13,082 (4,139 registers)
    * - placed, routed database
-     - 05
-     - 18,059 and 9 macros
+     - 06
+     - 17,837 and 9 macros
 
-The routed count of run 05 is made up of 4,139 scan flops, 7,809 logic cells, 3,094 buffers,
-2,768 inverters, 31 clock gates, 129 tie cells and 89 diodes. SEARCH_DEPTH is already at the end of
+The routed count of run 06 is made up of 4,139 scan flops, 7,822 logic cells, 2,982 buffers,
+2,698 inverters, 31 clock gates, 129 tie cells and 36 diodes. SEARCH_DEPTH is already at the end of
 its range, so the gap to the planned 36,000 cells stays an open item. Nothing is padded or
 cut to reach a size.
 
@@ -865,7 +867,7 @@ overflow before the break is seen, so the bench accepts ``lane_overflow`` on the
 that stops inside a profile must end the volume with ``sequence_break``, and lanes that go
 quiet must end it with ``timeout``, 4096 to 4144 cycles after the last whole profile.
 
-In run 05 all 12 runs pass in the sign-off's bench check, and again on the synthesized and
+In run 06 all 12 runs pass in the sign-off's bench check, and again on the synthesized and
 the final netlist from four starting states each. Coverage is 99.67% of lines and 99.55% of
 branches. The overflow toggle of a full lane buffer is the only code not reached, because no
 run fills a 32-word buffer. The mutant check catches 29 of 30 and 19 of 20 mutants. Both
@@ -878,8 +880,8 @@ Beside the sign-off, the project's own checks are a scan shift simulation throug
 chain, a four-state simulation in which no control output is unknown after reset, the
 per-bus Gray pointer skew report at both corners, clock insertion and skew for each clock,
 and a floorplan check (outline, utilization, pin sides and order, macro orientation,
-keep-outs, layers and chains). All five passed in run 05, with the equivalence proof of the
-routed netlist. Results are kept in the run records and the review table.
+keep-outs, layers and chains). All five passed in run 06, with the equivalence proof of the
+placed netlist. Results are kept in the run records and the review table.
 
 RTL freeze
 ~~~~~~~~~~

@@ -85,7 +85,7 @@ Clock insertion, skew    core_clk 2.819 / 0.300 ns at ss, 1.004 / 0.108 ns at ff
                          1.760 / at most 0.232 ns at ss (limits 3.5 / 0.7 and 3.0 / 0.5)
 Gray pointer skew        16 of 16 pass; worst spread 0.396 ns (lane 2 write, ss), longest bit
                          1.160 ns (limits 0.8 and 5.0)
-Equivalence              the routed netlist is equivalent to the RTL with scan_en at 0
+Equivalence              the placed netlist is equivalent to the RTL with scan_en at 0
 Scan shift               8 chains, 0 mismatches and 0 unknown bits
 Four-state               control outputs known in every cycle from cycle 2 to 1110
 =======================  ======================================================================

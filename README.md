@@ -7,9 +7,9 @@ a 1024x8 surface map, and serves en-face slices, B-scans and the surface map to 
 It is one flat level, `bottrop_vre`, in sky130hd at an 80 MHz core clock, signed off in the
 modes `func` and `shift`.
 
-![Routed layout, run 05](doc/layout.png)
+![Routed layout, run 06](doc/layout.png)
 
-**Status: SIGNOFF PASS (run 05, commit 6415625).** The whole sign-off of the routed layout
+**Status: SIGNOFF PASS (run 06, commit 9f83dd2).** The whole sign-off of the routed layout
 passed 29 checks in both modes at every corner, with DRC and LVS clean, and
 `runs/signoff.csv` holds its figures. Two items stay open in `signoff/pending`: the block is
 well below the planned 36,000 cells, and the locked limits plan 72,000 cells where the
@@ -19,25 +19,25 @@ and the four-state check too. No RTL has changed since.
 
 ## Targets and results
 
-Figures come from run 05 (`runs/05_whole_signoff_pass.rst`) unless another run is named.
+Figures come from run 06 (`runs/06_lane_logic_in_regions.rst`) unless another run is named.
 SRAM timing and power rest on the macros' typical-only views and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.533 ns register paths; +0.024 ns recovery in shift |
-| Hold slack, every mode and corner | at least 0 | +0.068 ns at ff |
+| Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.724 ns |
+| Hold slack, every mode and corner | at least 0 | +0.085 ns at ff |
 | First voxel after a request is accepted | at most 7 cycles | 7 (SURFACE), 6 (ENFACE, BSCAN) |
 | En-face slice | at most 262 cycles | 261 |
 | B-scan | at most 134 cycles | 133 |
 | Surface map | two entries a cycle | 517 cycles |
-| core_clk insertion and skew, ss | 3.5 ns, 0.7 ns | 2.819 ns, 0.300 ns |
-| Lane clock insertion and skew, ss | 3.0 ns, 0.5 ns | at most 1.760 ns, 0.232 ns |
-| Gray pointer skew, 8 buses, ss and ff | spread 0.8 ns, longest 5.0 ns | 16 of 16 pass; worst spread 0.396 ns, longest 1.160 ns |
-| Power at 12.5 ns, workload | estimate | 87.6 mW |
+| core_clk insertion and skew, ss | 3.5 ns, 0.7 ns | 2.615 ns, 0.329 ns |
+| Lane clock insertion and skew, ss | 3.0 ns, 0.5 ns | at most 1.248 ns, 0.137 ns |
+| Gray pointer skew, 8 buses, ss and ff | spread 0.8 ns, longest 5.0 ns | 16 of 16 pass; worst spread 0.153 ns, longest 0.972 ns |
+| Power at 12.5 ns, workload | estimate | 86.8 mW |
 | Static IR drop | 3% a rail | 0.041% (fed over all met5 pin shapes) |
 | Maximum fanout | 20 | met (electrical check) |
 | Outline, starting utilization | 2:1, 46% | 2.0001:1, 45.99% |
-| Placed cells | about 36,000 | 18,059 at SEARCH_DEPTH 48 (open) |
+| Placed cells | about 36,000 | 17,837 at SEARCH_DEPTH 48 (open) |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS pass, 0 antenna |
 | Coverage, mutants | 90%, 85% and 70% | 99.67% lines, 99.55% branches; 29 of 30 and 19 of 20 |
 
@@ -45,11 +45,13 @@ The surface map is served at two entries a cycle, since one two-port 1024x8 memo
 more. The requirement's four voxels a cycle is met by en-face slices and B-scans. The block
 is flat, so flat timing across a hierarchy does not apply.
 
-Known weaknesses, each written up in the run record or the review table: no bench run fills a
-lane buffer, so the overflow toggle (two RTL lines) is not reached; the two surviving mutants
-are equivalent at the ports; a capture cycle across the crossings (test_mode 1, scan_en 0) is
-not timed; the sign-off configuration lists no planted faults of its own, and each project
-check was instead shown to fail once by hand.
+Known weaknesses, each written up in a run record or the review table:
+
+- No bench run fills a 32-word lane buffer, so the overflow toggle (two RTL lines) is not reached.
+- The two surviving mutants are equivalent at the ports.
+- A capture cycle across the crossings (test_mode 1, scan_en 0) is not timed.
+- The sign-off configuration lists no planted faults of its own. Each project check was shown
+  to fail once on a bad input by hand, as the commit messages record.
 
 ## Layout of the repository
 
