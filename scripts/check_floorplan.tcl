@@ -3,6 +3,16 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set failures 0
 set skipped {}
 
+# LIMITS
+# The specification's outline and starting utilization, held here rather than read from the flow's
+# settings, so that a wrong setting fails.
+set outline_ratio 2.0
+set start_utilization 46.0
+set bank_margin 40.0   ;# from the core edges, at least
+set bank_gap 60.0
+set bank_channel 120.0 ;# at least
+set row_grid 6.9       ;# the channel and the north margin may grow by up to this
+
 proc verdict {name ok text} {
     if {$ok} {
         puts "PASS  $name: $text"
@@ -47,13 +57,13 @@ foreach {line name master} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)} $c
     set used [expr {$used + [microns [$cell getWidth]] * [microns [$cell getHeight]]}]
 }
 set utilization [expr {100.0 * $used / [box_area $core]}]
-verdict utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 0.5}] \
-    [format "%.2f%% of the core at the floorplan, target %s%%" $utilization $::env(CORE_UTILIZATION)]
+verdict utilization [expr {abs($utilization - $start_utilization) <= 0.5}] \
+    [format "%.2f%% of the core at the floorplan, target %.0f%%" $utilization $start_utilization]
 
 # OUTLINE
 foreach {name box} [list core $core die $die] {
     set ratio [expr {double([$box dx]) / [$box dy]}]
-    verdict outline_$name [expr {abs($ratio - $::env(CORE_ASPECT)) <= 0.01 * $::env(CORE_ASPECT)}] \
+    verdict outline_$name [expr {abs($ratio - $outline_ratio) <= 0.01 * $outline_ratio}] \
         [format "%s %.2f x %.2f um, %.4f:1" $name [microns [$box dx]] [microns [$box dy]] $ratio]
 }
 
@@ -122,8 +132,8 @@ foreach inst [$block getInsts] {
 verdict macro_count [expr {[lsort -integer [dict keys $banks]] eq {0 1 2 3 4 5 6 7} && $map ne ""}] \
     "[dict size $banks] banks and [expr {$map ne {}}] surface map"
 
-set margin $::env(MACRO_EDGE_MARGIN)
-set gap $::env(MACRO_BANK_GAP)
+set margin $bank_margin
+set gap $bank_gap
 dict for {index inst} $banks {
     set north [expr {$index < 4}]
     set orient [$inst getOrient]
@@ -141,13 +151,13 @@ if {[dict size $banks] == 8} {
     set north_box [[dict get $banks 0] getBBox]
     set south_box [[dict get $banks 4] getBBox]
     set channel_width [microns [expr {[$north_box yMin] - [$south_box yMax]}]]
-    verdict channel [expr {$channel_width >= $::env(MACRO_CHANNEL) && $channel_width <= $::env(MACRO_CHANNEL) + $::env(MACRO_ROW_GRID)}] \
+    verdict channel [expr {$channel_width >= $bank_channel && $channel_width <= $bank_channel + $row_grid}] \
         [format "%.1f um between the rows" $channel_width]
     set spacing [microns [expr {[[[dict get $banks 1] getBBox] xMin] - [[[dict get $banks 0] getBBox] xMax]}]]
     verdict bank_gap [expr {abs($spacing - $gap) < 0.01}] [format "%.2f um between banks 0 and 1" $spacing]
     set west [microns [expr {[$north_box xMin] - [$core xMin]}]]
     set north_margin [microns [expr {[$core yMax] - [$north_box yMax]}]]
-    verdict edge_margin [expr {abs($west - $margin) < 0.5 && $north_margin >= $margin && $north_margin < $margin + $::env(MACRO_ROW_GRID)}] \
+    verdict edge_margin [expr {abs($west - $margin) < 0.5 && $north_margin >= $margin && $north_margin < $margin + $row_grid}] \
         [format "%.2f um west, %.2f um north" $west $north_margin]
     set corridor_west [[[dict get $banks 5] getBBox] xMax]
     set corridor_east [[[dict get $banks 6] getBBox] xMin]
