@@ -113,3 +113,28 @@ reason = "buffer words are read into the head register only after the write poin
 what = "unread_input"
 names = ["req_data[10]", "req_data[11]", "req_data[12]", "req_data[13]", "req_data[14]", "req_data[15]", "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[26]", "req_data[27]"]
 reason = "reserved bits of the request word, which the interface specification says are ignored"
+
+# PROJECT CHECKS ON BAD INPUTS
+[[fault]]
+name = "no_response_reset"
+patch = "tests/faults/no_response_reset.patch"
+command = "make four-state"
+says = "FOUR STATE FAIL"
+
+[[fault]]
+name = "narrow_outline"
+patch = "tests/faults/narrow_outline.patch"
+command = "make check-floorplan"
+says = "FLOORPLAN CHECK FAIL"
+
+[[fault]]
+name = "slow_gray_bit"
+build = "python3 tests/faults/slow_net.py build/pnr/final.def 'u_lane_rx0.u_write_gray_sync.meta\\[0\\]$_DFF_PN0_ D' 3000 build/pnr/final_slow.spef"
+command = "make gray-skew"
+says = "GRAY SKEW FAIL"
+
+[[fault]]
+name = "slow_lane_leaf"
+build = "python3 tests/faults/slow_net.py build/pnr/final.def 'u_lane_rx0.storage\\[0\\]\\[0\\]$_DFFE_PP_ CLK' 1000 build/pnr/final_slow.spef"
+command = "make check-clocks"
+says = "CLOCK CHECK FAIL"
