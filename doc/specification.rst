@@ -881,7 +881,10 @@ chain, a four-state simulation in which no control output is unknown after reset
 per-bus Gray pointer skew report at both corners, clock insertion and skew for each clock,
 and a floorplan check (outline, utilization, pin sides and order, macro orientation,
 keep-outs, layers and chains). All five passed in run 06, with the equivalence proof of the
-placed netlist. Results are kept in the run records and the review table.
+placed netlist. The floorplan check holds the outline, the starting utilization and the macro
+spacing given above, not the flow's settings. The sign-off plants four faults in a copy of the
+project, one each for the four-state, floorplan, Gray pointer and clock checks, and each must
+make its check fail. Results are kept in the run records and the review table.
 
 RTL freeze
 ~~~~~~~~~~

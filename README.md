@@ -9,9 +9,9 @@ modes `func` and `shift`.
 
 ![Routed layout, run 06](doc/layout.png)
 
-**Status: SIGNOFF PASS (run 06, commit 9f83dd2).** The whole sign-off of the routed layout
-passed 29 checks in both modes at every corner, with DRC and LVS clean, and
-`runs/signoff.csv` holds its figures. Two items stay open in `signoff/pending`: the block is
+**Status: SIGNOFF PASS (run 07, commit fcd03a7).** The whole sign-off of the routed layout
+passed 31 checks in both modes at every corner, with DRC and LVS clean, the planted faults
+caught and the figures within 2% of `runs/signoff.csv` (run 06, the same layout). Two items stay open in `signoff/pending`: the block is
 well below the planned 36,000 cells, and the locked limits plan 72,000 cells where the
 statement of work plans about 36,000. RTL freeze is declared at commit 3b08e99: from then on
 every RTL change needs a reason from a report, a review or a failing test, and CI runs coverage
@@ -50,8 +50,9 @@ Known weaknesses, each written up in a run record or the review table:
 - No bench run fills a 32-word lane buffer, so the overflow toggle (two RTL lines) is not reached.
 - The two surviving mutants are equivalent at the ports.
 - A capture cycle across the crossings (test_mode 1, scan_en 0) is not timed.
-- The sign-off configuration lists no planted faults of its own. Each project check was shown
-  to fail once on a bad input by hand, as the commit messages record.
+- The sign-off plants faults for four of the project checks (four-state, floorplan, Gray pointer
+  skew, clock insertion and skew). The scan shift and the scan chain checks were shown to fail
+  on a bad input by hand only, as their commit messages record.
 
 ## Layout of the repository
 
