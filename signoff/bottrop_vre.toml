@@ -117,24 +117,24 @@ reason = "reserved bits of the request word, which the interface specification s
 # PROJECT CHECKS ON BAD INPUTS
 [[fault]]
 name = "no_response_reset"
-patch = "tests/faults/no_response_reset.patch"
+patch = "tests/cases/no_response_reset.patch"
 command = "make four-state"
 says = "FOUR STATE FAIL"
 
 [[fault]]
 name = "narrow_outline"
-patch = "tests/faults/narrow_outline.patch"
+patch = "tests/cases/narrow_outline.patch"
 command = "make check-floorplan"
 says = "FLOORPLAN CHECK FAIL"
 
 [[fault]]
 name = "slow_gray_bit"
-build = "python3 tests/faults/slow_net.py build/pnr/final.def 'u_lane_rx0.u_write_gray_sync.meta\\[0\\]$_DFF_PN0_ D' 3000 build/pnr/final_slow.spef"
+build = "python3 tests/cases/slow_net.py build/pnr/final.def 'u_lane_rx0.u_write_gray_sync.meta\\[0\\]$_DFF_PN0_ D' 3000 build/pnr/final_slow.spef"
 command = "make gray-skew"
 says = "GRAY SKEW FAIL"
 
 [[fault]]
 name = "slow_lane_leaf"
-build = "python3 tests/faults/slow_net.py build/pnr/final.def 'u_lane_rx0.storage\\[0\\]\\[0\\]$_DFFE_PP_ CLK' 1000 build/pnr/final_slow.spef"
+build = "python3 tests/cases/slow_net.py build/pnr/final.def 'u_lane_rx0.storage\\[0\\]\\[0\\]$_DFFE_PP_ CLK' 1000 build/pnr/final_slow.spef"
 command = "make check-clocks"
 says = "CLOCK CHECK FAIL"
