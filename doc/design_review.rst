@@ -55,9 +55,10 @@ the synthesized and final netlists.
      - ``errors`` and ``lane_resets`` (seeds 1 and 2 each), with lane resets shorter and
        longer than a profile, a marker without its flag and skew past the buffer, and
        ``quiet`` for lanes stopped inside a profile. Each ends the volume with its cause
-       within 40 cycles, and the next volume is correct. Run. Since the buffers hold 32
-       words no run fills one, so the overflow toggle itself is not reached (run 06
-       coverage, two lines of ``lane_rx``). Open.
+       within 40 cycles, and the next volume is correct. Run. The buffer overflow itself is
+       reached by the overflow case of ``errors``, one lane clock at 88 MHz until its buffer
+       fills, which ends the volume with that lane's ``lane_overflow`` bit alone (sign-off
+       bench and coverage checks, 100% of lines).
    * - 4
      - ``ARM`` at edge 0 leaves ``req_ready`` high, an ``ENFACE`` accepted at edge 2 reads
        port 0 until edge 258, and the first profile writes port 0 near edge 50.

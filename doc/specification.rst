@@ -840,7 +840,8 @@ with the seeds below.
    * - ``errors``
      - 1, 2
      - in mid-volume, a lane reset shorter and one longer than a profile, a marker sent
-       without its flag, and one lane leading by 15 words or more, then a whole volume
+       without its flag, one lane leading by 35 words or more, and one lane clock at 88 MHz
+       until its buffer overflows, then a whole volume
    * - ``arm_collide``
      - 1
      - ``ARM`` and a slice or ``STATUS`` request on consecutive cycles, in both orders
@@ -873,14 +874,49 @@ overflow before the break is seen, so the bench accepts ``lane_overflow`` on the
 that stops inside a profile must end the volume with ``sequence_break``, and lanes that go
 quiet must end it with ``timeout``, 4096 to 4144 cycles after the last whole profile.
 
-In run 06 all 12 runs pass in the sign-off's bench check, and again on the synthesized and
-the final netlist from four starting states each. Coverage is 99.67% of lines and 99.55% of
-branches. The overflow toggle of a full lane buffer is the only code not reached, because no
-run fills a 32-word buffer. The mutant check catches 29 of 30 and 19 of 20 mutants. Both
-survivors are equivalent at the ports. An inverted first stage in lane 1's overflow
-synchronizer gives one overflow pulse two cycles after reset, before an ``ARM`` can be
-accepted, and overflow is ignored while idle. A ``hit_valid`` without reset can differ only
-when ``test_mode`` bypasses the reset synchronizer.
+Lane overflow
+~~~~~~~~~~~~~
+
+In the overflow case of ``errors`` one lane's clock is raised to 88 MHz from a random profile
+of the volume, and the head sends on that lane back to back, while ``core_clk`` stays at
+80 MHz and the other lanes at 72 MHz. The group pops at the pace of the slow lanes, so the
+fast lane's buffer gains about 3.8 words a profile and overflows some eight profiles later.
+The status must show ``error`` and the fast lane's ``lane_overflow`` bit and nothing else,
+because the gap left by the dropped word reaches the aligner only after the 33 words ahead of
+it. The columns written before the end must match the model. A second ``STATUS`` after the
+read-back must read the same, since words dropped after the end are not recorded, and the next
+volume, with every lane at 72 MHz, must be whole and correct.
+
+The bench cannot see the dropped word, so it places the first one in a window computed from
+the lane words at the pins. A slow lane's word is seen as a read by the fast lane's write side
+88 to 124 ns after the lane edge that launches it: two lane edges for the input register and
+the write, three to five core edges for the write pointer synchronizer, the head register and
+the pop, and two or three fast lane edges for the read pointer synchronizer. The buffer is
+full at 32 stored words with one more in the head register. The window is then about 14 core
+cycles wide, and ``req_ready`` must rise at least 3 and at most 40 core cycles after it opens.
+The 40 cycles cover the overflow synchronizer and the end of the volume (about 5 cycles), the
+writes of a profile already taken (up to 14 cycles) and the width of the window, so the case
+keeps the bound of the other early ends.
+
+Bench results
+~~~~~~~~~~~~~
+
+In run 06 all 12 runs passed in the sign-off's bench check, and again on the synthesized and
+the final netlist from four starting states each. Coverage was 99.67% of lines and 99.55% of
+branches, with the overflow toggle of a full lane buffer as the only code not reached, because
+no run then filled a 32-word buffer. The mutant check caught 29 of 30 and 19 of 20 mutants.
+
+With the overflow case added, the sign-off's bench, coverage, mutant and netlist checks pass
+(``signoff run`` with ``--only lock,design,bench``, ``--only coverage``, ``--only mutants``
+and ``--only gatesim``), the last on the synthesized and the routed netlist of the frozen RTL
+from four starting states each. In the bench check ``req_ready`` rose 15 and 17 core cycles
+after the window opened, for seeds 1 and 2, and the netlist runs gave the same figures.
+Coverage reaches all 614 lines and 223 branches, and the mutant check still catches 29 of 30
+and 19 of 20 mutants. Both survivors are equivalent at the ports. An inverted first stage in
+lane 1's overflow synchronizer gives one overflow pulse two cycles after reset, before an
+``ARM`` can be accepted, and overflow is ignored while idle. Every later toggle still gives
+exactly one pulse. A ``hit_valid`` without reset can differ only when ``test_mode`` bypasses
+the reset synchronizer.
 
 Beside the sign-off, the project's own checks are a scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after reset, the
