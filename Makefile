@@ -66,7 +66,7 @@ endef
 
 $(eval $(call stage,1_floorplan,floorplan,$(NETLIST),CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y))
 $(eval $(call stage,2_scan,scan_swap,$(FLOW_DIR)/1_floorplan.odb,))
-$(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_scan.odb,PIN_PITCH PIN_GROUP_GAP SCAN_PIN_HEIGHT,$(PIN_ORDER)))
+$(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_scan.odb,PIN_PITCH PIN_GROUP_GAP SCAN_PIN_HEIGHT PHY_OFFSET_X,$(PIN_ORDER) $(PHY_VIEW)))
 $(eval $(call stage,4_macros,macros,$(FLOW_DIR)/3_pins.odb,MACRO_EDGE_MARGIN MACRO_BANK_GAP MACRO_CHANNEL MACRO_MAP_GAP MACRO_ROW_GRID MACRO_TOP_OFFSET LANE_REGION_WIDTH LANE_REGION_DENSITY))
 $(eval $(call stage,5_grid,grid,$(FLOW_DIR)/4_macros.odb,TAP_DISTANCE MACRO_HALO GRID_MET4_WIDTH GRID_MET4_PITCH GRID_MET5_WIDTH GRID_MET5_PITCH))
 $(eval $(call stage,6_global_place,global_place,$(FLOW_DIR)/5_grid.odb,PLACE_DENSITY PLACE_SEED))

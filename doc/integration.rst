@@ -12,10 +12,16 @@ Layout figures here come from run 06, the whole sign-off of commit 9f83dd2, whic
 Pins
 ----
 
-All functional pins are on the south edge on met2, centred on the die, in the order below
-from west to east. Within a bus the bits fall from west to east, most significant bit first.
-Pins are 5.52 um apart, with 11.04 um between groups, so the 115 south pins span
+All functional pins are on the south edge on met2, in the order below from west to east.
+Within a bus the bits fall from west to east, most significant bit first. Pins are 5.52 um
+apart, with 11.04 um between groups, so the 115 south pins span
 108 x 5.52 + 6 x 11.04 = 662.4 um. The LEF of each release gives the coordinates of each pin.
+
+Each lane pin is placed opposite the pin of the same name in the PHY pin view (see
+Neighbours), so the order and positions of the four lane groups are taken from that view. The
+core, request and slice groups follow in the host link's order, starting 11.04 um east of the
+last lane pin. In the run 06 layout the lane pins run from x = 1373.79 um to 1627.71 um and
+the last slice pin is at 2036.19 um, so the row is centred on the die to within 0.3 um.
 
 =======  ===================================================================  =====
 Group    Pins, west to east                                                   Count
@@ -159,6 +165,19 @@ run.
 
 Neighbours
 ----------
+
+The PHY is placed south of the block, with its north edge on the block's south edge. Its pin
+view, ``flow/phy_pins.lef``, is a LEF abstract of the macro ``deserializer_phy`` (class
+BLOCK), 276.0 um wide and 160.0 um tall, whose west edge lies 1362.75 um east of the block's
+west die edge. The view holds the PHY's 44 lane outputs as met2 pins of 0.14 x 0.49 um on its
+north edge, named as the block ports that they drive. They are 5.52 um apart within a lane and
+11.04 um apart between lanes, from x = 11.04 um to 264.96 um of the PHY, so each one faces its
+block pin.
+
+The floorplan check reads the view and fails unless the block's lane pins are on the south
+edge in the view's order from west to east, each on its PHY pin's layer and within 2.76 um
+(half the pin pitch) of it. A change to the PHY's pins is made in the view, and the flow then
+moves the block's lane pins with it.
 
 The PHY must:
 

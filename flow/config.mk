@@ -10,9 +10,15 @@ export CORE_MARGIN_Y := 5.44
 
 # PINS
 export PIN_ORDER := flow/pin_order.tsv
+export PHY_VIEW := flow/phy_pins.lef
+export PHY_OFFSET_X := 1362.75
 export PIN_PITCH := 5.52
 export PIN_GROUP_GAP := 11.04
 export SCAN_PIN_HEIGHT := 0.2
+
+# The floorplan check reads the PHY view under a name of its own, so that a test can hand it another
+# view without making the pins stage run again.
+export CHECK_PHY_VIEW ?= $(PHY_VIEW)
 
 # MACROS
 export MACRO_EDGE_MARGIN := 40

@@ -12,6 +12,8 @@ set bank_margin 40.0   ;# from the core edges, at least
 set bank_gap 60.0
 set bank_channel 120.0 ;# at least
 set row_grid 6.9       ;# the channel and the north margin may grow by up to this
+set phy_offset 1362.75 ;# the PHY's west edge east of the die's west edge
+set lane_pin_tolerance 2.76 ;# half the pin pitch
 
 proc verdict {name ok text} {
     if {$ok} {
@@ -34,6 +36,8 @@ read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+set known_libs [[ord::get_db] getLibs]
+read_lef $::env(CHECK_PHY_VIEW)
 
 # The flow's settings come from the environment, as make exports them, with PLACED_DEF and
 # FLOORPLAN_DEF (the first floorplan) naming the layouts.
@@ -67,10 +71,47 @@ foreach {name box} [list core $core die $die] {
         [format "%s %.2f x %.2f um, %.4f:1" $name [microns [$box dx]] [microns [$box dy]] $ratio]
 }
 
+# PHY PIN VIEW
+# The PHY's pins are its shapes on the north edge, which faces the block. Taken west to east, they
+# give the lane pins' order ahead of the table's south rows.
+set phy_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    if {$lib ni $known_libs} {
+        lappend phy_masters {*}[$lib getMasters]
+    }
+}
+if {[llength $phy_masters] != 1} {
+    error "phy: $::env(CHECK_PHY_VIEW) holds [llength $phy_masters] macros, not one"
+}
+set phy [lindex $phy_masters 0]
+set phy_pins {}
+set off_edge {}
+foreach mterm [$phy getMTerms] {
+    set facing {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box yMax] == [$phy getHeight]} {
+                lappend facing $box
+            }
+        }
+    }
+    if {[llength $facing] != 1} {
+        lappend off_edge [$mterm getName]
+        continue
+    }
+    set box [lindex $facing 0]
+    lappend phy_pins [list [$mterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [[$box getTechLayer] getName]]
+}
+set phy_pins [lsort -real -index 1 $phy_pins]
+verdict phy_view [expr {[$phy getType] eq "BLOCK" && [llength $phy_pins] && ![llength $off_edge]}] \
+    [format "%s, class %s, %.2f x %.2f um, %d pins on the north edge%s" [$phy getName] [$phy getType] \
+        [microns [$phy getWidth]] [microns [$phy getHeight]] [llength $phy_pins] \
+        [expr {[llength $off_edge] ? ", [llength $off_edge] off it, such as [lindex $off_edge 0]" : ""}]]
+
 # PIN SIDES AND ORDER
 set channel [open $::env(PIN_ORDER) r]
 gets $channel
-set expected {}
+set expected [dict create south [lmap pin $phy_pins {lindex $pin 0}]]
 while {[gets $channel line] >= 0} {
     if {[string trim $line] eq ""} {
         continue
@@ -88,6 +129,7 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 set placed {}
+set pin_at {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -99,11 +141,41 @@ foreach bterm [$block getBTerms] {
         west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}]]
     set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
     dict lappend placed $edge [list [$bterm getName] [expr {$edge in {south north} ? $x : $y}]]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    dict set pin_at [$bterm getName] [list $edge $x $layer]
 }
 foreach edge {south west east north} {
     set want [expr {[dict exists $expected $edge] ? [dict get $expected $edge] : {}}]
     set have [expr {[dict exists $placed $edge] ? [lmap pin [lsort -integer -index 1 [dict get $placed $edge]] {lindex $pin 0}] : {}}]
-    verdict pins_$edge [expr {$want eq $have}] "[llength $have] pins, [expr {$want eq $have ? {in the table's order} : {not as the table lists them}}]"
+    set source [expr {$edge eq "south" ? "the PHY view and the table" : "the table"}]
+    verdict pins_$edge [expr {$want eq $have}] \
+        "[llength $have] pins, [expr {$want eq $have ? "in the order of $source" : "not as $source list them"}]"
+}
+
+# LANE PINS
+# Each lane pin is on the south edge opposite its PHY pin, on the same layer.
+set phy_west [expr {[$die xMin] + round($phy_offset * [$block getDbUnitsPerMicron])}]
+set worst 0.0
+set misplaced {}
+foreach pin $phy_pins {
+    lassign $pin name phy_x phy_layer
+    if {![dict exists $pin_at $name]} {
+        lappend misplaced "$name is no pin of the block"
+        continue
+    }
+    lassign [dict get $pin_at $name] edge x layer
+    set distance [microns [expr {abs($x - $phy_west - $phy_x)}]]
+    set worst [expr {max($worst, $distance)}]
+    if {$edge ne "south" || $layer ne $phy_layer || $distance > $lane_pin_tolerance} {
+        lappend misplaced [format "%s is %.2f um from its PHY pin on the %s edge on %s" $name $distance $edge $layer]
+    }
+}
+set lane_layers [lsort -unique [lmap pin $phy_pins {lindex $pin 2}]]
+if {[llength $misplaced]} {
+    verdict lane_pins 0 "[llength $misplaced] of [llength $phy_pins] not opposite their PHY pins, such as [lindex $misplaced 0]"
+} else {
+    verdict lane_pins 1 [format "%d opposite their PHY pins on %s, at most %.2f um off, tolerance %.2f um" \
+        [llength $phy_pins] [join $lane_layers ", "] $worst $lane_pin_tolerance]
 }
 
 # MACROS

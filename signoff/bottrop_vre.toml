@@ -138,3 +138,10 @@ name = "slow_lane_leaf"
 build = "python3 tests/cases/slow_net.py build/pnr/final.def 'u_lane_rx0.storage\\[0\\]\\[0\\]$_DFFE_PP_ CLK' 1000 build/pnr/final_slow.spef"
 command = "make check-clocks"
 says = "CLOCK CHECK FAIL"
+
+[[fault]]
+name = "swapped_phy_pins"
+build = "python3 tests/cases/swap_phy_pins.py flow/phy_pins.lef 'lane_data[20]' 'lane_data[19]' build/phy_swapped.lef"
+command = "make check-floorplan CHECK_PHY_VIEW=build/phy_swapped.lef"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/1_floorplan.def", "build/pnr/8_detail_place.def"]
