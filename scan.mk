@@ -15,3 +15,18 @@ $(SCAN_NETLIST): $(FLOW_DIR)/final.odb scripts/write_netlist.tcl
 
 scan-shift: $(SCAN_NETLIST)
 	scripts/scan_shift.sh -o $(SCAN_DIR) $(SCAN_NETLIST)
+
+# PLANTED FAULTS
+# Each case rewrites a database of the build in place, for the sign-off's faults check, which runs
+# it in a copy of the project and its build. Never run one in the working tree.
+.PHONY: case-reorder-chain case-flop-off-scan-enable case-chain-ends-on-sync
+
+case-reorder-chain: $(FLOW_DIR)/final.odb
+	DB_IN=$< $(PNR) tests/cases/reorder_chain.tcl
+
+case-flop-off-scan-enable: $(FLOW_DIR)/final.odb
+	DB_IN=$< $(PNR) tests/cases/flop_off_scan_enable.tcl
+
+# The floorplan check reads the placed DEF, so the case writes the DEF beside the database.
+case-chain-ends-on-sync: $(FLOW_DIR)/8_detail_place.odb
+	DB_IN=$< $(PNR) tests/cases/chain_ends_on_sync.tcl

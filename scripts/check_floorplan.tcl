@@ -366,7 +366,8 @@ if {$held == [llength $scan_flops]} {
                 break
             }
             set flop [$from getInst]
-            if {$length == 0 && [regexp {\.meta(\[|\$|$)} [$flop getName]]} {
+            # Bus bits read from the DEF keep the escape before their brackets.
+            if {$length == 0 && [regexp {\.meta(\\?\[\d+\\?\])?(\$|$)} [$flop getName]]} {
                 set first_stage 1
             }
             dict incr on_chain [$flop getName]

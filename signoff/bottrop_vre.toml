@@ -145,3 +145,24 @@ build = "python3 tests/cases/swap_phy_pins.py flow/phy_pins.lef 'lane_data[20]' 
 command = "make check-floorplan CHECK_PHY_VIEW=build/phy_swapped.lef"
 says = "FLOORPLAN CHECK FAIL"
 needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/1_floorplan.def", "build/pnr/8_detail_place.def"]
+
+[[fault]]
+name = "reordered_chain"
+build = "make case-reorder-chain"
+command = "make scan-shift"
+says = "scan flops are on no chain"
+needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/9_clock_tree.odb", "build/pnr/10_global_route.odb", "build/pnr/11_detail_route.odb", "build/pnr/12_final.odb", "build/pnr/final.odb", "build/pnr/final.def"]
+
+[[fault]]
+name = "flop_off_scan_enable"
+build = "make case-flop-off-scan-enable"
+command = "make scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/9_clock_tree.odb", "build/pnr/10_global_route.odb", "build/pnr/11_detail_route.odb", "build/pnr/12_final.odb", "build/pnr/final.odb", "build/pnr/final.def"]
+
+[[fault]]
+name = "chain_ends_on_sync"
+build = "make case-chain-ends-on-sync"
+command = "make check-floorplan"
+says = "ends on a first synchronizer stage"
+needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/1_floorplan.def", "build/pnr/8_detail_place.def"]
