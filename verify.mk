@@ -25,3 +25,39 @@ ci:
 # renews runs/signoff.csv.
 signoff: final picture check-floorplan check-clocks gray-skew equivalence scan-shift four-state
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full
+
+# ROUTED TIMING REPORTS
+# Each corner, and for the closure table each mode as well, is timed in a session of its own, as the
+# sign-off does. Plain tclsh then joins the sessions into one table. The parasitics are the flow's
+# extraction unless TIMING_SPEF_SLOW and TIMING_SPEF_FAST name others.
+TIMING_SPEF_SLOW ?= $(FLOW_DIR)/final_slow.spef
+TIMING_SPEF_FAST ?= $(FLOW_DIR)/final_fast.spef
+TIMING_ENV = ROUTED_DEF=$(FLOW_DIR)/final.def SPEF_SLOW=$(TIMING_SPEF_SLOW) SPEF_FAST=$(TIMING_SPEF_FAST)
+CAPTURE_DIR := build/capture_hold
+CLOSURE_DIR := build/closure
+
+.PHONY: capture-hold closure
+
+# Hold in a capture cycle across the crossings, with their hold exceptions lifted.
+capture-hold: $(FLOW_DIR)/final.def $(TIMING_SPEF_SLOW) $(TIMING_SPEF_FAST)
+	@mkdir -p $(CAPTURE_DIR)
+	@rm -f $(CAPTURE_DIR)/*.tsv
+	@for corner in slow fast; do \
+		$(TIMING_ENV) ROUTED_CORNER=$$corner CAPTURE_DIR=$(CAPTURE_DIR) \
+			$(PNR) -log $(CAPTURE_DIR)/$$corner.log scripts/capture_hold.tcl > /dev/null \
+			|| { tail -5 $(CAPTURE_DIR)/$$corner.log; exit 1; }; \
+	done
+	@$(TIMING_ENV) CAPTURE_DIR=$(CAPTURE_DIR) tclsh scripts/capture_hold.tcl
+
+# Worst setup and hold slack of each path class in both modes at both corners, for the run records.
+closure: $(FLOW_DIR)/final.def $(TIMING_SPEF_SLOW) $(TIMING_SPEF_FAST)
+	@mkdir -p $(CLOSURE_DIR)
+	@rm -f $(CLOSURE_DIR)/*.tsv
+	@for mode in func shift; do \
+		for corner in slow fast; do \
+			$(TIMING_ENV) CLOSURE_MODE=$$mode ROUTED_CORNER=$$corner CLOSURE_DIR=$(CLOSURE_DIR) \
+				$(PNR) -log $(CLOSURE_DIR)/$${mode}_$$corner.log scripts/closure_table.tcl > /dev/null \
+				|| { tail -5 $(CLOSURE_DIR)/$${mode}_$$corner.log; exit 1; }; \
+		done; \
+	done
+	@$(TIMING_ENV) CLOSURE_DIR=$(CLOSURE_DIR) tclsh scripts/closure_table.tcl

@@ -144,9 +144,38 @@ bypassed, so ``core_rst_n`` resets directly. The eight chains run from ``scan_in
 7 the core registers, with 707, 708, 708 and 708 flops (4,139 in all, run 06). The memory contents are not kept
 through a scan shift.
 
-A capture cycle (``test_mode`` 1, ``scan_en`` 0) is not a timed mode of the block. Patterns
-must mask the registers that capture from another clock domain, which are the first stages of
-the synchronizers and the registers fed by the lane buffers.
+A capture cycle (``test_mode`` 1, ``scan_en`` 0) runs on the clocks of ``shift``. Every
+register is then on ``core_clk``, and the lane registers take it through the clock mux at the
+root of their lane tree, after the core trunk. Both ends of each crossing therefore see about the
+same insertion. The crossing constraints remove the hold check of every crossing in both modes,
+so ``make capture-hold`` times these paths again with their hold exceptions taken back, each
+corner in a session of its own. The reset pins have no input delay in ``shift``, and the check
+lets them change at the mean ``core_clk`` arrival, as early as the host link and scan inputs.
+The check fails when a class matches no path, when a path between two trees still has its hold
+check removed, or when a register other than a synchronizer's first stage misses hold.
+
+On the run 06 layout with the flow's extraction, the check gives an insertion of 2.29 to
+2.62 ns at the core registers and 2.44 to 2.59 ns at the lane registers at ss, and the hold
+slack below.
+
+============================================  =========  ==========  ==========
+Crossing in capture                           Endpoints  Hold at ff  Hold at ss
+============================================  =========  ==========  ==========
+write pointer into the core synchronizer      24         +0.195 ns   +0.745 ns
+buffer storage into the head register         36         +0.427 ns   +1.482 ns
+read pointer into the lane synchronizer       24         +0.142 ns   +0.711 ns
+overflow toggle into its synchronizer         4          +0.192 ns   +0.736 ns
+``lane_rst_n[i]`` into its synchronizers      8          -0.016 ns   +0.180 ns
+``core_rst_n`` through the bypass (removal)   630        -0.180 ns   -0.483 ns
+any other path between two trees              0
+============================================  =========  ==========  ==========
+
+Patterns must mask the first stage of every synchronizer in capture (``meta`` of the pointer,
+overflow, lane reset and reset-seen synchronizers), because these registers sample a crossing by
+design. No other register needs a mask, the head registers fed by the lane buffers included.
+``core_rst_n`` and ``lane_rst_n[i]`` must stay steady through every capture edge, as they do
+through shift. A release of ``core_rst_n`` less than 0.5 ns after the mean ``core_clk``
+arrival breaks removal at up to 16 flops, most of them in lanes 2 and 3.
 
 Power
 -----

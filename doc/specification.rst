@@ -486,9 +486,11 @@ Port            Budget in ``shift`` (50 ns)         Budget in ``func`` (12.5 ns)
 ``test_mode``   held at 1                           held at 0
 ==============  ==================================  ==================================
 
-A capture cycle (``test_mode`` 1, ``scan_en`` 0) is not a timed mode of this block. Its
-patterns must mask the registers that capture from another domain, which means the
-synchronizers' first stages and the registers fed by the lane buffer storage.
+A capture cycle (``test_mode`` 1, ``scan_en`` 0) is not a mode of the sign-off. Its hold
+across the crossings is timed by ``make capture-hold`` with the crossing hold exceptions taken
+back, and in the run 06 layout every crossing register path meets hold at ff and ss. Patterns
+must mask only the synchronizers' first stages, and the reset pins must stay steady through
+capture. *BOTTROP-VRE integration notes* (Modes and test pins) gives the figures.
 
 Floorplan
 ---------

@@ -48,7 +48,6 @@ is flat, so flat timing across a hierarchy does not apply.
 Known weaknesses, each written up in a run record or the review table:
 
 - The two surviving mutants are equivalent at the ports.
-- A capture cycle across the crossings (test_mode 1, scan_en 0) is not timed.
 - The sign-off plants faults for four of the project checks (four-state, floorplan, Gray pointer
   skew, clock insertion and skew). The scan shift and the scan chain checks were shown to fail
   on a bad input by hand only, as their commit messages record.
