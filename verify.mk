@@ -23,7 +23,7 @@ ci:
 # WHOLE SIGN-OFF
 # Rebuilds every stage to GDS, runs the project's own checks and then the whole sign-off. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
-signoff: final picture check-floorplan check-clocks gray-skew equivalence scan-shift four-state
+signoff: final picture check-floorplan check-clocks gray-skew equivalence scan-shift four-state capture-hold handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full
 
 # ROUTED TIMING REPORTS

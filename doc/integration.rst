@@ -239,23 +239,72 @@ testbench. The surface map is served at two entries a cycle.
 Hand-off
 --------
 
-Each release contains these views, built by the Makefile from the final routed layout.
+``make handoff`` writes the views below into ``build/handoff/`` from the final routed layout
+and then checks them. Each Liberty view is written in a session with its own corner alone, so
+that no view takes another corner's delays.
 
-=========  ======================================================================================
-View       Content
-=========  ======================================================================================
-GDS        the full layout, the kit's SRAM layouts merged in
-LEF        abstract with the outline, signal and supply pins, and obstructions on met1 to met5
-Liberty    port timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-netlist    final Verilog with the scan chains stitched, sky130_fd_sc_hd cells and the two SRAMs
-SPEF       extracted parasitics, max RC at the slow corner, nominal at typical, min RC at fast
-SDC        the ``func`` and ``shift`` constraints
-report     Gray pointer skew for each bus at ss and ff
-=========  ======================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``bottrop_vre.gds``
+     - the full layout with the kit's SRAM layouts merged in, the stream that the sign-off reads
+   * - ``bottrop_vre.lef``
+     - abstract with the outline, signal and supply pins, and obstructions on met1 to met5
+   * - ``bottrop_vre_ss_100C_1v60.lib``, ``bottrop_vre_tt_025C_1v80.lib``,
+       ``bottrop_vre_ff_n40C_1v95.lib``
+     - port timing at each corner
+   * - ``bottrop_vre.v``
+     - final Verilog with the scan chains stitched, sky130_fd_sc_hd cells and the two SRAMs,
+       without fill, decap and tap cells
+   * - ``bottrop_vre_ss_100C_1v60.spef``, ``bottrop_vre_tt_025C_1v80.spef``,
+       ``bottrop_vre_ff_n40C_1v95.spef``
+     - extracted parasitics, with the kit's maximum rules at ss, nominal at tt and minimum at ff
+   * - ``bottrop_vre_func.sdc``, ``bottrop_vre_shift.sdc``
+     - one file a mode, with the sourced files in place and each reference pin named as a
+       register clock pin of the routed layout
+   * - ``bottrop_vre_pin_order.tsv``
+     - every signal port with its edge, group, layer and shape centre in um, west to east on
+       the south and north edges and south to north on the side edges
+   * - ``bottrop_vre_gray_skew.txt``
+     - Gray pointer skew of each bus at ss and ff
+
+The pin order is read from the routed database, not from the flow's table. The supply pins
+are not in it, because they are the met5 straps that the LEF gives.
 
 Every port path starts or ends at a register next to the pins and none passes through an
 SRAM, so the Liberty view does not rest on the SRAMs' typical-only timing. The block's
 internal timing does, and its SRAM figures are estimates.
+
+The last step of ``make handoff`` checks every view against the routed layout
+(``build/pnr/final.def``) with the open timer. ``make handoff-check`` runs the same check
+alone on the folder as it stands and rebuilds nothing. It prints one line for each item and
+ends in ``HANDOFF CHECK PASS`` or ``HANDOFF CHECK FAIL``. The items are:
+
+- The GDS is byte for byte the stream that the sign-off reads.
+- The LEF size is the die, and every LEF pin has the name, direction, use, layers and shapes
+  of a DEF port, with none left over on either side.
+- The pin order gives the DEF's edge, layer and shape centre for every signal port, in order,
+  with each group one run of adjacent pins.
+- The netlist's ports, the pins of each Liberty view and the LEF's signal pins are one set,
+  with the same directions and bus ranges.
+- Each Liberty view carries the name, nominal temperature and voltage, supply voltage and
+  supply pins of its corner, and the clock-to-output of every output falls from ss to tt to ff.
+- Each SPEF names the design, lists the DEF's ports and annotates every driven net of the
+  netlist. The ss and ff files equal the flow's own extraction, and the total capacitance and
+  resistance fall from ss to tt to ff.
+- Every object pattern in each SDC matches the netlist, every port named is a port of the
+  layout, and the clocks are exactly ``core_clk`` at 12.5 ns and ``lane_clk0`` to
+  ``lane_clk3`` at 13.889 ns on their pins in ``func``, and ``core_clk`` at 50 ns in ``shift``.
+- The Gray pointer skew report has a passing row for each of the 16 buses and corners.
+
+A missing view, a line that the check does not read or an error in the timer fails the item,
+and the items that rest on it fail as well. The check does not compare the GDS with the DEF
+(the sign-off's DRC and LVS read the same stream), the Liberty arcs beyond the corner order,
+the SPEF net by net, or the SDC's values other than the clock periods.
+``tests/cases/move_lef_pin.tcl`` moves one pin of the LEF by one met2 track, and the check then
+fails on the ``lef`` item.
 
 Gray pointer skew report
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,14 +314,23 @@ register's clock pin to the synchronizer's first-stage D pin, as the crossing bo
 (clock latency ignored), with extracted parasitics. It also gives each bit's arrival at D less
 the arrival of the first stage's clock, and the spread is the largest of these less the
 smallest. Each lane has two buses of 6 bits, the write pointer from lane to core and the read
-pointer from core to lane, so the report has 16 rows for the two corners.
+pointer from core to lane, so the report has 16 rows for the two corners. The rule that writes
+it is the project's Gray skew check, timed on the hand-off's ss and ff parasitics, and a bus
+over either limit stops ``make handoff``.
 
-==============================  ============  ===============================================
-Figure                          Limit         Run 06
-==============================  ============  ===============================================
-rows within both limits                       16 of 16
-worst spread                    0.8 ns        0.153 ns, lane 0 write pointer at ss
-longest bit                     5.0 ns        0.972 ns
-==============================  ============  ===============================================
+The figures below come from ``make handoff`` on the routed layout of run 06 (commit 9f83dd2).
+The limits are a longest bit of 5.0 ns and a spread of 0.8 ns at both corners, and every row
+meets them.
 
-The report of each release gives every bus at both corners.
+======  ======  ===============  ==============  ===============  ==============
+Lane    Bus     Longest at ss    Spread at ss    Longest at ff    Spread at ff
+======  ======  ===============  ==============  ===============  ==============
+0       write   0.907 ns         0.153 ns        0.280 ns         0.063 ns
+0       read    0.942 ns         0.078 ns        0.282 ns         0.020 ns
+1       write   0.948 ns         0.137 ns        0.301 ns         0.056 ns
+1       read    0.937 ns         0.076 ns        0.286 ns         0.027 ns
+2       write   0.899 ns         0.058 ns        0.280 ns         0.022 ns
+2       read    0.939 ns         0.048 ns        0.291 ns         0.009 ns
+3       write   0.917 ns         0.102 ns        0.291 ns         0.041 ns
+3       read    0.972 ns         0.097 ns        0.305 ns         0.043 ns
+======  ======  ===============  ==============  ===============  ==============

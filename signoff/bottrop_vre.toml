@@ -166,3 +166,10 @@ build = "make case-chain-ends-on-sync"
 command = "make check-floorplan"
 says = "ends on a first synchronizer stage"
 needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/1_floorplan.def", "build/pnr/8_detail_place.def"]
+
+[[fault]]
+name = "moved_lef_pin"
+build = "tclsh tests/cases/move_lef_pin.tcl build/handoff/bottrop_vre.lef 'lane_data[5]' 0.46"
+command = "make handoff-check"
+says = "1 of 135 pins (direction, use, layer and shapes) differ: lane_data[5]"
+needs = ["build/handoff/bottrop_vre.gds", "build/handoff/bottrop_vre.v", "build/handoff/bottrop_vre_ss_100C_1v60.spef", "build/handoff/bottrop_vre_tt_025C_1v80.spef", "build/handoff/bottrop_vre_ff_n40C_1v95.spef", "build/pnr/final_slow.spef", "build/pnr/final_fast.spef"]

@@ -75,8 +75,8 @@ floorplan check. `make signoff` rebuilds everything from a clean checkout to GDS
 project checks (floorplan, clock insertion and skew, Gray pointer skew, scan shift through all
 eight chains, four-state, equivalence) and the whole sign-off; it runs outside CI.
 `make handoff` writes the hand-off views (GDS, abstract LEF, Liberty at three corners,
-netlist, SPEF, flat SDC per mode) into `build/handoff/`, with the Gray pointer skew report in
-`build/pnr/gray_skew.txt`.
+netlist, SPEF, flat SDC per mode), the pin order and the Gray pointer skew report into
+`build/handoff/`, and checks every view against the routed layout.
 
 Needed on the machine: the sign-off command `signoff`, the synthesis, place-and-route,
 simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for the
