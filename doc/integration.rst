@@ -181,16 +181,31 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V, which also feeds the macros'
-``vccd1`` and ``vssd1``. Its supply pins are the met5 straps of its grid, as the LEF shows.
-The block uses met1 to met4 for signals and met4 and met5 for power, so the chip routes
-nothing over it.
+``vccd1`` and ``vssd1``. Its supply pins are the met5 straps of its grid, 1.6 um wide at a
+27.2 um pitch, 62 on each net, which run north to south over the whole core and over the
+macros, as the LEF shows. The chip joins them from above or at their ends. The block uses met1
+to met4 for signals and met4 and met5 for power, so the chip routes nothing over it.
 
-The block's static drop is at most 3% of the supply (54 mV) on each rail, measured from its
-supply pins at the workload's power. The chip's drop up to those pins adds to it and must be
-budgeted at the chip level. The macros alone take about 72 mW, or 40 mA, counting the 6 mW
-for each 512 x 32 bank and 3 mW for the 1024 x 8 that the sign-off charges on top of their
-clock power. The block's total at the workload and its static drop come from the sign-off
-run.
+In a hierarchy the drops of the levels add, so the specification's 3% a rail (54 mV) is shared
+between the block's grid and the chip's grid up to the block's pins.
+
+=====================================  ==============================================
+Figure                                 Value
+=====================================  ==============================================
+block power at the workload            86.8 mW (run 06), of which about 72 mW in the
+                                       macros
+block current                          about 48 mA
+block static drop, fed at every met5   0.038% on ``VDD``, 0.041% on ``VSS`` (run 06)
+pin shape
+share for the chip's grid up to the    2.9% a rail (52 mV)
+block's pins
+=====================================  ==============================================
+
+The block's drop was measured with every met5 pin shape held at the supply, so it does not
+include the spread along the chip's straps. The chip's share of 2.9% leaves the block a
+margin of more than twice its measured drop. The macro figure counts the 6 mW for each
+512 x 32 bank and 3 mW for the 1024 x 8 that the sign-off charges on top of their clock
+power, and rests on the macros' typical-only views, so it is an estimate.
 
 Neighbours
 ----------
