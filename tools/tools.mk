@@ -14,3 +14,9 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # EQUIVALENCE
 EQUIV_JOB_TEMPLATE := tools/eqcheck_job.yaml.in
+
+# ECO
+# Hold repair also pads endpoints that already meet the margin, which took 912 buffers for 50 misses
+# on the routed layout. The ECO stage repairs the misses alone (21 buffers for the same 50).
+ECO_HOLD_OPTIONS := -hold_missed_only
+export ECO_HOLD_OPTIONS
