@@ -17,7 +17,7 @@ VIEW_LIBS := $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name)_TT_1p8V_25C.lib)
 VIEW_LEFS := $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name).lef)
 export FLOW_DIR VIEWS_DIR NETLIST
 
-.PHONY: views synth floorplan place clock global-route route final picture equivalence check-floorplan check-clocks gray-skew early clean-flow FORCE
+.PHONY: views synth floorplan place clock global-route route eco final picture equivalence check-floorplan check-clocks gray-skew early clean-flow FORCE
 
 # CONTENT KEYS
 # A stage runs again only when the content of its inputs or the value of its settings changes, so an
@@ -76,15 +76,17 @@ $(eval $(call stage,9_clock_tree,clock_tree,$(FLOW_DIR)/8_detail_place.odb,MAX_F
 $(eval $(call stage,10_global_route,global_route,$(FLOW_DIR)/9_clock_tree.odb,GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stage,11_detail_route,detail_route,$(FLOW_DIR)/10_global_route.odb,))
 $(eval $(call stage,12_final,finish,$(FLOW_DIR)/11_detail_route.odb,FILL_CELLS MAX_FANOUT))
+$(eval $(call stage,13_eco,eco,$(FLOW_DIR)/12_final.odb,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS MAX_FANOUT EXTRACT_RULES_SLOW EXTRACT_RULES_FAST,$(EXTRACT_RULES_SLOW) $(EXTRACT_RULES_FAST)))
 
 PLACED := $(FLOW_DIR)/8_detail_place
-FINAL := $(FLOW_DIR)/12_final
+FINAL := $(FLOW_DIR)/13_eco
 
 floorplan: $(FLOW_DIR)/5_grid.odb
 place: $(PLACED).odb
 clock: $(FLOW_DIR)/9_clock_tree.odb
 global-route: $(FLOW_DIR)/10_global_route.odb
 route: $(FLOW_DIR)/12_final.odb
+eco: $(FINAL).odb
 
 # FINAL VIEWS
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FINAL).odb
@@ -112,14 +114,16 @@ $(SPEF_FILES) &: $(FLOW_DIR)/final.odb flow/extract.tcl
 final: $(FLOW_DIR)/final.gds $(SPEF_FILES)
 
 # PICTURES
-# The router draws no picture, so the open OpenROAD build renders the placed and the final DEF.
-$(FLOW_DIR)/$(DESIGN_NAME).png: $(PLACED).odb flow/picture.tcl
-	PICTURE_DEF=$(PLACED).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/picture.log flow/picture.tcl > /dev/null
+# KLayout renders the placed and the final DEF: cells, macros and the labelled pin groups.
+PICTURE = klayout -zz -r flow/picture.py -rd lefs="$(GDS_LEFS)" -rd width=1400
 
-$(FLOW_DIR)/$(DESIGN_NAME)_final.png: $(FLOW_DIR)/final.def flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/picture_final.log flow/picture.tcl > /dev/null
+$(FLOW_DIR)/$(DESIGN_NAME).png: $(PLACED).odb flow/picture.py
+	$(PICTURE) -rd def_file=$(PLACED).def -rd png_file=$@ > $(FLOW_DIR)/logs/picture.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+$(FLOW_DIR)/$(DESIGN_NAME)_final.png: $(FLOW_DIR)/final.def flow/picture.py
+	$(PICTURE) -rd def_file=$(FLOW_DIR)/final.def -rd png_file=$@ > $(FLOW_DIR)/logs/picture_final.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/picture_final.log; exit 1; }
 
 picture: $(FLOW_DIR)/$(DESIGN_NAME).png $(FLOW_DIR)/$(DESIGN_NAME)_final.png
 

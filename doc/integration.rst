@@ -349,3 +349,78 @@ Lane    Bus     Longest at ss    Spread at ss    Longest at ff    Spread at ff
 3       write   0.917 ns         0.102 ns        0.291 ns         0.041 ns
 3       read    0.972 ns         0.097 ns        0.305 ns         0.043 ns
 ======  ======  ===============  ==============  ===============  ==============
+
+Changes after release
+---------------------
+
+A change to a released block is taken as an ECO on its routed database, so that the layout
+changes only where the change needs it. The RTL, constraints and flow scripts of the release
+stay as they are, and make still rebuilds the released database from them.
+
+Timing repairs
+~~~~~~~~~~~~~~
+
+The flow ends in an ECO stage, ``13_eco``, which takes the routed and filled database
+``12_final`` and gives the database from which the GDS, the SPEF and the sign-off are made. It
+extracts the layout at ss_100C_1v60 and ff_n40C_1v95 with the kit's maximum and minimum rules
+and reads both modes' constraints. It then counts the endpoints whose setup or hold slack is
+under the ECO margins, and the slew, capacitance and fanout violations. When there are none,
+``12_final`` is passed on unchanged. Otherwise the stage:
+
+- repairs slew, capacitance, setup and hold with buffers and cell sizes only, without pin swaps,
+  rebuilt logic or changes to the clock tree,
+- legalizes the new and resized cells while every other cell is locked,
+- routes again each net whose pins changed or whose cells were added, resized or moved, by an
+  incremental global route and a detailed route,
+- repairs antennas in up to ``ECO_ANTENNA_ROUNDS`` rounds, lays the fill again and connects the
+  supplies,
+- checks the scan chains and the scan enable tree, and writes the timing before and after and
+  the list of changed cells and nets to ``reports/13_eco_*.txt``.
+
+``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` are the flow's own margins, 0.05 ns and 0.1 ns. A
+single ECO can raise them on the make command line. In run 08, with the flow's own margins, the
+stage upsized two hold buffers on the path from ``req_data[1]`` into the packet port, whose hold
+slack at ff was 1 to 3 ps under 0.1 ns, and routed four nets again.
+
+Note that the detailed router may also move the wires of nets next to the changed ones. In the
+trial of run 08 it moved four such nets, two of them clock leaf nets, so the slack is read
+again after the new layout is extracted, as the stage does.
+
+Functional changes
+~~~~~~~~~~~~~~~~~~
+
+A change to the RTL or the tests is kept as a patch, so that the frozen files are never
+edited. The repository provides the ECO stage above and a ``flow`` variable in the sign-off
+configuration, which points the layout files at another folder
+(``signoff run signoff/bottrop_vre.toml -D flow=build/pnr_eco``). The ``eco/`` folder, its make
+targets and the ECO's own sign-off configuration are not provided yet. The first functional ECO
+adds them as follows:
+
+- ``eco/NAME/`` holds the patch and a script on the database. Make applies the patch to a copy
+  of the checkout under ``build/`` and synthesizes that copy, and the release's database is
+  copied before the script edits it.
+- No tool computes the netlist change. The script copies the changed registers' fan-in cones
+  from the new netlist into the database (register names match, gate and net names do not),
+  removes the gates that no longer drive anything, and then places, routes and fills as the
+  ECO stage does.
+- The ECO's own sign-off configuration in ``signoff/`` includes the same limits file as the
+  block, names the ECO's netlist and layout under ``[files]``, and holds a ``[frozen]`` table
+  and its own ``[[goal]]`` targets for the figures that the ECO is meant to change. It gets
+  make targets of its own, and ``make signoff`` runs it after the release's sign-off.
+
+The ``[frozen]`` table names the start layout and what must not change from it. For the hold
+repair of run 08 we tried this table with a configuration outside the repository:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/pnr/final.def"
+   keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+   layers = ["met5", "via4"]
+   except = ["input4297", "input4302"]
+   reason = "hold repair by buffers and cell sizes on the routed layout"
+
+The two cells under ``except`` were moved by one row as they were resized. Without that line
+the check failed on them. It counted 21 cells added, 2 resized, 2 moved and 50 nets rerouted. A
+functional change keeps neither ``logic`` nor ``placement``, and a flop that it adds to the clock
+tree is listed under ``except``.

@@ -79,3 +79,10 @@ export ANTENNA_MARGIN := 30
 export FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export EXTRACT_RULES_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export EXTRACT_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# ECO
+# The ECO stage repairs the routed layout on extracted parasitics to the margins of the earlier repairs.
+# A layout that meets them passes through unchanged.
+export ECO_SETUP_MARGIN := $(SETUP_MARGIN)
+export ECO_HOLD_MARGIN := $(HOLD_MARGIN)
+export ECO_ANTENNA_ROUNDS := 3

@@ -1,10 +1,14 @@
 include = "signoff/bottrop_vre.limits.toml"
 design = "design.json"
 
+# A run on another layout folder sets it with -D flow=FOLDER.
+[vars]
+flow = "build/pnr"
+
 [files]
 synth = "build/synth/bottrop_vre.synth.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,11 +20,11 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/pnr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/pnr/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "$flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # SCAN SHIFT PORTS
 # In shift the functional ports keep their functional budgets on core_clk, and the scan ports take a
@@ -126,18 +130,21 @@ name = "narrow_outline"
 patch = "tests/cases/narrow_outline.patch"
 command = "make check-floorplan"
 says = "FLOORPLAN CHECK FAIL"
+needs = ["build/synth/bottrop_vre.synth.v"]
 
 [[fault]]
 name = "slow_gray_bit"
 build = "python3 tests/cases/slow_net.py build/pnr/final.def 'u_lane_rx0.u_write_gray_sync.meta\\[0\\]$_DFF_PN0_ D' 3000 build/pnr/final_slow.spef"
 command = "make gray-skew"
 says = "GRAY SKEW FAIL"
+needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/9_clock_tree.odb", "build/pnr/10_global_route.odb", "build/pnr/11_detail_route.odb", "build/pnr/12_final.odb", "build/pnr/13_eco.odb", "build/pnr/final.odb", "build/pnr/final.def", "build/pnr/final_slow.spef", "build/pnr/final_fast.spef"]
 
 [[fault]]
 name = "slow_lane_leaf"
 build = "python3 tests/cases/slow_net.py build/pnr/final.def 'u_lane_rx0.storage\\[0\\]\\[0\\]$_DFFE_PP_ CLK' 1000 build/pnr/final_slow.spef"
 command = "make check-clocks"
 says = "CLOCK CHECK FAIL"
+needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/9_clock_tree.odb", "build/pnr/10_global_route.odb", "build/pnr/11_detail_route.odb", "build/pnr/12_final.odb", "build/pnr/13_eco.odb", "build/pnr/final.odb", "build/pnr/final.def", "build/pnr/final_slow.spef", "build/pnr/final_fast.spef"]
 
 [[fault]]
 name = "swapped_phy_pins"
@@ -151,14 +158,14 @@ name = "reordered_chain"
 build = "make case-reorder-chain"
 command = "make scan-shift"
 says = "scan flops are on no chain"
-needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/9_clock_tree.odb", "build/pnr/10_global_route.odb", "build/pnr/11_detail_route.odb", "build/pnr/12_final.odb", "build/pnr/final.odb", "build/pnr/final.def"]
+needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/9_clock_tree.odb", "build/pnr/10_global_route.odb", "build/pnr/11_detail_route.odb", "build/pnr/12_final.odb", "build/pnr/13_eco.odb", "build/pnr/final.odb", "build/pnr/final.def"]
 
 [[fault]]
 name = "flop_off_scan_enable"
 build = "make case-flop-off-scan-enable"
 command = "make scan-shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/9_clock_tree.odb", "build/pnr/10_global_route.odb", "build/pnr/11_detail_route.odb", "build/pnr/12_final.odb", "build/pnr/final.odb", "build/pnr/final.def"]
+needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/9_clock_tree.odb", "build/pnr/10_global_route.odb", "build/pnr/11_detail_route.odb", "build/pnr/12_final.odb", "build/pnr/13_eco.odb", "build/pnr/final.odb", "build/pnr/final.def"]
 
 [[fault]]
 name = "chain_ends_on_sync"
