@@ -148,8 +148,9 @@ needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/
 
 [[fault]]
 name = "swapped_phy_pins"
+patch = "tests/cases/swapped_phy_view.patch"
 build = "python3 tests/cases/swap_phy_pins.py flow/phy_pins.lef 'lane_data[20]' 'lane_data[19]' build/phy_swapped.lef"
-command = "make check-floorplan CHECK_PHY_VIEW=build/phy_swapped.lef"
+command = "make check-floorplan"
 says = "FLOORPLAN CHECK FAIL"
 needs = ["build/synth/bottrop_vre.synth.v", "build/pnr/1_floorplan.odb", "build/pnr/2_scan.odb", "build/pnr/3_pins.odb", "build/pnr/4_macros.odb", "build/pnr/5_grid.odb", "build/pnr/6_global_place.odb", "build/pnr/7_scan_chains.odb", "build/pnr/8_detail_place.odb", "build/pnr/1_floorplan.def", "build/pnr/8_detail_place.def"]
 
