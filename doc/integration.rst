@@ -7,7 +7,9 @@ deserializer PHY and the host link, and all of its functional pins are on its so
 facing both. Ports and behaviour are specified in *BOTTROP-VRE interface*, and the design in
 *BOTTROP-VRE specification*.
 
-Layout figures here come from run 06, the whole sign-off of commit 9f83dd2, which passed.
+Layout figures here come from run 09, the clean-checkout sign-off of release 1.0 (commit
+15233bc), which passed. Its ECO stage resized two hold cells of the run 06 layout (commit
+9f83dd2) and left every figure named here as run 06 gave it.
 
 Pins
 ----

@@ -926,9 +926,17 @@ per-bus Gray pointer skew report at both corners, clock insertion and skew for e
 and a floorplan check (outline, utilization, pin sides and order, macro orientation,
 keep-outs, layers and chains). All five passed in run 06, with the equivalence proof of the
 placed netlist. The floorplan check holds the outline, the starting utilization and the macro
-spacing given above, not the flow's settings. The sign-off plants four faults in a copy of the
-project, one each for the four-state, floorplan, Gray pointer and clock checks, and each must
-make its check fail. Results are kept in the run records and the review table.
+spacing given above, not the flow's settings. The sign-off plants nine faults in a copy of the
+project, and each must make its check fail:
+
+- four-state: the response flag of the packet port without its reset,
+- floorplan: a 1.8:1 outline, a PHY pin view with two lane pins swapped, and scan chain 3
+  ending on a Gray pointer synchronizer bit,
+- Gray pointer skew: one pointer bit's wire made 3,000 times more resistive,
+- clock insertion and skew: one lane clock leaf made 1,000 times more resistive,
+- scan shift: two flops of chain 5 with their scan inputs swapped, and one flop of chain 6
+  with its scan enable tied low,
+- hand-off: a lane pin moved by 0.46 um in the abstract. Results are kept in the run records and the review table.
 
 RTL freeze
 ~~~~~~~~~~

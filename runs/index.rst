@@ -17,8 +17,9 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 06    9f83dd2     whole sign-off    +0.724    0        +0.085    22 grt     0      222,561
 07    fcd03a7     whole sign-off    +0.724    0        +0.085    22 grt     0      222,561
 08    (working)   ECO, slack, DRC   +0.724    0        +0.085    n/a        0      222,563
+09    15233bc     whole sign-off    +0.724    0        +0.085    22 grt     0      222,563
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
 Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``,
 ``05_whole_signoff_pass.rst``, ``06_lane_logic_in_regions.rst``,
-``07_faults_and_record.rst``, ``08_eco_stage.rst``.
+``07_faults_and_record.rst``, ``08_eco_stage.rst``, ``09_release_signoff.rst``.

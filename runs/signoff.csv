@@ -4,7 +4,7 @@ bottrop_vre,bench_enface_cycles,261
 bottrop_vre,bench_first_voxel_cycles,7
 bottrop_vre,bench_surface_cycles,517
 bottrop_vre,bench_volume_cycles,19503
-bottrop_vre,cell_area_um2,222561
+bottrop_vre,cell_area_um2,222563
 bottrop_vre,core_area_um2,5.74334e+06
 bottrop_vre,die_area_um2,5.8163e+06
 bottrop_vre,excepted_endpoints,1674
