@@ -303,8 +303,8 @@ verdict supply_layers [expr {[lsort [dict keys $supply_layers]] eq {met1 met4 me
 
 # SCAN
 # Every flop is a scan flop with SCE on scan_en. Chains are traced from each scan_out once stitched.
-# Nets are followed back through the buffers and inverter pairs that repair inserts; a source behind
-# an odd number of inverters does not count.
+# Nets are followed back through the buffers, delay cells and inverter pairs that repair inserts; a
+# source behind an odd number of inverters does not count.
 proc source_of {net} {
     set inverted 0
     while {$net ne "NULL"} {
@@ -324,7 +324,7 @@ proc source_of {net} {
         set master [[$inst getMaster] getName]
         if {[regexp {__(clk)?inv_\d+$} $master]} {
             set inverted [expr {!$inverted}]
-        } elseif {![regexp {__(clk)?buf_\d+$} $master]} {
+        } elseif {![regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} $master]} {
             return [expr {$inverted ? "" : $driver}]
         }
         set net [[$inst findITerm A] getNet]
