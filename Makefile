@@ -153,6 +153,7 @@ include tools/equivalence.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+include eco/eco.mk
 include verify.mk
 include scan.mk
 include handoff.mk
