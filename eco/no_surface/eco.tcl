@@ -247,11 +247,14 @@ proc joined_places {inst placed} {
             if {$neighbour eq $inst || (!$driving && ![$other isOutputSignal])} {
                 continue
             }
-            if {[dict exists $placed $neighbour]} {
-                lappend points [dict get $placed $neighbour]
-            } elseif {[$neighbour getPlacementStatus] in {PLACED LOCKED FIRM FIXED}} {
-                set box [expr {[$neighbour isBlock] ? [$other getBBox] : [$neighbour getBBox]}]
-                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set weight [expr {[[$iterm getMTerm] getName] eq "CLK" ? 2 : 1}]
+            for {set copy 0} {$copy < $weight} {incr copy} {
+                if {[dict exists $placed $neighbour]} {
+                    lappend points [dict get $placed $neighbour]
+                } elseif {[$neighbour getPlacementStatus] in {PLACED LOCKED FIRM FIXED}} {
+                    set box [expr {[$neighbour isBlock] ? [$other getBBox] : [$neighbour getBBox]}]
+                    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                }
             }
         }
     }
@@ -276,6 +279,46 @@ if {[llength $pending]} {
     error "eco: [llength $pending] new cells join no placed pin"
 }
 
+# CLOCKS
+# A new register joins the clock leaf, among those of the old registers that share its clock, whose
+# driver stands nearest its first place. The leaf driver then counts twice in its place, so that the
+# register settles near its leaf and the leaf's slew holds.
+proc leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "eco: clock net [$net getName] has no driver"
+}
+
+foreach item $new_registers {
+    lassign $item inst peers
+    set place [dict get $placed $inst]
+    set best ""
+    set seen {}
+    foreach peer $peers {
+        set other [find_inst $peer]
+        if {![is_scan_flop $other]} {
+            continue
+        }
+        set net [[$other findITerm CLK] getNet]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        set gap [distance $place [centre [leaf_driver $net]]]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $net]
+        }
+    }
+    set clock [lindex $best 1]
+    [$inst findITerm CLK] connect $clock
+    touch $clock
+    puts [format "eco: %s clocked from %s, whose driver is %.1f um from its first place" [$inst getName] \
+        [$clock getName] [expr {[lindex $best 0] / double($dbu)}]]
+}
+
 # Then each new cell moves to the mean of all its neighbours' places, new ones included, until the
 # places settle, so that a gate shared by distant loads stands between them and its inputs.
 for {set round 0} {$round < 50} {incr round} {
@@ -284,28 +327,6 @@ for {set round 0} {$round < 50} {incr round} {
         dict set next $inst [mean [joined_places $inst $placed]]
     }
     set placed $next
-}
-
-# CLOCKS
-# A new register joins the clock leaf of the nearest old register that shares its clock.
-foreach item $new_registers {
-    lassign $item inst peers
-    set place [dict get $placed $inst]
-    set best ""
-    foreach peer $peers {
-        set other [find_inst $peer]
-        if {![is_scan_flop $other]} {
-            continue
-        }
-        set gap [distance $place [centre $other]]
-        if {$best eq "" || $gap < [lindex $best 0]} {
-            set best [list $gap $other]
-        }
-    }
-    set clock [[[lindex $best 1] findITerm CLK] getNet]
-    [$inst findITerm CLK] connect $clock
-    touch $clock
-    puts "eco: [$inst getName] clocked from [$clock getName], the leaf of [[lindex $best 1] getName]"
 }
 
 # SCAN CHAINS
