@@ -9,7 +9,7 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_NAME).synth.v
 
-.PHONY: eco-copy eco-bench eco-synth eco-functional eco-repair timer-gap
+.PHONY: eco-copy eco-bench eco-synth eco-functional eco-repair eco-layout-build eco-picture eco-signoff timer-gap
 
 # PATCHED COPY
 # The copy's design description names the copy's files, so the sign-off reads the patched sources.
@@ -113,3 +113,28 @@ timer-gap: $(GAP_LAYOUT).odb $(GAP_LAYOUT).def $(VIEW_LIBS) $(VIEW_LEFS)
 		done; \
 	done
 	@TIMER_DIR=$(GAP_DIR) SIGNOFF_REPORT=$(GAP_SIGNOFF) tclsh scripts/timer_gap.tcl
+
+# PICTURE
+# The release's picture of the ECO layout, with the cells that the ECO added marked.
+ECO_PICTURE := $(ECO_LAYOUT_DIR)/$(DESIGN_NAME)_eco.png
+ECO_CHANGES := $(ECO_LAYOUT_DIR)/reports/functional_changes.txt $(ECO_LAYOUT_DIR)/reports/repair/changes.txt
+
+$(ECO_PICTURE): $(ECO_LAYOUT_DIR)/final.def eco/picture.py flow/picture.py
+	klayout -zz -r eco/picture.py -rd lefs="$(GDS_LEFS)" -rd width=1400 -rd def_file=$< -rd png_file=$@ \
+		-rd changes="$(ECO_CHANGES)" -rd legend="cells added in 1.1" > $(ECO_LAYOUT_DIR)/logs/picture.log 2>&1 \
+		|| { tail -20 $(ECO_LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+eco-picture: $(ECO_PICTURE)
+
+# SIGNING OFF THE ECO
+# The ECO has a sign-off configuration of its own, with the release's limits and a frozen table that
+# starts at the release's final DEF. eco-bench is the part that CI runs.
+ECO_CONFIG := signoff/bottrop_vre_eco1.toml
+
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_bench
+
+eco-signoff: eco-layout-build eco-final eco-picture eco-checks eco-handoff
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_eco
+	$(MAKE) --no-print-directory timer-gap GAP_LAYOUT=$(ECO_LAYOUT_DIR)/final GAP_SIGNOFF=build/signoff_eco/report.json \
+		GAP_DIR=$(ECO_DIR)/timer_gap

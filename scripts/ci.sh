@@ -31,6 +31,7 @@ run_step bench make bench
 run_step mutants make mutants
 run_step coverage make coverage
 run_step four_state make four-state
+run_step eco_bench make eco-bench
 
 # LAYOUT THROUGH PLACEMENT
 run_step place make place
