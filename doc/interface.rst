@@ -4,7 +4,8 @@ BOTTROP-VRE interface
 BOTTROP-VRE has four lane inputs from the deserializer PHY, a 32-bit request port and a
 32-bit slice port to the host link, and scan ports. This note gives every port, the lane
 word format, the request and status formats, and what is seen at the ports when requests,
-resets and errors meet. It is written so that a testbench can be built from it alone.
+resets and errors meet. It is written so that a testbench can be built from it alone. It
+covers releases 1.0 and 1.1, which differ only in the surface map entry.
 
 Ports
 -----
@@ -163,8 +164,9 @@ i from 0 to SEARCH_DEPTH-1:
 
 The threshold is an unsigned 10-bit value (0 to 1023). The surface is the first i with
 g[i] greater than the threshold, compared as integers, or the default depth when there is
-none. SEARCH_DEPTH is a parameter of the
-block, from 32 to 48. Voxel z (0 to 15) of the column is x[surface + z].
+none. In release 1.1 the column's ``no_surface`` flag records which case applied (see
+Surface map entry). SEARCH_DEPTH is a parameter of the block, from 32 to 48. Voxel z (0 to
+15) of the column is x[surface + z].
 
 Responses
 ---------
@@ -177,8 +179,8 @@ Request        Beats    Beat t, byte k
 =============  =======  =====================================================
 ``ENFACE`` z   256      voxel (x, y, z) with y = t div 8, x = 4 (t mod 8) + k
 ``BSCAN`` y    128      voxel (x, y, z) with z = t div 8, x = 4 (t mod 8) + k
-``SURFACE``    256      surface depth of column c = 4t + k (x = c mod 32,
-                        y = c div 32) in bits [5:0], bits [7:6] zero
+``SURFACE``    256      surface map entry of column c = 4t + k (x = c mod 32,
+                        y = c div 32), see Surface map entry
 ``STATUS``     1        the status word
 =============  =======  =====================================================
 
@@ -191,6 +193,26 @@ cycles after the accepting edge, the first beat of ``SURFACE`` 7 cycles after it
 a cycle and ``SURFACE`` beats two cycles apart, so ``ENFACE`` ends at cycle 261, ``BSCAN`` at
 133 and ``SURFACE`` at 517. `slice_ready` may be low at any beat, which stalls the response
 without loss.
+
+Surface map entry
+~~~~~~~~~~~~~~~~~
+
+Each ``SURFACE`` byte is the entry of one column. Release 1.1 adds the ``no_surface`` flag in
+bit 7, which reads 0 in release 1.0.
+
+=====  ===============  ===============================================  ==================
+Bits   Field            Release 1.1                                      Release 1.0
+=====  ===============  ===============================================  ==================
+5:0    ``depth``        the surface, or the default depth, 0 to 63       the same
+6      reserved         0                                                0
+7      ``no_surface``   1 when no searched g[i] was greater than the     0
+                        threshold, so ``depth`` is the default depth,
+                        and 0 when a surface was found
+=====  ===============  ===============================================  ==================
+
+With 1.1 the host can tell a column whose surface was found at the default depth from one
+that took the default. A host written for 1.0 that uses the whole byte as the depth must mask
+it to bits [5:0].
 
 Status word
 -----------
@@ -240,3 +262,11 @@ reset synchronizer is bypassed so that `core_rst_n` resets directly, and the clo
 are held open while `scan_en` is high. There are eight chains, `scan_in[i]` to
 `scan_out[i]`: one for each lane's registers and four for the core. `scan_out` is driven
 low until the chains are stitched. In functional mode `test_mode` and `scan_en` are 0.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes one thing at the ports: bit 7 of each ``SURFACE`` byte carries the
+column's ``no_surface`` flag (see Surface map entry). The ports and their timing, the
+``ENFACE`` and ``BSCAN`` data, every cycle count given above, the status word, the resets and
+the early ends are exactly those of release 1.0.

@@ -189,7 +189,9 @@ The search is split into registered stages to suit the slow corner at 80 MHz:
 #. the surface, taken from the first group with a hit, or the default depth.
 
 The surface is ready five cycles after the take, well within the 16 cycles before the next
-take.
+take. From release 1.1 the last stage also registers the ``no_surface`` flag beside the
+surface. It is set when no group has a hit, which is exactly when the default depth is taken,
+so both are ready in the same cycle.
 
 SEARCH_DEPTH is the parameter that moves the size most. It was planned at 40, with 32 to 48
 allowed after the first synthesis. At 40 the block synthesized to 10,359 cells (run 01), and
@@ -216,8 +218,21 @@ Volume store and bank map
 -------------------------
 
 A volume is 32 x 32 columns of 16 voxels of 8 bits, 4,096 words of 32 bits, which fills
-the eight 512 x 32 banks. The surface map holds one 8-bit entry for each column, with the
-depth in bits 5 to 0, in the 1024 x 8 memory.
+the eight 512 x 32 banks. The surface map holds one 8-bit entry for each column in the
+1024 x 8 memory. Release 1.1 stores the ``no_surface`` flag in bit 7, which release 1.0
+writes as 0. The meaning of each field is given in *BOTTROP-VRE interface*, section Surface
+map entry.
+
+=====  ================  ================  ==================================================
+Bits   Release 1.0       Release 1.1       Written from
+=====  ================  ================  ==================================================
+5:0    depth             depth             the detector's surface, registered by
+                                           ``volume_write`` as the map data
+6      0                 0                 tied low at the memory input
+7      0                 ``no_surface``    the detector's flag, registered by
+                                           ``volume_write`` beside the map data (tied low in
+                                           1.0)
+=====  ================  ================  ==================================================
 
 Profile n of a volume is column x = n mod 32, y = n div 32. Word (x, y, d) lives in bank
 (x + y + d) mod 8 at address {y, x[4:3], d} (5 + 2 + 2 = 9 bits). The surface entry of column
@@ -250,8 +265,9 @@ A profile is taken when its last beat is merged, provided that no early end occu
 cycle and the volume is either acquiring or armed with F on the profile. Each taken profile
 gives four words and one surface entry. ``volume_write`` puts the four words on four
 consecutive cycles onto one 32-bit write bus that reaches all eight banks, and selects the
-bank by its chip select. It then writes the surface entry. All writes use port 0 with the
-write mask all ones. The words leave the shifter eight cycles after the take, and the
+bank by its chip select. It then writes the surface entry, whose depth and flag it
+registered together with the map address. All writes use port 0 with the write mask all
+ones. The words leave the shifter eight cycles after the take, and the
 surface entry is issued 13 cycles after it, so a profile's writes are done before the next
 profile can be taken.
 
@@ -307,6 +323,11 @@ clock gates, so that a surface beat can fill one half on each of its two reads. 
 stage, exactly one cycle, puts the slots into x order, taking byte k of the beat from slot
 (x0 + y + d + k) mod 4. Its 2-bit select steers one 32-bit group, so it is registered once,
 and the flow's repair splits it like the shifter's.
+
+A surface beat puts the map's even entry on slots 0 and 2 and the odd entry on slots 1 and 3,
+and the enabled half of the read register takes them. Release 1.0 passes bits 5 to 0 of each
+entry onto its slot. Release 1.1 passes bits 7 and 5 to 0, so the flag reaches bit 7 of the
+slice byte, and still drops bit 6.
 
 For ``ENFACE`` z = 6, beat t = 11 reads row y = 1, x = 12 to 15, word d = 1, byte 2. The banks
 are 6, 7, 0 and 1 at the broadcast address {1, 01, 1} = 21, on slots 2, 3, 0 and 1, and the
@@ -944,3 +965,33 @@ RTL freeze
 The RTL is frozen at commit 3b08e99. From then on every RTL change needs a reason from a
 report, a review or a failing test, and CI runs coverage and the four-state check beside the
 bench and the mutants. No RTL has changed since the freeze.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``no_surface`` flag to each surface map entry. In release 1.0 a column in
+which no searched g[i] exceeds the threshold stores the default depth, and the host cannot
+tell it from a column whose surface was found at that depth. The change touches four core
+units and adds two registers:
+
+- ``surface_detect`` registers ``no_surface`` from the group hits, beside the surface,
+- ``volume_write`` registers it as ``map_no_surface`` beside the map data,
+- ``volume_store`` writes it into bit 7 of the surface map,
+- ``slice_read`` passes bit 7 of each map entry onto its slot.
+
+No path gains a register, so the read latency and every cycle count stay those of 1.0. The
+surface map's read path gains one input on bit 7 of each slot's AND-OR.
+
+The change is made as a functional ECO on the routed database of release 1.0. The frozen RTL
+and bench are not edited. The RTL change is the patch ``eco/no_surface/rtl.patch`` and the
+bench and reference model change is ``eco/no_surface/tb.patch``, both applied to a copy of
+the sources. *BOTTROP-VRE integration notes*, section Changes after release, gives the
+procedure.
+
+The bench runs on the patched copy with ``make eco-bench``. The ``stalls`` run holds the case
+for the flag: two volumes, one with a threshold from 0 to 255 and one from 256 to 511, each
+with a random default depth, whose columns either have no gradient above the threshold or find
+their surface at exactly the default depth. It checks bit 7 and bits 6:0 of every entry, and it
+fails on the release 1.0 RTL (run 10). On the patched copy all twelve runs pass with the cycle
+counts of 1.0, coverage is 100% of lines and branches, and the mutants are caught 29 of 30 and 19
+of 20. The draw is the release's, so no mutant falls in the new logic.
