@@ -9,7 +9,8 @@ facing both. Ports and behaviour are specified in *BOTTROP-VRE interface*, and t
 
 Layout figures here come from run 09, the clean-checkout sign-off of release 1.0 (commit
 15233bc), which passed. Its ECO stage resized two hold cells of the run 06 layout (commit
-9f83dd2) and left every figure named here as run 06 gave it.
+9f83dd2) and left every figure named here as run 06 gave it. Release 1.1 changes only the
+surface map format, and section Release 1.1 gives its views and figures.
 
 Pins
 ----
@@ -352,6 +353,74 @@ Lane    Bus     Longest at ss    Spread at ss    Longest at ff    Spread at ff
 3       read    0.972 ns         0.097 ns        0.305 ns         0.043 ns
 ======  ======  ===============  ==============  ===============  ==============
 
+Release 1.1
+-----------
+
+Release 1.1 changes the block's function in one place. Bit 7 of each byte of a ``SURFACE``
+response now carries the column's ``no_surface`` flag, which is 1 where the detector found no
+surface and took the default depth (*BOTTROP-VRE interface*, section Surface map entry). In
+release 1.0 that bit reads 0. Host software that takes the whole byte as the depth must mask
+it to bits [5:0].
+
+Nothing else that the chip sees changes:
+
+- the pins, their order, layers and shapes, and the outline and die area are those of 1.0,
+- the clocks, the budgets at the pins, the drivers and loads they assume, and the reset
+  sequencing are those of 1.0,
+- the PHY pin view and what the PHY and the host link must do are unchanged,
+- the supply pins and the block's share of the static drop are unchanged.
+
+The change adds two core registers, and both are scan flops stitched into the nearest core
+chain. The core chains therefore differ in length from 1.0, and test patterns must be
+generated again from the 1.1 netlist. No synchronizer is added, so the capture masks of Modes
+and test pins still hold.
+
+Take the 1.1 hand-off set as a whole. ``make eco-handoff`` writes it into
+``build/eco/no_surface/handoff/`` from the ECO's routed layout and checks it as ``make
+handoff`` does. It holds the same 13 files under the same names as the 1.0 set of Hand-off.
+Its pins, pin order and outline are those of 1.0, and every view is written from the new
+layout.
+
+The table gives the figures of release 1.1 that the chip uses beside those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (run 09)
+     - Release 1.1
+   * - commit
+     - 15233bc
+     - f0f4b5a
+   * - sign-off
+     - SIGNOFF PASS, run 09
+     - SIGNOFF PASS, run 11
+   * - setup slack at ss, ``func`` and ``shift``
+     - +0.724 ns
+     - +0.724 ns
+   * - hold slack, every mode and corner
+     - +0.085 ns at ff
+     - +0.103 ns at ff
+   * - ``core_clk`` insertion and skew at ss
+     - 2.615 ns, 0.329 ns
+     - 2.632 ns, 0.344 ns
+   * - mean ``core_clk`` arrival at the port registers, ss and ff
+     - 2.44 ns, 0.91 ns
+     - 2.44 ns, 0.91 ns
+   * - Gray pointer skew, worst spread and longest bit
+     - 0.153 ns, 0.972 ns
+     - 0.153 ns, 0.972 ns
+   * - core chains 4 to 7
+     - 707, 708, 708 and 708 flops
+     - 709, 708, 708 and 708 flops
+   * - block power at the workload
+     - 86.8 mW
+     - 86.8 mW
+   * - block static drop, ``VDD`` and ``VSS``
+     - 0.038%, 0.041%
+     - 0.038%, 0.041%
+
 Changes after release
 ---------------------
 
@@ -388,30 +457,8 @@ Note that the detailed router may also move the wires of nets next to the change
 trial of run 08 it moved four such nets, two of them clock leaf nets, so the slack is read
 again after the new layout is extracted, as the stage does.
 
-Functional changes
-~~~~~~~~~~~~~~~~~~
-
-A change to the RTL or the tests is kept as a patch, so that the frozen files are never
-edited. The repository provides the ECO stage above and a ``flow`` variable in the sign-off
-configuration, which points the layout files at another folder
-(``signoff run signoff/bottrop_vre.toml -D flow=build/pnr_eco``). The ``eco/`` folder, its make
-targets and the ECO's own sign-off configuration are not provided yet. The first functional ECO
-adds them as follows:
-
-- ``eco/NAME/`` holds the patch and a script on the database. Make applies the patch to a copy
-  of the checkout under ``build/`` and synthesizes that copy, and the release's database is
-  copied before the script edits it.
-- No tool computes the netlist change. The script copies the changed registers' fan-in cones
-  from the new netlist into the database (register names match, gate and net names do not),
-  removes the gates that no longer drive anything, and then places, routes and fills as the
-  ECO stage does.
-- The ECO's own sign-off configuration in ``signoff/`` includes the same limits file as the
-  block, names the ECO's netlist and layout under ``[files]``, and holds a ``[frozen]`` table
-  and its own ``[[goal]]`` targets for the figures that the ECO is meant to change. It gets
-  make targets of its own, and ``make signoff`` runs it after the release's sign-off.
-
-The ``[frozen]`` table names the start layout and what must not change from it. For the hold
-repair of run 08 we tried this table with a configuration outside the repository:
+For the hold repair of run 08 we tried a ``[frozen]`` table with a configuration outside the
+repository:
 
 .. code-block:: toml
 
@@ -423,6 +470,80 @@ repair of run 08 we tried this table with a configuration outside the repository
    reason = "hold repair by buffers and cell sizes on the routed layout"
 
 The two cells under ``except`` were moved by one row as they were resized. Without that line
-the check failed on them. It counted 21 cells added, 2 resized, 2 moved and 50 nets rerouted. A
-functional change keeps neither ``logic`` nor ``placement``, and a flop that it adds to the clock
-tree is listed under ``except``.
+the check failed on them. It counted 21 cells added, 2 resized, 2 moved and 50 nets rerouted.
+
+Functional changes
+~~~~~~~~~~~~~~~~~~
+
+A functional change lives in ``eco/NAME/``, and the frozen RTL and bench are never edited. The
+folder holds:
+
+- ``rtl.patch``, the change to the RTL,
+- ``tb.patch``, the matching change to the testbench and the reference model,
+- ``eco.tcl``, the script that edits the routed database.
+
+Make applies the patches to a copy of the sources under ``build/eco/NAME/`` and works only
+there. ``ECO_NAME`` selects the change, ``no_surface`` for release 1.1.
+
+=====================  ======================================================================
+Target                 Work
+=====================  ======================================================================
+``eco-copy``           copies ``rtl/`` and ``tb/`` into ``build/eco/NAME/``, applies every
+                       patch of ``eco/NAME/``, and writes the copy's design description
+                       ``build/eco/NAME/design.json``, which names the copied files
+``eco-synth``          synthesizes the copy with the release's script and constraints into
+                       ``build/eco/NAME/synth/bottrop_vre.synth.v``
+``eco-bench``          the sign-off's lock, design and bench checks of the ECO configuration
+``eco-functional``     lists the changed cones (``eco/cones.py``) and runs ``eco.tcl`` on a copy
+                       of the release's final database
+``eco-repair``         repairs timing to the release's ECO margins (``eco/repair.tcl``)
+``eco-final``          the GDS and the slow and fast parasitics of the ECO layout
+``eco-checks``         the project's own checks on the ECO layout
+``eco-handoff``        the 13 hand-off views of the ECO layout in ``build/eco/NAME/handoff/``,
+                       checked, with the pin order file compared to the release's
+``eco-signoff``        all of the above, the picture, the sign-off of the ECO configuration
+                       and the timer gap against it
+=====================  ======================================================================
+
+No tool computes the netlist change, so it is made from the two synthesized netlists. Register
+and memory names match between the release's netlist and the new one, while gate and net names
+do not. ``eco/cones.py`` simulates both netlists on the same random values at the registers,
+memory outputs and inputs, and lists each register, memory pin and output whose input function
+differs, and each new register. It writes their fan-in cones in the new netlist as an edit list.
+The equivalence checks of the sign-off then prove the result against the new netlist and the
+patched RTL. ``eco.tcl`` reads the edit list and:
+
+- adds the cones' cells and the new registers as scan flops, and moves each changed endpoint to
+  its new cone,
+- removes the gates, buffers and tie cells that then drive nothing,
+- places each new cell between its drivers and loads, joins a new flop to the nearest leaf of
+  its clock tree, and stitches it into the nearest core chain that keeps the four core chains
+  within one flop of each other,
+- legalizes the new cells with every cell of the release locked, and buffers the new nets for
+  slew and capacitance with every other net and cell held,
+- routes the touched nets by an incremental global route and a detailed route, repairs
+  antennas and lays the fill again.
+
+``eco/repair.tcl`` then repairs setup and hold to ``ECO_SETUP_MARGIN`` and
+``ECO_HOLD_MARGIN`` with buffers only, every existing cell held in its place and size. It times
+the way the sign-off does, which the release's ECO stage does not. It extracts the DEF with
+OpenROAD and the kit's contact resistances, times each corner in a session of its own, and
+reads the parasitics before the constraints, because the port budgets' reference register is
+chosen when the constraints are read. ``make timer-gap`` puts its worst setup and hold in each
+mode and corner beside a sign-off report, and fails on a gap over 5 ps.
+
+The ECO has its own sign-off configuration, ``signoff/bottrop_vre_eco1.toml`` for release
+1.1. It includes the same limits file as the release, so every limit and goal of 1.0 binds
+the new layout, and it repeats the release's modes, port budgets, exceptions and crossings.
+Its design description is the copy's, so the bench, coverage, mutant and RTL checks read the
+patched sources, and its ``[files]`` name the copy's netlist and the ECO's layout. Its
+``[frozen]`` table starts from the release's ``build/pnr/final.def`` and keeps the ports, the
+pin shapes, the pin order, the outline, the placement of every remaining cell, the clock tree
+and the met5 and via4 layers. The cells that the change removes and the flops that it adds to
+the clock tree are named under ``except``. ``netlist``, ``logic`` and ``base_layers`` are left
+out, because a functional change adds gates and wires on the base layers. Its own ``[[goal]]``
+entries bound the cells moved, the cells added and the nets rerouted.
+
+The frozen check of release 1.1 (run 11) counted 89 cells added, 70 removed, none resized or
+moved, and 291 nets rerouted, against goals of at most 115 added, none moved and at most 320
+rerouted.
