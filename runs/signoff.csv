@@ -17,3 +17,21 @@ bottrop_vre,setup_slack_ns,0.724445
 bottrop_vre,synth_cells,13082
 bottrop_vre,timed_endpoints,22873
 bottrop_vre,wire_length_um,1.06238e+06
+bottrop_vre-eco1,bench_bscan_cycles,133
+bottrop_vre-eco1,bench_enface_cycles,261
+bottrop_vre-eco1,bench_first_voxel_cycles,7
+bottrop_vre-eco1,bench_surface_cycles,517
+bottrop_vre-eco1,bench_volume_cycles,19503
+bottrop_vre-eco1,cell_area_um2,222766
+bottrop_vre-eco1,core_area_um2,5.74334e+06
+bottrop_vre-eco1,die_area_um2,5.8163e+06
+bottrop_vre-eco1,excepted_endpoints,1674
+bottrop_vre-eco1,exceptions,15
+bottrop_vre-eco1,hold_slack_ns,0.102513
+bottrop_vre-eco1,max_delays_ns,5
+bottrop_vre-eco1,period_ns,12.5
+bottrop_vre-eco1,power_mw,86.7929
+bottrop_vre-eco1,setup_slack_ns,0.724445
+bottrop_vre-eco1,synth_cells,13095
+bottrop_vre-eco1,timed_endpoints,22885
+bottrop_vre-eco1,wire_length_um,1.0791e+06
