@@ -7,41 +7,57 @@ a 1024x8 surface map, and serves en-face slices, B-scans and the surface map to 
 It is one flat hard block, `bottrop_vre`, in sky130hd at an 80 MHz core clock, signed off in
 the modes `func` and `shift` at every corner.
 
-![Routed layout of run 09 with its pin groups](doc/layout.png)
+![Routed layout of release 1.1 (run 11), the cells added by the ECO marked](doc/layout_1_1.png)
 
-**Status: SIGNOFF PASS, release 1.0.** Run 09, `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 15233bc (tag `v1.0`), passed every check of the sign-off in both modes
-at every corner, with DRC and LVS clean, all nine planted faults caught and the project's own
-checks passing (`runs/09_release_signoff.rst`). RTL freeze is at commit 3b08e99, and no RTL
-has changed since.
+**Status: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS.** A release is named
+by its commit, because a tag does not travel with a handed-over branch. Release 1.0 is commit
+15233bc (15233bc2dcecf7d2f91114a33b5b25db18995b03), and the tag `v1.0` is only a convenience
+where a clone has it. Run 09, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+that commit, passed every check of the sign-off in both modes at every corner, with DRC and
+LVS clean, all nine planted faults caught and the project's own checks passing
+(`runs/09_release_signoff.rst`). RTL freeze is at commit 3b08e99, and no file under `rtl/` has
+changed since.
+
+Release 1.1, commit f0f4b5a, adds a `no_surface` flag in bit 7 of each surface
+map entry. It is a functional ECO on the routed database of release 1.0, kept as patches and a
+script in `eco/no_surface/`, so the frozen sources still rebuild release 1.0. Its pins, pin
+order, timing budgets and outline are those of release 1.0. Run 11, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of that commit, signed off both releases, each
+under its own configuration, with every project check passing on both layouts
+(`runs/11_release_1_1_signoff.rst`). The picture above is release 1.1. Release 1.0's is
+`doc/layout.png`.
 
 ## Targets and results
 
 SRAM timing and power rest on the macros' typical-only views and are estimates. Run 09 is the
 layout of runs 06 and 07 with two hold cells resized by the ECO stage, and its sign-off figures
-equal theirs.
+equal theirs. The release 1.1 column comes from the sign-off of the ECO's layout.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | 1.0: run 09, commit 15233bc | 1.1: run 11, commit f0f4b5a |
 |---|---|---|---|
-| Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.724 ns | 09, 15233bc |
-| Hold slack, every mode and corner | at least 0 | +0.085 ns at ff | 09, 15233bc |
-| First voxel after a request is accepted | at most 7 cycles | 7 (SURFACE), 6 (ENFACE, BSCAN) | 09, 15233bc |
-| En-face slice | at most 262 cycles | 261 | 09, 15233bc |
-| B-scan | at most 134 cycles | 133 | 09, 15233bc |
-| Surface map | two entries a cycle | 517 cycles | 09, 15233bc |
-| core_clk insertion and skew, ss | 3.5 ns, 0.7 ns | 2.615 ns, 0.329 ns | 09, 15233bc |
-| Lane clock insertion and skew, ss | 3.0 ns, 0.5 ns | at most 1.248 ns, 0.137 ns | 09, 15233bc |
-| Gray pointer skew, 8 buses, ss and ff | spread 0.8 ns, longest 5.0 ns | 16 of 16 pass; worst spread 0.153 ns, longest 0.972 ns | 09, 15233bc |
-| Lane pins against the PHY pin view | order, within 2.76 um | 44 of 44, 0.00 um off | 09, 15233bc |
-| Power at 12.5 ns, workload | estimate | 86.8 mW | 09, 15233bc |
-| Static IR drop | 3% a rail | 0.041% (fed over all met5 pin shapes) | 09, 15233bc |
-| Maximum fanout | 20 | met (electrical check) | 09, 15233bc |
-| Outline, starting utilization | 2:1, 46% | 2.0001:1, 45.99% | 09, 15233bc |
-| Die area | at most 5,820,000 um2 | 5,816,300 um2 | 09, 15233bc |
-| Synthesized cells | at most 1.5 x 36,000 | 13,082 | 09, 15233bc |
-| Placed cells | about 18,000 (corrected from 36,000, runs 02 and 06) | 17,837 at SEARCH_DEPTH 48 | 09, 15233bc |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS pass, 0 antenna | 09, 15233bc |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 29 of 30 and 19 of 20 | 09, 15233bc |
+| Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.724 ns | +0.724 ns |
+| Hold slack, every mode and corner | at least 0 | +0.085 ns at ff | +0.103 ns at ff |
+| First voxel after a request is accepted | at most 7 cycles | 7 (SURFACE), 6 (ENFACE, BSCAN) | 7, 6, 6 |
+| En-face slice | at most 262 cycles | 261 | 261 |
+| B-scan | at most 134 cycles | 133 | 133 |
+| Surface map | two entries a cycle | 517 cycles | 517 cycles |
+| core_clk insertion and skew, ss | 3.5 ns, 0.7 ns | 2.615 ns, 0.329 ns | 2.632 ns, 0.344 ns |
+| Lane clock insertion and skew, ss | 3.0 ns, 0.5 ns | at most 1.248 ns, 0.137 ns | at most 1.248 ns, 0.137 ns |
+| Gray pointer skew, 8 buses, ss and ff | spread 0.8 ns, longest 5.0 ns | 16 of 16 pass; worst spread 0.153 ns, longest 0.972 ns | 16 of 16; 0.153 ns, 0.972 ns |
+| Lane pins against the PHY pin view | order, within 2.76 um | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off |
+| Power at 12.5 ns, workload | estimate | 86.8 mW | 86.8 mW |
+| Static IR drop | 3% a rail | 0.041% (fed over all met5 pin shapes) | 0.041% |
+| Maximum fanout | 20 | met (electrical check) | met |
+| Outline, starting utilization | 2:1, 46% | 2.0001:1, 45.99% | unchanged |
+| Die area | at most 5,820,000 um2 | 5,816,300 um2 | 5,816,300 um2 |
+| Synthesized cells | at most 1.5 x 36,000 | 13,082 | 13,095 |
+| Placed cells | about 18,000 (corrected from 36,000, runs 02 and 06) | 17,837 at SEARCH_DEPTH 48 | 17,861 |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS pass, 0 antenna | 0, pass, 0 |
+| Coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 29 of 30 and 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 |
+| `no_surface` in bit 7 of each `SURFACE` byte | as the interface specification | not in 1.0, bit 7 reads 0 | checked in every entry (`stalls` run); the case fails on 1.0's RTL (run 10) |
+| Ports, pins, pin order and outline against release 1.0 | unchanged | not applicable, the start layout | 0 changes (frozen check); pin order file equal |
+| ECO: cells moved, added; nets rerouted | 0, at most 115, at most 320 | not applicable | 0, 89 (70 removed), 291 |
+| Timer of the ECO repair against the sign-off | within 5 ps | 2 ps at most (`make timer-gap`) | 1.6 ps at most |
 
 The surface map is served at two entries a cycle, since one two-port 1024x8 memory gives no
 more. The requirement's four voxels a cycle is met by en-face slices and B-scans. The block
@@ -49,7 +65,20 @@ is flat, so flat timing across a hierarchy does not apply.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
+
+- The `no_surface` flag, as a functional ECO on release 1.0's routed database (`eco/`), with
+  its own sign-off configuration, frozen table and goals, and the project's checks and the
+  hand-off set on the ECO layout.
+- The ECO repair's timer equals the sign-off's within 2 ps on both layouts (`make timer-gap`,
+  run in `make signoff`). The release's ECO stage read setup 70 ps worse and the worst hold
+  16 ps better, from the router's own extraction and from timing all corners in one session
+  (run 10). Nothing of the gap lay in the sign-off command.
+- The floorplan check's scan chain trace steps through double buffers and delay cells too, so
+  it reads the routed DEF of the ECO as well as the placed one.
+- Releases are named by commit in this README and the release notes.
+
+Closed in release 1.0:
 
 - Limits at RTL freeze: the cell limit of 36,000 and the die-area goal, both met.
 - The lane buffer overflow is reached by the bench (a lane clock at 88 MHz in the `errors`
@@ -64,13 +93,17 @@ Closed in this release:
 
 Open, and listed in the run records:
 
-- The two surviving mutants are equivalent at the ports (reasons in the specification).
-- The ECO stage's timer and the sign-off's disagree by about 20 ps on the worst hold path at ff
-  (`req_data[30]`), so a 0.1 ns ECO margin does not reach the sign-off's worst hold endpoint.
-- The floorplan check's scan chain trace steps back only through buffers and inverters. It
-  reads the placed DEF, where that holds, and would need more on the routed database.
-- The eco/ folder for a later functional change is described in the integration notes, but
-  not built.
+- The two surviving mutants are equivalent at the ports (reasons in the specification). The
+  mutant draw of the patched copy is the release's, so no mutant falls in the new logic, and no
+  other seed was tried.
+- The ECO configuration lists no planted faults of its own. Its project checks are the
+  release's, whose faults are caught under `signoff/bottrop_vre.toml`.
+- `eco/cones.py` finds changed cones by random simulation. An endpoint whose change it missed
+  would stay in the old logic, and only the sign-off's equivalence checks (which passed) would
+  show it.
+- The release's own ECO stage (`flow/eco.tcl`) keeps its timer, since the flow of 1.0 is
+  frozen. Its 16 ps of kindness on hold is the reason the 1.1 repair has a stage of its own.
+- The setup branch of the 1.1 repair has not had to add a cell in any run.
 
 ## Hand-off
 
@@ -88,6 +121,9 @@ every view against the routed layout:
 | pin order | `bottrop_vre_pin_order.tsv` |
 | Gray pointer skew, each bus at ss and ff | `bottrop_vre_gray_skew.txt` |
 
+`make eco-handoff` writes the release 1.1 set, the same 13 files from the ECO's layout, into
+`build/eco/no_surface/handoff/` and checks it the same way.
+
 The deserializer PHY's pin view is `flow/phy_pins.lef`. The integration notes
 (`doc/integration.rst`) give the pins, clocks, budgets, resets, scan, power and the ECO
 procedure.
@@ -100,6 +136,7 @@ procedure.
 | `tb/` | self-checking testbench and reference model |
 | `constraints/` | SDC for the modes `func` and `shift`, by clock and interface |
 | `flow/` | place-and-route stages, ECO stage, PHY pin view, pin order table and settings |
+| `eco/` | functional changes after release, each in `eco/NAME/` as patches and a script on the routed database, and their make include |
 | `tools/` | synthesis script, tool commands and versions (see `tools/README.rst`) |
 | `scripts/` | project checks (floorplan, clocks, Gray pointer skew, scan shift, four-state, capture hold, hand-off) and CI |
 | `signoff/` | sign-off configuration and locked limits |
@@ -110,24 +147,37 @@ procedure.
 ## Building and testing
 
 The test command, run by `.ci/run`, is `make ci`. It runs the testbench, its mutants and
-coverage through the sign-off command, the four-state check, the flow through detailed placement, the equivalence proof of the
+coverage through the sign-off command, the four-state check, the bench of the ECO configuration
+on the patched copy, the flow through detailed placement, the equivalence proof of the
 placed netlist against the RTL, the sign-off command's early check on the placed DEF, and the
 floorplan check. `make signoff` rebuilds everything from a clean checkout to GDS and runs the
 project checks (floorplan, clock insertion and skew, Gray pointer skew, scan shift through all
 eight chains, four-state, equivalence, capture hold), builds the hand-off and runs the whole
-sign-off; it runs outside CI. `make closure` prints the worst slack of each path class.
+sign-off, then does the same for release 1.1 through the ECO targets; it runs outside CI. The
+ECO targets (`eco-copy`, `eco-synth`, `eco-bench`, `eco-functional`, `eco-repair`, `eco-checks`, `eco-handoff` and
+`eco-signoff`) are described in the integration notes. `make closure` prints the worst slack
+of each path class.
 
 Needed on the machine: the sign-off command `signoff`, the synthesis, place-and-route,
 simulation and equivalence tools named in `tools/README.rst`, KLayout for the picture and
-the GDS, OpenSTA for the hand-off check, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
-`$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/bottrop_vre.toml` signs the block
-off.
+the GDS, OpenROAD for the ECO repair's extraction, OpenSTA for the hand-off check, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
+`$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/bottrop_vre.toml` signs release 1.0
+off, and from `signoff run signoff/bottrop_vre_eco1.toml` release 1.1.
 
 `build/` is not committed. Every result in it is rebuilt by make from committed files.
 
 ## Release notes
 
-1.0: the first release. It is run 09, the clean-checkout `make signoff SIGNOFF_FLAGS=--record`
-of commit 15233bc, which ended in SIGNOFF PASS with 30 checks, and `signoff run --release` on
-that build, which ended in SIGNOFF PASS with 31 checks and nothing open
-(`runs/09_release_signoff.rst`).
+1.0, commit 15233bc (tag `v1.0` where present): the first release. It is run 09, the
+clean-checkout `make signoff SIGNOFF_FLAGS=--record` of that commit, which ended in SIGNOFF
+PASS with 30 checks, and `signoff run --release` on that build, which ended in SIGNOFF PASS
+with 31 checks and nothing open (`runs/09_release_signoff.rst`).
+
+1.1, commit f0f4b5a: adds the `no_surface` flag in bit 7 of each surface map
+entry, which is 1 when the detector found no surface and took the default depth. A host reads
+it in bit 7 of each `SURFACE` byte, where release 1.0 gives 0. Nothing else at the ports
+changes. The change is a functional ECO on the routed database of release 1.0, in
+`eco/no_surface/`, with its own sign-off configuration `signoff/bottrop_vre_eco1.toml`. The
+hand-off set comes from `make eco-handoff`. Sign-off: run 11, the
+clean-checkout `make signoff SIGNOFF_FLAGS=--record` of that commit, SIGNOFF PASS with 30
+checks for release 1.1 and with 30 for release 1.0 (`runs/11_release_1_1_signoff.rst`).
