@@ -81,7 +81,9 @@ The timer gap of release 1.1::
     hold  func  fast    0.1025    0.1025     -0.0  u_packet_port.request_depth[5]$_DFF_P_/D
     hold  shift fast    0.1032    0.1032     +0.0  u_surface_detect.profile[176]$_DFF_P_/D
 
-The release layout read at most 1.9 ps of gap (hold at ss in func).
+The release layout read at most 1.9 ps of gap (hold at ss in func). The bench case for the
+flag, and its failure on release 1.0's RTL, are recorded in run 10. Setup and hold before the
+change are release 1.0's column above.
 
 Not run or not checked
 ----------------------
