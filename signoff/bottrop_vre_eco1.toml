@@ -61,6 +61,11 @@ reason = "the no_surface flag adds two scan flops on core_clk leaves and replace
 figure = "cells_moved"
 max = 0
 
+# The change resizes no cell of the release, and the repair stage holds every one in its size.
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # 34 cells of the edit list, buffers of the electrical repair on the new nets (50 in run 10), hold
 # buffers for the 9 endpoints under the margin at ff and antenna diodes, with room for 20 more. The
 # nets are those whose pins change and those the router moved around them (291 in run 10).
