@@ -5,7 +5,8 @@ The plan of BOTTROP-VRE was reviewed against its requirements before design work
 concrete cases through it and recomputing its budgets. Rows 1 to 12 are the findings of that
 review, and rows a to c the cases found by a second reading of the plan. Row d was found in
 the aligner after the plan was fixed, and its fix replaced the marker wait limit of row c
-with the group aligner. All serious findings are fixed in *BOTTROP-VRE specification* and
+with the group aligner. Rows f to h come from the same kind of review of release 1.1, worked
+through its RTL patch, bench patch, ECO scripts and sign-off configuration after run 11. All serious findings are fixed in *BOTTROP-VRE specification* and
 *BOTTROP-VRE interface*.
 
 The last column names the testbench runs by their test names and the layout runs that cover
@@ -186,3 +187,30 @@ the synthesized and final netlists.
      - ``quiet`` (one lane quiet while the others stream), ``lane_resets`` (a lost marker
        four profiles after a late lane's reset), ``skew`` and ``errors`` (34 to 36 words of
        skew). Run.
+   * - f
+     - Release 1.1 (the ``no_surface`` flag, as an ECO). The ECO's sign-off configuration
+       leaves out the frozen ``netlist``, ``logic`` and ``base_layers`` items, which the change
+       must break, and then nothing bounds a resized cell of the release: a copy of the ECO
+       layout with one release gate changed from ``nand2_1`` to ``nand2_2`` passed the frozen
+       check and every goal.
+     - minor
+     - A goal of no resized cell in ``signoff/bottrop_vre_eco1.toml``. The same copy then fails
+       it (``cells_resized: 1 (at most 0)``).
+     - The goal, in run 12. Run.
+   * - g
+     - Release 1.1. The sign-off's mutant draw of the patched copy is the release's, so no
+       mutant falls in the new logic.
+     - none
+     - Eight faults planted by hand in the flag's logic in a scratch copy (inverted, stuck at
+       0 and at 1, one profile late, odd and even entries swapped, taken from group 0 only,
+       last group ignored, set when the surface equals the default) each fail the ``stalls``
+       run at seeds 1 to 4, and at least ten other runs each. The planted copies are not kept.
+     - ``stalls`` (the flag case). Run in the review, not in the sign-off.
+   * - h
+     - Release 1.1. No bench run takes profiles closer than 18 cycles, where the detector is
+       built for 16.
+     - none
+     - At 16 cycles the flag still has 7 cycles of margin: it is valid from four edges after
+       the take until four edges after the next, and the map write captures it at edge 13.
+       The lanes cannot deliver profiles closer than about 19 core cycles.
+     - Worked through in the review.
