@@ -5,9 +5,9 @@ The plan of BOTTROP-VRE was reviewed against its requirements before design work
 concrete cases through it and recomputing its budgets. Rows 1 to 12 are the findings of that
 review, and rows a to c the cases found by a second reading of the plan. Row d was found in
 the aligner after the plan was fixed, and its fix replaced the marker wait limit of row c
-with the group aligner. Rows f to h come from the same kind of review of release 1.1, worked
-through its RTL patch, bench patch, ECO scripts and sign-off configuration after run 11. All serious findings are fixed in *BOTTROP-VRE specification* and
-*BOTTROP-VRE interface*.
+with the group aligner. All serious findings are fixed in *BOTTROP-VRE specification* and
+*BOTTROP-VRE interface*. Rows f to h come from the same kind of review of release 1.1, worked
+through its RTL patch, bench patch, ECO scripts and sign-off configuration after run 11.
 
 The last column names the testbench runs by their test names and the layout runs that cover
 each row. "Run" means that what is named has run and passed, and "planned" that it has not

@@ -392,10 +392,10 @@ The table gives the figures of release 1.1 that the chip uses beside those of re
      - Release 1.1
    * - commit
      - 15233bc
-     - f0f4b5a
+     - 22e22d7
    * - sign-off
      - SIGNOFF PASS, run 09
-     - SIGNOFF PASS, run 11
+     - SIGNOFF PASS, run 12
    * - setup slack at ss, ``func`` and ``shift``
      - +0.724 ns
      - +0.724 ns
@@ -542,8 +542,8 @@ pin shapes, the pin order, the outline, the placement of every remaining cell, t
 and the met5 and via4 layers. The cells that the change removes and the flops that it adds to
 the clock tree are named under ``except``. ``netlist``, ``logic`` and ``base_layers`` are left
 out, because a functional change adds gates and wires on the base layers. Its own ``[[goal]]``
-entries bound the cells moved, the cells added and the nets rerouted.
+entries bound the cells moved, resized and added and the nets rerouted.
 
-The frozen check of release 1.1 (run 11) counted 89 cells added, 70 removed, none resized or
-moved, and 291 nets rerouted, against goals of at most 115 added, none moved and at most 320
-rerouted.
+The frozen check of release 1.1 (run 12) counted 89 cells added, 70 removed, none resized or
+moved, and 291 nets rerouted, against goals of at most 115 added, none moved or resized and at
+most 320 rerouted.

@@ -7,7 +7,7 @@ a 1024x8 surface map, and serves en-face slices, B-scans and the surface map to 
 It is one flat hard block, `bottrop_vre`, in sky130hd at an 80 MHz core clock, signed off in
 the modes `func` and `shift` at every corner.
 
-![Routed layout of release 1.1 (run 11), the cells added by the ECO marked](doc/layout_1_1.png)
+![Routed layout of release 1.1 (runs 11 and 12), the cells added by the ECO marked](doc/layout_1_1.png)
 
 **Status: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS.** A release is named
 by its commit, because a tag does not travel with a handed-over branch. Release 1.0 is commit
@@ -18,14 +18,14 @@ LVS clean, all nine planted faults caught and the project's own checks passing
 (`runs/09_release_signoff.rst`). RTL freeze is at commit 3b08e99, and no file under `rtl/` has
 changed since.
 
-Release 1.1, commit f0f4b5a, adds a `no_surface` flag in bit 7 of each surface
+Release 1.1, commit 22e22d7, adds a `no_surface` flag in bit 7 of each surface
 map entry. It is a functional ECO on the routed database of release 1.0, kept as patches and a
 script in `eco/no_surface/`, so the frozen sources still rebuild release 1.0. Its pins, pin
-order, timing budgets and outline are those of release 1.0. Run 11, `make signoff
+order, timing budgets and outline are those of release 1.0. Run 12, `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of that commit, signed off both releases, each
 under its own configuration, with every project check passing on both layouts
-(`runs/11_release_1_1_signoff.rst`). The picture above is release 1.1. Release 1.0's is
-`doc/layout.png`.
+(`runs/12_release_1_1_resized_goal.rst`; run 11 passed before the goal on resized cells was
+added). The picture above is release 1.1, and release 1.0's is `doc/layout.png`.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ SRAM timing and power rest on the macros' typical-only views and are estimates. 
 layout of runs 06 and 07 with two hold cells resized by the ECO stage, and its sign-off figures
 equal theirs. The release 1.1 column comes from the sign-off of the ECO's layout.
 
-| Target | Limit | 1.0: run 09, commit 15233bc | 1.1: run 11, commit f0f4b5a |
+| Target | Limit | 1.0: run 09, commit 15233bc | 1.1: run 12, commit 22e22d7 |
 |---|---|---|---|
 | Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.724 ns | +0.724 ns |
 | Hold slack, every mode and corner | at least 0 | +0.085 ns at ff | +0.103 ns at ff |
@@ -56,7 +56,7 @@ equal theirs. The release 1.1 column comes from the sign-off of the ECO's layout
 | Coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 29 of 30 and 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 |
 | `no_surface` in bit 7 of each `SURFACE` byte | as the interface specification | not in 1.0, bit 7 reads 0 | checked in every entry (`stalls` run); the case fails on 1.0's RTL (run 10) |
 | Ports, pins, pin order and outline against release 1.0 | unchanged | not applicable, the start layout | 0 changes (frozen check); pin order file equal |
-| ECO: cells moved, added; nets rerouted | 0, at most 115, at most 320 | not applicable | 0, 89 (70 removed), 291 |
+| ECO: cells moved, resized, added; nets rerouted | 0, 0, at most 115, at most 320 | not applicable | 0, 0, 89 (70 removed), 291 |
 | Timer of the ECO repair against the sign-off | within 5 ps | 2 ps at most (`make timer-gap`) | 1.6 ps at most |
 
 The surface map is served at two entries a cycle, since one two-port 1024x8 memory gives no
@@ -77,6 +77,8 @@ Closed in release 1.1:
 - The floorplan check's scan chain trace steps through double buffers and delay cells too, so
   it reads the routed DEF of the ECO as well as the placed one.
 - Releases are named by commit in this README and the release notes.
+- A review of release 1.1 (design review rows f to h) found that the ECO configuration bounded
+  no resized cell of the release. A goal now does, and run 12 passed it.
 
 Closed in release 1.0:
 
@@ -173,11 +175,12 @@ clean-checkout `make signoff SIGNOFF_FLAGS=--record` of that commit, which ended
 PASS with 30 checks, and `signoff run --release` on that build, which ended in SIGNOFF PASS
 with 31 checks and nothing open (`runs/09_release_signoff.rst`).
 
-1.1, commit f0f4b5a: adds the `no_surface` flag in bit 7 of each surface map
+1.1, commit 22e22d7: adds the `no_surface` flag in bit 7 of each surface map
 entry, which is 1 when the detector found no surface and took the default depth. A host reads
 it in bit 7 of each `SURFACE` byte, where release 1.0 gives 0. Nothing else at the ports
 changes. The change is a functional ECO on the routed database of release 1.0, in
 `eco/no_surface/`, with its own sign-off configuration `signoff/bottrop_vre_eco1.toml`. The
-hand-off set comes from `make eco-handoff`. Sign-off: run 11, the
+hand-off set comes from `make eco-handoff`. Sign-off: run 12, the
 clean-checkout `make signoff SIGNOFF_FLAGS=--record` of that commit, SIGNOFF PASS with 30
-checks for release 1.1 and with 30 for release 1.0 (`runs/11_release_1_1_signoff.rst`).
+checks for release 1.1 and with 30 for release 1.0 (`runs/12_release_1_1_resized_goal.rst`).
+Run 11 (commit f0f4b5a) had passed the same way before the goal on resized cells was added.
