@@ -65,3 +65,35 @@ closure: $(FLOW_DIR)/final.def $(TIMING_SPEF_SLOW) $(TIMING_SPEF_FAST)
 		done; \
 	done
 	@$(TIMING_ENV) CLOSURE_DIR=$(CLOSURE_DIR) tclsh scripts/closure_table.tcl
+
+# BENCH AT ANOTHER CORE PERIOD
+# The sign-off's design and bench checks on a copy of a design description whose core_clk has another
+# period, so the bench gets that period. PERIOD_NS and BENCH_SOURCES (1.1 for the patched copy, 1.0
+# for the release's sources) may be lists. The runs go side by side, each into its own folder.
+PERIOD_NS ?= 10.0
+BENCH_SOURCES ?= 1.1
+PERIOD_SOURCE_1.0 := design.json
+PERIOD_SOURCE_1.1 := $(ECO_DESIGN)
+
+.PHONY: bench-period
+
+bench-period: $(foreach sources,$(BENCH_SOURCES),$(PERIOD_SOURCE_$(sources)))
+	@jobs=""; \
+	for sources in $(BENCH_SOURCES); do \
+		case $$sources in 1.0) design=$(PERIOD_SOURCE_1.0);; 1.1) design=$(PERIOD_SOURCE_1.1);; \
+			*) echo "bench-period: no sources named $$sources"; exit 1;; esac; \
+		for period in $(PERIOD_NS); do \
+			dir=build/bench_period/$${sources}_$$period; \
+			rm -rf $$dir; mkdir -p $$dir; \
+			python3 scripts/period_design.py $$design $$period $$dir/design.json $$dir/config.toml \
+				$(SIGNOFF_CONFIG) $(DESIGN_NAME)-$$(echo $${sources}_$$period | tr . _) || exit 1; \
+			signoff run $$dir/config.toml --only design,bench --out $$dir/signoff > $$dir/signoff.log 2>&1 & \
+			jobs="$$jobs $$!:$$dir"; \
+		done; \
+	done; \
+	failed=0; \
+	for job in $$jobs; do \
+		wait $${job%%:*} || failed=1; \
+		echo "== $${job#*:}"; grep -E "^(PASS|FAIL|ERROR) +(design|bench)|^ +fail |^SIGNOFF" $${job#*:}/signoff.log | cut -c1-240; \
+	done; \
+	exit $$failed

@@ -32,6 +32,7 @@ run_step mutants make mutants
 run_step coverage make coverage
 run_step four_state make four-state
 run_step eco_bench make eco-bench
+run_step eco_bench_10ns make bench-period BENCH_SOURCES=1.1 PERIOD_NS=10.0
 
 # LAYOUT THROUGH PLACEMENT
 run_step place make place
