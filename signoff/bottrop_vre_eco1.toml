@@ -66,9 +66,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 34 cells of the edit list, buffers of the electrical repair on the new nets (50 in run 10), hold
-# buffers for the 9 endpoints under the margin at ff and antenna diodes, with room for 20 more. The
-# nets are those whose pins change and those the router moved around them (291 in run 10).
+# 34 cells of the edit list, buffers of the electrical repair on the new nets (50 in run 10) and hold
+# buffers for the 9 endpoints under the margin at ff, with room for 20 more. The figure leaves out
+# antenna diodes and fill: it was 89 in run 12, the 94 new cells less the 5 diodes. The nets are those
+# whose pins change and those the router moved around them (291 in run 10).
 [[goal]]
 figure = "cells_added"
 max = 115
@@ -76,6 +77,48 @@ max = 115
 [[goal]]
 figure = "nets_rerouted"
 max = 320
+
+# FAULTS IN THE FLAG LOGIC
+# Each is planted in the patched copy, after its build, and must fail the bench.
+[[fault]]
+name = "flag_inverted"
+build = "patch -p1 -d build/eco/no_surface -s < tests/cases/flag_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_stuck_0"
+build = "patch -p1 -d build/eco/no_surface -s < tests/cases/flag_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_stuck_1"
+build = "patch -p1 -d build/eco/no_surface -s < tests/cases/flag_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_late"
+build = "patch -p1 -d build/eco/no_surface -s < tests/cases/flag_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_swapped"
+build = "patch -p1 -d build/eco/no_surface -s < tests/cases/flag_swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_group_0"
+build = "patch -p1 -d build/eco/no_surface -s < tests/cases/flag_group_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_last_group"
+build = "patch -p1 -d build/eco/no_surface -s < tests/cases/flag_last_group.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_at_default"
+build = "patch -p1 -d build/eco/no_surface -s < tests/cases/flag_at_default.patch"
+fails = "bench"
 
 # SCAN SHIFT PORTS
 # In shift the functional ports keep their functional budgets on core_clk, and the scan ports take a
