@@ -12,12 +12,16 @@ script = open("flow/picture.py").read()
 drawing, image = script.split("\n# IMAGE\n")
 exec(drawing)
 
+# The sign-off's count of added cells leaves out antenna diodes, so the label gives them apart.
 added = set()
+diodes = set()
 for path in changes.split():
     for entry in open(path):
         fields = entry.split()
         if len(fields) >= 2 and fields[0] == "added":
             added.add(fields[1].replace("\\", ""))
+            if len(fields) >= 3 and "__diode_" in fields[2]:
+                diodes.add(fields[1].replace("\\", ""))
 if not added:
     raise RuntimeError("eco picture: no added cells in " + changes)
 
@@ -38,6 +42,8 @@ for instance in block.each_inst():
                                           centre.x + half_width, centre.y + half_height))
 if found != len(added):
     raise RuntimeError("eco picture: %d of %d added cells found in %s" % (found, len(added), def_file))
-text(eco_layer, "%s: %d cells" % (legend, found), die.right - 20 * pixel, die.bottom + 30 * pixel, "right", "middle")
+text(eco_layer, legend, die.right - 20 * pixel, die.bottom + 52 * pixel, "right", "middle")
+text(eco_layer, "%d cells and %d antenna diodes" % (found - len(diodes), len(diodes)), die.right - 20 * pixel,
+     die.bottom + 22 * pixel, "right", "middle")
 
 exec("# IMAGE\n" + image)
