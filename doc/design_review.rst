@@ -7,7 +7,11 @@ review, and rows a to c the cases found by a second reading of the plan. Row d w
 the aligner after the plan was fixed, and its fix replaced the marker wait limit of row c
 with the group aligner. All serious findings are fixed in *BOTTROP-VRE specification* and
 *BOTTROP-VRE interface*. Rows f to h come from the same kind of review of release 1.1, worked
-through its RTL patch, bench patch, ECO scripts and sign-off configuration after run 11.
+through its RTL patch, bench patch, ECO scripts and sign-off configuration after run 11. Rows
+13 to 17 come from a review of the plan for release 2.0, a 100 MHz grade of release 1.1's
+function (*BOTTROP-VRE architecture*, section Release 2.0), worked against the endpoint slacks
+of the release 1.1 layout, and from a probe of the bench at 10 ns. Their fixes in the RTL
+belong to that grade, and the bench that will be held for it carries their tests.
 
 The last column names the testbench runs by their test names and the layout runs that cover
 each row. "Run" means that what is named has run and passed, and "planned" that it has not
@@ -201,11 +205,12 @@ the synthesized and final netlists.
      - Release 1.1. The sign-off's mutant draw of the patched copy is the release's, so no
        mutant falls in the new logic.
      - none
-     - Eight faults planted by hand in the flag's logic in a scratch copy (inverted, stuck at
-       0 and at 1, one profile late, odd and even entries swapped, taken from group 0 only,
-       last group ignored, set when the surface equals the default) each fail the ``stalls``
-       run at seeds 1 to 4, and at least ten other runs each. The planted copies are not kept.
-     - ``stalls`` (the flag case). Run in the review, not in the sign-off.
+     - Eight faults in the flag's logic (inverted, stuck at 0 and at 1, one profile late,
+       odd and even entries swapped, taken from group 0 only, last group ignored, set when
+       the surface equals the default) are kept as ``tests/cases/flag_*.patch`` and listed as
+       faults of the ECO's sign-off configuration, which plants each in the patched copy.
+       Seven fail all twelve bench runs, and the last fails ten, ``stalls`` among them.
+     - The sign-off's faults check of the ECO configuration, 8 of 8 caught (run 13). Run.
    * - h
      - Release 1.1. No bench run takes profiles closer than 18 cycles, where the detector is
        built for 16.
@@ -214,3 +219,52 @@ the synthesized and final netlists.
        the take until four edges after the next, and the map write captures it at edge 13.
        The lanes cannot deliver profiles closer than about 19 core cycles.
      - Worked through in the review.
+   * - 13
+     - Release 2.0 at 10 ns. The aligner's pop decision and head reload form a one-cycle loop
+       (``u_lane_rx0.head_word[3]`` at +2.132 ns at 12.5 ns, about -0.37 ns at 10 ns). A stage
+       in it halves a lane's pop rate to 0.5 word a cycle, under the 0.72 that arrives at
+       10 ns, and a buffer overflows in about 145 cycles.
+     - serious
+     - For the grade's sources: the loop is re-timed without latency (a registered copy of each
+       lane reset, members ready computed from the heads' next state). Releases 1.0 and 1.1
+       keep their aligner.
+     - ``tests/cases/aligner_pop_late.patch`` (pop one cycle late) fails all twelve runs at
+       10.0 ns and at 12.5 ns on release 1.1's sources (run 13). Run.
+   * - 14
+     - Release 2.0. A registered ``slice_ready`` on the slice head register sends beat 0
+       twice when ``slice_ready`` stays high, and dropping valid after each beat makes an
+       en-face read about 516 cycles.
+     - serious
+     - For the grade: ``slice_ready`` stays the direct enable of the head register, the FIFO
+       read pointer and the count. Only the credit count may take a registered copy.
+     - ``tests/cases/registered_slice_ready.patch`` fails ``stalls`` at 10.0 ns and at
+       12.5 ns with a lost beat (run 13). The other runs read with ``slice_ready`` high
+       throughout, where the fault does not show. Run.
+   * - 15
+     - Release 2.0. The 12-cycle marker wait does not cover 8 words of skew at 10 ns: from
+       idle lanes, a late marker 8 words and 12 ns after the others is written 13 core edges
+       after them, the frame's first profile is skipped, and an armed volume takes the next
+       frame.
+     - serious in the review, not seen
+     - The case does not arise in the aligner of releases 1.0 and 1.1. After 12 cycles at the
+       slot the late lane leaves the group, and as a quiet lane, while every member has run
+       empty since the last slot, it gets a second wait of up to 12 cycles and rejoins at the
+       same slot. A scratch sweep of the late phase at 10 ns merged the profile up to 23 edges
+       late and lost it at 24. The grade's wait of 15 cycles is its own choice.
+     - The worst-phase case of ``skew`` (both seeds): 13 edges at 10.0 ns and 10 at 12.5 ns,
+       both pass on release 1.1's sources (run 13). Run.
+   * - 16
+     - Release 2.0. The failing half-cycle read at 10 ns is the surface map's port 1 into
+       ``read_high`` (+1.234 ns at 12.5 ns, about -0.016 ns at 10 ns), not a bank's.
+     - minor
+     - For the grade: a register beside the map that takes its entries on the same edges.
+     - The closure table's macro read class at 10 ns, in the grade's layout runs. Planned.
+   * - 17
+     - The bench's lane-paced watchdogs and waits assumed 20 core cycles a profile. At 10 ns a
+       profile is 23.6 cycles, so ``workload``, ``errors`` (two seeds) and ``arm_collide``
+       failed on correct sources with a watchdog, and at 11 ns as well.
+     - serious
+     - Every lane-paced budget is ``profile_cycles(n)``, 18 lane words a profile at the run's
+       core period, which gives exactly the old constants at 12.5 ns.
+     - The bench at 10.0, 11.0 and 12.5 ns on the sources of releases 1.0 and 1.1
+       (``make bench-period``): 12 of 12 runs pass at each (run 13). Run.

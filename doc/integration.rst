@@ -475,8 +475,10 @@ the check failed on them. It counted 21 cells added, 2 resized, 2 moved and 50 n
 Functional changes
 ~~~~~~~~~~~~~~~~~~
 
-A functional change lives in ``eco/NAME/``, and the frozen RTL and bench are never edited. The
-folder holds:
+A functional change lives in ``eco/NAME/``, and the frozen RTL is never edited. The bench in
+``tb/`` changes only to test better, and every release must still pass it, so a change to it
+is made under both sign-off configurations (run 13 made its lane-paced waits follow the core
+period). The folder holds:
 
 - ``rtl.patch``, the change to the RTL,
 - ``tb.patch``, the matching change to the testbench and the reference model,
@@ -503,6 +505,9 @@ Target                 Work
                        checked, with the pin order file compared to the release's
 ``eco-signoff``        all of the above, the picture, the sign-off of the ECO configuration
                        and the timer gap against it
+``bench-period``       the sign-off's design and bench checks of the release's sources
+                       (``BENCH_SOURCES=1.0``) or the copy's (``1.1``) at another core period
+                       (``PERIOD_NS``), each into ``build/bench_period/``
 =====================  ======================================================================
 
 No tool computes the netlist change, so it is made from the two synthesized netlists. Register
@@ -537,6 +542,8 @@ The ECO has its own sign-off configuration, ``signoff/bottrop_vre_eco1.toml`` fo
 the new layout, and it repeats the release's modes, port budgets, exceptions and crossings.
 Its design description is the copy's, so the bench, coverage, mutant and RTL checks read the
 patched sources, and its ``[files]`` name the copy's netlist and the ECO's layout. Its
+``[[fault]]`` entries plant eight faults of the flag's logic (``tests/cases/flag_*.patch``) in
+the copy, and each must fail the bench. Its
 ``[frozen]`` table starts from the release's ``build/pnr/final.def`` and keeps the ports, the
 pin shapes, the pin order, the outline, the placement of every remaining cell, the clock tree
 and the met5 and via4 layers. The cells that the change removes and the flops that it adds to
@@ -546,4 +553,6 @@ entries bound the cells moved, resized and added and the nets rerouted.
 
 The frozen check of release 1.1 (run 12) counted 89 cells added, 70 removed, none resized or
 moved, and 291 nets rerouted, against goals of at most 115 added, none moved or resized and at
-most 320 rerouted.
+most 320 rerouted. The ECO placed 94 new cells by its own change lists: the edit list's 32 gates
+and 2 flops, 50 electrical buffers, 5 hold buffers and 5 antenna diodes. The frozen check's
+count leaves out the antenna diodes, as it leaves out fill (run 13).

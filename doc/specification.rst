@@ -859,7 +859,9 @@ with the seeds below.
      - 1, 2
      - profiles whose samples carry the profile number, lane clocks at random phases and
        within about 430 ppm, skew swept 0 to 8 words with two volumes at each step armed at
-       random moments, and one lane leading by 34 to 36 words in mid-volume
+       random moments, one lane leading by 34 to 36 words in mid-volume, and a frame start
+       from idle lanes with one lane 8 words and 12 ns late, three lanes writing their marker
+       1.5 ns before a core edge
    * - ``errors``
      - 1, 2
      - in mid-volume, a lane reset shorter and one longer than a profile, a marker sent
@@ -901,8 +903,8 @@ Lane overflow
 ~~~~~~~~~~~~~
 
 In the overflow case of ``errors`` one lane's clock is raised to 88 MHz from a random profile
-of the volume, and the head sends on that lane back to back, while ``core_clk`` stays at
-80 MHz and the other lanes at 72 MHz. The group pops at the pace of the slow lanes, so the
+of the volume, and the head sends on that lane back to back, while ``core_clk`` keeps its
+period and the other lanes stay at 72 MHz. The group pops at the pace of the slow lanes, so the
 fast lane's buffer gains about 3.8 words a profile and overflows some eight profiles later.
 The status must show ``error`` and the fast lane's ``lane_overflow`` bit and nothing else,
 because the gap left by the dropped word reaches the aligner only after the 33 words ahead of
@@ -920,6 +922,23 @@ cycles wide, and ``req_ready`` must rise at least 3 and at most 40 core cycles a
 The 40 cycles cover the overflow synchronizer and the end of the volume (about 5 cycles), the
 writes of a profile already taken (up to 14 cycles) and the width of the window, so the case
 keeps the bound of the other early ends.
+
+Core period of the bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench takes the core period from ``+period_ns`` (12.5 ns when it is not given). Waits and
+watchdogs that stand for lane traffic allow 18 lane words a profile at that period, which is
+20 cycles at 12.5 ns and 25 at 10.0 ns. Counts that the RTL makes in core cycles (latencies,
+beats, the aligner's limits, the timeout and the end of a volume after a fault) stay in
+cycles. ``make bench-period PERIOD_NS=... BENCH_SOURCES=...`` runs the sign-off's bench
+checks at another period. In run 13 all twelve runs passed at 10.0, 11.0 and 12.5 ns on the
+sources of both releases, with the same first voxel, en-face, B-scan and surface map figures.
+
+In the worst-phase case of ``skew`` the late marker is written 13 core edges after the others
+at 10.0 ns and 10 at 12.5 ns. The group stalls 12 cycles at the slot and the late lane leaves
+it, but because every member has run empty since the last slot it then waits up to 12 more
+cycles for that lane as a quiet one, and the lane joins at the same slot. The profile is merged
+at both periods.
 
 Bench results
 ~~~~~~~~~~~~~
@@ -983,7 +1002,7 @@ No path gains a register, so the read latency and every cycle count stay those o
 surface map's read path gains one input on bit 7 of each slot's AND-OR.
 
 The change is made as a functional ECO on the routed database of release 1.0. The frozen RTL
-and bench are not edited. The RTL change is the patch ``eco/no_surface/rtl.patch`` and the
+is not edited. The RTL change is the patch ``eco/no_surface/rtl.patch`` and the
 bench and reference model change is ``eco/no_surface/tb.patch``, both applied to a copy of
 the sources. *BOTTROP-VRE integration notes*, section Changes after release, gives the
 procedure.
@@ -994,4 +1013,6 @@ with a random default depth, whose columns either have no gradient above the thr
 their surface at exactly the default depth. It checks bit 7 and bits 6:0 of every entry, and it
 fails on the release 1.0 RTL (run 10). On the patched copy all twelve runs pass with the cycle
 counts of 1.0, coverage is 100% of lines and branches, and the mutants are caught 29 of 30 and 19
-of 20. The draw is the release's, so no mutant falls in the new logic.
+of 20. The draw is the release's, so no mutant falls in the new logic. Eight faults planted in
+the flag's logic (``tests/cases/flag_*.patch``) are faults of the ECO's sign-off configuration,
+and each fails the bench.

@@ -102,7 +102,7 @@ The bounds in ``signoff/bottrop_vre_eco1.toml`` come from the change and from th
 - ``cells_added`` at most 115: the edit list's 32 gates and 2 flops, the electrical buffers on the
   new nets (50 here), hold buffers for the 9 endpoints that run 09's sign-off put under the
   0.1 ns margin at ff (5 here), antenna diodes (5 here), and room for 20 more. The sign-off
-  counted 89 cells added on this layout.
+  counted 89 cells added on this layout, which leaves out the 5 antenna diodes (run 13).
 - ``nets_rerouted`` at most 320: the 184 nets whose pins the functional stage changed, the 10 of
   the hold repair, and the nets whose wires the detailed router moved beside them. The sign-off
   counted 291 on this layout, and the bound leaves 10% above that.

@@ -68,7 +68,7 @@ nets rerouted                            n/a              291
 The goals held: no cell moved, 89 cells added against at most 115, and 291 nets rerouted against
 at most 320. The ECO's functional stage added the 32 gates and 2 flops of the edit list, 50
 buffers on the new nets and 5 antenna diodes, and the repair stage 5 hold buffers, 94 cells by
-our own records. The sign-off counts 89, and the difference was not looked into. The hold slack
+our own records. The sign-off counts 89, which leaves out the 5 antenna diodes (found in run 13). The hold slack
 of 1.1 is better than 1.0's because the repair stage brought every endpoint to the 0.1 ns
 margin, which the release's own stage did not see as missed. The worst setup path is unchanged
 (``u_lane_rx3.head_word[8]``).
