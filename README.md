@@ -27,6 +27,12 @@ under its own configuration, with every project check passing on both layouts
 (`runs/12_release_1_1_resized_goal.rst`; run 11 passed before the goal on resized cells was
 added). The picture above is release 1.1, and release 1.0's is `doc/layout.png`.
 
+After release 1.1 only verification changed. Run 13, the same command on a clean checkout of
+commit 4df8af2, signed off both releases again with the bench that runs at any core period
+from 10.0 to 12.5 ns and with eight planted faults in the flag logic under release 1.1's
+configuration. Both layouts and every sign-off figure are those of run 12
+(`runs/13_bench_core_period.rst`).
+
 ## Targets and results
 
 SRAM timing and power rest on the macros' typical-only views and are estimates. Run 09 is the
@@ -56,14 +62,31 @@ equal theirs. The release 1.1 column comes from the sign-off of the ECO's layout
 | Coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 29 of 30 and 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 |
 | `no_surface` in bit 7 of each `SURFACE` byte | as the interface specification | not in 1.0, bit 7 reads 0 | checked in every entry (`stalls` run); the case fails on 1.0's RTL (run 10) |
 | Ports, pins, pin order and outline against release 1.0 | unchanged | not applicable, the start layout | 0 changes (frozen check); pin order file equal |
-| ECO: cells moved, resized, added; nets rerouted | 0, 0, at most 115, at most 320 | not applicable | 0, 0, 89 (70 removed), 291 |
+| ECO: cells moved, resized, added; nets rerouted | 0, 0, at most 115, at most 320 | not applicable | 0, 0, 89 and 5 antenna diodes (70 removed), 291 |
+| Planted faults caught by the sign-off | every one | 9 of 9 | 8 of 8 in the flag logic (run 13) |
+| Bench at core periods 10.0, 11.0 and 12.5 ns (`make bench-period`) | 12 of 12 runs at each | 12 of 12 at each (run 13) | 12 of 12 at each (run 13) |
 | Timer of the ECO repair against the sign-off | within 5 ps | 2 ps at most (`make timer-gap`) | 1.6 ps at most |
+
+The frozen check counts added cells without antenna diodes and fill. The ECO placed 94 new
+cells by its own change lists, 5 of them antenna diodes (run 13 has the breakdown).
 
 The surface map is served at two entries a cycle, since one two-port 1024x8 memory gives no
 more. The requirement's four voxels a cycle is met by en-face slices and B-scans. The block
 is flat, so flat timing across a hierarchy does not apply.
 
 ## Closed and open
+
+Closed after release 1.1, in verification only (run 13):
+
+- The bench runs at any core period from 10.0 to 12.5 ns. Its lane-paced waits and watchdogs
+  follow the period, and at 12.5 ns they equal the old constants, so every figure there is
+  unchanged. Before, four of twelve runs failed at 10.0 and 11.0 ns on correct sources.
+- The bench holds the cases of a review of the 100 MHz grade (design review rows 13 to 17):
+  a frame start from idle lanes at the worst lane phase for 8 words of skew, and two planted
+  faults in `tests/cases/` (the aligner's pop one cycle late, a registered `slice_ready`),
+  both caught at 10.0 ns.
+- The ECO configuration plants eight faults in the flag logic, and the sign-off catches each.
+- `signoff run --release` was run on both configurations (run 13).
 
 Closed in release 1.1:
 
@@ -97,9 +120,16 @@ Open, and listed in the run records:
 
 - The two surviving mutants are equivalent at the ports (reasons in the specification). The
   mutant draw of the patched copy is the release's, so no mutant falls in the new logic, and no
-  other seed was tried.
-- The ECO configuration lists no planted faults of its own. Its project checks are the
+  other seed was tried. The planted flag faults cover that logic instead.
+- The ECO configuration's faults are all in the flag logic. Its project checks are the
   release's, whose faults are caught under `signoff/bottrop_vre.toml`.
+- The review's worst-phase case at 8 words of skew (row 15) does not fail at 10.0 ns on these
+  sources, because the aligner gives a late lane a second wait at the slot while the lanes are
+  idle. It stays in the bench for the 100 MHz grade.
+- Only the `stalls` run catches a registered `slice_ready`, since every other slice read holds
+  `slice_ready` high.
+- The bench has run at 10.0, 11.0 and 12.5 ns, and not at other periods or on netlists at
+  another period.
 - `eco/cones.py` finds changed cones by random simulation. An endpoint whose change it missed
   would stay in the old logic, and only the sign-off's equivalence checks (which passed) would
   show it.
@@ -150,12 +180,14 @@ procedure.
 
 The test command, run by `.ci/run`, is `make ci`. It runs the testbench, its mutants and
 coverage through the sign-off command, the four-state check, the bench of the ECO configuration
-on the patched copy, the flow through detailed placement, the equivalence proof of the
+on the patched copy at 12.5 and at 10.0 ns, the flow through detailed placement, the equivalence proof of the
 placed netlist against the RTL, the sign-off command's early check on the placed DEF, and the
 floorplan check. `make signoff` rebuilds everything from a clean checkout to GDS and runs the
 project checks (floorplan, clock insertion and skew, Gray pointer skew, scan shift through all
 eight chains, four-state, equivalence, capture hold), builds the hand-off and runs the whole
-sign-off, then does the same for release 1.1 through the ECO targets; it runs outside CI. The
+sign-off, then does the same for release 1.1 through the ECO targets; it runs outside CI.
+`make bench-period PERIOD_NS="10.0 11.0" BENCH_SOURCES="1.0 1.1"` runs the sign-off's bench
+checks at other core periods, and CI runs release 1.1's copy at 10.0 ns. The
 ECO targets (`eco-copy`, `eco-synth`, `eco-bench`, `eco-functional`, `eco-repair`, `eco-checks`, `eco-handoff` and
 `eco-signoff`) are described in the integration notes. `make closure` prints the worst slack
 of each path class.
@@ -184,3 +216,10 @@ hand-off set comes from `make eco-handoff`. Sign-off: run 12, the
 clean-checkout `make signoff SIGNOFF_FLAGS=--record` of that commit, SIGNOFF PASS with 30
 checks for release 1.1 and with 30 for release 1.0 (`runs/12_release_1_1_resized_goal.rst`).
 Run 11 (commit f0f4b5a) had passed the same way before the goal on resized cells was added.
+
+After 1.1, commit 4df8af2: verification only, with no change to either layout. The bench runs
+at any core period from 10.0 to 12.5 ns (`make bench-period`), and release 1.1's
+configuration plants eight faults in the flag logic. Run 13, the clean-checkout `make signoff
+SIGNOFF_FLAGS=--record` of that commit, gave SIGNOFF PASS for both releases with run 12's
+figures, and `signoff run --release` on that build gave SIGNOFF PASS with nothing open for
+release 1.0 (31 checks) and release 1.1 (32 checks) (`runs/13_bench_core_period.rst`).
