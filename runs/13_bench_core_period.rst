@@ -244,14 +244,15 @@ Release 1.1's open items
 
 *Faults in the flag logic.* The eight faults of design review row g are kept as
 ``tests/cases/flag_*.patch`` and listed under ``[[fault]]`` in ``signoff/bottrop_vre_eco1.toml``,
-each planted in the patched copy by its build command and expected to fail ``bench``. On a
-scratch copy of the configuration (``--only faults``) all eight were caught, each first by
-``workload``. Seven fail all twelve runs and ``flag_at_default`` ten.
+each planted in the patched copy by its build command and expected to fail ``bench``. The
+sign-off of run 13 caught all eight, each first by ``workload``. In scratch runs of the bench,
+seven failed all twelve runs and ``flag_at_default`` ten.
 
 *Cells added.* The ECO placed 94 new cells: the edit list's 32 gates and 2 flops, 50 electrical
 buffers, 5 hold buffers and 5 antenna diodes (its change lists). The frozen check of run 12
 counted 89, which is that number without the diodes, and the same check counted run 08's 21
-hold buffers, so it counts buffers and leaves out antenna diodes and fill. The picture's label
+hold buffers. We take it that the figure counts buffers and leaves out antenna diodes and fill,
+since the sign-off's help does not define it and its report lists no cells. The picture's label
 now gives the two apart (89 cells and 5 antenna diodes), and the README, the integration notes
 and the goal's comment say the same.
 

@@ -7,7 +7,7 @@ a 1024x8 surface map, and serves en-face slices, B-scans and the surface map to 
 It is one flat hard block, `bottrop_vre`, in sky130hd at an 80 MHz core clock, signed off in
 the modes `func` and `shift` at every corner.
 
-![Routed layout of release 1.1 (runs 11 and 12), the cells added by the ECO marked](doc/layout_1_1.png)
+![Routed layout of release 1.1 (runs 11 to 13), the cells added by the ECO marked](doc/layout_1_1.png)
 
 **Status: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS.** A release is named
 by its commit, because a tag does not travel with a handed-over branch. Release 1.0 is commit
