@@ -77,7 +77,8 @@ set_keep_registers
 
 # DESIGN
 read_rtl -top $top {*}$rtl_files
-read_sdc -read_dir /opt/signoff $sdc_file
+# A mode file in a folder below constraints/ sources the shared files from constraints/.
+read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $sdc_file
 
 # BUILD
 file mkdir $out_dir/reports
