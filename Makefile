@@ -64,14 +64,21 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).key
 		|| { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(NETLIST),CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y))
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST),CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y $(FLOORPLAN_VARS)))
 $(eval $(call stage,2_scan,scan_swap,$(FLOW_DIR)/1_floorplan.odb,))
 $(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_scan.odb,PIN_PITCH PIN_GROUP_GAP SCAN_PIN_HEIGHT PHY_OFFSET_X,$(PIN_ORDER) $(PHY_VIEW)))
 $(eval $(call stage,4_macros,macros,$(FLOW_DIR)/3_pins.odb,MACRO_EDGE_MARGIN MACRO_BANK_GAP MACRO_CHANNEL MACRO_MAP_GAP MACRO_ROW_GRID MACRO_TOP_OFFSET LANE_REGION_WIDTH LANE_REGION_DENSITY))
 $(eval $(call stage,5_grid,grid,$(FLOW_DIR)/4_macros.odb,TAP_DISTANCE MACRO_HALO GRID_MET4_WIDTH GRID_MET4_PITCH GRID_MET5_WIDTH GRID_MET5_PITCH))
 $(eval $(call stage,6_global_place,global_place,$(FLOW_DIR)/5_grid.odb,PLACE_DENSITY PLACE_SEED))
 $(eval $(call stage,7_scan_chains,scan_chains,$(FLOW_DIR)/6_global_place.odb,SCAN_SDC SCAN_STRIP_WIDTH MAX_FANOUT PLACE_DENSITY PLACE_SEED))
-$(eval $(call stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_chains.odb,))
+# A layout with spare cells places them between scan stitching and legalization.
+ifneq ($(SPARE_GROUPS),)
+$(eval $(call stage,7_spare_cells,spare_cells,$(FLOW_DIR)/7_scan_chains.odb,SPARE_GROUPS SPARE_GROUP_CELLS))
+DETAIL_PLACE_INPUT := $(FLOW_DIR)/7_spare_cells.odb
+else
+DETAIL_PLACE_INPUT := $(FLOW_DIR)/7_scan_chains.odb
+endif
+$(eval $(call stage,8_detail_place,detail_place,$(DETAIL_PLACE_INPUT),))
 $(eval $(call stage,9_clock_tree,clock_tree,$(FLOW_DIR)/8_detail_place.odb,MAX_FANOUT CTS_MAX_SKEW CTS_CLUSTER_DIAMETER CORE_CLOCK_PLAN LANE_CLOCK_PLAN SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stage,10_global_route,global_route,$(FLOW_DIR)/9_clock_tree.odb,GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stage,11_detail_route,detail_route,$(FLOW_DIR)/10_global_route.odb,))
@@ -157,3 +164,4 @@ include eco/eco.mk
 include verify.mk
 include scan.mk
 include handoff.mk
+include grade100/grade.mk

@@ -1,0 +1,185 @@
+# CLOCK TREES
+# A lane register hangs on its lane root behind the clock mux, every other register and the SRAMs on
+# the core tree, in both modes.
+set tree {}
+foreach lane {0 1 2 3} {
+    set sinks [get_fanout -from [get_pins u_lane_clock_mux$lane.u_mux/X] -endpoints_only -only_cells]
+    if {![llength $sinks]} {
+        error "closure table: no register on the lane $lane clock root"
+    }
+    foreach cell $sinks {
+        dict set tree [get_full_name $cell] lane$lane
+    }
+}
+set macros {}
+set core_registers {}
+foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[string match sky130_sram_* [get_property $cell ref_name]]} {
+        lappend macros $name
+    } elseif {![dict exists $tree $name]} {
+        lappend core_registers $name
+    }
+    if {![dict exists $tree $name]} {
+        dict set tree $name core
+    }
+}
+set gates {}
+foreach cell [get_cells *] {
+    if {[string match *__sdlclkp_* [get_property $cell ref_name]]} {
+        lappend gates [get_full_name $cell]
+    }
+}
+set asynchronous {}
+foreach pin [all_registers -async_pins] {
+    dict set asynchronous [get_full_name $pin] 1
+}
+if {![llength $macros] || ![llength $core_registers] || ![llength $gates]} {
+    error "closure table: found [llength $macros] SRAMs, [llength $core_registers] core registers and [llength $gates] clock gates"
+}
+
+# PORTS
+set port_classes {
+    {lane_data[*] lane_ctrl[*]}                                       "lane input"
+    {req_data[*] req_valid slice_ready req_ready slice_data[*] slice_valid slice_last} "request and slice ports"
+    {scan_in[*] scan_en scan_out[*]}                                  "scan ports"
+    {core_rst_n lane_rst_n[*]}                                        "crossing bound"
+}
+set port_class {}
+dict for {patterns name} $port_classes {
+    foreach port [get_ports $patterns] {
+        dict set port_class [get_full_name $port] $name
+    }
+}
+
+# CLASSIFICATION
+# Every path goes to exactly one class, in this order: asynchronous pin endpoints, ports, SRAM
+# outputs, SRAM inputs, clock gate enables, then by the clock trees of its two registers.
+proc path_class {end} {
+    global asynchronous port_class macros gates tree
+    set start [get_full_name [get_property $end startpoint]]
+    set finish [get_full_name [get_property $end endpoint]]
+    set start_cell [string range $start 0 [expr {[string last / $start] - 1}]]
+    set finish_cell [string range $finish 0 [expr {[string last / $finish] - 1}]]
+    if {[dict exists $asynchronous $finish]} {
+        return "recovery and removal"
+    }
+    foreach port [list $start $finish] cell [list $start_cell $finish_cell] {
+        if {$cell eq ""} {
+            return [expr {[dict exists $port_class $port] ? [dict get $port_class $port] : ""}]
+        }
+    }
+    if {$start_cell in $macros} {
+        return "macro read, half cycle"
+    }
+    if {$finish_cell in $macros} {
+        return "macro inputs"
+    }
+    if {$finish_cell in $gates} {
+        return "clock gate enables"
+    }
+    if {![dict exists $tree $start_cell] || ![dict exists $tree $finish_cell]} {
+        return ""
+    }
+    set from [dict get $tree $start_cell]
+    set to [dict get $tree $finish_cell]
+    if {$from ne $to} {
+        return "crossing bound"
+    }
+    return [expr {$from eq "core" ? "core register to register" : "lane register to register"}]
+}
+
+# CLASS QUERIES
+# Where each class looks for its paths. A query finds the worst path of each endpoint among the
+# paths it allows, and only paths that the classification puts in the class count, so that a class
+# keeps its worst path even at an endpoint that another class also reaches.
+set lane_registers [dict keys [dict filter $tree value lane*]]
+set queries [dict create \
+    "crossing bound" [list \
+        [list -from [get_cells $lane_registers] -to [get_cells [concat $core_registers $macros]]] \
+        [list -from [get_cells [concat $core_registers $macros]] -to [get_cells $lane_registers]] \
+        [list -from [get_ports {lane_rst_n[*] core_rst_n}]]] \
+    "macro read, half cycle" [list [list -from [get_cells $macros]]] \
+    "macro inputs" [list [list -to [get_cells $macros]]] \
+    "core register to register" [list [list -from [get_cells $core_registers] -to [get_cells $core_registers]]] \
+    "lane register to register" [lmap lane {0 1 2 3} {
+        set cells [get_cells [dict keys [dict filter $tree value lane$lane]]]
+        list -from $cells -to $cells
+    }] \
+    "clock gate enables" [list [list -to [get_cells $gates]]] \
+    "lane input" [list [list -from [get_ports {lane_data[*] lane_ctrl[*]}]]] \
+    "request and slice ports" [list \
+        [list -from [get_ports {req_data[*] req_valid slice_ready}]] \
+        [list -to [get_ports {req_ready slice_data[*] slice_valid slice_last}]]] \
+    "scan ports" [list [list -from [get_ports {scan_in[*] scan_en}]] [list -to [get_ports {scan_out[*]}]]] \
+    "recovery and removal" [list [list -to [all_registers -async_pins]]]]
+
+# EXCEPTED SIDES
+# The crossing bounds have no hold check, by the crossing constraints' set_false_path -hold. In shift
+# every asynchronous pin is driven from core_rst_n through the bypass, so removal has none either.
+set excepted [list [list "crossing bound" hold]]
+if {$mode eq "shift"} {
+    lappend excepted [list "recovery and removal" hold]
+}
+
+# WORST PATHS
+proc path_ends {delay arguments} {
+    find_timing_paths -path_delay $delay {*}$arguments -group_path_count 1000000 -endpoint_path_count 1
+}
+
+set rows {}
+set failures {}
+foreach name $classes {
+    set endpoints {}
+    set row [list setup {} hold {}]
+    foreach {side delay} {setup max hold min} {
+        set worst {}
+        foreach arguments [dict get $queries $name] {
+            foreach end [path_ends $delay $arguments] {
+                if {[path_class $end] ne $name} {
+                    continue
+                }
+                set finish [get_full_name [get_property $end endpoint]]
+                dict set endpoints $finish 1
+                set slack [get_property $end slack]
+                if {![llength $worst] || $slack < [lindex $worst 0]} {
+                    set worst [list $slack [get_full_name [get_property $end startpoint]] $finish]
+                }
+            }
+        }
+        if {![llength $worst]} {
+            if {[list $name $side] in $excepted} {
+                set worst {excepted {} {}}
+            } else {
+                lappend failures "$name has no $side path"
+                set worst {none {} {}}
+            }
+        }
+        dict set row $side $worst
+    }
+    dict set rows $name [list [dict size $endpoints] [dict get $row setup] [dict get $row hold]]
+}
+
+# COMPLETENESS
+# The worst path of every timed endpoint must fall into a class, at both sides.
+set overall {}
+set unclassified {}
+set timed {}
+foreach {side delay} {setup max hold min} {
+    set worst {}
+    set ends [path_ends $delay {}]
+    dict set timed $side [llength $ends]
+    foreach end $ends {
+        if {[path_class $end] eq ""} {
+            lappend unclassified "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+        }
+        set slack [get_property $end slack]
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $end endpoint]]]
+        }
+    }
+    dict set overall $side $worst
+}
+if {[llength $unclassified]} {
+    lappend failures "[llength $unclassified] endpoints have a worst path of no class, first [lindex $unclassified 0]"
+}
