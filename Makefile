@@ -79,7 +79,7 @@ else
 DETAIL_PLACE_INPUT := $(FLOW_DIR)/7_scan_chains.odb
 endif
 $(eval $(call stage,8_detail_place,detail_place,$(DETAIL_PLACE_INPUT),))
-$(eval $(call stage,9_clock_tree,clock_tree,$(FLOW_DIR)/8_detail_place.odb,MAX_FANOUT CTS_MAX_SKEW CTS_CLUSTER_DIAMETER CORE_CLOCK_PLAN LANE_CLOCK_PLAN SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage,9_clock_tree,clock_tree,$(FLOW_DIR)/8_detail_place.odb,MAX_FANOUT CTS_MAX_SKEW CTS_CLUSTER_DIAMETER CORE_CLOCK_PLAN LANE_CLOCK_PLAN SETUP_MARGIN HOLD_MARGIN $(CLOCK_TREE_VARS)))
 $(eval $(call stage,10_global_route,global_route,$(FLOW_DIR)/9_clock_tree.odb,GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stage,11_detail_route,detail_route,$(FLOW_DIR)/10_global_route.odb,))
 $(eval $(call stage,12_final,finish,$(FLOW_DIR)/11_detail_route.odb,FILL_CELLS MAX_FANOUT))

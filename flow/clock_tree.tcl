@@ -13,6 +13,47 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(MAX_FANOUT) -max_skew $::env(CTS_MAX_SKEW) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 report_cts -out_file $::flow_dir/reports/9_cts.txt
+
+# LANE LEAVES
+# The tree builder's legalization keeps its buffers out of the lane regions, so a lane leaf buffer
+# can stand 150 um above its flops, and that leaf wire gave 155 ps of clock slew at the typical
+# corner (limit 150). With LANE_LEAVES_IN_REGION set, a lane clock's leaf buffer whose sinks all
+# belong to one region moves to their centre and joins the region's group, and legalization then
+# seats it there. The core tree's leaves keep their places, since its trunk was built to them.
+if {[info exists ::env(LANE_LEAVES_IN_REGION)] && $::env(LANE_LEAVES_IN_REGION)} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]
+            || ![string match lane* [clock_root [$inst findITerm A]]]} {
+            continue
+        }
+        set groups {}
+        set sum_x 0
+        set sum_y 0
+        set sinks 0
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                continue
+            }
+            lappend groups [[$iterm getInst] getGroup]
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            incr sinks
+        }
+        set group [lindex $groups 0]
+        if {!$sinks || $group eq "NULL" || [llength [lsort -unique $groups]] != 1} {
+            continue
+        }
+        set master [$inst getMaster]
+        $inst setLocation [expr {$sum_x / $sinks - [$master getWidth] / 2}] [expr {$sum_y / $sinks - [$master getHeight] / 2}]
+        $group addInst $inst
+        incr moved
+    }
+    puts "lane leaves: $moved lane clock leaf buffers moved to their flops inside a lane region"
+}
+
 estimate_parasitics -placement
 check_clock_plan $::flow_dir/reports/9_clock_plan.txt
 
