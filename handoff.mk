@@ -70,9 +70,10 @@ $(HANDOFF_BASE)_%.lib: $(HANDOFF_BASE)_%.spef $(HANDOFF_SETUP) flow/handoff_view
 # CONSTRAINTS
 # One file a mode, with the sourced files in place and the mean clock arrival resolved to pins of
 # the routed layout. It is then read back and must give the tool the same constraints as the mode.
+MODE_SDC_DIR ?= constraints
 HANDOFF_SDC_SETTINGS = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@
 
-$(HANDOFF_BASE)_%.sdc: constraints/%.sdc $(HANDOFF_SPEFS) $(HANDOFF_SETUP) flow/handoff_sdc.tcl \
+$(HANDOFF_BASE)_%.sdc: $(MODE_SDC_DIR)/%.sdc $(HANDOFF_SPEFS) $(HANDOFF_SETUP) flow/handoff_sdc.tcl \
 		flow/handoff_sdc_check.tcl $(SDC_FILES)
 	$(call run_pnr,flow/handoff_sdc.tcl,sdc_$*,$(HANDOFF_SDC_SETTINGS))
 	$(written)

@@ -79,7 +79,7 @@ if {![info exists ::env(ROUTED_CORNER)]} {
 
 # CAPTURE CYCLE
 # Shift mode's single clock with scan_en at 0, so that every scan flop takes its functional D.
-set ::env(FLOW_SDC) constraints/shift.sdc
+set ::env(FLOW_SDC) [expr {[info exists ::env(MODE_SDC_DIR)] ? $::env(MODE_SDC_DIR) : "constraints"}]/shift.sdc
 source scripts/routed_design.tcl
 set corner $::env(ROUTED_CORNER)
 set corner_names {slow ss_100C_1v60 fast ff_n40C_1v95}

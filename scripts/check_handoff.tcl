@@ -16,7 +16,8 @@ set pin_order_file ${base}_pin_order.tsv
 set gray_report ${base}_gray_skew.txt
 
 # SPECIFIED CLOCKS
-# Period in ns and source port of every clock of each mode.
+# Period in ns and source port of every clock of each mode. A grade with another core period gives it
+# in HANDOFF_CORE_PERIOD.
 set specified_clocks {
     func {
         core_clk {12.5 core_clk}
@@ -28,6 +29,9 @@ set specified_clocks {
     shift {
         core_clk {50.0 core_clk}
     }
+}
+if {[info exists ::env(HANDOFF_CORE_PERIOD)]} {
+    dict set specified_clocks func core_clk [list $::env(HANDOFF_CORE_PERIOD) core_clk]
 }
 
 # GRAY POINTER LIMITS
