@@ -10,8 +10,12 @@ check_supplies
 # because wide leaves in the crowded lane regions came out up to 0.5 ns late once routed.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
+set tree_options {}
+if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
+    lappend tree_options -buf_list $::env(CTS_BUF_LIST)
+}
 clock_tree_synthesis -sink_clustering_size $::env(MAX_FANOUT) -max_skew $::env(CTS_MAX_SKEW) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$tree_options
 report_cts -out_file $::flow_dir/reports/9_cts.txt
 
 # LANE LEAVES
