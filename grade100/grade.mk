@@ -81,3 +81,17 @@ grade-paths: $(GRADE_FLOW_DIR)/$(GRADE_STAGE).odb
 
 include $(GRADE_SOURCE)/checks.mk
 include $(GRADE_SOURCE)/verify.mk
+
+# PICTURE
+# The grade's routed layout with its spare cells marked.
+GRADE_PICTURE := $(GRADE_FLOW_DIR)/$(DESIGN_NAME)_spares.png
+
+$(GRADE_PICTURE): $(GRADE_FLOW_DIR)/final.def $(GRADE_SOURCE)/picture.py flow/picture.py
+	klayout -zz -r $(GRADE_SOURCE)/picture.py -rd lefs="$(GDS_LEFS)" -rd width=1400 -rd def_file=$< -rd png_file=$@ \
+		-rd legend="spare cells" > $(GRADE_FLOW_DIR)/logs/picture_spares.log 2>&1 \
+		|| { tail -20 $(GRADE_FLOW_DIR)/logs/picture_spares.log; exit 1; }
+
+.PHONY: grade-picture-spares
+
+grade-picture-spares: $(GRADE_DESIGN)
+	+$(GRADE_MAKE) $(GRADE_PICTURE)
