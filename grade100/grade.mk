@@ -19,14 +19,14 @@ include $(GRADE_SOURCE)/config.mk
 
 # PATCHED COPY
 $(GRADE_DIR)/copy.key: FORCE
-	$(call key,design.json $(shell find rtl tb -type f | sort) $(GRADE_PATCHES) $(GRADE_SDC_DIR)/func.sdc,GRADE_PERIOD_NS)
+	$(call key,design.json $(shell find rtl tb -type f | sort) $(GRADE_PATCHES) $(GRADE_SDC_DIR)/func.sdc eco/copy_design.py,GRADE_PERIOD_NS)
 
 $(GRADE_DESIGN): $(GRADE_DIR)/copy.key
 	rm -rf $(GRADE_DIR)/rtl $(GRADE_DIR)/tb
 	cp -r rtl tb $(GRADE_DIR)/
 	cp design.json $@
 	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_DIR) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
-	python3 eco/copy_design.py $@ $(GRADE_DIR) $(GRADE_PERIOD_NS)
+	python3 eco/copy_design.py $@ $(GRADE_DIR) $(GRADE_PERIOD_NS) $(GRADE_SDC_DIR)/func.sdc
 
 grade-copy: $(GRADE_DESIGN)
 
