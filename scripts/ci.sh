@@ -33,12 +33,19 @@ run_step coverage make coverage
 run_step four_state make four-state
 run_step eco_bench make eco-bench
 run_step eco_bench_10ns make bench-period BENCH_SOURCES=1.1 PERIOD_NS=10.0
+run_step grade_bench make grade-bench
+run_step grade_coverage make grade-coverage
+run_step grade_mutants make grade-mutants
 
 # LAYOUT THROUGH PLACEMENT
 run_step place make place
 run_step equivalence make equivalence
 run_step early make early
 run_step floorplan make check-floorplan
+run_step grade_place make grade-place
+run_step grade_equivalence make grade-equivalence
+run_step grade_early make grade-early
+run_step grade_floorplan make grade-check-floorplan
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
