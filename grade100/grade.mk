@@ -73,7 +73,7 @@ grade-paths: $(GRADE_FLOW_DIR)/$(GRADE_STAGE).odb
 		for corner in slow fast; do \
 			STAGE_DB=$< CLOSURE_MODE=$$mode ROUTED_CORNER=$$corner CLOSURE_DIR=$(GRADE_STAGE_DIR) \
 				MODE_SDC_DIR=$(GRADE_SDC_DIR) VIEWS_DIR=$(GRADE_FLOW_DIR)/views \
-				$(PNR) -log $(GRADE_STAGE_DIR)/$${mode}_$$corner.log scripts/stage_paths.tcl > /dev/null \
+				$(PNR) -log $(GRADE_STAGE_DIR)/$${mode}_$$corner.log scripts/closure_table.tcl > /dev/null \
 				|| { tail -5 $(GRADE_STAGE_DIR)/$${mode}_$$corner.log; exit 1; }; \
 		done; \
 	done

@@ -27,7 +27,7 @@ grade-early: grade-place
 # The grade's layout, pictures, project checks and hand-off, then the sign-off and the repair timer
 # against it. The timer runs in a sub-make of the grade, so that it reads the grade's constraints
 # and macro views.
-grade-signoff: grade-final grade-picture grade-checks grade-handoff
+grade-signoff: grade-final grade-picture grade-picture-spares grade-checks grade-handoff
 	$(GRADE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_DIR)/signoff_grade
 	+$(GRADE_MAKE) timer-gap GAP_LAYOUT=$(GRADE_FLOW_DIR)/final GAP_SIGNOFF=$(GRADE_SIGNOFF_DIR)/signoff_grade/report.json \
 		GAP_DIR=$(GRADE_DIR)/timer_gap

@@ -119,8 +119,14 @@ if {$mode ni {func shift}} {
     error "closure table: CLOSURE_MODE is neither func nor shift"
 }
 set ::env(FLOW_SDC) [expr {[info exists ::env(MODE_SDC_DIR)] ? $::env(MODE_SDC_DIR) : "constraints"}]/$mode.sdc
-source scripts/routed_design.tcl
 set corner $::env(ROUTED_CORNER)
+if {[info exists ::env(STAGE_DB)]} {
+    source scripts/stage_design.tcl
+    set parasitics "estimated from the placement of $::env(STAGE_DB)"
+} else {
+    source scripts/routed_design.tcl
+    set parasitics $::env(SPEF_[string toupper $corner])
+}
 
 source scripts/path_classes.tcl
 
@@ -140,10 +146,10 @@ dict for {name row} $rows {
 dict for {side worst} $overall {
     puts $channel [join [list overall $side {*}$worst] "\t"]
 }
-puts $channel [join [list parasitics $::env(SPEF_[string toupper $corner])] "\t"]
+puts $channel [join [list parasitics $parasitics] "\t"]
 close $channel
 
-puts "mode $mode, corner [dict get $corner_names $corner], parasitics $::env(SPEF_[string toupper $corner]), derates as the SDC sets them"
+puts "mode $mode, corner [dict get $corner_names $corner], parasitics $parasitics, derates as the SDC sets them"
 puts [format "%-26s %9s %9s %9s  %s" class endpoints setup hold "worst setup path / worst hold path"]
 dict for {name row} $rows {
     lassign $row endpoints setup hold
