@@ -10,15 +10,21 @@ with the group aligner. All serious findings are fixed in *BOTTROP-VRE specifica
 through its RTL patch, bench patch, ECO scripts and sign-off configuration after run 11. Rows
 13 to 17 come from a review of the plan for release 2.0, a 100 MHz grade of release 1.1's
 function (*BOTTROP-VRE architecture*, section Release 2.0), worked against the endpoint slacks
-of the release 1.1 layout, and from a probe of the bench at 10 ns. Their fixes in the RTL
-belong to that grade, and the bench that will be held for it carries their tests.
+of the release 1.1 layout, and from a probe of the bench at 10 ns. The bench held for the grade
+carries their tests. Rows 18 to 24 come from building release 2.0, and give its departures from
+that plan and the faults that its trial layouts and checks showed. For release 2.0 the fix
+column says what the grade does, with the figures of run 14, in which release 1.1's sources
+were synthesized for 10 ns and laid out by release 1.0's flow. The grade's own sign-off, run
+15, is planned.
 
 The last column names the testbench runs by their test names and the layout runs that cover
-each row. "Run" means that what is named has run and passed, and "planned" that it has not
-run yet. Run 02 is the placement of commit 634d2b4, run 03 the first whole sign-off (commit
-28f8b09, 16-word lane buffers), and runs 05 and 06 the whole sign-offs of commits 6415625 and
-9f83dd2 with 32-word buffers, which passed. In run 06 all 12 bench runs pass on the RTL and on
-the synthesized and final netlists.
+each row. "Run" means that what is named has run and passed, and "planned" that it has not run
+yet. For a planted fault or a bad input, passing means that the check was seen to fail on it.
+Where the grade's own configuration has not run a check yet, rows 13 to 24 name the run made
+with a scratch configuration of the grade's limits. Run 02 is the placement of commit 634d2b4,
+run 03 the first whole sign-off (commit 28f8b09, 16-word lane buffers), and runs 05 and 06 the
+whole sign-offs of commits 6415625 and 9f83dd2 with 32-word buffers, which passed. In run 06
+all 12 bench runs pass on the RTL and on the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -224,41 +230,59 @@ the synthesized and final netlists.
        (``u_lane_rx0.head_word[3]`` at +2.132 ns at 12.5 ns, about -0.37 ns at 10 ns). A stage
        in it halves a lane's pop rate to 0.5 word a cycle, under the 0.72 that arrives at
        10 ns, and a buffer overflows in about 145 cycles.
-     - serious
-     - For the grade's sources: the loop is re-timed without latency (a registered copy of each
-       lane reset, members ready computed from the heads' next state). Releases 1.0 and 1.1
-       keep their aligner.
-     - ``tests/cases/aligner_pop_late.patch`` (pop one cycle late) fails all twelve runs at
-       10.0 ns and at 12.5 ns on release 1.1's sources (run 13). Run.
+     - serious in the review, not seen at 10 ns (run 14)
+     - None in the grade, a departure from the plan, which re-timed the loop without latency.
+       Synthesized for 10 ns, the loop meets the period with one cycle: +0.144 ns when placed
+       (``u_lane_rx3.u_reset_seen_sync.sync`` to ``u_lane_rx1.read_next[1]``), and once the
+       tree is built it is no longer the worst core path, which is the detector at +0.697 ns,
+       +0.626 ns routed (run 14). The re-timing would rework the aligner's most intricate path
+       for slack that is not needed.
+     - ``tests/cases/aligner_pop_late.patch`` (pop one cycle late) in the grade's copy fails all
+       twelve runs at 10.0 ns (the sign-off's bench check with the grade's limits), as on
+       release 1.1's sources at 10.0 and 12.5 ns (run 13). Run. The paths of run 14 (``make
+       grade-paths``, ``make grade-closure``). Run. The grade's sign-off, run 15. Planned.
    * - 14
      - Release 2.0. A registered ``slice_ready`` on the slice head register sends beat 0
        twice when ``slice_ready`` stays high, and dropping valid after each beat makes an
        en-face read about 516 cycles.
      - serious
-     - For the grade: ``slice_ready`` stays the direct enable of the head register, the FIFO
-       read pointer and the count. Only the credit count may take a registered copy.
-     - ``tests/cases/registered_slice_ready.patch`` fails ``stalls`` at 10.0 ns and at
-       12.5 ns with a lost beat (run 13). The other runs read with ``slice_ready`` high
-       throughout, where the fault does not show. Run.
+     - ``slice_ready`` stays the direct enable of the head register, the FIFO read pointer and
+       the count. The credit count takes no registered copy either, a departure from the plan,
+       which allowed one. The port class, whose worst path is ``slice_ready`` into
+       ``u_packet_port.credits[2]`` at every stage, is -0.005 ns placed, +0.232 ns with the
+       tree built and +0.250 ns routed (run 14).
+     - ``tests/cases/registered_slice_ready.patch`` in the grade's copy fails ``stalls`` at
+       10.0 ns with ``slice_valid`` falling before its beat was transferred, and no other run
+       (the sign-off's bench check with the grade's limits), as on release 1.1's sources at
+       10.0 and 12.5 ns (run 13). Run. The other runs read with
+       ``slice_ready`` high throughout, where the fault does not show, and the bench is locked
+       for the grade, so this stays a listed weakness. The grade's sign-off, run 15. Planned.
    * - 15
      - Release 2.0. The 12-cycle marker wait does not cover 8 words of skew at 10 ns: from
        idle lanes, a late marker 8 words and 12 ns after the others is written 13 core edges
        after them, the frame's first profile is skipped, and an armed volume takes the next
        frame.
-     - serious in the review, not seen
-     - The case does not arise in the aligner of releases 1.0 and 1.1. After 12 cycles at the
-       slot the late lane leaves the group, and as a quiet lane, while every member has run
-       empty since the last slot, it gets a second wait of up to 12 cycles and rejoins at the
-       same slot. A scratch sweep of the late phase at 10 ns merged the profile up to 23 edges
-       late and lost it at 24. The grade's wait of 15 cycles is its own choice.
-     - The worst-phase case of ``skew`` (both seeds): 13 edges at 10.0 ns and 10 at 12.5 ns,
-       both pass on release 1.1's sources (run 13). Run.
+     - serious in the review, not seen on release 1.1's sources
+     - The grade waits 15 core cycles (``WAIT_LIMIT`` in ``grade100/rtl.patch``), the 150 ns
+       of release 1.0. One wait must cover 14.5 cycles at 10 ns, and 12 cycles are 120 ns,
+       short of the 125 ns of skew and phase (*BOTTROP-VRE specification*, section Release
+       2.0). The second wait that saved the case on release 1.1's sources applies only while
+       every member has run empty since the last slot.
+     - The worst-phase case of ``skew`` (both seeds) passes at 10.0 ns on the grade's sources,
+       and so do the other ten runs (the sign-off's bench check with the grade's limits). Run.
+       A scratch sweep of the late lane's phase at 10 ns merged the profile in the first wait
+       up to 14 edges late with 15 cycles and up to 11 with 12, and after a rejoin up to 29
+       and 23 edges. The grade's sign-off, run 15. Planned.
    * - 16
      - Release 2.0. The failing half-cycle read at 10 ns is the surface map's port 1 into
        ``read_high`` (+1.234 ns at 12.5 ns, about -0.016 ns at 10 ns), not a bank's.
-     - minor
-     - For the grade: a register beside the map that takes its entries on the same edges.
-     - The closure table's macro read class at 10 ns, in the grade's layout runs. Planned.
+     - minor in the review, not seen at 10 ns (run 14)
+     - None in the grade, a departure from the plan, which put a register beside the map.
+       Synthesized for 10 ns, the macro read class is +0.299 ns placed, +0.851 ns with the
+       tree built and +0.646 ns routed, where its worst path is the map's ``dout0[1]`` into
+       ``read_low[1]`` (run 14).
+     - The macro read class of run 14 (``make grade-paths``, ``make grade-closure``). Run. The
+       grade's sign-off, run 15. Planned.
    * - 17
      - The bench's lane-paced watchdogs and waits assumed 20 core cycles a profile. At 10 ns a
        profile is 23.6 cycles, so ``workload``, ``errors`` (two seeds) and ``arm_collide``
@@ -268,3 +292,80 @@ the synthesized and final netlists.
        core period, which gives exactly the old constants at 12.5 ns.
      - The bench at 10.0, 11.0 and 12.5 ns on the sources of releases 1.0 and 1.1
        (``make bench-period``): 12 of 12 runs pass at each (run 13). Run.
+   * - 18
+     - Release 2.0. The plan gave the detector's smoothing about -0.75 ns at 10 ns (+1.753 ns
+       in run 09 at 12.5 ns) and another stage for it. That estimate came from release 1.0's
+       netlist, synthesized for 12.5 ns.
+     - departure
+     - No stage is added, and the detector keeps its five stages. Synthesized for 10 ns, its
+       worst path (``profile[97]`` to ``smooth[11][8]``) is the worst core path once the tree
+       is built, at +0.697 ns, and +0.626 ns routed (run 14).
+     - The core class of run 14 (``make grade-paths``, ``make grade-closure``). Run. The
+       grade's sign-off, run 15. Planned.
+   * - 19
+     - Release 2.0. The grade's functional SDC, one folder below ``constraints/``, sources the
+       shared constraint files. Synthesis could not find them, gave only a warning and
+       synthesized without them, and the netlist missed 10 ns by 1.93 ns.
+     - serious
+     - Synthesis also looks in ``constraints/`` for sourced files. Release 1.0's netlist is
+       unchanged by that (MD5 79870d2c, run 14). An SDC line that synthesis cannot run is
+       still only a warning, so nothing stops the flow on it. The layout flow and the sign-off
+       read the mode files from the project's root, where the sourced files are found.
+     - Synthesis in run 14: 13,118 cells, the 10.00 ns clock met with 0.02 ns to spare. Run.
+   * - 20
+     - Release 2.0 (run 14). The sign-off's clock check failed on 21 of 4,141 clock pins at
+       up to 154.62 ps of slew at tt (limit 150 ps). The tree builder legalizes its buffers
+       outside the lane regions, and a lane 0 leaf buffer stood at y = 208 um, above the
+       region's top edge at 200 um, with its 16 storage flops between 45 and 80 um.
+     - serious
+     - ``LANE_LEAVES_IN_REGION`` in the clock tree stage, set for the grade only. Each lane
+       clock leaf buffer whose sinks all belong to one region moves to their centre and joins
+       the region's group, and legalization seats it there (104 leaves moved). The core
+       tree's leaves stay, because moving them too raised the core insertion at the tree stage
+       from 2.49 to 3.59 ns. Release 1.0 leaves the setting off, and its final DEF rebuilt
+       with run 13's MD5.
+     - ``signoff run --only timing,electrical`` on the trial with the fix, with a scratch
+       configuration of the grade's limits: 8 items passed, setup +0.409 ns, hold +0.086 ns
+       (run 14). Run. The grade's sign-off, run 15. Planned.
+   * - 21
+     - Release 2.0. Left to choose its cells, the tree builder sometimes built the whole core
+       tree from one buffer family. With the spare cells in, or with one flop moved by one
+       site, the core insertion at the tree stage came out at 3.46 to 3.64 ns instead of
+       about 2.5 ns, over the flow's clock plan of 3.0 ns and around the limit of 3.5 ns.
+     - serious
+     - The grade builds its trees from sky130_fd_sc_hd__clkinv_4, clkinv_8 and clkinv_16
+       alone (``CTS_BUF_LIST`` in ``grade100/config.mk``). Release 1.0 keeps the tree
+       builder's own choice.
+     - Core insertion at the tree stage of 2.62, 2.81, 2.85 and 2.88 ns on four different
+       placements of the grade, in trial layouts. Run. The routed insertion and skew in the
+       grade's sign-off, run 15. Planned.
+   * - 22
+     - Release 2.0. The hand-off check held the functional SDC to ``core_clk`` at 12.5 ns, so
+       its ``sdc`` item could never pass on the grade.
+     - minor
+     - The check takes the core period from its make call. The grade gives 10.0 ns, kept in
+       ``grade100/checks.mk`` apart from the grade's SDC, so that a wrong period there fails.
+     - The check given 12.5 ns on the grade's views fails its ``sdc`` item, in a trial. Run.
+       ``make grade-handoff`` in the grade's sign-off, run 15. Planned.
+   * - 23
+     - Release 2.0. A metal-only fix that needs a register would need a spare flop. A spare
+       flop (``dfxtp_1`` with D and CLK tied) passed the sign-off's structure, equivalence,
+       RTL, crossing, constraint, placement, routing, antenna and electrical checks in a
+       trial, but the project's scan shift check needs every register to be a scan flop on a
+       chain, and a flop without a clock cannot be on one.
+     - departure
+     - The spare groups hold gates only, a departure from the usual mix of spare gates and
+       flops. A metal-only change can add logic but no register, and a change that needs one
+       takes new base layers.
+     - The masters of each group in ``reports/spare_cells.txt`` of the layout of the grade's
+       sign-off, run 15, with no flop among them. Planned.
+   * - 24
+     - Release 2.0. The four-state check runs ``tests/four_state_tb.sv``, whose core period
+       is fixed at 12.5 ns in the file. It passes on the grade's copy at that period, and no
+       four-state run at 10 ns was made.
+     - weakness
+     - None. The period is fixed in the bench file, which the checks of releases 1.0 and 1.1
+       run as it stands, so it is kept. Whether the result holds at 10 ns has not been
+       shown.
+     - The four-state check on the grade's copy at 12.5 ns: control outputs known in every
+       cycle from 2 to 1110, FOUR STATE PASS. Run. No run at 10 ns.

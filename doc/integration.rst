@@ -10,7 +10,9 @@ facing both. Ports and behaviour are specified in *BOTTROP-VRE interface*, and t
 Layout figures here come from run 09, the clean-checkout sign-off of release 1.0 (commit
 15233bc), which passed. Its ECO stage resized two hold cells of the run 06 layout (commit
 9f83dd2) and left every figure named here as run 06 gave it. Release 1.1 changes only the
-surface map format, and section Release 1.1 gives its views and figures.
+surface map format, and section Release 1.1 gives its views and figures. Release 2.0 runs the
+function of release 1.1 at 100 MHz in the same slot, and section Release 2.0 says what that
+changes for the chip.
 
 Pins
 ----
@@ -556,3 +558,80 @@ moved, and 291 nets rerouted, against goals of at most 115 added, none moved or 
 most 320 rerouted. The ECO placed 94 new cells by its own change lists: the edit list's 32 gates
 and 2 flops, 50 electrical buffers, 5 hold buffers and 5 antenna diodes. The frozen check's
 count leaves out the antenna diodes, as it leaves out fill (run 13).
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function with ``core_clk`` at 100 MHz (10.0 ns) in ``func``.
+Scan shift stays at 20 MHz on ``core_clk`` and the lane clocks at 72 MHz. The block is a new
+layout on new base layers, made for the slot of release 1.0, so the chip takes it without a
+change to its floorplan, the PHY or the supply.
+
+Nothing at the block's edge moves:
+
+- the outline and die area, the pins with their order, layers and shapes, and the supply pins
+  are those of release 1.0,
+- the PHY pin view is ``flow/phy_pins.lef`` as before, and the floorplan check holds the lane
+  pins to it,
+- the budgets at the pins keep their values in ns (Clocks and budgets at the pins), with the
+  same drivers and loads, insertion and skew limits, and reset sequencing,
+- what the PHY and the host link must do is unchanged.
+
+The scan ports are the one exception among the budgets, because they take a fifth of the core
+period in ``func``, which is 0 to 2.0 ns at 10.0 ns. In ``shift`` they keep 0 to 10.0 ns.
+
+Every cycle count at the ports is that of release 1.1, so each read takes four fifths of its
+time there. With ``slice_ready`` held high an en-face slice ends 2.61 us after its request is
+accepted, a B-scan 1.33 us and the surface map 5.17 us. ``req_ready`` rises within 40 ns of
+the release of ``core_rst_n``, and a volume whose lanes go quiet ends by its timeout
+41.0 us after the last whole profile. Acquisition is paced by the lanes and still takes at
+least 242 us a frame.
+
+The host link's registers must run on the same ``core_clk`` at 100 MHz, with their tree
+balanced to the block's insertion at its port registers as the grade's Liberty views give it.
+The grade's trees are new and built from inverters, so the mean arrival given for release 1.0
+does not carry over. The chains are also new, so test patterns must be generated from the 2.0
+netlist. No synchronizer is added, and the capture masks of Modes and test pins still apply.
+
+Block power rises with the clock, since the core logic and the macros' clocks run a fifth
+faster. The grid and the supply pins are release 1.0's. The split of the drop in Power still
+needs the block's own static drop to stay under 0.1% a rail, which the grade's sign-off
+measures.
+
+Take the 2.0 hand-off set as a whole. ``make grade-handoff`` writes it into
+``build/grade100/handoff/`` from the grade's routed layout, as the same 13 files under the
+same names as the 1.0 set of Hand-off, and checks it as ``make handoff`` does, with the
+functional SDC held to ``core_clk`` at 10.0 ns. It then compares the abstract with release
+1.0's (``build/handoff/bottrop_vre.lef``), the outline and every pin's direction, use, layers
+and shapes, supply pins included, and the pin order file with release 1.0's byte for byte.
+Release 1.0's hand-off must be built first, and a missing file or any difference fails the
+target. No view of release 1.0 or 1.1 applies to the 2.0 layout.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries 19 groups of spare gates for changes made in metal alone. *BOTTROP-VRE
+specification*, section Release 2.0, gives their cells. Each group is one row of cells named
+``spare_gNN_KIND_I`` (for example ``spare_g07_nand2_1``, the second NAND gate of group 7),
+with its tie cell ``spare_gNN_tie`` and tie net ``spare_gNN_low``. The groups stand on a grid
+of 8 x 4 points over the core, less the points over the macros and their halos. Seven lie in
+a row about 215 um from the south die edge, just above the lane regions and outside them, and
+eight in a row about 640 um up, under the south bank row, one of them just north of the
+surface map. Two stand in the corridor between the south banks and two in the gap between the
+north banks. The exact places are in ``reports/spare_cells.txt`` of the layout folder
+(``build/grade100/pnr/reports/spare_cells.txt``), which ``flow/spare_cells.tcl`` writes.
+
+A metal-only change keeps every layer up to and including li1, in which the cells and their
+pins are drawn. It redraws the contacts from li1 to met1 and the signal layers met1 to met4
+with their vias. met5, via4 and the power grid stay as they are. To use a spare, the change:
+
+- clears dont_touch on the cell and its tie net,
+- cuts each input that it needs from the tie net and connects it to its new source,
+- connects the spare's output, which is open, to the load, and cuts that load from its old
+  driver.
+
+The tie cell stays in place and keeps holding the inputs that are not used. On the routed
+database the change is an incremental global route, the wires of every touched net are
+removed, and those nets are detail-routed again, as in Functional changes. The spares hold no
+flop, so a change that needs a register cannot be made in metal alone. A routed trial of such
+a change has not been made.

@@ -5,7 +5,8 @@ BOTTROP-VRE has four lane inputs from the deserializer PHY, a 32-bit request por
 32-bit slice port to the host link, and scan ports. This note gives every port, the lane
 word format, the request and status formats, and what is seen at the ports when requests,
 resets and errors meet. It is written so that a testbench can be built from it alone. It
-covers releases 1.0 and 1.1, which differ only in the surface map entry.
+covers releases 1.0, 1.1 and 2.0. Releases 1.0 and 1.1 differ only in the surface map entry,
+and release 2.0 is release 1.1 with a faster core clock.
 
 Ports
 -----
@@ -13,10 +14,10 @@ Ports
 All functional ports are on `core_clk` except the lane inputs, which are on their own lane
 clock. Resets are active low and asserted asynchronously.
 
-================  ====  ====  ===========  ==========================================
+================  ====  ====  ===========  ==============================================================
 Port              Dir   Bits  Clock        Description
-================  ====  ====  ===========  ==========================================
-``core_clk``      in    1                  Core clock, 80 MHz (20 MHz in scan shift)
+================  ====  ====  ===========  ==============================================================
+``core_clk``      in    1                  Core clock, 80 MHz, 100 MHz in release 2.0 (20 MHz in scan shift)
 ``core_rst_n``    in    1     async        Core reset, clears every register
 ``lane_clk``      in    4                  Lane i clock from the PHY, 72 MHz
 ``lane_rst_n``    in    4     async        Lane i reset
@@ -33,7 +34,7 @@ Port              Dir   Bits  Clock        Description
 ``scan_en``       in    1     core_clk     Scan shift enable, 0 in functional mode
 ``scan_in``       in    8     core_clk     Scan chain inputs
 ``scan_out``      out   8     core_clk     Scan chain outputs
-================  ====  ====  ===========  ==========================================
+================  ====  ====  ===========  ==============================================================
 
 A transfer happens on a rising edge of `core_clk` where both valid and ready are high, on
 the request port and on the slice port alike. `req_ready`, `slice_valid`, `slice_data` and
@@ -42,6 +43,12 @@ the request port and on the slice port alike. `req_ready`, `slice_valid`, `slice
 
 The lane pins are sampled on the rising edge of their lane clock. The PHY holds them valid
 from 2.0 ns to 7.0 ns after that edge at the pin.
+
+Release 2.0 runs `core_clk` at 100 MHz in functional mode, and at 20 MHz in scan shift as
+the earlier releases do. Every cycle count in this note holds for it unchanged, except the
+marker wait (see Lane words), so a count of core cycles such as a read or the 4096-cycle
+timeout takes four fifths of the time that it takes in releases 1.0 and 1.1. The lane clocks
+and the PHY's window do not change.
 
 Lane words
 ----------
@@ -75,17 +82,19 @@ carries the sequence number the group expects there.
 
 The group passes every profile at the rate of its slowest lane. A profile is merged when all
 four lanes are in the group and their markers agree, and is skipped (popped, not merged)
-otherwise, so that a lost marker flag costs that profile alone. A lane that is reset, shows
-a marker where a sample is due because it lost words, or brings no sample for 4 core cycles
-inside a profile leaves the group. At a marker slot the group waits at most 12 core cycles
-for a missing lane (8 words of skew and the synchronizers), and only for a lane that has
-shown it trails the group or while the group lanes hold no backlog; otherwise it waits 2
-cycles. A group lane that stays empty for 12 cycles at a slot leaves the group. When a fifth
-profile in a row would be skipped while no lane is in reset, or no group lane shows the
-expected marker at a slot, every lane discards until its buffer has run empty and a new
-group is formed. Each lane buffer holds 32 words, and a head register one more. A full lane
-buffer drops the incoming word and records an overflow for that lane. So no marker is held without limit, and a lane that lost its marker, went quiet or was
-reset cannot keep the other lanes' buffers full.
+otherwise, so that a lost marker flag costs that profile alone. A lane that is reset, shows a
+marker where a sample is due because it lost words, or brings no sample for 4 core cycles
+inside a profile leaves the group. At a marker slot the group waits for a missing lane at most
+for the marker wait, which is 12 core cycles in releases 1.0 and 1.1 and 15 in release 2.0
+(150 ns in releases 1.0 and 2.0), enough for 8 words of skew and the synchronizers. It waits that
+long only for a lane that has shown it trails the group or while the group lanes hold no
+backlog, and otherwise 2 cycles. A group lane that stays empty for the marker wait at a slot
+leaves the group. When a fifth profile in a row would be skipped while no lane is in reset, or
+no group lane shows the expected marker at a slot, every lane discards until its buffer has run
+empty and a new group is formed. Each lane buffer holds 32 words, and a head register one more.
+A full lane buffer drops the incoming word and records an overflow for that lane. So no marker
+is held without limit, and a lane that lost its marker, went quiet or was reset cannot keep the
+other lanes' buffers full.
 
 Requests
 --------

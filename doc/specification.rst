@@ -7,7 +7,8 @@ profiles from the deserializer PHY beside it, assembles a volume of 32 x 32 colu
 the sample surface in each column, keeps the 16 depths that start at the surface, and serves
 en-face slices, B-scans and the surface map to the host link. It is built in sky130 with
 sky130_fd_sc_hd as one flat level, ``bottrop_vre``, with nine SRAM macros and an 80 MHz core
-clock. The block places at about 18,000 cells (see Size).
+clock. The block places at about 18,000 cells (see Size). Release 2.0 is the same function
+with a 100 MHz core clock (see Release 2.0).
 
 What is seen at the ports (port list, lane word, request and status formats, responses,
 resets and errors) is specified in *BOTTROP-VRE interface*, which wins where the two
@@ -69,15 +70,15 @@ then the read multiplexer in front of that register, and the aligner works on co
 flops. The head register holds one word beyond the 32 of the storage.
 
 The depth follows from the skew that the buffer must absorb while the leading lane's marker
-waits at its head. Eight words at 72 MHz are 111 ns, or 8.9 core cycles. With up to one word
-of phase and about three words of pointer synchronization on top, the leading lane holds
-about 14 words in clean traffic. The plan's 16 words left no room for the group's wait at a
-marker slot: a lane that went quiet, or a lost marker shortly after a late lane rejoined,
-made the group wait up to 12 cycles (about 11 more words) on top of that backlog, and the
-other lanes overflowed. With 32 words the worst case, 14 words of backlog plus a full wait
-and the synchronizer lag, stays near 28. Note that the core drains a buffer at one word a cycle while
-0.9 words a cycle arrive, so a backlog shrinks by only 0.1 word a cycle, and a buffer whose
-head is held fills about 15 cycles after the hold begins.
+waits at its head. Eight words at 72 MHz are 111 ns, or 8.9 core cycles. With up to one word of
+phase and about three words of pointer synchronization on top, the leading lane holds about 14
+words in clean traffic. The plan's 16 words left no room for the group's wait at a marker slot:
+a lane that went quiet, or a lost marker shortly after a late lane rejoined, made the group
+wait up to its marker wait (see Marker slot), about 11 more words at either core period, on top
+of that backlog, and the other lanes overflowed. With 32 words the worst case, 14 words of
+backlog plus a full wait and the synchronizer lag, stays near 28. Note that the core drains a
+buffer at one word a cycle while 0.9 words a cycle arrive, so a backlog shrinks by only 0.1
+word a cycle, and a buffer whose head is held fills about 15 cycles after the hold begins.
 
 Alignment and merge
 -------------------
@@ -124,29 +125,31 @@ Marker slot
 
 At a marker slot the group waits for a lane that has not shown its marker:
 
-- up to 12 core cycles for a lane that showed the marker of the profile the group was
+- up to the marker wait for a lane that showed the marker of the profile the group was
   passing, because it trails the group and will bring the next marker soon,
-- up to 12 core cycles for a lane whose buffer is empty while every member has run empty
+- up to the marker wait for a lane whose buffer is empty while every member has run empty
   since the last slot, so that the members hold no backlog (lanes idle between frames),
 - otherwise 2 cycles, which is as long as the compare of a full slot takes.
 
-Twelve cycles cover 8 words of skew (8.9 cycles) and the synchronizers. A wait for a lane
-that does not come leaves every member with extra backlog, which drains only at 0.1 word a
-cycle. A lane that discards samples at the slot has as likely passed its marker already, so
-it gets the short wait. The decision to skip is registered and carried out in the next cycle,
-while the members still stand at the slot, to keep it off the pop path.
+The marker wait is 12 core cycles in releases 1.0 and 1.1 and 15 in release 2.0, which is
+150 ns in releases 1.0 and 2.0. At 12.5 ns twelve cycles cover 8 words of skew (8.9 cycles) and
+the synchronizers. Release 2.0, section Marker wait at 10 ns, derives both figures. A wait for a
+lane that does not come leaves every member with extra backlog, which drains only at 0.1 word a
+cycle at 12.5 ns. A lane that discards samples at the slot has as likely passed its marker
+already, so it gets the short wait. The decision to skip is registered and carried out in the
+next cycle, while the members still stand at the slot, to keep it off the pop path.
 
 Leaving and breaking up
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside a profile a member leaves the group when its lane is reset, when it shows a marker
-where a sample is due (it lost words), or when it brings no sample for 4 core cycles (its
-lane stopped). A lane word comes every 1.1 core cycles and the pointer synchronizer adds at
-most one cycle, so 4 cycles leave a margin for a running lane. A merged profile that loses a
-member after its first beat has left is cut short and reported to ``volume_write`` as an
-abort. At a slot, a member whose buffer stays empty for 12 cycles while another member shows
-its marker leaves as well. The lane that left discards up to its next marker and rejoins at a
-slot that carries the number the group expects.
+Inside a profile a member leaves the group when its lane is reset, when it shows a marker where
+a sample is due (it lost words), or when it brings no sample for 4 core cycles (its lane
+stopped). A lane word comes every 1.1 core cycles and the pointer synchronizer adds at most one
+cycle, so 4 cycles leave a margin for a running lane. A merged profile that loses a member
+after its first beat has left is cut short and reported to ``volume_write`` as an abort. At a
+slot, a member whose buffer stays empty for the marker wait (12 cycles, 15 in release 2.0)
+while another member shows its marker leaves as well. The lane that left discards up to its
+next marker and rejoins at a slot that carries the number the group expects.
 
 The group breaks up when no member shows the expected marker at a slot, or when, after four
 profiles in a row have been skipped with every lane out of reset, a fifth would be skipped.
@@ -935,10 +938,12 @@ checks at another period. In run 13 all twelve runs passed at 10.0, 11.0 and 12.
 sources of both releases, with the same first voxel, en-face, B-scan and surface map figures.
 
 In the worst-phase case of ``skew`` the late marker is written 13 core edges after the others
-at 10.0 ns and 10 at 12.5 ns. The group stalls 12 cycles at the slot and the late lane leaves
-it, but because every member has run empty since the last slot it then waits up to 12 more
-cycles for that lane as a quiet one, and the lane joins at the same slot. The profile is merged
-at both periods.
+at 10.0 ns and 10 at 12.5 ns. With the 12-cycle marker wait of releases 1.0 and 1.1 the group
+stalls 12 cycles at the slot and the late lane leaves it, but because every member has run
+empty since the last slot it then waits up to 12 more cycles for that lane as a quiet one, and
+the lane joins at the same slot. The profile is merged at both periods. With the 15 cycles of
+release 2.0 the lane joins within the first wait at 10.0 ns, as the scratch sweep in Release
+2.0, section Marker wait at 10 ns, shows.
 
 Bench results
 ~~~~~~~~~~~~~
@@ -1016,3 +1021,354 @@ counts of 1.0, coverage is 100% of lines and branches, and the mutants are caugh
 of 20. The draw is the release's, so no mutant falls in the new logic. Eight faults planted in
 the flag's logic (``tests/cases/flag_*.patch``) are faults of the ECO's sign-off configuration,
 and each fails the bench.
+
+Release 2.0
+-----------
+
+Release 2.0 is a 100 MHz grade of release 1.1's function, the ``no_surface`` flag included.
+Acquisition is paced by the lanes, which bring at most one profile every 236 ns whatever the
+core clock, so a volume still takes about 242 us to acquire. Readout is paced by ``core_clk``,
+so at 10.0 ns every read takes a fifth less time (an en-face slice 2.61 us instead of
+3.26 us). The grade takes the slot of release 1.0 in the chip, with the same outline, pins,
+pin order, PHY pin view and power pins. It is a new implementation on new base layers, and
+releases 1.0 and 1.1 stay as they are and are still built from the same checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 2.0
+   * - clocks
+     - ``core_clk`` 10.0 ns in ``func`` and 50 ns in ``shift``, lane clocks 13.889 ns
+   * - sources
+     - ``rtl/`` with ``eco/no_surface/rtl.patch`` and ``grade100/rtl.patch``, applied by make to
+       a copy in ``build/grade100/`` (``make grade-copy``)
+   * - constraints
+     - ``constraints/grade100/func.sdc``, release 1.0's ``func.sdc`` with the period 10.0 ns,
+       and ``constraints/grade100/shift.sdc``, which sources release 1.0's ``shift.sdc``
+   * - settings
+     - ``grade100/config.mk``, read by the grade's make files ``grade100/grade.mk``,
+       ``grade100/checks.mk`` and ``grade100/verify.mk``
+   * - sign-off
+     - ``signoff/bottrop_vre_100.toml`` with the locked ``signoff/bottrop_vre_100.limits.toml``,
+       which holds release 1.0's limits with ``core_clk`` at 10.0 ns in ``func``
+   * - testbench
+     - release 1.1's, locked for the grade and run at 10.0 ns
+
+The grade's make files read the period from ``constraints/grade100/func.sdc``, so that file
+is the one statement of it. ``make grade-synth``, ``grade-place`` and ``grade-final`` build
+the grade's layout with release 1.0's flow in folders of its own, ``make grade-checks`` and
+``grade-handoff`` run the project's checks and the hand-off on it, and ``make grade-signoff``
+runs all of these and the sign-off.
+
+Sources
+~~~~~~~
+
+The 2.0 patch changes one constant. The aligner's marker wait (``WAIT_LIMIT`` in
+``lane_align``) goes from 12 to 15 core cycles, which is the 150 ns of release 1.0. No
+register is added or removed, so the read latencies, the beat counts and every other cycle
+seen at the ports are those of release 1.1.
+
+Timing plan at 10 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The uncertainties, port delays, insertion and skew limits, Gray pointer limits and the
+fanout limit are those of release 1.0 in absolute ns, since the neighbours' delays do not
+move with our clock. The table gives the budgets at 10.0 ns and the worst setup slack at
+ss_100C_1v60 in ``func`` of run 14, in which release 1.1's sources were synthesized for
+10.0 ns and laid out by release 1.0's flow in release 1.0's outline (``make grade-paths``
+when placed and with the tree built, ``make grade-closure`` when routed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 12 12 24
+
+   * - Path
+     - Budget at 10.0 ns
+     - Placed
+     - Tree built
+     - Routed
+   * - core register to register
+     - 10.0 - 0.35 = 9.65 ns
+     - +0.144 ns (aligner pop loop)
+     - +0.697 ns (detector smoothing)
+     - +0.626 ns (detector smoothing, ``profile[97]`` to ``smooth[11][8]``)
+   * - aligner pop loop (lane reset seen, head, slot and pop decision, ``read_next``)
+     - 9.65 ns in one cycle
+     - +0.144 ns
+     - at least +0.697 ns
+     - at least +0.626 ns
+   * - macro data to read register
+     - 5.0 - 0.35 = 4.65 ns, less the macro clock skew, the access and setup (estimate)
+     - +0.299 ns
+     - +0.851 ns
+     - +0.646 ns (surface map ``dout0[1]`` to ``read_low[1]``)
+   * - request pin to register, register to ``req_ready``
+     - 10.0 - 5.0 - 0.35 = 4.65 ns
+     - -0.005 ns (``slice_ready`` to ``u_packet_port.credits[2]``)
+     - +0.232 ns
+     - +0.250 ns (the same path)
+   * - register to slice pins
+     - 10.0 - 5.5 - 0.35 = 4.15 ns
+     - in the port class above
+     - in the port class above
+     - in the port class above
+   * - clock gate enables
+     - 9.65 ns less the gate's setup
+     - +3.419 ns
+     - +2.020 ns
+     - +1.810 ns
+   * - register to macro input
+     - 9.65 ns less the macro setup of 0.10 ns (estimate)
+     - +4.611 ns
+     - +4.343 ns
+     - +4.113 ns
+   * - crossing bound
+     - 5.0 ns
+     - +0.122 ns
+     - +0.356 ns
+     - +0.520 ns
+
+The lane input paths are not a class of that table. They keep the budgets of release 1.0, and
+the slack check of run 14's trial sign-off, with a scratch configuration of the grade's limits,
+passed all 45 items. In ``shift`` the worst routed path of run 14 was the bypassed reset into
+``u_slice_read.byte_enable[4][2]`` (recovery, +0.208 ns), and hold at ff was +0.103 ns.
+
+The plan expected the detector, the aligner's pop loop, the request and slice ports and the
+surface map read to miss 10 ns by 0.02 to 0.75 ns, and provided a fix for each. Those
+estimates moved the slacks of release 1.0's netlist, synthesized for 12.5 ns, to the new
+period. Synthesized for 10.0 ns (13,118 cells, 4,141 of them registers), every class but
+the ports meets the period once placed, the ports' -0.005 ns is well inside the 0.5 ns that
+the layout stages are expected to recover, and every class meets it once the tree is built.
+The 2.0 sources therefore make none of the four fixes:
+
+- the detector keeps its five stages,
+- the aligner's pop loop stays one cycle, without the re-timing of the plan,
+- ``slice_ready`` enables the head register, the FIFO read pointer, the count and the credit
+  count directly, with no registered copy for the credits,
+- the surface map is read into the read register as in release 1.1, with no register beside
+  the map.
+
+Each fix would add logic or a register on a path that now meets the period, with nothing gained
+at the ports. The design review lists them as departures from the plan (*BOTTROP-VRE design
+review*, rows 13, 14, 16 and 18). Note that the ports keep the least margin at every stage, and
+that the first-voxel figure still has none, so any register added later to the surface map's
+read path breaks it.
+
+Marker wait at 10 ns
+~~~~~~~~~~~~~~~~~~~~
+
+One wait at a marker slot must cover the latest marker that is still legal. Eight words of
+skew at 72 MHz are 111.1 ns, and one word of phase between the unrelated lane clocks adds
+13.9 ns, so the last lane's marker can be written 125.0 ns after the first. Each marker then
+reaches the aligner through the write pointer's two-flop synchronizer, which adds up to two
+core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - At 12.5 ns (releases 1.0 and 1.1)
+     - At 10.0 ns (release 2.0)
+   * - 8 words of skew, 111.1 ns
+     - 8.9 cycles
+     - 11.1 cycles
+   * - one word of phase, 13.9 ns
+     - 1.1 cycles
+     - 1.4 cycles
+   * - write pointer synchronizer
+     - 2 cycles
+     - 2 cycles
+   * - wait needed
+     - 12.0 cycles
+     - 14.5 cycles
+   * - marker wait (``WAIT_LIMIT``)
+     - 12 cycles (150 ns)
+     - 15 cycles (150 ns)
+
+At 10 ns the 12 cycles of release 1.1 are 120 ns, less than the skew and phase alone, so the
+2.0 sources wait 15 cycles. That is the 150 ns of release 1.0, with half a cycle over the
+14.5 cycles needed.
+
+The longer wait needs no deeper buffer. The members receive 0.72 words a core cycle at 10 ns,
+so a full wait adds 10.8 words of backlog, as 12 cycles at 0.9 words did at 12.5 ns, and the
+32-word budget of Lane receive still holds. The backlog now drains at 0.28 words a cycle
+instead of 0.1. The same limit applies to a member whose buffer stays empty at a slot, so an
+early end after a lost marker or skew past the buffer comes up to 3 cycles later than with
+12 (28 to 32 cycles in the bench at 10 ns, limit 40). The stall limit of 4 cycles still
+covers a lane word every 1.4 core cycles and the synchronizer's cycle, and the 4,096-cycle
+timeout, 41.0 us at 10 ns, is still far above any gap of a running PHY.
+
+A late lane that misses the wait leaves the group, waits again as a quiet lane and rejoins at
+the same slot, but only while every member has run empty since the last slot. In the
+worst-phase case from idle lanes at 10 ns, a scratch copy of the bench with the late lane's
+phase as a plusarg merged the profile in the first wait up to 14 core edges late, after a
+rejoin from 15 to 29 edges, and lost it at 30 edges (290 ns against the 125 ns required).
+With 12 cycles the same sweep gave 11, 12 to 23 and 24 edges.
+
+Synchronizer settling at 10 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After scan insertion every synchronizer stage is a scan flop with reset
+(sky130_fd_sc_hd__sdfrtp_1). A first stage has the clock period to settle, less the setup
+uncertainty, its own clock-to-Q and the second stage's setup. At ss_100C_1v60 the cell's
+clock-to-Q is 0.671 ns and its setup 0.638 ns (ideal clock with a 0.15 ns transition, no
+wire). In a layout the settling time is the setup slack from each first stage to its second
+stage at ss with the flow's extraction, which also counts the wire and the clock skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizers
+     - Clock, period
+     - Cell alone
+     - Worst in layout
+   * - write pointers, overflow toggles, lane reset seen (32)
+     - ``core_clk``, 12.5 ns
+     - 10.84 ns
+     - 10.540 ns (release 1.0)
+   * - the same
+     - ``core_clk``, 10.0 ns
+     - 8.34 ns
+     - 7.730 ns (run 14)
+   * - read pointers, lane resets (28)
+     - ``lane_clkI``, 13.889 ns
+     - 12.18 ns
+     - 11.862 ns (release 1.0), 11.844 ns (run 14)
+
+The mean time between failures of one synchronizer is e^(t/τ) / (T0 · f_clk · f_data) for a
+settling time t, the flop's resolution constant τ, its aperture T0 and the rate at which the
+data changes. A Gray bus changes one bit per lane word, at most 72 MHz. A transient simulation
+of the kit's netlist of the cell at ss, 100 C and 1.60 V with 5 fF on Q gave τ of about 105 ps
+and T0 of about 10 ps on each side of the edge. That netlist has no layout parasitics (its
+clock-to-Q is 0.354 ns against the Liberty's 0.671 ns), so both are low estimates. With them
+one write pointer bus fails about once in 10^19 years at 10 ns, against 10^31 years at
+12.5 ns, and a read pointer bus once in 10^36 years in both releases. τ would have to reach
+about 210 ps before the four write pointer buses together failed once in 1,000 years.
+
+Exceptions at 10 ns
+~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.0's exceptions unchanged. Every one is in
+``constraints/crossings.sdc``, which both of the grade's mode files source, and each is a
+``set_max_delay`` of 5.0 ns with ``-ignore_clock_latency`` and a ``set_false_path -hold`` on
+one crossing:
+
+- ``core_rst_n`` from its pin,
+- each ``lane_rst_n[i]`` from its pin into its two synchronizers,
+- the write and read Gray pointers into their synchronizers' first stages,
+- the overflow toggle into its synchronizer,
+- the buffer storage into the head register.
+
+No constraint file of the grade declares a multicycle path, a clock group or any other false
+path. The bounds are in absolute ns, so the faster clock moves none of them. The pointers and
+the toggle are sampled only by synchronizer first stages, whose settling is given above, and
+the resets are released into each domain through their synchronizers. In ``shift`` both ends of every crossing run on ``core_clk`` at 50 ns as in
+release 1.0, and the reason given in Modes and scan still holds.
+
+The storage read is the one exception whose reason counts core cycles. A word and the write
+pointer that covers it are written on the same lane clock edge. The head register takes the
+word at the earliest on the first core edge after the pointer's second synchronizer stage shows
+it, and that stage follows the first stage by a core cycle, so the head register takes the word
+at least two core periods after the first stage took the new pointer. That is 20 ns at 10.0 ns
+(25 ns at 12.5 ns). Because the word and the pointer leave from the same lane edge, their clock
+latencies cancel, and the word's path of at most 5.0 ns leaves at least 15 ns before the head
+register's edge, less its setup and the core clock skew between the first stage and the head
+register. The 20 ns also exceed the bound plus a whole lane period (18.9 ns), so the read would
+stay safe even if a word were written a lane edge after its pointer. The word then stays in
+place until the read pointer has crossed back to the lane side and the write side has come
+round the 32 entries to it, so the removed hold check has nothing to find.
+
+Floorplan and clock structure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.0's outline, a die of 3410.44 x 1705.44 um and a core of
+3389.28 x 1694.56 um, set in ``grade100/config.mk`` instead of being derived from the cell
+area. The floorplan, pin, macro and grid stages are release 1.0's, so the banks, the surface
+map, the corridor, the lane regions, the pins and the grid are found and placed as in
+release 1.0. In run 14 the grade's cells at the floorplan (13,109 cells, 161,833 um2) and the
+macros fill 45.99% of that core, against the 46% for which it was sized. The spare cells add
+about 0.02 points.
+
+The clock trees differ from release 1.0 in two settings of the grade, which release 1.0
+leaves off:
+
+- Lane leaves in their regions (``LANE_LEAVES_IN_REGION``). The tree builder legalizes its
+  buffers outside the lane regions, so a lane leaf buffer could stand up to 150 um above its
+  flops. In run 14 such a leaf gave 154.62 ps of clock slew at tt against the limit of
+  150 ps. The clock tree stage now moves each lane clock leaf buffer whose sinks all belong
+  to one region to their centre and puts it into that region's group, and the stage's
+  legalization seats it there (104 leaves moved in run 14). Leaves of the core tree stay where
+  the tree builder put them, since moving them too raised the core insertion at the tree
+  stage from 2.49 to 3.59 ns.
+- Inverter trees (``CTS_BUF_LIST``). Left to choose its cells, the tree builder sometimes
+  built the whole core tree from one buffer family, and the core insertion at the tree stage
+  then came out at 3.46 to 3.64 ns instead of about 2.5 ns. That happened with the spare
+  cells in, and with one flop moved by one site. The grade builds its trees from
+  sky130_fd_sc_hd__clkinv_4, clkinv_8 and clkinv_16 alone, which gave 2.62, 2.81, 2.85 and
+  2.88 ns at the tree stage on four different placements, against the flow's clock plan of
+  3.0 ns and the limit of 3.5 ns.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers of release 2.0 carry spare gates, so that a later fix can be made in metal
+alone. They stand in 19 groups of ten cells, nine gates and the tie cell that holds their
+inputs low.
+
+===============================  =====  ===================================================
+Cell (sky130_fd_sc_hd)           Count  Use
+===============================  =====  ===================================================
+``nand2_2``                      2      gating a signal by an enable, AND with an inverter
+``nor2_2``                       2      OR terms, clearing a signal
+``inv_2``                        1      polarity
+``mux2_2``                       1      choosing between two sources, as in the buffers,
+                                        the crossbar and the configuration registers
+``xor2_1``                       1      compares and pointer logic
+``a21oi_2``                      1      AND-OR terms, as in the crossbar's slot merge
+``buf_4``                        1      drive for a long new wire, or delay for hold
+``conb_1``                       1      tie cell, LO on every input of the group
+===============================  =====  ===================================================
+
+The gates are of drive 2, the XOR of drive 1 and the buffer of drive 4, so that one spare can
+drive a few hundred microns of new wire. A group has 18 inputs on its tie net, under the
+fanout limit of 20. We sized the spares at about 1% of the placed cells. Run 14 placed 18,786
+cells without spares, so 19 groups of ten are about 1%. The 19 groups hold 190 cells and
+1,307.5 um2. Their inputs never switch, so their power is leakage alone, about 0.6 nW at the
+typical corner (a scratch estimate), and the sign-off counts them in size and power with the
+rest.
+
+The groups are placed by ``flow/spare_cells.tcl`` after the scan chains are stitched on the
+global placement, and before legalization. It reads the rows, the macros and their halos,
+placement blockages and the lane regions from the database. Points stand on a grid over the
+core, and a point over a macro or its halo is dropped. Of the grids about as square as the
+core, the one that leaves exactly 19 points on the rows and whose pitch is nearest to square
+is taken, which is 8 x 4 points at a pitch of 423.7 x 423.6 um. A group is laid out side by
+side in the row nearest its point, stepping over tap cells, with the tie cell in the middle
+and one free site on each side of it, because a tie cell beside some cells breaks a poly
+spacing rule. A group stays wholly inside or wholly outside a lane region. The stage writes
+the grid, the masters and the place of every group to ``reports/spare_cells.txt`` of the
+layout, with the share of the function's cells and area counted at that stage.
+
+The cells are fixed in place, so the legalizer moves the function's cells round them. Every
+spare cell and tie net is marked dont_touch, so no repair, buffering or resizing changes
+them. A scratch check found them unchanged after the clock tree, global routing and
+finishing (same masters, inputs on their tie net, outputs open, no cell moved).
+
+The spares are gates only. A spare flop (``dfxtp_1`` with D and CLK tied) passed the
+sign-off's structure, equivalence, RTL, crossing, constraint, placement, routing, antenna
+and electrical checks in a trial, but the project's scan shift check needs every register to
+be a scan flop on a chain, and a flop without a clock cannot be on one. A metal-only change
+can therefore add logic but no register.
+
+At the ports
+~~~~~~~~~~~~
+
+Every cycle seen at the ports is release 1.1's. With ``slice_ready`` held high the first beat
+leaves 6 cycles after the accepting edge for ``ENFACE`` and ``BSCAN`` and 7 for ``SURFACE``,
+and the reads end at 261, 133 and 517 cycles. ``req_ready`` rises within four cycles of the
+release of ``core_rst_n``, and the 4,096-cycle timeout and the stall limit count the same
+cycles. Port budgets stay in ns, except the scan ports in ``func``, which take a fifth of the
+core period, 2.0 ns. The marker wait changes in cycles but keeps release 1.0's 150 ns.
+*BOTTROP-VRE interface* gives the ports of all three releases.
