@@ -311,7 +311,7 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        unchanged by that (MD5 79870d2c, run 14). An SDC line that synthesis cannot run is
        still only a warning, so nothing stops the flow on it. The layout flow and the sign-off
        read the mode files from the project's root, where the sourced files are found.
-     - Synthesis in run 14: 13,118 cells, the 10.00 ns clock met with 0.02 ns to spare. Run.
+     - Synthesis in run 14: 13,118 cells, with the 10.00 ns clock estimated met. Run.
    * - 20
      - Release 2.0 (run 14). The sign-off's clock check failed on 21 of 4,141 clock pins at
        up to 154.62 ps of slew at tt (limit 150 ps). The tree builder legalizes its buffers

@@ -10,10 +10,11 @@ were in at every stage. ``make grade-paths`` times a stage database by path clas
 parasitics estimated from the placement, one mode and corner a session, and ``make
 grade-closure`` does the same on the routed layout with the flow's extraction.
 
-Synthesis at 10 ns reported ``13118 cells, 4141 of them registers ... the clock of 10.00 ns is
-met with 0.02 ns to spare``. The first attempt missed it by 1.93 ns because the grade's SDC,
-one folder below ``constraints/``, could not source the shared files (SDC-002). Synthesis now
-reads ``constraints/`` too, and release 1.0's netlist is unchanged by that (MD5 79870d2c).
+Synthesis at 10 ns gave 13,118 cells, 4,141 of them registers, and estimated the 10.00 ns clock
+met by 0.02 ns. The first attempt missed it by 1.93 ns, because the grade's SDC, one folder
+below ``constraints/``, could not source the shared files, which synthesis only warned about.
+Synthesis now reads ``constraints/`` too, and release 1.0's netlist is unchanged by that (MD5
+79870d2c). The synthesis messages are in *Tools*, section Log excerpts.
 
 Paths by class
 --------------
