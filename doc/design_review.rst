@@ -15,7 +15,7 @@ carries their tests. Rows 18 to 24 come from building release 2.0, and give its 
 that plan and the faults that its trial layouts and checks showed. For release 2.0 the fix
 column says what the grade does, with the figures of run 14, in which release 1.1's sources
 were synthesized for 10 ns and laid out by release 1.0's flow. The grade's own sign-off, run
-15, is planned.
+15 (``make grade-signoff`` on the grade's layout with spare cells), passed every check.
 
 The last column names the testbench runs by their test names and the layout runs that cover
 each row. "Run" means that what is named has run and passed, and "planned" that it has not run
@@ -240,7 +240,7 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
      - ``tests/cases/aligner_pop_late.patch`` (pop one cycle late) in the grade's copy fails all
        twelve runs at 10.0 ns (the sign-off's bench check with the grade's limits), as on
        release 1.1's sources at 10.0 and 12.5 ns (run 13). Run. The paths of run 14 (``make
-       grade-paths``, ``make grade-closure``). Run. The grade's sign-off, run 15. Planned.
+       grade-paths``, ``make grade-closure``). Run. The grade's sign-off, run 15: every check passed. Run.
    * - 14
      - Release 2.0. A registered ``slice_ready`` on the slice head register sends beat 0
        twice when ``slice_ready`` stays high, and dropping valid after each beat makes an
@@ -256,7 +256,7 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        (the sign-off's bench check with the grade's limits), as on release 1.1's sources at
        10.0 and 12.5 ns (run 13). Run. The other runs read with
        ``slice_ready`` high throughout, where the fault does not show, and the bench is locked
-       for the grade, so this stays a listed weakness. The grade's sign-off, run 15. Planned.
+       for the grade, so this stays a listed weakness. The grade's sign-off, run 15: every check passed. Run.
    * - 15
      - Release 2.0. The 12-cycle marker wait does not cover 8 words of skew at 10 ns: from
        idle lanes, a late marker 8 words and 12 ns after the others is written 13 core edges
@@ -272,7 +272,7 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        and so do the other ten runs (the sign-off's bench check with the grade's limits). Run.
        A scratch sweep of the late lane's phase at 10 ns merged the profile in the first wait
        up to 14 edges late with 15 cycles and up to 11 with 12, and after a rejoin up to 29
-       and 23 edges. The grade's sign-off, run 15. Planned.
+       and 23 edges. The grade's sign-off, run 15: every check passed. Run.
    * - 16
      - Release 2.0. The failing half-cycle read at 10 ns is the surface map's port 1 into
        ``read_high`` (+1.234 ns at 12.5 ns, about -0.016 ns at 10 ns), not a bank's.
@@ -282,7 +282,7 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        tree built and +0.646 ns routed, where its worst path is the map's ``dout0[1]`` into
        ``read_low[1]`` (run 14).
      - The macro read class of run 14 (``make grade-paths``, ``make grade-closure``). Run. The
-       grade's sign-off, run 15. Planned.
+       grade's sign-off, run 15: every check passed. Run.
    * - 17
      - The bench's lane-paced watchdogs and waits assumed 20 core cycles a profile. At 10 ns a
        profile is 23.6 cycles, so ``workload``, ``errors`` (two seeds) and ``arm_collide``
@@ -301,7 +301,7 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        worst path (``profile[97]`` to ``smooth[11][8]``) is the worst core path once the tree
        is built, at +0.697 ns, and +0.626 ns routed (run 14).
      - The core class of run 14 (``make grade-paths``, ``make grade-closure``). Run. The
-       grade's sign-off, run 15. Planned.
+       grade's sign-off, run 15: every check passed. Run.
    * - 19
      - Release 2.0. The grade's functional SDC, one folder below ``constraints/``, sources the
        shared constraint files. Synthesis could not find them, gave only a warning and
@@ -326,7 +326,7 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        with run 13's MD5.
      - ``signoff run --only timing,electrical`` on the trial with the fix, with a scratch
        configuration of the grade's limits: 8 items passed, setup +0.409 ns, hold +0.086 ns
-       (run 14). Run. The grade's sign-off, run 15. Planned.
+       (run 14). Run. The grade's sign-off, run 15: every check passed. Run.
    * - 21
      - Release 2.0. Left to choose its cells, the tree builder sometimes built the whole core
        tree from one buffer family. With the spare cells in, or with one flop moved by one
@@ -337,8 +337,9 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        alone (``CTS_BUF_LIST`` in ``grade100/config.mk``). Release 1.0 keeps the tree
        builder's own choice.
      - Core insertion at the tree stage of 2.62, 2.81, 2.85 and 2.88 ns on four different
-       placements of the grade, in trial layouts. Run. The routed insertion and skew in the
-       grade's sign-off, run 15. Planned.
+       placements of the grade, in trial layouts. Run. The routed core insertion and skew of
+       the grade's layout, 2.723 and 0.283 ns at ss (``make grade-check-clocks`` in run 15), and
+       the sign-off's clocks check in run 15. Run.
    * - 22
      - Release 2.0. The hand-off check held the functional SDC to ``core_clk`` at 12.5 ns, so
        its ``sdc`` item could never pass on the grade.
@@ -346,7 +347,7 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
      - The check takes the core period from its make call. The grade gives 10.0 ns, kept in
        ``grade100/checks.mk`` apart from the grade's SDC, so that a wrong period there fails.
      - The check given 12.5 ns on the grade's views fails its ``sdc`` item, in a trial. Run.
-       ``make grade-handoff`` in the grade's sign-off, run 15. Planned.
+       ``make grade-handoff`` in the grade's sign-off, run 15: every check passed. Run.
    * - 23
      - Release 2.0. A metal-only fix that needs a register would need a spare flop. A spare
        flop (``dfxtp_1`` with D and CLK tied) passed the sign-off's structure, equivalence,
@@ -358,7 +359,7 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        flops. A metal-only change can add logic but no register, and a change that needs one
        takes new base layers.
      - The masters of each group in ``reports/spare_cells.txt`` of the layout of the grade's
-       sign-off, run 15, with no flop among them. Planned.
+       sign-off, run 15, with no flop among them. Run.
    * - 24
      - Release 2.0. The four-state check runs ``tests/four_state_tb.sv``, whose core period
        is fixed at 12.5 ns in the file. It passes on the grade's copy at that period, and no
