@@ -594,9 +594,17 @@ does not carry over. The chains are also new, so test patterns must be generated
 netlist. No synchronizer is added, and the capture masks of Modes and test pins still apply.
 
 Block power rises with the clock, since the core logic and the macros' clocks run a fifth
-faster. The grid and the supply pins are release 1.0's. The split of the drop in Power still
-needs the block's own static drop to stay under 0.1% a rail, which the grade's sign-off
-measures.
+faster. In the grade's sign-off (run 15) the workload drew 93.9 mW at 10 ns, against 86.8 mW
+for release 1.0 at 12.5 ns, and 77.0 mW of it is charged to the macros. Both rest on the
+macros' typical-only views and are estimates. The grid and the supply pins are release 1.0's,
+and the block's own static drop is 0.044% a rail, so the split of the drop in Power still
+holds.
+
+The capture rules of Modes and test pins carry over with the grade's figures. In a capture
+cycle the core reset through the bypass misses removal by up to 0.713 ns at ss (0.483 ns in
+release 1.0) and a lane reset by 0.040 ns at ff, so both reset pins must stay steady through
+capture, as before. Every crossing register path meets hold in capture, by at least
+0.159 ns at ff.
 
 Take the 2.0 hand-off set as a whole. ``make grade-handoff`` writes it into
 ``build/grade100/handoff/`` from the grade's routed layout, as the same 13 files under the

@@ -1372,3 +1372,25 @@ release of ``core_rst_n``, and the 4,096-cycle timeout and the stall limit count
 cycles. Port budgets stay in ns, except the scan ports in ``func``, which take a fifth of the
 core period, 2.0 ns. The marker wait changes in cycles but keeps release 1.0's 150 ns.
 *BOTTROP-VRE interface* gives the ports of all three releases.
+Results
+~~~~~~~
+
+The grade's sign-off (run 15, ``make grade-signoff``) passed every check in both modes at
+every corner, with 19 of 19 planted faults caught. SRAM timing and power rest on the macros'
+typical-only views and are estimates.
+
+=========================================  ==========================  =====================
+Figure                                     Limit                       Run 15
+=========================================  ==========================  =====================
+Setup slack at ss, ``func`` and ``shift``  at least 0                  +0.274 ns
+Hold slack, every mode and corner          at least 0                  +0.096 ns at ff
+``core_clk`` insertion and skew at ss      3.5 ns, 0.7 ns              2.723 ns, 0.283 ns
+Lane clocks at ss                          3.0 ns, 0.5 ns              at most 1.397, 0.165 ns
+Gray pointer skew, ss and ff               spread 0.8 ns, longest 5.0  0.123 ns, 0.931 ns
+First voxel, en-face, B-scan, map          7, 262, 134 cycles          7, 261, 133, 517
+Power at 10 ns, workload                   estimate                    93.9 mW
+Static drop                                3% a rail                   0.044%
+Synthesized cells                          1.5 x 36,000                13,121
+Placed cells, spares included              about 18,000                18,588
+Starting utilization, release 1.0's core   46%                         46.00%
+=========================================  ==========================  =====================

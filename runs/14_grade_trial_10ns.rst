@@ -22,16 +22,16 @@ Paths by class
 Worst setup slack at ss_100C_1v60 in ``func``, in ns. The plan's column is the slack of run 09
 at 12.5 ns moved to the new period, which assumed release 1.0's netlist.
 
-============================  ==========  ==========  ==========  ==========
-Class (worst path)            Plan        Placed      Tree built  Routed
-============================  ==========  ==========  ==========  ==========
-request and slice ports       about -0.40 -0.005      +0.232      +0.250
-core register to register     about -0.75 +0.144      +0.697      +0.626
-macro read, half cycle        about -0.02 +0.299      +0.851      +0.646
-crossing bound                unchanged   +0.122      +0.356      +0.520
-clock gate enables            about +1.6  +3.419      +2.020      +1.810
-macro inputs                  about +3.2  +4.611      +4.343      +4.113
-============================  ==========  ==========  ==========  ==========
+============================  ===========  ==========  ==========  ==========
+Class (worst path)            Plan         Placed      Tree built  Routed
+============================  ===========  ==========  ==========  ==========
+request and slice ports       about -0.40  -0.005      +0.232      +0.250
+core register to register     about -0.75  +0.144      +0.697      +0.626
+macro read, half cycle        about -0.02  +0.299      +0.851      +0.646
+crossing bound                unchanged    +0.122      +0.356      +0.520
+clock gate enables            about +1.6   +3.419      +2.020      +1.810
+macro inputs                  about +3.2   +4.611      +4.343      +4.113
+============================  ===========  ==========  ==========  ==========
 
 - The ports' worst path is ``slice_ready`` into ``u_packet_port.credits[2]`` at every stage.
 - The core class is the aligner's pop loop when placed

@@ -5,11 +5,13 @@ four 72 MHz lanes of depth profiles from the deserializer PHY, aligns them, find
 surface in each of 32 x 32 columns, keeps the 16 depths below it in eight 512x32 SRAM banks and
 a 1024x8 surface map, and serves en-face slices, B-scans and the surface map to the host link.
 It is one flat hard block, `bottrop_vre`, in sky130hd at an 80 MHz core clock, signed off in
-the modes `func` and `shift` at every corner.
+the modes `func` and `shift` at every corner. Release 2.0 is a 100 MHz grade of the same block
+for the same slot in the chip.
 
-![Routed layout of release 1.1 (runs 11 to 13), the cells added by the ECO marked](doc/layout_1_1.png)
+![Routed layout of release 2.0 (runs 15 and 16), its 19 groups of spare cells marked](doc/layout_2_0.png)
 
-**Status: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS.** A release is named
+**Status: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS, release 2.0 SIGNOFF PASS.**
+A release is named
 by its commit, because a tag does not travel with a handed-over branch. Release 1.0 is commit
 15233bc (15233bc2dcecf7d2f91114a33b5b25db18995b03), and the tag `v1.0` is only a convenience
 where a clone has it. Run 09, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
@@ -33,39 +35,56 @@ from 10.0 to 12.5 ns and with eight planted faults in the flag logic under relea
 configuration. Both layouts and every sign-off figure are those of run 12
 (`runs/13_bench_core_period.rst`).
 
+Release 2.0, commit bbfbac9, is release 1.1's function with `core_clk` at 10.0 ns in `func`
+(`shift` stays at 50 ns). Readout is paced by the core clock, so every read takes a fifth less
+time, while acquisition stays paced by the lanes. It is a new implementation on new base layers
+with release 1.0's outline, pins, pin order, PHY pin view and power pins, so the chip takes it
+without a floorplan change. Its sources are `rtl/` with release 1.1's patch and
+`grade100/rtl.patch`, which sets the aligner's marker wait to 15 cycles (the 150 ns of release
+1.0). Synthesized for 10 ns, release 1.1's logic met every path class once the clock tree was
+built (run 14), so none of the plan's timing fixes was made. The base layers carry 190 spare
+cells for metal-only changes. Run 15 signed it off in the working tree under
+`signoff/bottrop_vre_100.toml` (`runs/15_grade_signoff.rst`), and run 16, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of bbfbac9, signed off all three releases
+(`runs/16_three_releases.rst`). The pictures of releases 1.0 and 1.1 are `doc/layout.png` and
+`doc/layout_1_1.png`.
+
 ## Targets and results
 
 SRAM timing and power rest on the macros' typical-only views and are estimates. Run 09 is the
 layout of runs 06 and 07 with two hold cells resized by the ECO stage, and its sign-off figures
-equal theirs. The release 1.1 column comes from the sign-off of the ECO's layout.
+equal theirs. The release 1.1 column comes from the sign-off of the ECO's layout, and the 2.0
+column from the sign-off of the grade's layout under its own limits (core period 10.0 ns).
 
-| Target | Limit | 1.0: run 09, commit 15233bc | 1.1: run 12, commit 22e22d7 |
-|---|---|---|---|
-| Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.724 ns | +0.724 ns |
-| Hold slack, every mode and corner | at least 0 | +0.085 ns at ff | +0.103 ns at ff |
-| First voxel after a request is accepted | at most 7 cycles | 7 (SURFACE), 6 (ENFACE, BSCAN) | 7, 6, 6 |
-| En-face slice | at most 262 cycles | 261 | 261 |
-| B-scan | at most 134 cycles | 133 | 133 |
-| Surface map | two entries a cycle | 517 cycles | 517 cycles |
-| core_clk insertion and skew, ss | 3.5 ns, 0.7 ns | 2.615 ns, 0.329 ns | 2.632 ns, 0.344 ns |
-| Lane clock insertion and skew, ss | 3.0 ns, 0.5 ns | at most 1.248 ns, 0.137 ns | at most 1.248 ns, 0.137 ns |
-| Gray pointer skew, 8 buses, ss and ff | spread 0.8 ns, longest 5.0 ns | 16 of 16 pass; worst spread 0.153 ns, longest 0.972 ns | 16 of 16; 0.153 ns, 0.972 ns |
-| Lane pins against the PHY pin view | order, within 2.76 um | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off |
-| Power at 12.5 ns, workload | estimate | 86.8 mW | 86.8 mW |
-| Static IR drop | 3% a rail | 0.041% (fed over all met5 pin shapes) | 0.041% |
-| Maximum fanout | 20 | met (electrical check) | met |
-| Outline, starting utilization | 2:1, 46% | 2.0001:1, 45.99% | unchanged |
-| Die area | at most 5,820,000 um2 | 5,816,300 um2 | 5,816,300 um2 |
-| Synthesized cells | at most 1.5 x 36,000 | 13,082 | 13,095 |
-| Placed cells | about 18,000 (corrected from 36,000, runs 02 and 06) | 17,837 at SEARCH_DEPTH 48 | 17,861 |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS pass, 0 antenna | 0, pass, 0 |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 29 of 30 and 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 |
-| `no_surface` in bit 7 of each `SURFACE` byte | as the interface specification | not in 1.0, bit 7 reads 0 | checked in every entry (`stalls` run); the case fails on 1.0's RTL (run 10) |
-| Ports, pins, pin order and outline against release 1.0 | unchanged | not applicable, the start layout | 0 changes (frozen check); pin order file equal |
-| ECO: cells moved, resized, added; nets rerouted | 0, 0, at most 115, at most 320 | not applicable | 0, 0, 89 and 5 antenna diodes (70 removed), 291 |
-| Planted faults caught by the sign-off | every one | 9 of 9 | 8 of 8 in the flag logic (run 13) |
-| Bench at core periods 10.0, 11.0 and 12.5 ns (`make bench-period`) | 12 of 12 runs at each | 12 of 12 at each (run 13) | 12 of 12 at each (run 13) |
-| Timer of the ECO repair against the sign-off | within 5 ps | 2 ps at most (`make timer-gap`) | 1.6 ps at most |
+| Target | Limit | 1.0: run 09, commit 15233bc | 1.1: run 12, commit 22e22d7 | 2.0: runs 15 and 16, commit bbfbac9 |
+|---|---|---|---|---|
+| Core clock period, func | 12.5 ns, 10.0 ns in 2.0 | 12.5 ns | 12.5 ns | 10.0 ns |
+| Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.724 ns | +0.724 ns | +0.274 ns |
+| Hold slack, every mode and corner | at least 0 | +0.085 ns at ff | +0.103 ns at ff | +0.096 ns at ff |
+| First voxel after a request is accepted | at most 7 cycles | 7 (SURFACE), 6 (ENFACE, BSCAN) (87.5 ns, 75 ns) | 7, 6, 6 | 7, 6, 6 (70 ns, 60 ns) |
+| En-face slice | at most 262 cycles | 261 (3,262.5 ns) | 261 | 261 (2,610 ns) |
+| B-scan | at most 134 cycles | 133 (1,662.5 ns) | 133 | 133 (1,330 ns) |
+| Surface map | two entries a cycle | 517 cycles (6,462.5 ns) | 517 cycles | 517 cycles (5,170 ns) |
+| core_clk insertion and skew, ss | 3.5 ns, 0.7 ns | 2.615 ns, 0.329 ns | 2.632 ns, 0.344 ns | 2.723 ns, 0.283 ns |
+| Lane clock insertion and skew, ss | 3.0 ns, 0.5 ns | at most 1.248 ns, 0.137 ns | at most 1.248 ns, 0.137 ns | at most 1.397 ns, 0.165 ns |
+| Gray pointer skew, 8 buses, ss and ff | spread 0.8 ns, longest 5.0 ns | 16 of 16 pass; worst spread 0.153 ns, longest 0.972 ns | 16 of 16; 0.153 ns, 0.972 ns | 16 of 16; 0.123 ns, 0.931 ns |
+| Lane pins against the PHY pin view | order, within 2.76 um | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off |
+| Power at the release's period, workload | estimate | 86.8 mW | 86.8 mW | 93.9 mW at 10 ns |
+| Static IR drop | 3% a rail | 0.041% (fed over all met5 pin shapes) | 0.041% | 0.044% |
+| Maximum fanout | 20 | met (electrical check) | met | met |
+| Outline, starting utilization | 2:1, 46% | 2.0001:1, 45.99% | unchanged | release 1.0's; 46.00% of its core |
+| Die area | at most 5,820,000 um2 | 5,816,300 um2 | 5,816,300 um2 | 5,816,300 um2 |
+| Synthesized cells | at most 1.5 x 36,000 | 13,082 | 13,095 | 13,121 |
+| Placed cells | about 18,000 (corrected from 36,000, runs 02 and 06) | 17,837 at SEARCH_DEPTH 48 | 17,861 | 18,588, 190 of them spare cells |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS pass, 0 antenna | 0, pass, 0 | 0, pass, 0 |
+| Coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 29 of 30 and 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 |
+| `no_surface` in bit 7 of each `SURFACE` byte | as the interface specification | not in 1.0, bit 7 reads 0 | checked in every entry (`stalls` run); the case fails on 1.0's RTL (run 10) | checked in every entry (`stalls` run at 10 ns) |
+| Ports, pins, pin order and outline against release 1.0 | unchanged | not applicable, the start layout | 0 changes (frozen check); pin order file equal | abstract and pin order file equal release 1.0's (hand-off check) |
+| ECO: cells moved, resized, added; nets rerouted | 0, 0, at most 115, at most 320 | not applicable | 0, 0, 89 and 5 antenna diodes (70 removed), 291 | not applicable, new base layers |
+| Planted faults caught by the sign-off | every one | 9 of 9 | 8 of 8 in the flag logic (run 13) | 19 of 19 (grade, flag and project-check faults) |
+| Bench at core periods 10.0, 11.0 and 12.5 ns (`make bench-period`) | 12 of 12 runs at each | 12 of 12 at each (run 13) | 12 of 12 at each (run 13) | 12 of 12 at 10.0 ns, its period |
+| Timer of the ECO repair against the sign-off | within 5 ps | 2 ps at most (`make timer-gap`) | 1.6 ps at most | 0.6 ps at most |
+| Spare cells for metal-only changes | about 1% of placed cells | none | none | 190 in 19 groups of gates (1.02%) |
 
 The frozen check counts added cells without antenna diodes and fill. The ECO placed 94 new
 cells by its own change lists, 5 of them antenna diodes (run 13 has the breakdown).
@@ -75,6 +94,39 @@ more. The requirement's four voxels a cycle is met by en-face slices and B-scans
 is flat, so flat timing across a hierarchy does not apply.
 
 ## Closed and open
+
+Closed in release 2.0 (runs 14 to 16):
+
+- The grade's sources, patch, constraints, settings and make files (`grade100/`,
+  `constraints/grade100/`), with a trial of release 1.1's sources at 10 ns before any change
+  (run 14). Every path class met 10 ns once the tree was built, so the plan's four timing
+  fixes were not made. The review table gives each departure (rows 13, 14, 16, 18 and 23).
+- The marker wait of 15 cycles, with its derivation at 10 ns and the synchronizer settling time
+  in the specification. The review's worst-phase case at 8 words of skew now merges in the first
+  wait.
+- Lane clock leaf buffers seated in their regions, which cleared 21 clock pins at 154.6 ps of
+  slew at tt (run 14), and an inverter clock tree, after the tree builder's own choice of cells
+  gave 3.5 ns of core insertion on some placements (run 15).
+- 190 spare cells in 19 groups of gates, placed by query and kept out of optimization, counted
+  in size and power.
+- The project's checks and the 13-file hand-off on the grade's layout, with its abstract and
+  pin order held to release 1.0's. Nineteen planted faults under the grade's configuration.
+- CI runs the grade's bench, coverage and mutants, its flow through detailed placement, the
+  equivalence proof of its placed netlist, the early check and the floorplan check.
+
+Open, or weak, in release 2.0:
+
+- No four-state run at 10 ns: the four-state bench fixes its core period at 12.5 ns, and it
+  passes on the grade's copy at that period (review row 24).
+- Only the `stalls` run catches a registered `slice_ready` (review row 14). The bench is
+  locked for the grade, so no toggling-ready read was added.
+- The spare groups hold gates only, so a metal-only change can add no register (review row
+  23), and no routed trial of a metal-only change has been made.
+- The crossing bound of the lane buffers' storage read lost 0.24 ns between runs 14 and 15
+  and keeps 0.28 ns at ss. Where the path grew was not looked into.
+- Synthesis only warns when a line of an SDC cannot run (review row 19).
+- The synchronizer settling and MTBF figures rest on a transient simulation of the kit's cell
+  without layout parasitics, and are low estimates.
 
 Closed after release 1.1, in verification only (run 13):
 
@@ -154,7 +206,10 @@ every view against the routed layout:
 | Gray pointer skew, each bus at ss and ff | `bottrop_vre_gray_skew.txt` |
 
 `make eco-handoff` writes the release 1.1 set, the same 13 files from the ECO's layout, into
-`build/eco/no_surface/handoff/` and checks it the same way.
+`build/eco/no_surface/handoff/` and checks it the same way. `make grade-handoff` writes the
+release 2.0 set into `build/grade100/handoff/`, checks it the same way with `core_clk` at
+10.0 ns, and then shows that its abstract (outline and every pin's direction, use, layer and
+shapes) and its pin order file equal release 1.0's.
 
 The deserializer PHY's pin view is `flow/phy_pins.lef`. The integration notes
 (`doc/integration.rst`) give the pins, clocks, budgets, resets, scan, power and the ECO
@@ -166,9 +221,10 @@ procedure.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and reference model |
-| `constraints/` | SDC for the modes `func` and `shift`, by clock and interface |
+| `constraints/` | SDC for the modes `func` and `shift`, by clock and interface; the 100 MHz grade's in `constraints/grade100/` |
 | `flow/` | place-and-route stages, ECO stage, PHY pin view, pin order table and settings |
 | `eco/` | functional changes after release, each in `eco/NAME/` as patches and a script on the routed database, and their make include |
+| `grade100/` | release 2.0, the 100 MHz grade: its RTL patch, settings, make includes and picture script |
 | `tools/` | synthesis script, tool commands and versions (see `tools/README.rst`) |
 | `scripts/` | project checks (floorplan, clocks, Gray pointer skew, scan shift, four-state, capture hold, hand-off) and CI |
 | `signoff/` | sign-off configuration and locked limits |
@@ -192,11 +248,23 @@ ECO targets (`eco-copy`, `eco-synth`, `eco-bench`, `eco-functional`, `eco-repair
 `eco-signoff`) are described in the integration notes. `make closure` prints the worst slack
 of each path class.
 
+`make ci` also runs the 100 MHz grade: the bench, coverage and mutants of its patched copy under
+`signoff/bottrop_vre_100.toml`, its flow through detailed placement, the equivalence proof of its
+placed netlist, the early check on its placed DEF and its floorplan check. On a clean checkout
+with an empty build folder CI ran 17 steps in about 11 minutes (the grade's steps about 5 of
+them). `make signoff` ends with `make grade-signoff`, which builds the grade's final layout,
+pictures, project checks and hand-off, runs the whole sign-off into `build/signoff_grade`, and
+compares the repair timer with it (`build/grade100/timer_gap`). The grade's other targets are
+`grade-copy`, `grade-synth`, `grade-place`, `grade-final`, `grade-paths` (paths by class on a
+stage database, `GRADE_STAGE=8_detail_place`), `grade-closure`, `grade-checks` and
+`grade-handoff`.
+
 Needed on the machine: the sign-off command `signoff`, the synthesis, place-and-route,
 simulation and equivalence tools named in `tools/README.rst`, KLayout for the picture and
 the GDS, OpenROAD for the ECO repair's extraction, OpenSTA for the hand-off check, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/bottrop_vre.toml` signs release 1.0
-off, and from `signoff run signoff/bottrop_vre_eco1.toml` release 1.1.
+off, from `signoff run signoff/bottrop_vre_eco1.toml` release 1.1, and from `signoff run
+signoff/bottrop_vre_100.toml` release 2.0.
 
 `build/` is not committed. Every result in it is rebuilt by make from committed files.
 
@@ -223,3 +291,12 @@ configuration plants eight faults in the flag logic. Run 13, the clean-checkout 
 SIGNOFF_FLAGS=--record` of that commit, gave SIGNOFF PASS for both releases with run 12's
 figures, and `signoff run --release` on that build gave SIGNOFF PASS with nothing open for
 release 1.0 (31 checks) and release 1.1 (32 checks) (`runs/13_bench_core_period.rst`).
+
+2.0, commit bbfbac9: the 100 MHz grade of release 1.1's function, with `core_clk` at 10.0 ns in
+`func` and every port cycle of release 1.1, on new base layers in release 1.0's slot (outline,
+pins, pin order, PHY pin view and power pins unchanged). The aligner's marker wait is 15 core
+cycles, and the base layers carry 190 spare cells. Its configuration is
+`signoff/bottrop_vre_100.toml`, and its hand-off set comes from `make grade-handoff`. Sign-off:
+run 15 in the working tree (`runs/15_grade_signoff.rst`) and run 16, the clean-checkout `make
+signoff SIGNOFF_FLAGS=--record` of that commit, for all three releases
+(`runs/16_three_releases.rst`).
