@@ -73,6 +73,24 @@ are at least +0.159 ns at ff, and the reset-pin rows, which the integration note
 tester timing rules, are -0.040 ns at ff for a lane reset and -0.713 ns at ss for the core
 reset through the bypass (release 1.0: -0.483 ns).
 
+Faults of the grade
+-------------------
+
+The configuration plants 19 faults, and run 15 caught each. The two faults of the grade review
+(``aligner_pop_late``, ``registered_slice_ready``) and release 1.1's eight flag faults apply to
+the grade's copy unchanged, since the 2.0 patch moves none of their lines, and each fails the
+bench at 10 ns (``aligner_pop_late`` all twelve runs, ``registered_slice_ready`` the ``stalls``
+run alone). Release 1.0's project-check faults run through the grade's targets. Two differ from
+release 1.0's in substance of input only:
+
+- ``narrow_outline`` patches ``grade100/config.mk`` to a 1.8:1 outline
+  (``tests/cases/grade_narrow_outline.patch``), because the grade takes its outline from its
+  own settings. A first cut that kept the area left the spare-cell stage without a grid of 19
+  points, so the floorplan check never ran; the patch now keeps the width.
+- ``slow_gray_bit`` makes the bit's wire 10,000 times more resistive, not 3,000. At 3,000 the
+  spread of lane 0's write bus reached only 0.475 ns on a grade layout, under the 0.8 ns limit,
+  and at 10,000 it reached 1.809 ns.
+
 Closure table at 10 ns
 ----------------------
 
