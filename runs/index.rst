@@ -27,13 +27,16 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 13    4df8af2     ECO sign-off      +0.724    0        +0.103    n/a        0      222,766
 14    62c7c50     routed, 10 ns     +0.250    0        +0.103    26 grt     0      228,178
 15    81d081f     2.0 sign-off      +0.274    0        +0.096    31 grt     0      230,660
+16    bbfbac9     whole sign-off    +0.724    0        +0.085    22 grt     0      222,563
+16    bbfbac9     ECO sign-off      +0.724    0        +0.103    n/a        0      222,766
+16    bbfbac9     2.0 sign-off      +0.274    0        +0.096    31 grt     0      230,660
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
 Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``,
 ``05_whole_signoff_pass.rst``, ``06_lane_logic_in_regions.rst``,
 ``07_faults_and_record.rst``, ``08_eco_stage.rst``, ``09_release_signoff.rst``,
 ``10_eco_no_surface.rst``, ``11_release_1_1_signoff.rst``, ``12_release_1_1_resized_goal.rst``,
-``13_bench_core_period.rst``, ``14_grade_trial_10ns.rst``, ``15_grade_signoff.rst``.
+``13_bench_core_period.rst``, ``14_grade_trial_10ns.rst``, ``15_grade_signoff.rst``, ``16_three_releases.rst``.
 Runs 11 to 13 have a row for each configuration, release 1.0 and the ECO of release 1.1. Runs 14
 and 15 are the 100 MHz grade (release 2.0) at a 10 ns core clock, run 14 with the flow's
-extraction and run 15 from the sign-off.
+extraction and run 15 from the sign-off. Run 16 has a row for each of the three configurations.
