@@ -298,5 +298,7 @@ pins, pin order, PHY pin view and power pins unchanged). The aligner's marker wa
 cycles, and the base layers carry 190 spare cells. Its configuration is
 `signoff/bottrop_vre_100.toml`, and its hand-off set comes from `make grade-handoff`. Sign-off:
 run 15 in the working tree (`runs/15_grade_signoff.rst`) and run 16, the clean-checkout `make
-signoff SIGNOFF_FLAGS=--record` of that commit, for all three releases
-(`runs/16_three_releases.rst`).
+signoff SIGNOFF_FLAGS=--record` of that commit, for all three releases, with the final DEFs
+of releases 1.0 and 1.1 byte-identical to run 13's (`runs/16_three_releases.rst`). `signoff
+run signoff/bottrop_vre_100.toml --release` on run 15's build gave SIGNOFF PASS with 31 checks
+and nothing open.
