@@ -251,8 +251,8 @@ of each path class.
 `make ci` also runs the 100 MHz grade: the bench, coverage and mutants of its patched copy under
 `signoff/bottrop_vre_100.toml`, its flow through detailed placement, the equivalence proof of its
 placed netlist, the early check on its placed DEF and its floorplan check. On a clean checkout
-with an empty build folder CI ran 17 steps in about 11 minutes (the grade's steps about 5 of
-them). `make signoff` ends with `make grade-signoff`, which builds the grade's final layout,
+with an empty build folder CI ran 17 steps in 8.4 minutes on an idle machine, and in about 11
+beside a sign-off run (the grade's steps take about 5 of them). `make signoff` ends with `make grade-signoff`, which builds the grade's final layout,
 pictures, project checks and hand-off, runs the whole sign-off into `build/signoff_grade`, and
 compares the repair timer with it (`build/grade100/timer_gap`). The grade's other targets are
 `grade-copy`, `grade-synth`, `grade-place`, `grade-final`, `grade-paths` (paths by class on a
