@@ -165,3 +165,4 @@ include verify.mk
 include scan.mk
 include handoff.mk
 include grade100/grade.mk
+include eco/status_word/status_word.mk
