@@ -44,3 +44,6 @@ sw-coverage: $(SW_DESIGN)
 
 sw-mutants: $(SW_DESIGN)
 	$(SW_SIGNOFF) --only mutants --out $(SW_SIGNOFF_DIR)/signoff_sw_mutants
+
+include $(SW_SOURCE)/layout.mk
+include $(SW_SOURCE)/checks.mk

@@ -1,0 +1,1 @@
+# CHECKS AND HAND-OFF OF RELEASE 2.1

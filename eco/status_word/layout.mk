@@ -1,0 +1,1 @@
+# LAYOUT OF RELEASE 2.1
