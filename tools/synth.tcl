@@ -77,8 +77,29 @@ set_keep_registers
 
 # DESIGN
 read_rtl -top $top {*}$rtl_files
+
+# CONSTRAINTS
+# A constraint that fails or matches nothing is only a warning (SDC-002), and once gave a netlist built
+# without the files that its mode file sources. The script reads those warnings back from its own log,
+# which must be a file, and stops on any.
+set synth_log /proc/self/fd/2
+if {![file isfile $synth_log]} {
+    error "synth.tcl: standard error is not a file, so the constraint warnings cannot be read;\
+        send it to a log (2> FILE)"
+}
+set log_start [file size $synth_log]
+
 # A mode file in a folder below constraints/ sources the shared files from constraints/.
 read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $sdc_file
+
+set channel [open $synth_log r]
+seek $channel $log_start
+set sdc_warnings [regexp -all -inline -line {^Warning: \[SDC-[0-9]+\].*$} [read $channel]]
+close $channel
+if {[llength $sdc_warnings]} {
+    error "synth.tcl: synthesis stops on [llength $sdc_warnings] constraint warning(s) of $sdc_file,\
+        the first: [lindex $sdc_warnings 0]"
+}
 
 # BUILD
 file mkdir $out_dir/reports
