@@ -46,7 +46,8 @@ GRADE_RTL_PAIRS = python3 -c 'import json, sys; \
 	print(" ".join("-r %s=%s" % pair for pair in pairs))' design.json $(GRADE_DESIGN)
 
 grade-four-state: $(GRADE_DESIGN)
-	replacements=$$($(GRADE_RTL_PAIRS)) && scripts/four_state.sh -o $(GRADE_FOUR_STATE_DIR) $$replacements
+	replacements=$$($(GRADE_RTL_PAIRS)) && scripts/four_state.sh -o $(GRADE_FOUR_STATE_DIR) \
+		-p $(or $(FOUR_STATE_PERIOD_NS),$(GRADE_PERIOD_NS)) $$replacements
 
 grade-capture-hold: $(GRADE_DESIGN)
 	+$(GRADE_MAKE) capture-hold CAPTURE_DIR=$(GRADE_CAPTURE_DIR)

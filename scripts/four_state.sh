@@ -4,13 +4,28 @@ cd "$(dirname "$0")/.."
 
 out=build/four_state
 replacements=()
-while getopts "o:r:" option; do
+netlist=
+period=${FOUR_STATE_PERIOD_NS:-}
+while getopts "o:r:n:p:" option; do
     case $option in
         o) out=$OPTARG ;;
         r) replacements+=("$OPTARG") ;;
-        *) echo "usage: $0 [-o DIR] [-r RTL_FILE=REPLACEMENT]..." >&2; exit 2 ;;
+        n) netlist=$OPTARG ;;
+        p) period=$OPTARG ;;
+        *) echo "usage: $0 [-o DIR] [-p CORE_PERIOD_NS] [-r RTL_FILE=REPLACEMENT]... | [-n NETLIST]" >&2; exit 2 ;;
     esac
 done
+
+# CORE PERIOD
+# Without -p or FOUR_STATE_PERIOD_NS the testbench keeps its own period of 12.5 ns.
+if [ -n "$period" ] && ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ && ! $period =~ ^0*(\.0*)?$ ]]; then
+    echo "four-state: the core period '$period' is not a positive number of ns" >&2
+    exit 1
+fi
+if [ -n "$netlist" ] && [ ${#replacements[@]} -ne 0 ]; then
+    echo "four-state: -n replaces the whole RTL, so it takes no -r" >&2
+    exit 2
+fi
 
 if [ -z "${PDK_ROOT:-}" ]; then
     echo "four-state: PDK_ROOT is not set" >&2
@@ -21,15 +36,16 @@ log=$out/four_state.log
 rm -f "$log"
 
 # FILE LIST
-# Kit models first, then the RTL of design.json, with any replacement, then the testbench.
-python3 - "$out/files.f" "${replacements[@]}" <<'PYTHON' || exit 1
+# Kit models first, then the RTL of design.json, with any replacement, or a netlist, then the testbench.
+python3 - "$out/files.f" "$netlist" "${replacements[@]}" <<'PYTHON' || exit 1
 import json
 import os
 import sys
 
 list_path = sys.argv[1]
+netlist = sys.argv[2]
 replacements = {}
-for argument in sys.argv[2:]:
+for argument in sys.argv[3:]:
     original, _, replacement = argument.partition("=")
     replacements[original] = replacement
 
@@ -38,10 +54,14 @@ kit = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
 files = [os.path.join(kit, "sky130_fd_sc_hd", "verilog", "primitives.v"),
          os.path.join(kit, "sky130_fd_sc_hd", "verilog", "sky130_fd_sc_hd.v")]
 files += [os.path.join(kit, "sky130_sram_macros", "verilog", name + ".v") for name in design["macros"]]
-for name in design["files"]:
-    if name in replacements:
-        print("four-state: " + name + " replaced by " + replacements[name])
-    files.append(replacements.pop(name, name))
+if netlist:
+    print("four-state: netlist " + netlist)
+    files.append(netlist)
+else:
+    for name in design["files"]:
+        if name in replacements:
+            print("four-state: " + name + " replaced by " + replacements[name])
+        files.append(replacements.pop(name, name))
 files.append("tests/four_state_tb.sv")
 
 if replacements:
@@ -54,7 +74,15 @@ with open(list_path, "w") as handle:
 PYTHON
 
 # SIMULATION
-make -s -f tools/four_state.mk four-state FILE_LIST="$out/files.f" LOG="$log"
+settings=()
+if [ -n "$period" ]; then
+    echo "four-state: core period $period ns"
+    settings+=("FOUR_STATE_PERIOD_NS=$period")
+fi
+if [ -n "$netlist" ]; then
+    settings+=("FOUR_STATE_NETLIST=1")
+fi
+make -s -f tools/four_state.mk four-state FILE_LIST="$out/files.f" LOG="$log" "${settings[@]}"
 status=$?
 grep -E "^(four-state|UNKNOWN|FAIL|FOUR STATE)" "$log"
 

@@ -1,8 +1,9 @@
 `timescale 1ns / 1ps
 
-module four_state_tb;
+module four_state_tb #(
+  parameter real CORE_PERIOD = 12.5   // ns, set by the make call
+);
 
-  localparam real CORE_PERIOD = 12.5;
   localparam real LANE_PERIOD = 13.889;
 
   // DUT PORTS
@@ -44,7 +45,19 @@ module four_state_tb;
     .scan_out   (scan_out)
   );
 
-  // The kit's memory models print every access.
+  // The kit's memory models print every access. A synthesized netlist is flat, so there the macro
+  // instances carry escaped names.
+`ifdef FOUR_STATE_NETLIST
+  defparam dut.\u_volume_store.u_bank0.u_macro .VERBOSE = 0;
+  defparam dut.\u_volume_store.u_bank1.u_macro .VERBOSE = 0;
+  defparam dut.\u_volume_store.u_bank2.u_macro .VERBOSE = 0;
+  defparam dut.\u_volume_store.u_bank3.u_macro .VERBOSE = 0;
+  defparam dut.\u_volume_store.u_bank4.u_macro .VERBOSE = 0;
+  defparam dut.\u_volume_store.u_bank5.u_macro .VERBOSE = 0;
+  defparam dut.\u_volume_store.u_bank6.u_macro .VERBOSE = 0;
+  defparam dut.\u_volume_store.u_bank7.u_macro .VERBOSE = 0;
+  defparam dut.\u_volume_store.u_surface_map.u_macro .VERBOSE = 0;
+`else
   defparam dut.u_volume_store.u_bank0.u_macro.VERBOSE = 0;
   defparam dut.u_volume_store.u_bank1.u_macro.VERBOSE = 0;
   defparam dut.u_volume_store.u_bank2.u_macro.VERBOSE = 0;
@@ -54,6 +67,7 @@ module four_state_tb;
   defparam dut.u_volume_store.u_bank6.u_macro.VERBOSE = 0;
   defparam dut.u_volume_store.u_bank7.u_macro.VERBOSE = 0;
   defparam dut.u_volume_store.u_surface_map.u_macro.VERBOSE = 0;
+`endif
 
   // CLOCKS
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
