@@ -6,16 +6,20 @@ concrete cases through it and recomputing its budgets. Rows 1 to 12 are the find
 review, and rows a to c the cases found by a second reading of the plan. Row d was found in
 the aligner after the plan was fixed, and its fix replaced the marker wait limit of row c
 with the group aligner. All serious findings are fixed in *BOTTROP-VRE specification* and
-*BOTTROP-VRE interface*. Rows f to h come from the same kind of review of release 1.1, worked
-through its RTL patch, bench patch, ECO scripts and sign-off configuration after run 11. Rows
-13 to 17 come from a review of the plan for release 2.0, a 100 MHz grade of release 1.1's
-function (*BOTTROP-VRE architecture*, section Release 2.0), worked against the endpoint slacks
-of the release 1.1 layout, and from a probe of the bench at 10 ns. The bench held for the grade
-carries their tests. Rows 18 to 24 come from building release 2.0, and give its departures from
-that plan and the faults that its trial layouts and checks showed. For release 2.0 the fix
-column says what the grade does, with the figures of run 14, in which release 1.1's sources
-were synthesized for 10 ns and laid out by release 1.0's flow. The grade's own sign-off, run
-15 (``make grade-signoff`` on the grade's layout with spare cells), passed every check.
+*BOTTROP-VRE interface*. Rows f to h come from the same kind of review of release 1.1
+(*BOTTROP-VRE specification*, section Release 1.1), worked through its RTL patch, bench patch,
+ECO scripts and sign-off configuration after run 11. Rows 13 to 17 come from a review of the
+plan for release 2.0, a 100 MHz grade of release 1.1's function, worked against the endpoint
+slacks of the release 1.1 layout, and from a probe of the bench at 10 ns. That plan's budgets
+and fixes, and what the grade kept of them, are in *BOTTROP-VRE specification*, section
+Release 2.0 (subsections Timing plan at 10 ns and Marker wait at 10 ns). The bench held for the
+grade carries their tests. Rows 18 to 24 come from building release 2.0, and give its
+departures from that plan and the faults that its trial layouts and checks showed. For release
+2.0 the fix column says what the grade does, with the figures of run 14, in which release 1.1's
+sources were synthesized for 10 ns and laid out by release 1.0's flow. The grade's own
+sign-off, run 15 (``make grade-signoff`` on the grade's layout with spare cells), passed every
+check. A review of the built release 2.0 reopened rows 19, 23 and 24, and run 19 gives their
+present state.
 
 The last column names the testbench runs by their test names and the layout runs that cover
 each row. "Run" means that what is named has run and passed, and "planned" that it has not run
@@ -307,11 +311,17 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        shared constraint files. Synthesis could not find them, gave only a warning and
        synthesized without them, and the netlist missed 10 ns by 1.93 ns.
      - serious
-     - Synthesis also looks in ``constraints/`` for sourced files. Release 1.0's netlist is
-       unchanged by that (MD5 79870d2c, run 14). An SDC line that synthesis cannot run is
-       still only a warning, so nothing stops the flow on it. The layout flow and the sign-off
-       read the mode files from the project's root, where the sourced files are found.
+     - Synthesis also looks in ``constraints/`` for sourced files (run 14). Synthesis now
+       stops with an error on any constraint warning that reading the mode file gives: a
+       command that fails, a sourced file that is not found, or a name that matches nothing
+       (run 19). The stop moves no netlist, and releases 1.0, 1.1 and 2.0 resynthesize with
+       MD5 79870d2c, f3bc544f and 20bd183a, as before. The layout flow and the sign-off read
+       the mode files from the project's root, where the sourced files are found.
      - Synthesis in run 14: 13,118 cells, with the 10.00 ns clock estimated met. Run.
+       ``tests/cases/sdc_misspelled_port.sdc``, the functional SDC with one input delay on a
+       misspelled port, stops ``make synth`` with the warning named and no netlist, where the
+       script before the change gave exit 0 and a netlist (run 19). Run. The three
+       resyntheses and their MD5 sums (run 19). Run.
    * - 20
      - Release 2.0 (run 14). The sign-off's clock check failed on 21 of 4,141 clock pins at
        up to 154.62 ps of slew at tt (limit 150 ps). The tree builder legalizes its buffers
@@ -353,20 +363,31 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        flop (``dfxtp_1`` with D and CLK tied) passed the sign-off's structure, equivalence,
        RTL, crossing, constraint, placement, routing, antenna and electrical checks in a
        trial, but the project's scan shift check needs every register to be a scan flop on a
-       chain, and a flop without a clock cannot be on one.
+       chain, which a flop with its clock tied is not.
      - departure
-     - The spare groups hold gates only, a departure from the usual mix of spare gates and
-       flops. A metal-only change can add logic but no register, and a change that needs one
-       takes new base layers.
+     - The spare groups of release 2.0 hold gates only, a departure from the usual mix of
+       spare gates and flops, so a metal-only change on 2.0 can add logic but no register.
+       This row first gave as the reason that a flop without a clock cannot be on a chain.
+       That does not hold for a spare scan flop whose clock pin is on a ``core_clk`` leaf and
+       which is left free of dont_touch: the stitching stage can put it on a chain with its D
+       tied, and a later change rewires D and Q in metal. A later base-layer release would
+       carry such flops. Release 2.0's base layers do not change.
      - The masters of each group in ``reports/spare_cells.txt`` of the layout of the grade's
-       sign-off, run 15, with no flop among them. Run.
+       sign-off, run 15, with no flop among them. Run. No layout with a spare scan flop has
+       been built, so its stitching and the scan shift check on it have not run.
    * - 24
-     - Release 2.0. The four-state check runs ``tests/four_state_tb.sv``, whose core period
-       is fixed at 12.5 ns in the file. It passes on the grade's copy at that period, and no
-       four-state run at 10 ns was made.
+     - Release 2.0. The four-state check ran ``tests/four_state_tb.sv`` with its core period
+       fixed at 12.5 ns in the file, so the grade passed it at 12.5 ns and was never run at
+       10 ns.
      - weakness
-     - None. The period is fixed in the bench file, which the checks of releases 1.0 and 1.1
-       run as it stands, so it is kept. Whether the result holds at 10 ns has not been
-       shown.
-     - The four-state check on the grade's copy at 12.5 ns: control outputs known in every
-       cycle from 2 to 1110, FOUR STATE PASS. Run. No run at 10 ns.
+     - The testbench takes its core period from the make call, 12.5 ns by default, and
+       ``make grade-four-state`` gives it the grade's 10.0 ns from the grade's functional
+       SDC. ``scripts/four_state.sh -n`` runs a synthesized netlist in place of the RTL.
+       Releases 1.0 and 1.1 keep 12.5 ns, and their logs are unchanged (run 19).
+     - ``make grade-four-state`` at 10.0 ns, and the same testbench at 10.0 ns on release
+       2.1's copy and on the synthesized netlists of 2.0 and 2.1: control outputs known in
+       every cycle from 2 to 1134, FOUR STATE PASS (run 19). Run.
+       ``tests/cases/no_response_reset.patch`` in the grade's copy at 10.0 ns, on the RTL and
+       on its synthesized netlist: FOUR STATE FAIL (run 19). Run. Releases 1.0 and 1.1 at
+       12.5 ns, logs equal to the earlier ones (run 19). Run. The routed netlists have not
+       been run.
