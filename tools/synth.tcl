@@ -5,7 +5,7 @@ if {$design_json eq ""} {
 foreach {name value} [list OUT_DIR $out_dir SDC $sdc_file VIEWS_DIR $views_dir THREADS $threads] {
     if {$value eq ""} {
         error "synth.tcl: $name is missing; run from the project's root as\
-            gatesyn tools/synth.tcl OUT_DIR SDC VIEWS_DIR THREADS \[DESIGN_JSON\]"
+            gatesyn tools/synth.tcl OUT_DIR SDC VIEWS_DIR THREADS \[DESIGN_JSON\] 2> LOG"
     }
 }
 
