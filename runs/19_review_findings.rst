@@ -5,8 +5,9 @@ A review of the built release 2.0 reopened three rows of *BOTTROP-VRE design rev
 still let a constraint line that synthesis cannot run pass as a warning. Row 24 had the
 four-state check at 12.5 ns only. Row 23 gave a wrong reason for gate-only spares. This run
 fixes the first two, corrects the third in the review table, and checks that the netlists of
-releases 1.0, 1.1 and 2.0 do not move. Everything was run in the working tree at commits
-04de069 (synthesis) and 49780a1 (four-state check), into scratch folders under ``build/``.
+releases 1.0, 1.1 and 2.0 do not move. Everything was run in the working tree, into scratch
+folders under ``build/``, with the synthesis script of commit 151c277 and the four-state check
+of commit 49780a1.
 
 Synthesis stops on constraint warnings
 --------------------------------------
