@@ -1,0 +1,408 @@
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach lef [lsort [glob $::env(VIEWS_DIR)/sky130_sram_*.lef]] {
+    read_lef $lef
+}
+read_def $::env(SW_DEF_IN)
+source $::env(SW_CHANGES)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out_dir $::env(SW_OUT_DIR)
+file mkdir $out_dir/reports
+
+# NAMES
+# The change list names cells as the netlist does, u_a.b[3]$_DFF_P_; the database escapes the
+# brackets.
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name in the layout"
+    }
+    return $inst
+}
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "eco: no net $name in the layout"
+    }
+    return $net
+}
+
+proc find_pin {reference} {
+    set split [string last / $reference]
+    set inst [find_inst [string range $reference 0 [expr {$split - 1}]]]
+    set iterm [$inst findITerm [string range $reference [expr {$split + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $reference in the layout"
+    }
+    return $iterm
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc microns {value} {
+    format %.1f [expr {double($value) / $::dbu}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "eco: net [$net getName] has no driver"
+}
+
+proc net_pins {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+}
+
+set nets_before [net_pins]
+
+# SPARE GROUPS
+# A group is the cells that share a tie net, spare_gNN_low. Its free cells are those whose inputs
+# all sit on that net and whose outputs drive nothing.
+set groups {}
+foreach net [$block getNets] {
+    if {![regexp {^(spare_g\d+)_low$} [$net getName] -> group]} {
+        continue
+    }
+    set free {}
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend points [centre $inst]
+        if {[$iterm isOutputSignal]} {
+            dict set groups $group tie $inst
+            continue
+        }
+        set idle 1
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {$other_net ne $net} {
+                set idle 0
+            }
+        }
+        if {$idle} {
+            dict set free $inst 1
+        }
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    dict set groups $group place [list $x $y]
+    dict set groups $group low $net
+    dict set groups $group free [dict keys $free]
+}
+puts "eco: [dict size $groups] spare groups"
+
+proc free_cell {group kind} {
+    foreach inst [dict get $::groups $group free] {
+        if {[regexp "__${kind}_\\d+\$" [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+proc take_cell {group inst} {
+    set free [dict get $::groups $group free]
+    dict set ::groups $group free [lsearch -all -inline -not -exact $free $inst]
+}
+
+# OPERANDS
+# A term's source must have room for one more load and a driver of strength 2 or more, since its new
+# branch runs to a spare group. Flops are left out, as their outputs would slow.
+proc strength {inst} {
+    if {[regexp {_(\d+)$} [[$inst getMaster] getName] -> size]} {
+        return $size
+    }
+    return 0
+}
+
+proc usable_operands {operands polarity} {
+    set result {}
+    foreach operand $operands {
+        lassign $operand name sign
+        if {$sign != $polarity} {
+            continue
+        }
+        set net [find_net $name]
+        set driver [[net_driver $net] getInst]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {[strength $driver] < 2 || $loads + 1 > $::env(MAX_FANOUT)
+            || [regexp {__s?e?df|__s?dl} [[$driver getMaster] getName]]} {
+            continue
+        }
+        lappend result [list $net $driver]
+    }
+    return $result
+}
+
+# CHOICE OF GROUPS AND GATES
+# Each change is new = old & !term. A mux2_2 gives it in one cell from the term (S = term, A0 = old,
+# A1 = the group's tie-low); a nand2_2 and an inv_2 give it from the term's complement. The choice
+# over both changes takes the least new wire: from the group to the old net's driver, to its loads
+# and to the nearest source of the term.
+set options {}
+set index 0
+foreach change $sw_changes {
+    lassign $change net_name driver_pin load_pins endpoints operands
+    set net [find_net $net_name]
+    set driver [find_pin $driver_pin]
+    if {[$driver getNet] ne $net} {
+        error "eco: $driver_pin does not drive $net_name"
+    }
+    set loads [lmap pin $load_pins {find_pin $pin}]
+    foreach load $loads {
+        if {[$load getNet] ne $net} {
+            error "eco: [[$load getInst] getName] is not on $net_name"
+        }
+    }
+    set candidates {}
+    foreach structure {mux nand} polarity {1 0} {
+        set sources [usable_operands $operands $polarity]
+        dict for {group data} $groups {
+            set place [dict get $data place]
+            set wire [distance $place [centre [$driver getInst]]]
+            foreach load $loads {
+                incr wire [distance $place [centre [$load getInst]]]
+            }
+            set best ""
+            foreach source $sources {
+                set gap [distance $place [centre [lindex $source 1]]]
+                if {$best eq "" || $gap < [lindex $best 0]} {
+                    set best [list $gap {*}$source]
+                }
+            }
+            if {$best eq ""} {
+                continue
+            }
+            lappend candidates [list [expr {$wire + [lindex $best 0]}] $group $structure [lindex $best 1]]
+        }
+    }
+    dict set options $index [lsort -integer -index 0 $candidates]
+    dict set changes $index [list $net $driver $loads $endpoints]
+    incr index
+}
+
+proc cells_needed {structure} {
+    expr {$structure eq "mux" ? {mux2} : {nand2 inv}}
+}
+
+# Both changes are few, so every pair of their ten best options is tried.
+set best ""
+proc assign {index chosen cost} {
+    if {$index == [dict size $::options]} {
+        if {$::best eq "" || $cost < [lindex $::best 0]} {
+            set ::best [list $cost $chosen]
+        }
+        return
+    }
+    foreach option [lrange [dict get $::options $index] 0 9] {
+        lassign $option wire group structure
+        set wanted [cells_needed $structure]
+        foreach earlier $chosen {
+            if {[lindex $earlier 1] eq $group} {
+                lappend wanted {*}[cells_needed [lindex $earlier 2]]
+            }
+        }
+        set fits 1
+        foreach kind [lsort -unique $wanted] {
+            set count [llength [lsearch -all -exact $wanted $kind]]
+            set have 0
+            foreach inst [dict get $::groups $group free] {
+                if {[regexp "__${kind}_\\d+\$" [[$inst getMaster] getName]]} {
+                    incr have
+                }
+            }
+            if {$have < $count} {
+                set fits 0
+            }
+        }
+        if {$fits} {
+            assign [expr {$index + 1}] [concat $chosen [list $option]] [expr {$cost + $wire}]
+        }
+    }
+}
+assign 0 {} 0
+if {$best eq ""} {
+    error "eco: no spare groups hold the cells of the change"
+}
+
+# EDITS
+# Spare inputs leave the tie net for their new nets; the mux's A1 stays on it as the constant 0.
+set change_list {}
+set new_nets {}
+set report {}
+proc move_pin {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType SIGNAL
+    lappend ::new_nets $name
+    return $net
+}
+
+foreach index [dict keys $changes] option [lindex $best 1] {
+    lassign [dict get $changes $index] net driver loads endpoints
+    lassign $option wire group structure source
+    set place [dict get $groups $group place]
+    set name [$net getName]
+    set output [new_net eco_status_word_[regsub -all {[^A-Za-z0-9]} $name {}]]
+    if {$structure eq "mux"} {
+        set mux [free_cell $group mux2]
+        take_cell $group $mux
+        move_pin [$mux findITerm A0] $net
+        move_pin [$mux findITerm S] $source
+        [$mux findITerm X] connect $output
+        set used [list $mux]
+        set gates "[$mux getName] (mux2_2): S = [$source getName], A0 = $name, A1 = [[dict get $groups $group low] getName]"
+    } else {
+        set nand [free_cell $group nand2]
+        take_cell $group $nand
+        set inverter [free_cell $group inv]
+        take_cell $group $inverter
+        set inner [new_net eco_status_word_[regsub -all {[^A-Za-z0-9]} $name {}]_n]
+        move_pin [$nand findITerm A] $net
+        move_pin [$nand findITerm B] $source
+        [$nand findITerm Y] connect $inner
+        move_pin [$inverter findITerm A] $inner
+        [$inverter findITerm Y] connect $output
+        set used [list $nand $inverter]
+        set gates "[$nand getName] (nand2_2): A = $name, B = [$source getName]; [$inverter getName] (inv_2) after it"
+    }
+    foreach load $loads {
+        move_pin $load $output
+    }
+    foreach inst $used {
+        lappend change_list [list spare [$inst getName]]
+        puts [format "eco: %s at %s %s, %s um from %s's driver" [$inst getName] [microns [lindex [centre $inst] 0]] \
+            [microns [lindex [centre $inst] 1]] [microns [distance [centre $inst] [centre [$driver getInst]]]] $name]
+    }
+    foreach load $loads {
+        lappend change_list [list gate [[$load getInst] getName]]
+    }
+    lappend report "$name -> [$output getName]: new = $name & ![$source getName]; $gates; group $group, estimated wire [microns $wire] um"
+    puts "eco: $name -> [$output getName]: $gates"
+}
+
+# Nets whose pins changed are routed again, and every other net keeps its wiring.
+set changed {}
+dict for {name pins} [net_pins] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        lappend changed $name
+    }
+}
+foreach name $changed {
+    lappend change_list [list net $name]
+}
+puts "eco: [llength $changed] nets change their pins: [join $changed {, }]"
+
+# HELD WIRING
+# The router moves wires of other nets and clock trunks even when they are fixed. Each held net is
+# made special, with its shapes as special wires, so that the router takes them as obstacles only.
+set shape [odb::dbShape]
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [lsearch -exact $changed [$net getName]] >= 0} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set origin [$via getBBox]
+            odb::dbSBox_create $special $via [expr {[$shape xMin] - [$origin xMin]}] \
+                [expr {[$shape yMin] - [$origin yMin]}] NONE
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    lappend held $net
+}
+puts "eco: [llength $held] nets held as special wiring"
+foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# ROUTING OF THE CHANGED NETS
+# Antenna faults are cured by metal bridges alone, so that no diode or repeater is added.
+set bottom_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0]
+set top_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1]
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+global_route -congestion_report_file $out_dir/reports/congestion.rpt
+repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin $::env(ANTENNA_MARGIN)
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -no_timing -bridge_antennas \
+    -output_drc $out_dir/reports/route_drc.rpt -verbose 1
+set channel [open $out_dir/reports/route_drc.rpt r]
+puts "router: [regexp -all {violation type:} [read $channel]] violations left"
+close $channel
+set antennas [check_antennas -report_file $out_dir/reports/antennas.txt]
+puts "antennas: $antennas nets break the rule"
+
+# CHANGE LIST
+set channel [open $out_dir/reports/change_list.tsv w]
+foreach item $change_list {
+    puts $channel [join $item \t]
+}
+close $channel
+set channel [open $out_dir/reports/changed_nets.txt w]
+puts $channel [join $changed \n]
+close $channel
+set channel [open $out_dir/reports/eco.txt w]
+puts $channel [join $report \n]
+close $channel
+
+# Only the changed nets' wiring leaves this session: the held nets lose their special copies, and the
+# splice step takes the changed nets into the release's own DEF text.
+foreach net $held {
+    $net destroySWires
+    $net clearSpecial
+}
+write_def $out_dir/route.def
