@@ -4,9 +4,8 @@
 include tools/tools.mk
 
 FOUR_STATE_TOP := four_state_tb
-FOUR_STATE_PERIOD_NS ?= 12.5
 FOUR_STATE_NETLIST ?=
-FOUR_STATE_OPTIONS := --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --seed 1 -G CORE_PERIOD=$(FOUR_STATE_PERIOD_NS) \
+FOUR_STATE_OPTIONS := --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --seed 1 -G CORE_PERIOD=$(or $(FOUR_STATE_PERIOD_NS),12.5) \
 	$(if $(FOUR_STATE_NETLIST),-DFOUR_STATE_NETLIST -nospecify)
 
 .PHONY: four-state
