@@ -7,7 +7,7 @@ four-state check at 12.5 ns only. Row 23 gave a wrong reason for gate-only spare
 fixes the first two, corrects the third in the review table, and checks that the netlists of
 releases 1.0, 1.1 and 2.0 do not move. Everything was run in the working tree, into scratch
 folders under ``build/``, with the synthesis script of commit 151c277 and the four-state check
-of commit 49780a1.
+of commit 0444a8f.
 
 Synthesis stops on constraint warnings
 --------------------------------------
@@ -92,8 +92,8 @@ Release  Design                           Period  Status words    Known through 
 The logs of 1.0, 1.1 and 2.0 at 12.5 ns equal the working build's byte for byte. At 10 ns the
 status read after the short volume comes at cycle 957 instead of 933, because the lanes bring
 the profiles in more core cycles. In 2.1 the revision reads 1 in bits [31:28], and the ``ARM``
-clears ``bad_opcode`` (bit 3), which 2.0 keeps. The netlists run were ``build/grade100/synth``
-and ``build/review_synth_21``, which equals ``build/eco/status_word/synth``.
+clears ``bad_opcode`` (bit 3), which 2.0 keeps. The netlists run were those of
+``build/grade100/synth`` and ``build/eco/status_word/synth``, the MD5 sums of the table above.
 
 ``tests/cases/no_response_reset.patch`` applied to a scratch copy of the grade's RTL fails at
 10 ns, on the RTL and on its synthesized netlist (``build/review_synth_bad20``)::
