@@ -166,3 +166,4 @@ include scan.mk
 include handoff.mk
 include grade100/grade.mk
 include eco/status_word/status_word.mk
+include analyses.mk
