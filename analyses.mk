@@ -15,7 +15,7 @@ settling:
 		$(ANALYSIS_DIR)/settling.log > $(ANALYSIS_DIR)/settling.txt
 	@grep -q '^offset_s 1e-16 clock_to_q_s [0-9]' $(ANALYSIS_DIR)/settling.txt \
 		&& grep -q '^fit_points 9$$' $(ANALYSIS_DIR)/settling.txt \
-		&& grep -Eq '^tau_s [0-9.]+e-1[01]$$' $(ANALYSIS_DIR)/settling.txt \
+		&& grep -Eq '^tau_s [0-9.]+[eE]-1[01]$$' $(ANALYSIS_DIR)/settling.txt \
 		|| { echo "settling: incomplete results in $(ANALYSIS_DIR)/settling.log"; exit 1; }
 	@cat $(ANALYSIS_DIR)/settling.txt
 
@@ -43,6 +43,6 @@ crossing-paths:
 			CROSSING_MODE=$$mode CROSSING_REPORT=$(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.txt \
 			$(PNR) -log $(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.log scripts/crossing_paths.tcl > /dev/null \
 			|| { tail -5 $(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.log; exit 1; }; \
-		grep -E '^lane|slack \(' $(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.txt | head -1; \
-		grep '^lane' $(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.txt; \
+		grep -E "slack \(" $(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.txt | head -1; \
+		grep -E '^(lane|synchronizers)' $(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.txt; \
 	done

@@ -43,4 +43,33 @@ foreach lane {0 1 2 3} {
     puts $report "lane $lane worst slack $slack"
     puts $report $text
 }
+
+# SYNCHRONIZER SETTLING
+# The setup slack from each first stage to its second stage's D is the time that the first stage has
+# to settle, wire and clock skew included. The scan path into SCD is left out, since it is not
+# selected in func.
+set sides {
+    core {u_write_gray_sync u_overflow_sync u_reset_seen_sync}
+    lane {u_read_gray_sync u_lane_reset_sync}
+}
+foreach {side blocks} $sides {
+    set firsts [get_cells -quiet [lmap block $blocks {string cat u_lane_rx*. $block .meta*}]]
+    set seconds [get_cells -quiet [lmap block $blocks {string cat u_lane_rx*. $block .sync*}]]
+    if {![llength $firsts] || [llength $firsts] != [llength $seconds]} {
+        error "crossing paths: [llength $firsts] first and [llength $seconds] second stages on the $side side"
+    }
+    set data_pins {}
+    foreach pin [get_pins -of_objects $seconds] {
+        if {[string match */D [get_full_name $pin]]} {
+            lappend data_pins $pin
+        }
+    }
+    with_output_to_variable text {
+        report_checks -path_delay max -from $firsts -to $data_pins -format end -digits 3 -scene $corner
+    }
+    if {![regexp {\n(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((?:MET|VIOLATED)\)} $text -> endpoint slack]} {
+        error "crossing paths: no timed synchronizer path on the $side side at $corner"
+    }
+    puts $report "synchronizers $side [llength $firsts] worst settling $slack at $endpoint"
+}
 close $report
