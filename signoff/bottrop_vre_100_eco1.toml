@@ -149,3 +149,30 @@ what = "unread_input"
 names = ["req_data[10]", "req_data[11]", "req_data[12]", "req_data[13]", "req_data[14]", "req_data[15]", "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[26]", "req_data[27]"]
 reason = "reserved bits of the request word, which the interface specification says are ignored"
 
+# FAULTS IN THE STATUS WORD
+# Planted in the patched copy after its build, and each must fail the bench at 10 ns.
+[[fault]]
+name = "status_arm_keeps_bad_opcode"
+build = "patch -p1 -d $release21 -s < tests/cases/status_arm_keeps_bad_opcode.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_revision_0"
+build = "patch -p1 -d $release21 -s < tests/cases/status_revision_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_revision_every_beat"
+build = "patch -p1 -d $release21 -s < tests/cases/status_revision_every_beat.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_revision_bit_27"
+build = "patch -p1 -d $release21 -s < tests/cases/status_revision_bit_27.patch"
+fails = "bench"
+
+# The slice head register freed by a registered slice_ready, as on release 2.0.
+[[fault]]
+name = "registered_slice_ready"
+build = "patch -p1 -d $release21 -s < tests/cases/registered_slice_ready.patch"
+fails = "bench"
