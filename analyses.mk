@@ -7,10 +7,11 @@ KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 .PHONY: settling spare-table crossing-paths
 
 # SYNCHRONIZER SETTLING
+# The simulator runs in the output folder, because the device models write a note file where they run.
 settling:
 	@mkdir -p $(ANALYSIS_DIR)
-	ngspice -b spice/settling.sp > $(ANALYSIS_DIR)/settling.log 2>&1 \
-		|| { tail -20 $(ANALYSIS_DIR)/settling.log; exit 1; }
+	cd $(ANALYSIS_DIR) && ngspice -b $(CURDIR)/spice/settling.sp > settling.log 2>&1 \
+		|| { tail -20 settling.log; exit 1; }
 	@grep -E '^(nominal_clock_to_q_s|balance_point_s|offset_s|fit_points|tau_s|aperture_one_side_s) ' \
 		$(ANALYSIS_DIR)/settling.log > $(ANALYSIS_DIR)/settling.txt
 	@grep -q '^offset_s 1e-16 clock_to_q_s [0-9]' $(ANALYSIS_DIR)/settling.txt \
