@@ -5,8 +5,9 @@ BOTTROP-VRE has four lane inputs from the deserializer PHY, a 32-bit request por
 32-bit slice port to the host link, and scan ports. This note gives every port, the lane
 word format, the request and status formats, and what is seen at the ports when requests,
 resets and errors meet. It is written so that a testbench can be built from it alone. It
-covers releases 1.0, 1.1 and 2.0. Releases 1.0 and 1.1 differ only in the surface map entry,
-and release 2.0 is release 1.1 with a faster core clock.
+covers releases 1.0, 1.1, 2.0 and 2.1. Releases 1.0 and 1.1 differ only in the surface map
+entry, release 2.0 is release 1.1 with a faster core clock, and release 2.1 is release 2.0 with
+two changes in the status word.
 
 Ports
 -----
@@ -17,7 +18,7 @@ clock. Resets are active low and asserted asynchronously.
 ================  ====  ====  ===========  ==============================================================
 Port              Dir   Bits  Clock        Description
 ================  ====  ====  ===========  ==============================================================
-``core_clk``      in    1                  Core clock, 80 MHz, 100 MHz in release 2.0 (20 MHz in scan shift)
+``core_clk``      in    1                  Core clock, 80 MHz, 100 MHz in releases 2.0 and 2.1 (20 MHz in scan shift)
 ``core_rst_n``    in    1     async        Core reset, clears every register
 ``lane_clk``      in    4                  Lane i clock from the PHY, 72 MHz
 ``lane_rst_n``    in    4     async        Lane i reset
@@ -44,11 +45,11 @@ the request port and on the slice port alike. `req_ready`, `slice_valid`, `slice
 The lane pins are sampled on the rising edge of their lane clock. The PHY holds them valid
 from 2.0 ns to 7.0 ns after that edge at the pin.
 
-Release 2.0 runs `core_clk` at 100 MHz in functional mode, and at 20 MHz in scan shift as
-the earlier releases do. Every cycle count in this note holds for it unchanged, except the
-marker wait (see Lane words), so a count of core cycles such as a read or the 4096-cycle
-timeout takes four fifths of the time that it takes in releases 1.0 and 1.1. The lane clocks
-and the PHY's window do not change.
+Releases 2.0 and 2.1 run `core_clk` at 100 MHz in functional mode, and at 20 MHz in scan
+shift as the earlier releases do. Every cycle count in this note holds for them unchanged,
+except the marker wait (see Lane words), so a count of core cycles such as a read or the
+4096-cycle timeout takes four fifths of the time that it takes in releases 1.0 and 1.1. The
+lane clocks and the PHY's window do not change.
 
 Lane words
 ----------
@@ -85,10 +86,10 @@ four lanes are in the group and their markers agree, and is skipped (popped, not
 otherwise, so that a lost marker flag costs that profile alone. A lane that is reset, shows a
 marker where a sample is due because it lost words, or brings no sample for 4 core cycles
 inside a profile leaves the group. At a marker slot the group waits for a missing lane at most
-for the marker wait, which is 12 core cycles in releases 1.0 and 1.1 and 15 in release 2.0
-(150 ns in releases 1.0 and 2.0), enough for 8 words of skew and the synchronizers. It waits that
-long only for a lane that has shown it trails the group or while the group lanes hold no
-backlog, and otherwise 2 cycles. A group lane that stays empty for the marker wait at a slot
+for the marker wait, which is 12 core cycles in releases 1.0 and 1.1 and 15 in releases 2.0
+and 2.1 (150 ns in releases 1.0, 2.0 and 2.1), enough for 8 words of skew and the
+synchronizers. It waits that long only for a lane that has shown it trails the group or while
+the group lanes hold no backlog, and otherwise 2 cycles. A group lane that stays empty for the marker wait at a slot
 leaves the group. When a fifth profile in a row would be skipped while no lane is in reset, or
 no group lane shows the expected marker at a slot, every lane discards until its buffer has run
 empty and a new group is formed. Each lane buffer holds 32 words, and a head register one more.
@@ -116,7 +117,8 @@ other   none          none                                    none, sets
 ======  ============  ======================================  =====================
 
 ``ARM`` is the configuration packet. It stores the threshold and the default depth
-(a default depth above 48 is taken as 48), clears the status word and arms one volume.
+(a default depth above 48 is taken as 48), clears the flags of the status word (see Status
+word) and arms one volume.
 
 `req_ready` is low:
 
@@ -226,25 +228,46 @@ it to bits [5:0].
 Status word
 -----------
 
-=========  ==================  ===============================================
-Bits       Field               Meaning
-=========  ==================  ===============================================
-0          ``done``            The last volume ended with 1024 profiles
-1          ``error``           The last volume ended early
-2          ``armed``           Always 0 when read (the port is busy while armed)
-3          ``bad_opcode``      An unknown opcode came since the last status read
-7:4        ``lane_overflow``   Lane i overflowed in the last volume
-11:8       ``lane_reset``      Lane i was reset in the last volume
-12         ``sequence_break``  The last volume saw a sequence break
-13         ``frame_error``     The last volume saw F out of place
-14         ``timeout``         The last volume timed out
-15         reserved            0
-26:16      ``profiles``        Profiles written in the last volume, 0 to 1024
-31:27      reserved            0
-=========  ==================  ===============================================
+The ``STATUS`` beat carries the status word. Bits 0 to 26 are flags and counts, the same in
+every release. Release 2.1 puts the block's revision into bits 31 to 28.
 
-``ARM`` clears the word but for ``bad_opcode``. ``STATUS`` clears ``bad_opcode`` after
-reporting it. A core reset clears the whole word.
+=========  ==================  ===============================================  ==================
+Bits       Field               Release 2.1                                      Releases 1.0 to
+                                                                                2.0
+=========  ==================  ===============================================  ==================
+0          ``done``            The last volume ended with 1024 profiles         the same
+1          ``error``           The last volume ended early                      the same
+2          ``armed``           Always 0 when read (the port is busy while       the same
+                               armed)
+3          ``bad_opcode``      An unknown opcode came since the last status     the same, but not
+                               read or ``ARM``                                  cleared by ``ARM``
+7:4        ``lane_overflow``   Lane i overflowed in the last volume             the same
+11:8       ``lane_reset``      Lane i was reset in the last volume              the same
+12         ``sequence_break``  The last volume saw a sequence break             the same
+13         ``frame_error``     The last volume saw F out of place               the same
+14         ``timeout``         The last volume timed out                        the same
+15         reserved            0                                                0
+26:16      ``profiles``        Profiles written in the last volume, 0 to 1024   the same
+27         reserved            0                                                0
+31:28      ``revision``        4'h1, a constant                                 reserved, 0
+=========  ==================  ===============================================  ==================
+
+The flags are bits 0, 1 and 3 to 14. In release 2.1 ``ARM`` clears every flag, ``bad_opcode``
+included, and the profile count, and an unknown opcode accepted after the ``ARM`` sets
+``bad_opcode`` again. In releases 1.0 to 2.0 ``ARM`` clears the same fields but
+``bad_opcode``. In every release ``STATUS`` clears ``bad_opcode`` after reporting it, and a
+core reset clears every flag and the count.
+
+Requests are accepted one at a time, so ``ARM``, ``STATUS`` and an unknown opcode never take
+effect in the same cycle, and the order of their accepts decides the outcome. An unknown
+opcode leaves `req_ready` high, so ``ARM`` or ``STATUS`` can be accepted on the very next edge.
+That ``STATUS`` reports ``bad_opcode`` as 1, and that ``ARM`` clears it in release 2.1. While a
+volume is armed or acquiring no request is accepted, so an unknown opcode after an ``ARM``
+arrives after the volume has ended.
+
+The revision reads 4'h1 in every status beat of release 2.1, the first one after a core reset
+included. Only status beats carry it, and bits 31 to 28 of every ``ENFACE``, ``BSCAN`` and
+``SURFACE`` beat are still data.
 
 Resets
 ------
@@ -279,3 +302,16 @@ Release 1.1 changes one thing at the ports: bit 7 of each ``SURFACE`` byte carri
 column's ``no_surface`` flag (see Surface map entry). The ports and their timing, the
 ``ENFACE`` and ``BSCAN`` data, every cycle count given above, the status word, the resets and
 the early ends are exactly those of release 1.0.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 changes two things in the status word (see Status word):
+
+- ``ARM`` clears ``bad_opcode`` with the other flags,
+- bits 31 to 28 of every status beat read the revision, 4'h1, where release 2.0 reads 0.
+
+Bits 27 and 15 stay reserved and read 0. Everything else at the ports is release 2.0's: the
+pins and their order, the clocks (`core_clk` at 10.0 ns in functional mode and 50 ns in scan
+shift), the modes, every cycle count and budget, the slice data (bit 28 of a slice beat
+included), the resets and the early ends.
