@@ -32,15 +32,17 @@ spare-table:
 	@cat $(ANALYSIS_DIR)/spare_table.txt
 
 # CROSSING PATHS
-# The storage read paths of a routed grade layout, stage by stage, in each mode at ss.
+# The storage read paths of a routed layout, stage by stage, and the synchronizers' settling time, in
+# each mode at ss. Release 1.0's layout takes CROSSING_FLOW_DIR=build/pnr CROSSING_SDC_DIR=constraints.
 CROSSING_FLOW_DIR ?= $(GRADE_FLOW_DIR)
 CROSSING_NAME ?= grade100
+CROSSING_SDC_DIR ?= $(GRADE_SDC_DIR)
 
 crossing-paths:
 	@mkdir -p $(ANALYSIS_DIR)
 	@for mode in func shift; do \
 		ROUTED_DEF=$(CROSSING_FLOW_DIR)/final.def SPEF_SLOW=$(CROSSING_FLOW_DIR)/final_slow.spef \
-			VIEWS_DIR=$(CROSSING_FLOW_DIR)/views MODE_SDC_DIR=$(GRADE_SDC_DIR) ROUTED_CORNER=slow \
+			VIEWS_DIR=$(CROSSING_FLOW_DIR)/views MODE_SDC_DIR=$(CROSSING_SDC_DIR) ROUTED_CORNER=slow \
 			CROSSING_MODE=$$mode CROSSING_REPORT=$(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.txt \
 			$(PNR) -log $(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.log scripts/crossing_paths.tcl > /dev/null \
 			|| { tail -5 $(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.log; exit 1; }; \
