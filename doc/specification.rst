@@ -8,7 +8,8 @@ the sample surface in each column, keeps the 16 depths that start at the surface
 en-face slices, B-scans and the surface map to the host link. It is built in sky130 with
 sky130_fd_sc_hd as one flat level, ``bottrop_vre``, with nine SRAM macros and an 80 MHz core
 clock. The block places at about 18,000 cells (see Size). Release 2.0 is the same function
-with a 100 MHz core clock (see Release 2.0).
+with a 100 MHz core clock (see Release 2.0), and release 2.1 changes two functions of its
+status word in metal alone (see Release 2.1).
 
 What is seen at the ports (port list, lane word, request and status formats, responses,
 resets and errors) is specified in *BOTTROP-VRE interface*, which wins where the two
@@ -1214,8 +1215,9 @@ After scan insertion every synchronizer stage is a scan flop with reset
 (sky130_fd_sc_hd__sdfrtp_1). A first stage has the clock period to settle, less the setup
 uncertainty, its own clock-to-Q and the second stage's setup. At ss_100C_1v60 the cell's
 clock-to-Q is 0.671 ns and its setup 0.638 ns (ideal clock with a 0.15 ns transition, no
-wire). In a layout the settling time is the setup slack from each first stage to its second
-stage at ss with the flow's extraction, which also counts the wire and the clock skew.
+wire). In a layout the settling time is the setup slack from each first stage to the D pin of
+its second stage at ss with the flow's extraction, which also counts the wire and the clock
+skew. ``make crossing-paths`` reports it (run 18).
 
 .. list-table::
    :header-rows: 1
@@ -1223,7 +1225,7 @@ stage at ss with the flow's extraction, which also counts the wire and the clock
    * - Synchronizers
      - Clock, period
      - Cell alone
-     - Worst in layout
+     - Worst in layout (run 18)
    * - write pointers, overflow toggles, lane reset seen (32)
      - ``core_clk``, 12.5 ns
      - 10.84 ns
@@ -1231,21 +1233,39 @@ stage at ss with the flow's extraction, which also counts the wire and the clock
    * - the same
      - ``core_clk``, 10.0 ns
      - 8.34 ns
-     - 7.730 ns (run 14)
+     - 8.034 ns (release 2.0), 7.730 ns (run 14's trial layout)
    * - read pointers, lane resets (28)
      - ``lane_clkI``, 13.889 ns
      - 12.18 ns
-     - 11.862 ns (release 1.0), 11.844 ns (run 14)
+     - 11.980 ns (release 1.0), 11.967 ns (release 2.0)
 
 The mean time between failures of one synchronizer is e^(t/τ) / (T0 · f_clk · f_data) for a
 settling time t, the flop's resolution constant τ, its aperture T0 and the rate at which the
-data changes. A Gray bus changes one bit per lane word, at most 72 MHz. A transient simulation
-of the kit's netlist of the cell at ss, 100 C and 1.60 V with 5 fF on Q gave τ of about 105 ps
-and T0 of about 10 ps on each side of the edge. That netlist has no layout parasitics (its
-clock-to-Q is 0.354 ns against the Liberty's 0.671 ns), so both are low estimates. With them
-one write pointer bus fails about once in 10^19 years at 10 ns, against 10^31 years at
-12.5 ns, and a read pointer bus once in 10^36 years in both releases. τ would have to reach
-about 210 ps before the four write pointer buses together failed once in 1,000 years.
+data changes. A Gray bus changes one bit per lane word, at most 72 MHz.
+
+τ and T0 come from a transient simulation of the kit's own netlist of the cell, with the kit's
+ss models at 100 C and 1.60 V, 5 fF on Q and 0.15 ns ramps on clock and data
+(``spice/settling.sp``, ``make settling``). The deck bisects the data edge to the point where
+the flop neither captures nor misses it, then moves the edge earlier by 0.1 fs to 100 ps and
+fits the clock-to-Q against the logarithm of that offset up to 1 ps. Run 18 gave:
+
+============================================  ==========
+Figure                                        Run 18
+============================================  ==========
+clock-to-Q, data 1 ns ahead                   0.354 ns
+clock-to-Q, data 1 ps from the balance point  0.611 ns
+clock-to-Q, data 0.1 fs from it               1.560 ns
+τ, fitted from 0.1 fs to 1 ps (9 points)      103.4 ps
+T0 on the captured side                       11.4 ps
+============================================  ==========
+
+We take T0 as 22.9 ps, the same on both sides of the balance point, because the deck measures
+the captured side only. The netlist has no layout parasitics (its clock-to-Q is 0.354 ns
+against the Liberty's 0.671 ns), so both figures are low estimates. With them and the settling
+times above, one write pointer bus of release 2.0 fails about once in 10^21 years, against
+10^31 years in release 1.0, and a read pointer bus once in 10^37 years in both. τ would have
+to reach about 214 ps before the four write pointer buses of release 2.0 together failed once
+in 1,000 years.
 
 Exceptions at 10 ns
 ~~~~~~~~~~~~~~~~~~~
@@ -1279,6 +1299,18 @@ register. The 20 ns also exceed the bound plus a whole lane period (18.9 ns), so
 stay safe even if a word were written a lane edge after its pointer. The word then stays in
 place until the read pointer has crossed back to the lane side and the write side has come
 round the 32 entries to it, so the removed hold check has nothing to find.
+
+In release 2.0 the storage read meets its bound by +0.281 ns in both modes at ss, against
++0.520 ns on run 14's trial layout. Both worst paths (lane 2's bit 7 in release 2.0, lane 3's
+bit 2 on the trial) run through the same gates of the synthesized read multiplexer, and their
+wire adds less than 5 ps. The difference lies in the gates' sizes. The
+layout's setup repair sizes cells over the whole design, on paths that meet as well, and on
+the trial layout its passes at the clock tree and global routing upsized three gates of the
+worst path and a buffer. On release 2.0's layout the worst path kept its synthesized sizes and
+carries one more buffer from global placement. The bound is never close enough to the repair's
+margin for the repair to work on this class itself, so its slack is whatever the repair of
+other paths leaves. Run 18 gives both paths stage by stage. Nothing in the constraints or the
+flow is at fault, and nothing was changed.
 
 Floorplan and clock structure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1331,9 +1363,12 @@ Cell (sky130_fd_sc_hd)           Count  Use
 ``conb_1``                       1      tie cell, LO on every input of the group
 ===============================  =====  ===================================================
 
-The gates are of drive 2, the XOR of drive 1 and the buffer of drive 4, so that one spare can
-drive a few hundred microns of new wire. A group has 18 inputs on its tie net, under the
-fanout limit of 20. We sized the spares at about 1% of the placed cells. Run 14 placed 18,786
+The gates are of drive 2, the XOR of drive 1 and the buffer of drive 4. Under the slew limit
+of 0.75 ns at ss a spare drives from about 22 fF (xor2_1, 120 um of new wire at 0.18 fF/um)
+and 38 to 42 fF (a21oi_2 and nor2_2, 210 to 230 um) to about 91 fF (nand2_2 and mux2_2,
+510 um), 104 fF (inv_2, 580 um) and 173 fF (buf_4, 960 um). A long new net is therefore driven
+by a nand2_2, mux2_2, inv_2 or buf_4. *BOTTROP-VRE integration notes*, section Spare cells,
+gives the derivation. A group has 18 inputs on its tie net, under the fanout limit of 20. We sized the spares at about 1% of the placed cells. Run 14 placed 18,786
 cells without spares, so 19 groups of ten are about 1%. The 19 groups hold 190 cells and
 1,307.5 um2. Their inputs never switch, so their power is leakage alone, about 0.6 nW at the
 typical corner (a scratch estimate), and the sign-off counts them in size and power with the
@@ -1351,16 +1386,24 @@ spacing rule. A group stays wholly inside or wholly outside a lane region. The s
 the grid, the masters and the place of every group to ``reports/spare_cells.txt`` of the
 layout, with the share of the function's cells and area counted at that stage.
 
+The grid is uniform, while the function's cells fill the south centre of the core, so most
+groups stand in white space. On release 2.0's layout 12 of the 19 groups have fewer than 50
+function cells within 200 um in x and y, and only groups 2, 3, 4, 10 and 11 stand among more
+than 1,000 (run 18). A metal-only change therefore takes its spares from a few groups near the
+south centre, or pays for the distance in wire. The integration notes give each group's
+figures.
+
 The cells are fixed in place, so the legalizer moves the function's cells round them. Every
 spare cell and tie net is marked dont_touch, so no repair, buffering or resizing changes
 them. A scratch check found them unchanged after the clock tree, global routing and
 finishing (same masters, inputs on their tie net, outputs open, no cell moved).
 
-The spares are gates only. A spare flop (``dfxtp_1`` with D and CLK tied) passed the
-sign-off's structure, equivalence, RTL, crossing, constraint, placement, routing, antenna
-and electrical checks in a trial, but the project's scan shift check needs every register to
-be a scan flop on a chain, and a flop without a clock cannot be on one. A metal-only change
-can therefore add logic but no register.
+The spares are gates only, so a metal-only change on release 2.0 can add logic but no
+register. A spare flop (``dfxtp_1`` with D and CLK tied) passed the sign-off's structure,
+equivalence, RTL, crossing, constraint, placement, routing, antenna and electrical checks in a
+trial, but the project's scan shift check needs every register to be a scan flop on a chain.
+A spare scan flop on a leaf of the ``core_clk`` tree, with its D tied and free of dont_touch,
+could be stitched into a chain, so later base layers can carry such flops.
 
 At the ports
 ~~~~~~~~~~~~
@@ -1394,3 +1437,73 @@ Synthesized cells                          1.5 x 36,000                13,121
 Placed cells, spares included              about 18,000                18,588
 Starting utilization, release 1.0's core   46%                         46.00%
 =========================================  ==========================  =====================
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two changes in the status word:
+
+- ``ARM`` clears ``bad_opcode`` together with the other flags, where release 2.0 keeps it
+  through an ``ARM``. An unknown opcode accepted after the ``ARM`` sets it again, and
+  ``STATUS`` still clears it after reporting it.
+- Bits 31 to 28 of every status beat carry the block's revision, 4'h1. They are reserved and
+  read 0 in releases 1.0, 1.1 and 2.0. Bits 27 and 15 stay reserved.
+
+Nothing else changes at the ports. Bit 28 of every ``ENFACE``, ``BSCAN`` and ``SURFACE`` beat
+is still data, and the pins, pin order, outline, clocks (``core_clk`` at 10.0 ns in ``func``
+and 50 ns in ``shift``), modes, budgets and cycle counts are those of release 2.0.
+*BOTTROP-VRE interface*, section Status word, gives the word of both releases.
+
+Logic
+~~~~~
+
+Only ``packet_port`` changes, and no register is added or removed:
+
+- the ``bad_opcode`` register takes ``arm`` as a second clear term beside ``status_push``.
+  ``bad_request`` keeps priority, but one request is in progress at a time, so an ``ARM`` and
+  an unknown opcode never decode in the same cycle,
+- the revision is a constant in the status word. Bits 31 to 29 of the status word are 0 in
+  both releases, so only bit 28 changes in the netlist. It takes a constant 1 when the status
+  word is selected at the input of the output FIFO (``push_beat``) and the read beat's bit 28
+  otherwise.
+
+The RTL change is ``eco/status_word/rtl.patch``, applied by make on top of release 2.0's copy
+(release 1.0's ``rtl/`` with ``eco/no_surface/rtl.patch`` and ``grade100/rtl.patch``) in
+``build/eco/status_word/`` (``make sw-copy``). The bench and reference model change is
+``eco/status_word/tb.patch`` on top of release 1.1's bench patch. The frozen sources of
+releases 1.0, 1.1 and 2.0 are not edited.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Release 2.0's base layers are already made, so release 2.1 is a metal-only change on its
+routed database (the final DEF of ``make grade-final``). A script in ``eco/status_word/``
+rewires existing cells and spare cells of the 19 groups on met1 to met4 and their vias, with
+the group's tie cell giving any constant. No cell is added, removed, moved or resized, fill,
+decap and taps included, and met5 and via4 stay as they are. The spares used lose their
+dont_touch mark and the others keep it. A gate whose output no longer drives anything stays
+in place with its inputs connected.
+
+The spares near the packet port are the groups of the south centre (see Spare cells), and a
+new net from them to the port's bit-28 logic runs a few hundred microns. Each long new net is
+therefore driven by a nand2_2, mux2_2, inv_2 or buf_4 within its reach at the slew limit, a
+flop whose new branch is long is buffered by a spare first, and the group's buf_4 is kept for
+drive. Every net whose pins do not change keeps its wiring exactly, clock leaf nets included,
+because hold at ff is +0.096 ns in release 2.0 and a metal-only change cannot add a cell to
+mend it. Antenna repair uses layer changes only, without diodes.
+
+The gate before the D pin of ``slice_data[28]``'s register also carries the ``slice_ready``
+input path, the class with the least margin in release 2.0 (+0.246 ns in run 15). The run
+record of the change gives that endpoint's setup and hold slack before and after, with the
+``bad_opcode`` register's and the load, slew and slack of every new net at ss and ff.
+
+Sign-off
+~~~~~~~~
+
+Release 2.1 has its own configuration, ``signoff/bottrop_vre_100_eco1.toml`` (name
+``bottrop_vre_100-eco1``), which includes the locked limits of release 2.0. Its ``[frozen]``
+table starts from release 2.0's final DEF and keeps the ports, pins, pin order, outline,
+placement, base layers, clock tree and the met5 and via4 layers. Its goals hold the cells
+added, removed, moved and resized at 0, and the nets rerouted at most at the number of nets
+whose pins change in the change list. Its planted faults are an ``ARM`` that does not clear
+``bad_opcode``, revision 0, the revision on every beat and the revision in bit 27.
