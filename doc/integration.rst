@@ -643,3 +643,81 @@ database the change is an incremental global route, the wires of every touched n
 removed, and those nets are detail-routed again, as in Functional changes. The spares hold no
 flop, so a change that needs a register cannot be made in metal alone. A routed trial of such
 a change has not been made.
+
+Spare placement and drive
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare grid is uniform over the core, while the function's cells crowd the south centre,
+so the groups differ widely in what they can reach. ``make spare-table``
+(``scripts/spare_table.py``) reads release 2.0's final DEF (MD5 6c6e45b3268fad00122ef94a4750d0e5)
+and counts as function cells every standard cell but the spares, their tie cells, taps, fill,
+decap and antenna diodes, 18,361 in all. For each group it gives the gap from the group's
+outline to the nearest function cell (in x plus y, 0 where they abut) and the number of
+function cells whose centre lies within 200 um of the group's centre in x and in y. Run 18:
+
+=========  ===============  =============  ===============
+Group      Centre (um)      Nearest (um)   Cells in reach
+=========  ===============  =============  ===============
+g00        223.6, 216.2     110.3          13
+g01        646.8, 216.2     127.1          12
+g02        1070.2, 216.2    80.6           1,174
+g03        1493.8, 216.2    0.0            5,488
+g04        1908.1, 216.2    0.0            3,081
+g05        2764.6, 216.2    141.0          4
+g06        3188.9, 216.2    191.0          3
+g07        223.6, 640.6     113.9          4
+g08        646.8, 640.6     131.3          4
+g09        1070.2, 640.6    95.0           5
+g10        1493.8, 640.6    0.0            4,509
+g11        1908.1, 640.6    2.7            1,417
+g12        2343.0, 648.7    11.0           22
+g13        2764.6, 640.6    88.7           3
+g14        3188.9, 640.6    111.6          4
+g15        1500.3, 1064.9   2.7            199
+g16        1909.0, 1064.9   0.0            244
+g17        1500.3, 1489.2   70.7           9
+g18        1909.0, 1489.2   68.0           10
+=========  ===============  =============  ===============
+
+Twelve groups have fewer than 50 function cells within reach, and only g02, g03, g04, g10 and
+g11 stand among more than 1,000. A change in the logic of the south centre will use those five
+first. Groups 0, 1, 5 to 9, 13 and 14 lie 89 to 191 um from any function cell and serve only
+where a long wire is acceptable.
+
+A spare's reach is set by the design's slew limit of 0.75 ns at ss. The same script reads the
+output transition tables of sky130_fd_sc_hd__ss_100C_1v60 and takes, for each spare master,
+the load at which the slowest arc reaches 0.75 ns with an input transition of 0.30 ns. The
+wire length is that load at 0.18 fF/um, without the sink pins and the wire's resistance.
+
+==========  =========================  ============  ========================
+Master      Load at 0.75 ns (fF)       Wire (um)     Liberty maximum (fF)
+==========  =========================  ============  ========================
+nand2_2     90.8                       505           184.0
+nor2_2      42.0                       233           86.1
+inv_2       104.0                      578           209.7
+mux2_2      92.0                       511           186.8
+xor2_1      21.6                       120           45.8
+a21oi_2     37.5                       208           77.8
+buf_4       173.3                      963           353.4
+==========  =========================  ============  ========================
+
+An input transition of 0.10 or 0.75 ns moves these loads by 4% at most. Each sink takes 1.5 to
+4.9 fF (a flop's D to an a21oi_2 input), which shortens the reach by 8 to 27 um a sink. Note
+that the Liberty maximum is twice the usable load, so a net that passes the library's
+capacitance check can still break the slew limit. The nor2_2, a21oi_2 and xor2_1 reach about
+200 um or less and suit local logic only, while a long new net is driven by a nand2_2, mux2_2,
+inv_2 or buf_4.
+
+Synchronizer settling deck
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronizer figures of *BOTTROP-VRE specification*, section Synchronizer settling at 10 ns,
+come from ``spice/settling.sp``. ``make settling`` runs it in batch with ngspice and writes the
+log and a summary into ``build/docs_review/``, in about a minute. The deck reads the kit's
+netlist of sky130_fd_sc_hd__sdfrtp_1 and the kit's ss models from the installed PDK
+(``$PDK_ROOT/sky130A``) at run time, so the chip team can rerun it on its own PDK install or
+move it to another corner by changing the model section, the temperature and the supply. The
+target fails when the simulator stops or a figure is missing from the summary.
+
+The settling time in layout for each synchronizer comes from ``make crossing-paths``, which
+times the path from each first stage to its second stage's D pin at ss on a routed layout.
