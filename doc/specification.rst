@@ -1367,8 +1367,9 @@ The gates are of drive 2, the XOR of drive 1 and the buffer of drive 4. Under th
 of 0.75 ns at ss a spare drives from about 22 fF (xor2_1, 120 um of new wire at 0.18 fF/um)
 and 38 to 42 fF (a21oi_2 and nor2_2, 210 to 230 um) to about 91 fF (nand2_2 and mux2_2,
 510 um), 104 fF (inv_2, 580 um) and 173 fF (buf_4, 960 um). A long new net is therefore driven
-by a nand2_2, mux2_2, inv_2 or buf_4. *BOTTROP-VRE integration notes*, section Spare cells,
-gives the derivation. A group has 18 inputs on its tie net, under the fanout limit of 20. We sized the spares at about 1% of the placed cells. Run 14 placed 18,786
+by a nand2_2, mux2_2, inv_2 or buf_4. *BOTTROP-VRE integration notes*, section Spare
+placement and drive, gives the derivation. A group has 18 inputs on its tie net, under the
+fanout limit of 20. We sized the spares at about 1% of the placed cells. Run 14 placed 18,786
 cells without spares, so 19 groups of ten are about 1%. The 19 groups hold 190 cells and
 1,307.5 um2. Their inputs never switch, so their power is leakage alone, about 0.6 nW at the
 typical corner (a scratch estimate), and the sign-off counts them in size and power with the
