@@ -29,8 +29,8 @@ whose centre lies within 200 um of the group's centre in x and in y::
     spare_g12   2343.0    648.7       11.0              22
     groups under 50 cells 12, over 1000 cells 5
 
-The review's reading holds: 12 of the 19 groups have fewer than 50 function cells within reach,
-and only g02, g03, g04, g10 and g11 stand among more than 1,000 (1,174 to 5,488). The nearest
+Twelve of the 19 groups have fewer than 50 function cells within reach, and only g02, g03,
+g04, g10 and g11 stand among more than 1,000 (1,174 to 5,488). The nearest
 function cell is 89 to 191 um from each of the nine emptiest groups. The whole table is in the
 integration notes, section Spare placement and drive.
 
