@@ -117,8 +117,8 @@ other   none          none                                    none, sets
 ======  ============  ======================================  =====================
 
 ``ARM`` is the configuration packet. It stores the threshold and the default depth
-(a default depth above 48 is taken as 48), clears the flags of the status word (see Status
-word) and arms one volume.
+(a default depth above 48 is taken as 48), clears the flags and the profile count of the
+status word (see Status word) and arms one volume.
 
 `req_ready` is low:
 
