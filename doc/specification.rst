@@ -1245,9 +1245,9 @@ data changes. A Gray bus changes one bit per lane word, at most 72 MHz.
 
 τ and T0 come from a transient simulation of the kit's own netlist of the cell, with the kit's
 ss models at 100 C and 1.60 V, 5 fF on Q and 0.15 ns ramps on clock and data
-(``spice/settling.sp``, ``make settling``). The deck bisects the data edge to the point where
-the flop neither captures nor misses it, then moves the edge earlier by 0.1 fs to 100 ps and
-fits the clock-to-Q against the logarithm of that offset up to 1 ps. Run 18 gave:
+(``spice/settling.sp``, ``make settling``). The deck bisects the data edge to the balance
+point between capture and miss, then moves the edge earlier by 0.1 fs to 100 ps and fits the
+clock-to-Q against the logarithm of that offset up to 1 ps. Run 18 gave:
 
 ============================================  ==========
 Figure                                        Run 18
@@ -1259,8 +1259,8 @@ clock-to-Q, data 0.1 fs from it               1.560 ns
 T0 on the captured side                       11.4 ps
 ============================================  ==========
 
-We take T0 as 22.9 ps, the same on both sides of the balance point, because the deck measures
-the captured side only. The netlist has no layout parasitics (its clock-to-Q is 0.354 ns
+We take T0 as 22.9 ps, twice the captured side's figure, because the deck measures that side
+only. The netlist has no layout parasitics (its clock-to-Q is 0.354 ns
 against the Liberty's 0.671 ns), so both figures are low estimates. With them and the settling
 times above, one write pointer bus of release 2.0 fails about once in 10^21 years, against
 10^31 years in release 1.0, and a read pointer bus once in 10^37 years in both. τ would have
