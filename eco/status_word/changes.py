@@ -120,9 +120,10 @@ def base(master):
 
 
 # RECTIFICATION
-# For an old net, the endpoints in its fan-out are simulated with the net held at all zeros and at all
-# ones. Where only one value gives the new endpoint values it is required, where both do it is free,
-# and where neither does the net cannot rectify those endpoints alone.
+# A site is a net, or one input pin with the net before it. The endpoints after a site are simulated
+# with the site held at all zeros and at all ones. Where only one value gives the new endpoint values
+# it is required, where both do it is free, and where neither does the site cannot rectify those
+# endpoints alone.
 class Simulator:
     def __init__(self, netlist, values):
         self.netlist = netlist
@@ -133,13 +134,12 @@ class Simulator:
                 if not netlist.is_output(master, pin):
                     self.loads.setdefault(net, []).append((name, pin))
 
-    def fanout(self, net):
-        """Combinational cells after a net in evaluation order, and the endpoints they reach."""
+    def fanout(self, site):
+        """Combinational cells after a site in evaluation order, and the endpoints they reach."""
         order, seen, endpoints = [], set(), set()
-        stack = [net]
+        stack = [[site[2:]]] if site[0] == "pin" else [self.loads.get(site[1], [])]
         while stack:
-            current = stack.pop()
-            for name, pin in self.loads.get(current, []):
+            for name, pin in stack.pop():
                 if self.netlist.is_boundary(name):
                     endpoints.add((name, pin))
                     continue
@@ -148,7 +148,9 @@ class Simulator:
                 seen.add(name)
                 order.append(name)
                 master, pins = self.netlist.cells[name]
-                stack.extend(n for p, n in pins.items() if self.netlist.is_output(master, p))
+                for output, net in pins.items():
+                    if self.netlist.is_output(master, output):
+                        stack.append(self.loads.get(net, []))
         ranked = {name: index for index, name in enumerate(self._levels(seen))}
         return sorted(order, key=ranked.get), endpoints
 
@@ -172,20 +174,25 @@ class Simulator:
 
         return sorted(cells, key=depth)
 
-    def endpoint_values(self, net, value, order, endpoints):
-        values = {net: value}
+    def endpoint_values(self, site, value, order, endpoints):
+        values = {site[1]: value} if site[0] == "net" else {}
+        held_pin = site[2:] if site[0] == "pin" else None
+
+        def read(name, pin, net):
+            if (name, pin) == held_pin:
+                return value
+            return values.get(net, self.values.get(net, 0))
+
         for name in order:
             master, pins = self.netlist.cells[name]
-            inputs = {pin: values.get(n, self.values.get(n, 0)) for pin, n in pins.items()
-                      if not self.netlist.is_output(master, pin)}
+            inputs = {pin: read(name, pin, n) for pin, n in pins.items() if not self.netlist.is_output(master, pin)}
             for pin, n in pins.items():
                 if self.netlist.is_output(master, pin):
                     function = self.netlist.library.functions[(master, pin)]
                     values[n] = eval(function, {}, inputs) & MASK[0]
         result = {}
         for name, pin in endpoints:
-            n = self.netlist.cells[name][1][pin]
-            result[(name, pin)] = values.get(n, self.values.get(n, 0))
+            result[(name, pin)] = read(name, pin, self.netlist.cells[name][1][pin])
         return result
 
 
@@ -245,30 +252,40 @@ def main():
     if missing:
         sys.exit("changes: endpoints missing in the layout: " + " ".join(f"{a}/{b}" for a, b in missing))
 
-    # CANDIDATE NETS
-    # Every layout net in the cones of the changed endpoints, up to the registers.
+    # CANDIDATE SITES
+    # Every layout net in the cones of the changed endpoints, up to the registers, and each input pin
+    # that such a net reaches inside the cones.
     simulator = Simulator(layout, layout_values)
-    candidates = set()
+    cone_nets, cone_cells = set(), set()
     stack = [layout_points[point] for point in changed_points]
     while stack:
         net = stack.pop()
-        if net in candidates:
+        if net in cone_nets:
             continue
-        candidates.add(net)
+        cone_nets.add(net)
         if net in layout.driver and not layout.is_boundary(layout.driver[net][0]):
+            cone_cells.add(layout.driver[net][0])
             master, pins = layout.cells[layout.driver[net][0]]
             stack.extend(n for p, n in pins.items() if not layout.is_output(master, p))
-
-    fixes = []
-    for net in sorted(candidates):
+    sites = []
+    for net in sorted(cone_nets):
         if net not in layout.driver or layout.is_boundary(layout.driver[net][0]):
             continue
-        order, endpoints = simulator.fanout(net)
-        covered = endpoints & changed_points
+        sites.append(("net", net))
+        loads = simulator.loads.get(net, [])
+        if len(loads) > 1:
+            for name, pin in sorted(loads):
+                if name in cone_cells or (name, pin) in changed_points:
+                    sites.append(("pin", net, name, pin))
+
+    fixes = []
+    for site in sites:
+        order, endpoints = simulator.fanout(site)
+        covered = frozenset(endpoints & changed_points)
         if not covered:
             continue
-        low = simulator.endpoint_values(net, 0, order, endpoints)
-        high = simulator.endpoint_values(net, functions.mask, order, endpoints)
+        low = simulator.endpoint_values(site, 0, order, endpoints)
+        high = simulator.endpoint_values(site, functions.mask, order, endpoints)
         one_serves, zero_serves = functions.mask, functions.mask
         for point in endpoints:
             wanted = target[point] if point in target else layout_values.get(layout_points[point], 0)
@@ -278,24 +295,33 @@ def main():
             continue
         required_one = one_serves & ~zero_serves & functions.mask
         required_zero = zero_serves & ~one_serves & functions.mask
-        fixes.append((net, covered, required_one, required_zero, len(order)))
+        fixes.append((site, covered, required_one, required_zero))
 
-    # CHOICE OF NETS
-    # The fewest nets that cover every changed endpoint, each the one nearest its endpoints.
-    fixes.sort(key=lambda fix: (-len(fix[1]), fix[4], fix[0]))
-    chosen, left = [], set(changed_points)
+    # GROUPS OF ENDPOINTS
+    # The fewest groups that cover every changed endpoint, each rectified at one site. Every site that
+    # rectifies exactly a group is an alternative, and the layout script chooses among them.
+    by_group = {}
     for fix in fixes:
-        if fix[1] & left and not (fix[1] - left):
-            chosen.append(fix)
-            left -= fix[1]
+        by_group.setdefault(fix[1], []).append(fix)
+    chosen, left = [], set(changed_points)
+    for group in sorted(by_group, key=lambda group: (-len(group), sorted(group))):
+        if group <= left:
+            chosen.append(group)
+            left -= group
     if left:
-        sys.exit("changes: no single net rectifies " + " ".join(f"{a}/{b}" for a, b in sorted(left)))
+        sys.exit("changes: no single site rectifies " + " ".join(f"{a}/{b}" for a, b in sorted(left)))
 
     # TERMS
-    # The new function of a chosen net is the old one with one other net's term cleared,
-    # new = old & !term. Every layout net that gives the term is listed with its polarity.
+    # The new value at a site is the old one with one term cleared, new = old & !term. The old value is
+    # taken from any layout net that carries it, and the term from any net that gives it, either
+    # polarity.
     def same_as(values, vector):
         return sorted(net for net, value in values.items() if value == vector)
+
+    by_value = {}
+    for net, value in layout_values.items():
+        if net in layout.driver:
+            by_value.setdefault(value, []).append(net)
 
     lines = ["# Generated by eco/status_word/changes.py. Do not edit.",
              f"# old: {arguments.old}", f"# new: {arguments.new}", f"# layout: {arguments.routed_def}",
@@ -303,37 +329,49 @@ def main():
     report = [f"changes: {len(changed)} endpoints changed, {compared} endpoints of the layout read as the old netlist's"]
     for point in sorted(changed_points):
         report.append(f"changes: endpoint {point[0]}/{point[1]}")
-    for net, covered, required_one, required_zero, _ in chosen:
-        value = layout_values[net]
-        if required_one & ~value & functions.mask:
-            sys.exit(f"changes: {net} must rise where it was low, which clearing a term cannot give")
-        cleared = value & required_zero
-        keep = value & required_one
-        operands = []
-        for other, other_value in sorted(layout_values.items()):
-            if other == net or other not in layout.driver:
+    for group in chosen:
+        report.append(f"changes: group of {len(group)} endpoints, {len(by_group[group])} sites")
+        alternatives = []
+        for site, _, required_one, required_zero in by_group[group]:
+            net = site[1]
+            value = layout_values[net]
+            if required_one & ~value & functions.mask:
+                report.append(f"changes:   site {'/'.join(site[2:]) or net} must rise where it was low: not used")
                 continue
-            for polarity, term in ((1, other_value), (0, ~other_value & functions.mask)):
-                if (term & cleared) == cleared and not (term & keep):
-                    operands.append((other, polarity))
-        if not operands:
-            sys.exit(f"changes: no layout net gives the term to clear on {net}")
-        driver = layout.driver[net]
-        loads = [f"{a}/{b}" for a, b in routed.nets[net] if (a, b) != driver]
-        new_vector = value & ~cleared
-        report.append(f"changes: net {net}, driven by {driver[0]}/{driver[1]}, rectifies {len(covered)} endpoints: "
-                      f"new = {net} & !term")
-        report.append(f"changes:   old function as in the old netlist's {' '.join(same_as(old_values, value)[:4])}")
-        report.append(f"changes:   new function as in the new netlist's {' '.join(same_as(new_values, new_vector)[:4])}")
-        for other, polarity in operands:
-            other_driver = layout.driver[other]
-            report.append(f"changes:   term {'' if polarity else '!'}{other}, driven by "
-                          f"{other_driver[0]}/{other_driver[1]} ({routed.cells[other_driver[0]][0]}), "
-                          f"{len(routed.nets[other]) - 1} loads")
-        endpoint_list = " ".join("{" + f"{a}/{b}" + "}" for a, b in sorted(covered))
-        operand_list = " ".join("{" + f"{{{n}}} {p}" + "}" for n, p in operands)
-        lines.append(f"    {{{{{net}}} {{{driver[0]}/{driver[1]}}} {{{' '.join(loads)}}} "
-                     f"{{{endpoint_list}}} {{{operand_list}}}}}")
+            cleared = value & required_zero
+            keep = value & required_one
+            terms = []
+            for other, other_value in sorted(layout_values.items()):
+                if other == net or other not in layout.driver:
+                    continue
+                for polarity, term in ((1, other_value), (0, ~other_value & functions.mask)):
+                    if (term & cleared) == cleared and not (term & keep):
+                        terms.append((other, polarity))
+            if not terms:
+                report.append(f"changes:   site {'/'.join(site[2:]) or net}: no net gives the term")
+                continue
+            driver = layout.driver[net]
+            if site[0] == "net":
+                moved = [f"{a}/{b}" for a, b in routed.nets[net] if (a, b) != driver and a != "PIN"]
+            else:
+                moved = [f"{site[2]}/{site[3]}"]
+            sources = sorted(by_value.get(value, []))
+            new_vector = value & ~cleared
+            report.append(f"changes:   site {'net ' + net if site[0] == 'net' else 'pin ' + moved[0] + ' on ' + net}: "
+                          f"new = {net} & !term, moving {' '.join(moved)}")
+            report.append(f"changes:     old value as the old netlist's {' '.join(same_as(old_values, value)[:4])}, "
+                          f"from layout nets {' '.join(sources)}")
+            report.append(f"changes:     new value as the new netlist's {' '.join(same_as(new_values, new_vector)[:4]) or '(no net, the site has free values)'}")
+            report.append("changes:     term from " + " ".join(("" if polarity else "!") + other for other, polarity in terms))
+            source_list = " ".join("{" + name + "}" for name in sources)
+            term_list = " ".join("{" + f"{{{name}}} {polarity}" + "}" for name, polarity in terms)
+            alternatives.append(f"{{{{{' '.join(moved)}}} {{{source_list}}} {{{term_list}}}}}")
+        if not alternatives:
+            sys.exit("changes: no site of a group can be rectified by clearing a term")
+        endpoint_list = " ".join("{" + f"{a}/{b}" + "}" for a, b in sorted(group))
+        lines.append(f"    {{{{{endpoint_list}}} {{")
+        lines.extend(f"        {alternative}" for alternative in alternatives)
+        lines.append("    }}")
     lines.append("}")
     open(arguments.tcl, "w").write("\n".join(lines) + "\n")
     open(arguments.report, "w").write("\n".join(report) + "\n")

@@ -82,7 +82,20 @@ proc net_pins {} {
     return $nets
 }
 
+proc open_inputs {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
 set nets_before [net_pins]
+set open_before [open_inputs]
 
 # SPARE GROUPS
 # A group is the cells that share a tie net, spare_gNN_low. Its free cells are those whose inputs
@@ -137,9 +150,9 @@ proc take_cell {group inst} {
     dict set ::groups $group free [lsearch -all -inline -not -exact $free $inst]
 }
 
-# OPERANDS
-# A term's source must have room for one more load and a driver of strength 2 or more, since its new
-# branch runs to a spare group. Flops are left out, as their outputs would slow.
+# SOURCES
+# A source of the old value or of the term must have room for one more load and a driver of strength
+# 2 or more, since its new branch runs to a spare group. Flops are left out, as their outputs slow.
 proc strength {inst} {
     if {[regexp {_(\d+)$} [[$inst getMaster] getName] -> size]} {
         return $size
@@ -147,13 +160,9 @@ proc strength {inst} {
     return 0
 }
 
-proc usable_operands {operands polarity} {
+proc usable_sources {names} {
     set result {}
-    foreach operand $operands {
-        lassign $operand name sign
-        if {$sign != $polarity} {
-            continue
-        }
+    foreach name $names {
         set net [find_net $name]
         set driver [[net_driver $net] getInst]
         set loads [expr {[llength [$net getITerms]] - 1}]
@@ -166,50 +175,54 @@ proc usable_operands {operands polarity} {
     return $result
 }
 
-# CHOICE OF GROUPS AND GATES
-# Each change is new = old & !term. A mux2_2 gives it in one cell from the term (S = term, A0 = old,
-# A1 = the group's tie-low); a nand2_2 and an inv_2 give it from the term's complement. The choice
-# over both changes takes the least new wire: from the group to the old net's driver, to its loads
-# and to the nearest source of the term.
+proc nearest {place sources} {
+    set best ""
+    foreach source $sources {
+        set gap [distance $place [centre [lindex $source 1]]]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap [lindex $source 0]]
+        }
+    }
+    return $best
+}
+
+# CHOICE OF SITES, GROUPS AND GATES
+# Each change is new = old & !term at a site of the change list. A mux2_2 gives it in one cell from
+# the term (S = term, A0 = old, A1 = the group's tie-low); a nand2_2 and an inv_2 give it from the
+# term's complement. Of every site, structure and group, the choice takes the least new wire: from
+# the group to the pins that move and to the nearest sources of the old value and of the term.
 set options {}
 set index 0
 foreach change $sw_changes {
-    lassign $change net_name driver_pin load_pins endpoints operands
-    set net [find_net $net_name]
-    set driver [find_pin $driver_pin]
-    if {[$driver getNet] ne $net} {
-        error "eco: $driver_pin does not drive $net_name"
-    }
-    set loads [lmap pin $load_pins {find_pin $pin}]
-    foreach load $loads {
-        if {[$load getNet] ne $net} {
-            error "eco: [[$load getInst] getName] is not on $net_name"
-        }
-    }
+    lassign $change endpoints alternatives
     set candidates {}
-    foreach structure {mux nand} polarity {1 0} {
-        set sources [usable_operands $operands $polarity]
-        dict for {group data} $groups {
-            set place [dict get $data place]
-            set wire [distance $place [centre [$driver getInst]]]
-            foreach load $loads {
-                incr wire [distance $place [centre [$load getInst]]]
-            }
-            set best ""
-            foreach source $sources {
-                set gap [distance $place [centre [lindex $source 1]]]
-                if {$best eq "" || $gap < [lindex $best 0]} {
-                    set best [list $gap {*}$source]
+    foreach alternative $alternatives {
+        lassign $alternative moved_pins old_names terms
+        set moved [lmap pin $moved_pins {find_pin $pin}]
+        set old_sources [usable_sources $old_names]
+        foreach structure {mux nand} polarity {1 0} {
+            set term_sources [usable_sources [lmap term $terms {
+                expr {[lindex $term 1] == $polarity ? [lindex $term 0] : [continue]}
+            }]]
+            dict for {group data} $groups {
+                set place [dict get $data place]
+                set old [nearest $place $old_sources]
+                set term [nearest $place $term_sources]
+                if {$old eq "" || $term eq ""} {
+                    continue
                 }
+                set wire [expr {[lindex $old 0] + [lindex $term 0]}]
+                foreach pin $moved {
+                    incr wire [distance $place [centre [$pin getInst]]]
+                }
+                lappend candidates [list $wire $group $structure $moved [lindex $old 1] [lindex $term 1]]
             }
-            if {$best eq ""} {
-                continue
-            }
-            lappend candidates [list [expr {$wire + [lindex $best 0]}] $group $structure [lindex $best 1]]
         }
+    }
+    if {![llength $candidates]} {
+        error "eco: no site of change $index has sources with room"
     }
     dict set options $index [lsort -integer -index 0 $candidates]
-    dict set changes $index [list $net $driver $loads $endpoints]
     incr index
 }
 
@@ -217,7 +230,7 @@ proc cells_needed {structure} {
     expr {$structure eq "mux" ? {mux2} : {nand2 inv}}
 }
 
-# Both changes are few, so every pair of their ten best options is tried.
+# The changes are few, so every combination of their ten best options is tried.
 set best ""
 proc assign {index chosen cost} {
     if {$index == [dict size $::options]} {
@@ -260,7 +273,6 @@ if {$best eq ""} {
 # EDITS
 # Spare inputs leave the tie net for their new nets; the mux's A1 stays on it as the constant 0.
 set change_list {}
-set new_nets {}
 set report {}
 proc move_pin {iterm net} {
     $iterm disconnect
@@ -270,51 +282,53 @@ proc move_pin {iterm net} {
 proc new_net {name} {
     set net [odb::dbNet_create $::block $name]
     $net setSigType SIGNAL
-    lappend ::new_nets $name
     return $net
 }
 
-foreach index [dict keys $changes] option [lindex $best 1] {
-    lassign [dict get $changes $index] net driver loads endpoints
-    lassign $option wire group structure source
-    set place [dict get $groups $group place]
-    set name [$net getName]
-    set output [new_net eco_status_word_[regsub -all {[^A-Za-z0-9]} $name {}]]
+set count 0
+foreach option [lindex $best 1] {
+    lassign $option wire group structure moved old term
+    set label eco_status_word_$count
+    incr count
+    set output [new_net $label]
+    set old_name [$old getName]
     if {$structure eq "mux"} {
         set mux [free_cell $group mux2]
         take_cell $group $mux
-        move_pin [$mux findITerm A0] $net
-        move_pin [$mux findITerm S] $source
+        move_pin [$mux findITerm A0] $old
+        move_pin [$mux findITerm S] $term
         [$mux findITerm X] connect $output
         set used [list $mux]
-        set gates "[$mux getName] (mux2_2): S = [$source getName], A0 = $name, A1 = [[dict get $groups $group low] getName]"
+        set gates "[$mux getName] (mux2_2): S = [$term getName], A0 = $old_name, A1 = [[dict get $groups $group low] getName]"
     } else {
         set nand [free_cell $group nand2]
         take_cell $group $nand
         set inverter [free_cell $group inv]
         take_cell $group $inverter
-        set inner [new_net eco_status_word_[regsub -all {[^A-Za-z0-9]} $name {}]_n]
-        move_pin [$nand findITerm A] $net
-        move_pin [$nand findITerm B] $source
+        set inner [new_net ${label}_n]
+        move_pin [$nand findITerm A] $old
+        move_pin [$nand findITerm B] $term
         [$nand findITerm Y] connect $inner
         move_pin [$inverter findITerm A] $inner
         [$inverter findITerm Y] connect $output
         set used [list $nand $inverter]
-        set gates "[$nand getName] (nand2_2): A = $name, B = [$source getName]; [$inverter getName] (inv_2) after it"
+        set gates "[$nand getName] (nand2_2): A = $old_name, B = [$term getName]; [$inverter getName] (inv_2) after it"
     }
-    foreach load $loads {
-        move_pin $load $output
+    set pins {}
+    foreach pin $moved {
+        lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName] (was on [[$pin getNet] getName])"
+        move_pin $pin $output
     }
     foreach inst $used {
         lappend change_list [list spare [$inst getName]]
-        puts [format "eco: %s at %s %s, %s um from %s's driver" [$inst getName] [microns [lindex [centre $inst] 0]] \
-            [microns [lindex [centre $inst] 1]] [microns [distance [centre $inst] [centre [$driver getInst]]]] $name]
+        puts [format "eco: %s at %s %s" [$inst getName] [microns [lindex [centre $inst] 0]] [microns [lindex [centre $inst] 1]]]
     }
-    foreach load $loads {
-        lappend change_list [list gate [[$load getInst] getName]]
+    foreach pin $moved {
+        lappend change_list [list gate [[$pin getInst] getName]]
     }
-    lappend report "$name -> [$output getName]: new = $name & ![$source getName]; $gates; group $group, estimated wire [microns $wire] um"
-    puts "eco: $name -> [$output getName]: $gates"
+    set line "[$output getName] = $old_name & !term: $gates; drives [join $pins {, }]; group $group, estimated wire [microns $wire] um"
+    lappend report $line
+    puts "eco: $line"
 }
 
 # Nets whose pins changed are routed again, and every other net keeps its wiring.
@@ -328,6 +342,21 @@ foreach name $changed {
     lappend change_list [list net $name]
 }
 puts "eco: [llength $changed] nets change their pins: [join $changed {, }]"
+
+# OLD LOGIC
+# A gate that lost its loads stays in place with its inputs wired; no input may be left open.
+if {[open_inputs] != $open_before} {
+    error "eco: the edits left [expr {[open_inputs] - $open_before}] more inputs open"
+}
+foreach name $changed {
+    set net [$block findNet $name]
+    set loads [expr {[llength [$net getBTerms]] + [llength [lsearch -all -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]}]
+    if {!$loads} {
+        set driver [net_driver $net]
+        puts "eco: [[$driver getInst] getName] drives nothing now and stays in place"
+        lappend report "[[$driver getInst] getName] drives nothing now and stays in place, its inputs wired"
+    }
+}
 
 # HELD WIRING
 # The router moves wires of other nets and clock trunks even when they are fixed. Each held net is

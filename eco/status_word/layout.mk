@@ -51,3 +51,31 @@ $(SW_LAYOUT_DIR)/final.def $(SW_LAYOUT_DIR)/final.odb &: $(SW_LAYOUT_DIR)/final.
 	@grep -E "^database:" $(SW_LAYOUT_DIR)/logs/2_database.log
 
 sw-layout: $(SW_LAYOUT_DIR)/final.odb
+
+# NEW NETS AND ENDPOINTS
+# Load, slew and slack of every net in the change list, and the slack of the changed endpoints and of
+# the slice_ready port's paths into them, on release 2.0's layout and on this one. Each layout is
+# extracted as the sign-off does, and each corner is timed in a session of its own.
+SW_TIMING_DIR := $(SW_LAYOUT_DIR)/timing
+SW_REPORT_ENDPOINTS := u_packet_port.slice_data[28]$$_DFFE_PN0P_/D u_packet_port.bad_opcode$$_DFFE_PN0P_/D \
+	$(foreach entry,0 1 2 3 4 5 6 7,u_packet_port.g_entry[$(entry)].held_beat[28]$$_DFF_P_/D)
+SW_REPORT_PORTS := slice_ready
+SW_TIMER_ENV = VIEWS_DIR=$(SW_VIEWS_DIR) FLOW_SDC=$(GRADE_SDC_DIR)/func.sdc SCAN_SDC=$(GRADE_SDC_DIR)/shift.sdc
+
+sw-net-report: $(SW_LAYOUT_DIR)/final.odb $(SW_SOURCE)/net_report.tcl eco/corner_timing.tcl eco/extract.tcl
+	@mkdir -p $(SW_TIMING_DIR)/release $(SW_TIMING_DIR)/change
+	@for layout in release change; do \
+		if [ $$layout = release ]; then base=$(GRADE_FLOW_DIR)/final; else base=$(SW_LAYOUT_DIR)/final; fi; \
+		LAYOUT_DEF=$$base.def SPEF_DIR=$(SW_TIMING_DIR)/$$layout VIEWS_DIR=$(SW_VIEWS_DIR) \
+			openroad -no_init -no_splash -exit eco/extract.tcl > $(SW_TIMING_DIR)/$$layout/extract.log 2>&1 \
+			|| { tail -5 $(SW_TIMING_DIR)/$$layout/extract.log; exit 1; }; \
+		for corner in slow fast; do \
+			$(SW_TIMER_ENV) NET_REPORT_CORNER=$$corner NET_REPORT_DB=$$base.odb NET_REPORT_SPEF=$(SW_TIMING_DIR)/$$layout/$$corner.spef \
+				NET_REPORT_NETS="$$(awk '$$1 == "net" {print $$2}' $(SW_REPORTS)/change_list.tsv)" \
+				NET_REPORT_ENDPOINTS='$(SW_REPORT_ENDPOINTS)' NET_REPORT_PORTS='$(SW_REPORT_PORTS)' \
+				NET_REPORT_FILE=$(SW_REPORTS)/nets_$${layout}_$$corner.tsv \
+				$(PNR) -log $(SW_TIMING_DIR)/$$layout/$$corner.log $(SW_SOURCE)/net_report.tcl > /dev/null \
+				|| { tail -5 $(SW_TIMING_DIR)/$$layout/$$corner.log; exit 1; }; \
+		done; \
+	done
+	@cat $(SW_REPORTS)/nets_*_*.tsv
