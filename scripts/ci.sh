@@ -36,6 +36,9 @@ run_step eco_bench_10ns make bench-period BENCH_SOURCES=1.1 PERIOD_NS=10.0
 run_step grade_bench make grade-bench
 run_step grade_coverage make grade-coverage
 run_step grade_mutants make grade-mutants
+run_step sw_bench make sw-bench
+run_step sw_coverage make sw-coverage
+run_step sw_mutants make sw-mutants
 
 # LAYOUT THROUGH PLACEMENT
 run_step place make place
