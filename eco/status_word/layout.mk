@@ -11,10 +11,21 @@ SW_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 
 .PHONY: sw-changes sw-layout sw-net-report
 
+# The copy's netlist and views come from its own sub-make, which includes this file too.
+ifneq ($(SYNTH_DIR),$(SW_SYNTH_DIR))
+$(SW_NETLIST): $(SW_DESIGN)
+	+$(SW_MAKE) synth
+endif
+
+ifneq ($(FLOW_DIR),$(SW_LAYOUT_DIR))
+$(SW_VIEW_LEFS) &:
+	+$(SW_MAKE) views
+endif
+
 # GATE-LEVEL CHANGE LIST
 # The endpoints whose cones differ between release 2.0's netlist and the copy's, and the layout nets
 # that rectify them, each as its old function with one term cleared.
-$(SW_REPORTS)/changes.key: FORCE
+$(SW_REPORTS)/changes.key: $(SW_NETLIST) FORCE
 	$(call key,$(SW_RELEASE_NETLIST) $(SW_NETLIST) $(SW_RELEASE_DEF) $(SW_LIBERTY) $(SW_SOURCE)/changes.py eco/cones.py,)
 
 $(SW_REPORTS)/gate_changes.tcl $(SW_REPORTS)/gate_changes.txt &: $(SW_REPORTS)/changes.key
@@ -24,7 +35,7 @@ $(SW_REPORTS)/gate_changes.tcl $(SW_REPORTS)/gate_changes.txt &: $(SW_REPORTS)/c
 sw-changes: $(SW_REPORTS)/gate_changes.tcl
 
 # CHANGE ON THE ROUTED DATABASE
-$(SW_LAYOUT_DIR)/1_route.key: $(SW_REPORTS)/gate_changes.tcl FORCE
+$(SW_LAYOUT_DIR)/1_route.key: $(SW_REPORTS)/gate_changes.tcl $(SW_VIEW_LEFS) FORCE
 	$(call key,$(SW_RELEASE_DEF) $(SW_REPORTS)/gate_changes.tcl $(SW_SOURCE)/eco.tcl $(SW_VIEW_LEFS) tools/tools.mk,SIGNAL_LAYERS ANTENNA_MARGIN MAX_FANOUT)
 
 $(SW_LAYOUT_DIR)/1_route.def: $(SW_LAYOUT_DIR)/1_route.key
