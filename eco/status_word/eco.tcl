@@ -401,14 +401,21 @@ foreach name $changed {
 }
 
 # ROUTING OF THE CHANGED NETS
-# Antenna faults are cured by metal bridges alone, so that no diode or repeater is added.
+# Antenna faults are cured by jumpers alone, so that no diode is added. ECO_ROUTE_OPTIONS, where the
+# tools' settings give it, holds the detailed router's own option for the same. A cell added all
+# the same stops the stage.
 set bottom_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0]
 set top_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1]
+set cells_before [llength [$block getInsts]]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 global_route -congestion_report_file $out_dir/reports/congestion.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin $::env(ANTENNA_MARGIN)
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -no_timing -bridge_antennas \
+set route_options [expr {[info exists ::env(ECO_ROUTE_OPTIONS)] ? $::env(ECO_ROUTE_OPTIONS) : {}}]
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$route_options \
     -output_drc $out_dir/reports/route_drc.rpt -verbose 1
+if {[llength [$block getInsts]] != $cells_before} {
+    error "eco: routing added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+}
 set channel [open $out_dir/reports/route_drc.rpt r]
 puts "router: [regexp -all {violation type:} [read $channel]] violations left"
 close $channel

@@ -36,7 +36,7 @@ sw-changes: $(SW_REPORTS)/gate_changes.tcl
 
 # CHANGE ON THE ROUTED DATABASE
 $(SW_LAYOUT_DIR)/1_route.key: $(SW_REPORTS)/gate_changes.tcl $(SW_VIEW_LEFS) FORCE
-	$(call key,$(SW_RELEASE_DEF) $(SW_REPORTS)/gate_changes.tcl $(SW_SOURCE)/eco.tcl $(SW_VIEW_LEFS) tools/tools.mk,SIGNAL_LAYERS ANTENNA_MARGIN MAX_FANOUT)
+	$(call key,$(SW_RELEASE_DEF) $(SW_REPORTS)/gate_changes.tcl $(SW_SOURCE)/eco.tcl $(SW_VIEW_LEFS) tools/tools.mk,SIGNAL_LAYERS ANTENNA_MARGIN MAX_FANOUT ECO_ROUTE_OPTIONS)
 
 $(SW_LAYOUT_DIR)/1_route.def: $(SW_LAYOUT_DIR)/1_route.key
 	@mkdir -p $(SW_LAYOUT_DIR)/logs $(SW_LAYOUT_DIR)/route
