@@ -133,8 +133,10 @@ Wiring held
 
 The routing session reads a copy of 2.0's DEF, makes the edits and turns every other signal net
 into special wiring, shape by shape (19,830 nets), so that the router takes them as obstacles
-only. It routes the eight nets whose pins change with metal bridges as the only antenna cure,
-and the splice step puts those eight entries and the net count into 2.0's DEF text. Every other
+only. It routes the eight nets whose pins change, with jumpers as the only antenna repair on the
+global routes, and stops if routing adds a cell. The splice step puts those eight entries and the
+net count into 2.0's DEF text and stops if any other section of the session's DEF differs from
+2.0's. Every other
 line of the DEF is 2.0's, and the session itself reports::
 
     eco: 8 nets change their pins: _00619_, _01133_, net2477, net4433, spare_g04_low, eco_status_word_0, eco_status_word_0_n, eco_status_word_1
@@ -179,8 +181,9 @@ ran with ``-D release21`` on it::
     PASS  lvs          11 of 11 items passed, 421 s
     PASS  drc          3 of 3 items passed, 798 s
 
-No antenna fault came up at any step, so the router's bridges were not needed and no diode or
-other cell was added. Release 2.0's wire length was 1.08765e+06 um, so the change adds about
+No antenna fault came up at any step, on the global routes, after detailed routing or in the
+GDS, so no jumper was needed and no diode or other cell was added. The final DEF's MD5 is
+e3116771, and ``make sw-layout`` into an empty folder gives the same file. Release 2.0's wire length was 1.08765e+06 um, so the change adds about
 550 um.
 
 Not checked in this run
