@@ -361,7 +361,62 @@ foreach name $changed {
 # HELD WIRING
 # The router moves wires of other nets and clock trunks even when they are fixed. Each held net is
 # made special, with its shapes as special wires, so that the router takes them as obstacles only.
-set shape [odb::dbShape]
+# The shapes are decoded from the wire: a segment of a path extends half its width past each end
+# unless the point gives its own extension, and a patch is placed from the last point.
+proc wire_shapes {wire} {
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set shapes {}
+    set count 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+            set width [$layer getWidth]
+            set count 0
+        } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+            set layer [$decoder getLayer]
+            set width [$layer getWidth]
+            lassign [$wire getCoord [$decoder getJunctionValue]] x y
+            set ext [expr {$width / 2}]
+            set count 1
+        } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+            set width [[$decoder getRule] getWidth]
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            if {$opcode == $odb::dbWireDecoder_POINT} {
+                lassign [$decoder getPoint] next_x next_y
+                set next_ext [expr {$width / 2}]
+            } else {
+                lassign [$decoder getPoint_ext] next_x next_y next_ext
+            }
+            if {$count} {
+                set half [expr {$width / 2}]
+                if {$next_y == $y} {
+                    set low [expr {min($x, $next_x) - ($x < $next_x ? $ext : $next_ext)}]
+                    set high [expr {max($x, $next_x) + ($x < $next_x ? $next_ext : $ext)}]
+                    lappend shapes [list $layer $low [expr {$y - $half}] $high [expr {$y + $half}]]
+                } else {
+                    set low [expr {min($y, $next_y) - ($y < $next_y ? $ext : $next_ext)}]
+                    set high [expr {max($y, $next_y) + ($y < $next_y ? $next_ext : $ext)}]
+                    lappend shapes [list $layer [expr {$x - $half}] $low [expr {$x + $half}] $high]
+                }
+            }
+            lassign [list $next_x $next_y $next_ext] x y ext
+            incr count
+        } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            lappend shapes [list $via $x $y]
+            set layer [$decoder getLayer]
+            set width [$layer getWidth]
+            set ext [expr {$width / 2}]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            lassign [$decoder getRect] x1 y1 x2 y2
+            lappend shapes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $shapes
+}
+
 set held {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [lsearch -exact $changed [$net getName]] >= 0} {
@@ -372,21 +427,8 @@ foreach net [$block getNets] {
         continue
     }
     set special [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            set origin [$via getBBox]
-            odb::dbSBox_create $special $via [expr {[$shape xMin] - [$origin xMin]}] \
-                [expr {[$shape yMin] - [$origin yMin]}] NONE
-        } else {
-            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                [$shape xMax] [$shape yMax] NONE
-        }
+    foreach shape [wire_shapes $wire] {
+        odb::dbSBox_create $special {*}$shape NONE
     }
     odb::dbWire_destroy $wire
     $net setSpecial
