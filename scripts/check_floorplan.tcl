@@ -322,7 +322,7 @@ proc source_of {net} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {__(clk)?inv_\d+$} $master]} {
+        if {[regexp {__(clk|buf)?inv_\d+$} $master]} {
             set inverted [expr {!$inverted}]
         } elseif {![regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} $master]} {
             return [expr {$inverted ? "" : $driver}]
