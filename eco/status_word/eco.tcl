@@ -409,7 +409,12 @@ proc wire_shapes {wire} {
             set width [$layer getWidth]
             set ext [expr {$width / 2}]
         } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            lassign [$decoder getRect] x1 y1 x2 y2
+            # OpenROAD's own Tcl cannot return a patch, so the patch is then not held, and counted.
+            if {[catch {$decoder getRect} rect]} {
+                incr ::patches_lost
+                continue
+            }
+            lassign $rect x1 y1 x2 y2
             lappend shapes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
         }
     }
@@ -418,6 +423,7 @@ proc wire_shapes {wire} {
 }
 
 set held {}
+set patches_lost 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [lsearch -exact $changed [$net getName]] >= 0} {
         continue
@@ -435,6 +441,9 @@ foreach net [$block getNets] {
     lappend held $net
 }
 puts "eco: [llength $held] nets held as special wiring"
+if {$patches_lost} {
+    puts "eco: $patches_lost wire patches not held, which the DRC of the result must cover"
+}
 foreach name $changed {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -446,15 +455,12 @@ foreach name $changed {
 # Antenna faults are cured by jumpers alone, so that no diode is added. ECO_ROUTE_OPTIONS, where the
 # tools' settings give it, holds the detailed router's own option for the same. A cell added all
 # the same stops the stage.
-set bottom_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0]
-set top_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1]
 set cells_before [llength [$block getInsts]]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 global_route -congestion_report_file $out_dir/reports/congestion.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin $::env(ANTENNA_MARGIN)
 set route_options [expr {[info exists ::env(ECO_ROUTE_OPTIONS)] ? $::env(ECO_ROUTE_OPTIONS) : {}}]
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$route_options \
-    -output_drc $out_dir/reports/route_drc.rpt -verbose 1
+detailed_route {*}$route_options -output_drc $out_dir/reports/route_drc.rpt -verbose 1
 if {[llength [$block getInsts]] != $cells_before} {
     error "eco: routing added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 }
