@@ -106,10 +106,10 @@ foreach net [$block getNets] {
         continue
     }
     set free {}
-    set points {}
+    set members {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend points [centre $inst]
+        dict set members $inst [centre $inst]
         if {[$iterm isOutputSignal]} {
             dict set groups $group tie $inst
             continue
@@ -128,6 +128,7 @@ foreach net [$block getNets] {
             dict set free $inst 1
         }
     }
+    set points [dict values $members]
     set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
     dict set groups $group place [list $x $y]
