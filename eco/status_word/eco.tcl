@@ -439,7 +439,7 @@ foreach net [$block getNets] {
     }
     odb::dbWire_destroy $wire
     $net setSpecial
-    lappend held $net
+    lappend held [$net getName]
 }
 puts "eco: [llength $held] nets held as special wiring"
 if {$patches_lost} {
@@ -486,7 +486,8 @@ close $channel
 
 # Only the changed nets' wiring leaves this session: the held nets lose their special copies, and the
 # splice step takes the changed nets into the release's own DEF text.
-foreach net $held {
+foreach name $held {
+    set net [$block findNet $name]
     $net destroySWires
     $net clearSpecial
 }
