@@ -54,7 +54,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# NETS_REROUTED_PLACEHOLDER
+# The change list has eight nets whose pins change: the three new nets at the spares' outputs, the
+# four existing nets that gain or lose a pin, and the spare group's tie-low net, which loses the
+# inputs of the spares used. Every other net keeps its wiring, so nothing else may be rerouted.
+[[goal]]
+figure = "nets_rerouted"
+max = 8
 
 # SCAN SHIFT PORTS
 # Shift runs at 50 ns as in release 1.0. The functional ports keep their functional budgets on
