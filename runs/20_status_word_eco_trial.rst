@@ -1,8 +1,8 @@
 Run 20: the status word change in metal on release 2.0's routed layout
 =======================================================================
 
-Run 20 is the first trial of release 2.1, made in the working tree at commits 507d898 and
-424fcfb on release 2.0's final DEF (MD5 6c6e45b3, run 16). The change is ``ARM`` clearing
+Run 20 is the first trial of release 2.1, made in the working tree from commit 507d898 to
+fa7428d on release 2.0's final DEF (MD5 6c6e45b3, run 16). The change is ``ARM`` clearing
 ``bad_opcode`` and the revision 4'h1 in status bits [31:28]. Every cell of 2.0 keeps its master
 and place, so the change is made by rewiring three spare cells of group ``spare_g04`` and three
 existing gates, on met1 to met4.
@@ -185,6 +185,21 @@ No antenna fault came up at any step, on the global routes, after detailed routi
 GDS, so no jumper was needed and no diode or other cell was added. The final DEF's MD5 is
 e3116771, and ``make sw-layout`` into an empty folder gives the same file. Release 2.0's wire length was 1.08765e+06 um, so the change adds about
 550 um.
+
+Weaknesses
+----------
+
+- The routing session also runs in OpenROAD's own ``openroad`` (scratch run in
+  ``build/sw_eco_scratch/openroad``), but its Tcl cannot return a wire's patches, so 8,319 patches
+  of the held nets were not obstacles there, and its router left three met1 shorts at
+  ``_11196_``'s pins (``eco_status_word_0`` against ``_01139_`` and ``net2910``). The make
+  target uses the team's router, which decodes every patch and left none.
+- A source's room under the fanout limit is judged before the edits, so two changes could both
+  take the last load of one net. Here ``net4433`` went from 1 load to 3, and the electrical check
+  covers the limit.
+- ``make sw-layout`` with another ``SW_LAYOUT_DIR`` synthesizes the copy again, because the
+  copy's synthesis key holds the folder of the macro views. The netlist came out identical
+  (MD5 da0b6209).
 
 Not checked in this run
 -----------------------
