@@ -32,21 +32,22 @@ The ten endpoints are the D pins of the eight ``held_beat[28]`` entries, ``slice
 (a ``buf_2`` copy of ``_00619_``), and ``net2477`` is ``arm`` (the select of the threshold
 registers).
 
-=====================================================  ==========================================================
-RTL change (``eco/status_word/rtl.patch``)             Gate change on the layout
-=====================================================  ==========================================================
-``status_word[31:28] = REVISION`` (4'h1), so            ``_01133_`` (``_11190_``, nand2_2) is !``push_beat[28]``
-``push_beat[28] = status_push | beat_data[28]``         and fed ``_11356_`` (the entries' D) and ``_11196_``
-                                                        (o2111ai before ``slice_data[28]``'s D). They now take
-                                                        ``eco_status_word_0`` = ``_01133_`` & !``status_push``:
-                                                        ``spare_g04_nand2_0`` (A = ``_01133_``, B = ``net4433``)
-                                                        and ``spare_g04_inv_0`` after it
-``bad_opcode`` clears on ``status_push || arm``         ``_19438_`` (a22o_1 at ``bad_opcode``'s D) computes
-                                                        ``bad_opcode & !status_push | bad_request``. Its A2 now
-                                                        takes ``eco_status_word_1`` = !``status_push`` &
-                                                        !``arm``: ``spare_g04_mux2_0`` with S = ``net2477``,
-                                                        A0 = ``net4433``, A1 = ``spare_g04_low``
-=====================================================  ==========================================================
++----------------------------------------------+--------------------------------------------------------------+
+| RTL change (``eco/status_word/rtl.patch``)   | Gate change on the layout                                    |
++==============================================+==============================================================+
+| ``status_word[31:28] = REVISION`` (4'h1), so | ``_01133_`` (``_11190_``, nand2_2) is !``push_beat[28]`` and |
+| ``push_beat[28] = status_push |              | fed ``_11356_`` (the entries' D) and ``_11196_`` (o2111ai    |
+| beat_data[28]``                              | before ``slice_data[28]``'s D). They now take                |
+|                                              | ``eco_status_word_0`` = ``_01133_`` & !``status_push``:      |
+|                                              | ``spare_g04_nand2_0`` (A = ``_01133_``, B = ``net4433``) and |
+|                                              | ``spare_g04_inv_0`` after it                                 |
++----------------------------------------------+--------------------------------------------------------------+
+| ``bad_opcode`` clears on ``status_push ||    | ``_19438_`` (a22o_1 at ``bad_opcode``'s D) computes          |
+| arm``                                        | ``bad_opcode & !status_push | bad_request``. Its A2 now      |
+|                                              | takes ``eco_status_word_1`` = !``status_push`` & !``arm``:   |
+|                                              | ``spare_g04_mux2_0`` with S = ``net2477``, A0 = ``net4433``, |
+|                                              | A1 = ``spare_g04_low``                                       |
++----------------------------------------------+--------------------------------------------------------------+
 
 An ``arm`` and a bad request never decode together, so clearing the hold term of ``bad_opcode``
 on ``arm`` is the new RTL. The equivalence check proves both changes against the resynthesized
