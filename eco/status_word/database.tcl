@@ -7,6 +7,12 @@ foreach lef [lsort [glob $::env(VIEWS_DIR)/sky130_sram_*.lef]] {
 read_def $::env(SW_DEF)
 set block [ord::get_db_block]
 
+# VIA RESISTANCE
+# A database read from LEF and DEF has none, and the hand-off's parasitics would lose it. The
+# Liberty comes first, because its units scale the values of the platform's settings.
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+source $platform/setRC.tcl
+
 # DONT_TOUCH MARKS
 # The DEF carries none. Every spare cell and tie net gets release 2.0's mark again, except the spares
 # that the change list uses.

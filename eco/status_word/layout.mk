@@ -9,6 +9,8 @@ SW_VIEW_LEFS := $(foreach name,$(SRAM_NAMES),$(SW_VIEWS_DIR)/$(name).lef)
 SW_REPORTS := $(SW_LAYOUT_DIR)/reports
 SW_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
+include tools/eco_route.mk
+
 .PHONY: sw-changes sw-layout sw-net-report
 
 # The copy's netlist and views come from its own sub-make, which includes this file too.
@@ -36,7 +38,7 @@ sw-changes: $(SW_REPORTS)/gate_changes.tcl
 
 # CHANGE ON THE ROUTED DATABASE
 $(SW_LAYOUT_DIR)/1_route.key: $(SW_REPORTS)/gate_changes.tcl $(SW_VIEW_LEFS) FORCE
-	$(call key,$(SW_RELEASE_DEF) $(SW_REPORTS)/gate_changes.tcl $(SW_SOURCE)/eco.tcl $(SW_VIEW_LEFS) tools/tools.mk,SIGNAL_LAYERS ANTENNA_MARGIN MAX_FANOUT ECO_ROUTE_OPTIONS)
+	$(call key,$(SW_RELEASE_DEF) $(SW_REPORTS)/gate_changes.tcl $(SW_SOURCE)/eco.tcl $(SW_VIEW_LEFS) tools/tools.mk tools/eco_route.mk,SIGNAL_LAYERS ANTENNA_MARGIN MAX_FANOUT ECO_ROUTE_OPTIONS)
 
 $(SW_LAYOUT_DIR)/1_route.def: $(SW_LAYOUT_DIR)/1_route.key
 	@mkdir -p $(SW_LAYOUT_DIR)/logs $(SW_LAYOUT_DIR)/route
