@@ -53,3 +53,21 @@ bottrop_vre_100,setup_slack_ns,0.274063
 bottrop_vre_100,synth_cells,13121
 bottrop_vre_100,timed_endpoints,22885
 bottrop_vre_100,wire_length_um,1.08765e+06
+bottrop_vre_100-eco1,bench_bscan_cycles,133
+bottrop_vre_100-eco1,bench_enface_cycles,261
+bottrop_vre_100-eco1,bench_first_voxel_cycles,7
+bottrop_vre_100-eco1,bench_surface_cycles,517
+bottrop_vre_100-eco1,bench_volume_cycles,24380
+bottrop_vre_100-eco1,cell_area_um2,230660
+bottrop_vre_100-eco1,core_area_um2,5.74334e+06
+bottrop_vre_100-eco1,die_area_um2,5.8163e+06
+bottrop_vre_100-eco1,excepted_endpoints,1674
+bottrop_vre_100-eco1,exceptions,15
+bottrop_vre_100-eco1,hold_slack_ns,0.096315
+bottrop_vre_100-eco1,max_delays_ns,5
+bottrop_vre_100-eco1,period_ns,10
+bottrop_vre_100-eco1,power_mw,93.8579
+bottrop_vre_100-eco1,setup_slack_ns,0.272387
+bottrop_vre_100-eco1,synth_cells,13108
+bottrop_vre_100-eco1,timed_endpoints,22885
+bottrop_vre_100-eco1,wire_length_um,1.08824e+06
