@@ -18,8 +18,11 @@ departures from that plan and the faults that its trial layouts and checks showe
 2.0 the fix column says what the grade does, with the figures of run 14, in which release 1.1's
 sources were synthesized for 10 ns and laid out by release 1.0's flow. The grade's own
 sign-off, run 15 (``make grade-signoff`` on the grade's layout with spare cells), passed every
-check. A review of the built release 2.0 reopened rows 19, 23 and 24, and run 19 gives their
-present state.
+check. A review of the built release 2.0 reopened rows 14, 19, 23 and 24, and runs 17 and 19
+give their present state. Rows 25 to 28 come from a review of the plan for release 2.1, a
+change of the status word made in metal alone on release 2.0's routed layout (*BOTTROP-VRE
+specification*, section Release 2.1), worked against release 1.0's routed layout and the 2.0
+spare grid.
 
 The last column names the testbench runs by their test names and the layout runs that cover
 each row. "Run" means that what is named has run and passed, and "planned" that it has not run
@@ -256,11 +259,12 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        ``u_packet_port.credits[2]`` at every stage, is -0.005 ns placed, +0.232 ns with the
        tree built and +0.250 ns routed (run 14).
      - ``tests/cases/registered_slice_ready.patch`` in the grade's copy fails ``stalls`` at
-       10.0 ns with ``slice_valid`` falling before its beat was transferred, and no other run
-       (the sign-off's bench check with the grade's limits), as on release 1.1's sources at
-       10.0 and 12.5 ns (run 13). Run. The other runs read with
-       ``slice_ready`` high throughout, where the fault does not show, and the bench is locked
-       for the grade, so this stays a listed weakness. The grade's sign-off, run 15: every check passed. Run.
+       10.0 ns with ``slice_valid`` falling before its beat was transferred, as on release
+       1.1's sources at 10.0 and 12.5 ns (run 13). Run. Once 2.0 was released the bench was
+       open again, and the ``errors`` run now ends with a whole en-face read with
+       ``slice_ready`` toggling, compared with the model. The fault then fails ``errors`` at
+       both seeds and ``stalls``, on the grade's copy and on release 2.1's, and releases 1.0,
+       1.1 and 2.0 pass the new bench with their workload figures unchanged (run 17). Run.
    * - 15
      - Release 2.0. The 12-cycle marker wait does not cover 8 words of skew at 10 ns: from
        idle lanes, a late marker 8 words and 12 ns after the others is written 13 core edges
@@ -391,3 +395,52 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        on its synthesized netlist: FOUR STATE FAIL (run 19). Run. Releases 1.0 and 1.1 at
        12.5 ns, logs equal to the earlier ones (run 19). Run. The routed netlists have not
        been run.
+   * - 25
+     - Release 2.1. The spare groups nearest the packet port's bit 28 cells stand about 275 um
+       away. A spare mux fed from the ``beat_data[28]`` flop (sdfxtp_1) would take that net
+       from 10.7 to about 69 fF and its slew at ss to about 1.0 ns, and a spare nor2_2 at
+       ``slice_data[28]``'s D gate about 55 fF and 0.97 ns, both over the 0.75 ns limit.
+     - serious
+     - Long new nets are driven by a mux2_2, nand2_2, inv_2 or buf_4 only, every source of a
+       new branch is a driver of strength 2 or more that is not a flop, and the group's buf_4
+       is kept for drive. The change takes three spares of ``spare_g04`` (a nand2_2, an inv_2
+       and a mux2_2) and no flop output. The integration notes give every group's reach and
+       every spare master's usable load at 0.75 ns (run 18).
+     - Every new or changed net's load, slew and slack at ss and ff (``make sw-net-report``):
+       the worst slew is 0.477 ns at ss on ``_00619_``, and the longest new net takes 41.4 fF
+       (run 20). Run. The sign-off's electrical and slack checks of the 2.1 layout: passed
+       (runs 20 and 21). Run.
+   * - 26
+     - Release 2.1. The gate before ``slice_data[28]``'s D also carries the ``slice_ready``
+       input path, the class with the least margin in 2.0 (+0.246 ns). A slower input on it
+       raises D's slew and the flop's setup requirement.
+     - minor
+     - The change moves that gate's input (o2111ai ``_11196_/A1``) from the old nand2_2 to the
+       spare inv_2, and the endpoint's slack is reported before and after.
+     - ``slice_data[28]`` setup at ss +0.8944 ns before and +0.8988 ns after, over every path
+       and over the paths from ``slice_ready`` alike, hold at ff +0.1764 and +0.1749 ns
+       (run 20). Run. ``bad_opcode`` setup at ss +5.590 and +4.518 ns. The worst setup path
+       of the block is 2.0's ``slice_ready`` into ``credits[2]``, 1.7 ps later from coupling
+       to the new wires. Run.
+   * - 27
+     - Release 2.1. The router moves neighbours and clock leaf wires: release 1.0's ECO stage
+       trial (run 08) rerouted four neighbouring nets, two of them clock leaves, and the frozen
+       check's clock_tree item compares cells, places and sinks, not wires. Hold at ff is
+       +0.096 ns in 2.0, and no cell can be added to mend it.
+     - minor
+     - Every other signal net is held as special wiring in the routing session, only the nets
+       whose pins change are routed, and their entries are spliced into 2.0's DEF text, whose
+       other lines stay as they are. The ``nets_rerouted`` goal is the number of those nets, 8.
+     - The frozen check of the 2.1 layout: nets_rerouted 8, cells added, removed, moved and
+       resized 0, met5 and via4 unchanged (runs 20 and 21). Run. Hold at ff +0.096315 ns, 2.0's
+       figure exactly (run 20). Run.
+   * - 28
+     - Release 2.1. "ARM clears the whole status word" contradicts revision bits that read 1.
+       ``bad_opcode`` is a plain flop, and 2.0 marks every spare and tie net dont_touch.
+     - minor
+     - The specification and interface say that ``ARM`` clears every flag. The change takes no
+       clock gate enable, and the database of 2.1 clears dont_touch on the three spares used
+       only, keeping it on the other 187 spare cells (the tie cells among them) and every tie
+       net.
+     - ``make sw-layout`` reports the marks (``database: 206 spare cells and tie nets
+       dont_touch, 3 spares used``), and the frozen and equivalence checks pass (run 21). Run.

@@ -30,13 +30,25 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 16    bbfbac9     whole sign-off    +0.724    0        +0.085    22 grt     0      222,563
 16    bbfbac9     ECO sign-off      +0.724    0        +0.103    n/a        0      222,766
 16    bbfbac9     2.0 sign-off      +0.274    0        +0.096    31 grt     0      230,660
+17    241cda2     bench, 4 sources  n/a       n/a      n/a       n/a        n/a    n/a
+18    6ec9ea5     analyses of 2.0   +0.281    0        n/a       n/a        n/a    n/a
+19    b030a67     synthesis, 4-st.  n/a       n/a      n/a       n/a        n/a    n/a
+20    fa7428d     2.1 ECO checks    +0.272    0        +0.096    n/a        0      230,660
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
 Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``,
 ``05_whole_signoff_pass.rst``, ``06_lane_logic_in_regions.rst``,
 ``07_faults_and_record.rst``, ``08_eco_stage.rst``, ``09_release_signoff.rst``,
 ``10_eco_no_surface.rst``, ``11_release_1_1_signoff.rst``, ``12_release_1_1_resized_goal.rst``,
-``13_bench_core_period.rst``, ``14_grade_trial_10ns.rst``, ``15_grade_signoff.rst``, ``16_three_releases.rst``.
+``13_bench_core_period.rst``, ``14_grade_trial_10ns.rst``, ``15_grade_signoff.rst``, ``16_three_releases.rst``,
+``17_bench_status_word.rst``, ``18_review_analyses.rst``, ``19_review_findings.rst``,
+``20_status_word_eco_trial.rst``.
 Runs 11 to 13 have a row for each configuration, release 1.0 and the ECO of release 1.1. Runs 14
 and 15 are the 100 MHz grade (release 2.0) at a 10 ns core clock, run 14 with the flow's
 extraction and run 15 from the sign-off. Run 16 has a row for each of the three configurations.
+Run 17 is the bench of release 2.1 and the toggling ``slice_ready`` read, run on the sources of
+all four releases. Run 18's WNS is the lane buffers' storage read bound on release 2.0's
+layout, the class it studies. Run 19 is synthesis and the four-state check only. Run 20 is the
+first layout of release 2.1, the status word change in metal on release 2.0's routed layout,
+with the sign-off's frozen, equivalence, slack, electrical, routing, antenna, DRC and LVS checks.
+Its cells are release 2.0's.
