@@ -638,11 +638,11 @@ with their vias. met5, via4 and the power grid stay as they are. To use a spare,
 - connects the spare's output, which is open, to the load, and cuts that load from its old
   driver.
 
-The tie cell stays in place and keeps holding the inputs that are not used. On the routed
-database the change is an incremental global route, the wires of every touched net are
-removed, and those nets are detail-routed again, as in Functional changes. The spares hold no
-flop, so a change that needs a register cannot be made in metal alone. A routed trial of such
-a change has not been made.
+The tie cell stays in place and keeps holding the inputs that are not used. Only the nets
+whose pins change are routed again, with every other wire held as it is, because the router
+otherwise moves neighbouring and clock leaf wires, and no cell can be added to mend the hold
+that this costs. Release 2.1 is such a change, and section Release 2.1 gives its steps. The
+spares hold no flop, so a change that needs a register cannot be made in metal alone.
 
 Spare placement and drive
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -721,3 +721,84 @@ target fails when the simulator stops or a figure is missing from the summary.
 
 The settling time in layout for each synchronizer comes from ``make crossing-paths``, which
 times the path from each first stage to its second stage's D pin at ss on a routed layout.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two changes of the status word (*BOTTROP-VRE interface*,
+section Status word). An ``ARM`` clears ``bad_opcode`` with the other flags, and bits [31:28]
+of every status beat carry the revision, 4'h1, where releases 1.0 to 2.0 read 0. Host software
+that checks reserved bits must allow the revision, and software that serves both releases can
+tell them apart by it. Nothing else at the ports changes, and the pins, budgets, clocks, modes,
+supply pins and cycle counts are release 2.0's.
+
+The change is made in metal alone on release 2.0's base layers, so the chip takes the 2.1 masks
+from met1 up in place of 2.0's, with every layer up to li1 and met5 and via4 unchanged. No
+register or scan flop is added or moved, so the chains and the test patterns of 2.0 still
+apply. Take the 2.1 hand-off set as a whole. ``make sw-handoff`` writes it into
+``build/eco/status_word/handoff/`` with the same 13 files as the 2.0 set, and fails unless its
+abstract and its pin order file equal release 2.0's.
+
+Change made in metal
+~~~~~~~~~~~~~~~~~~~~
+
+``make sw-changes`` compares release 2.0's synthesized netlist with the patched copy's, finds
+the endpoints whose function changes (the D pins of the eight ``held_beat[28]`` entries, of
+``slice_data[28]`` and of ``bad_opcode``), and finds on the routed netlist the nets or pins whose
+new value is the old one with one term cleared. ``make sw-layout`` then runs
+``eco/status_word/eco.tcl`` on a copy of 2.0's final DEF. The script takes the spare group
+nearest to the change, clears dont_touch on the spares that it uses, and rewires:
+
+- ``spare_g04_nand2_0`` and ``spare_g04_inv_0`` make ``_01133_ & !status_push``, which now
+  drives the entries' D gate and the gate before ``slice_data[28]``'s D, so that bit 28 of a
+  status beat is 1,
+- ``spare_g04_mux2_0``, with ``arm`` on its select and the group's tie-low on A1, takes the hold
+  term of ``bad_opcode``'s next state, so that an ``ARM`` clears it.
+
+In the routing session every other signal net becomes special wiring, so the router takes it
+as an obstacle and cannot move it. Only the eight nets whose pins change are routed, with
+jumpers as the only antenna repair, and the session stops if routing adds a cell.
+``eco/status_word/splice.py`` then writes those eight net entries into 2.0's DEF text, and every
+other line stays as it was. The same steps serve a later change on these base layers. Before
+choosing spares, read Spare placement and drive: a long new net needs a nand2_2, mux2_2, inv_2
+or buf_4, and its sources need drivers of strength 2 or more.
+
+The table gives the figures of release 2.1 beside those of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0 (run 16)
+     - Release 2.1 (run 21)
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack at ss, ``func``
+     - +0.274 ns
+     - +0.272 ns
+   * - hold slack, every mode and corner
+     - +0.096 ns at ff
+     - +0.096 ns at ff
+   * - ``core_clk`` insertion and skew at ss
+     - 2.723 ns, 0.283 ns
+     - 2.723 ns, 0.283 ns
+   * - Gray pointer skew, worst spread and longest bit
+     - 0.123 ns, 0.931 ns
+     - 0.123 ns, 0.931 ns
+   * - cells added, removed, moved and resized
+     - not applicable
+     - 0, 0, 0 and 0
+   * - nets rerouted
+     - not applicable
+     - 8
+   * - spare cells left
+     - 190
+     - 187
+   * - block power at the workload
+     - 93.9 mW
+     - 93.9 mW
+   * - wire length
+     - 1,087,650 um
+     - 1,088,240 um
