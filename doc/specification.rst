@@ -1508,3 +1508,15 @@ placement, base layers, clock tree and the met5 and via4 layers. Its goals hold 
 added, removed, moved and resized at 0, and the nets rerouted at most at the number of nets
 whose pins change in the change list. Its planted faults are an ``ARM`` that does not clear
 ``bad_opcode``, revision 0, the revision on every beat and the revision in bit 27.
+
+As built
+~~~~~~~~
+
+The change takes three spares of group g04, about 140 to 260 um from the cells that it
+rewires, and three existing gates. A nand2_2 and an inv_2 make the inverse of ``push_beat[28]``
+with ``status_push`` cleared from it, for the entries' D gate and the gate before
+``slice_data[28]``'s D, and a mux2_2 with ``arm`` on its select clears the hold term of
+``bad_opcode``'s next state. Eight nets change their pins and are the only ones routed. The
+worst slew of a new or changed net is 0.477 ns at ss, and ``slice_data[28]`` keeps +0.899 ns of
+setup at ss, against +0.894 ns before (run 20). Run 21 signed off the layout with hold at ff
+unchanged at +0.096 ns and setup at ss 2 ps lower, at +0.272 ns.
