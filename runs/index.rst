@@ -34,6 +34,11 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 18    6ec9ea5     analyses of 2.0   +0.281    0        n/a       n/a        n/a    n/a
 19    b030a67     synthesis, 4-st.  n/a       n/a      n/a       n/a        n/a    n/a
 20    fa7428d     2.1 ECO checks    +0.272    0        +0.096    n/a        0      230,660
+21    98f4252     2.1 sign-off      +0.272    0        +0.096    n/a        0      230,660
+22    db34b57     whole sign-off    +0.724    0        +0.085    22 grt     0      222,563
+22    db34b57     ECO sign-off      +0.724    0        +0.103    n/a        0      222,766
+22    db34b57     2.0 sign-off      +0.274    0        +0.096    31 grt     0      230,660
+22    db34b57     2.1 sign-off      +0.272    0        +0.096    n/a        0      230,660
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
 Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``,
@@ -42,7 +47,7 @@ Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_sign
 ``10_eco_no_surface.rst``, ``11_release_1_1_signoff.rst``, ``12_release_1_1_resized_goal.rst``,
 ``13_bench_core_period.rst``, ``14_grade_trial_10ns.rst``, ``15_grade_signoff.rst``, ``16_three_releases.rst``,
 ``17_bench_status_word.rst``, ``18_review_analyses.rst``, ``19_review_findings.rst``,
-``20_status_word_eco_trial.rst``.
+``20_status_word_eco_trial.rst``, ``21_status_word_signoff.rst``, ``22_four_releases.rst``.
 Runs 11 to 13 have a row for each configuration, release 1.0 and the ECO of release 1.1. Runs 14
 and 15 are the 100 MHz grade (release 2.0) at a 10 ns core clock, run 14 with the flow's
 extraction and run 15 from the sign-off. Run 16 has a row for each of the three configurations.
@@ -52,3 +57,5 @@ layout, the class it studies. Run 19 is synthesis and the four-state check only.
 first layout of release 2.1, the status word change in metal on release 2.0's routed layout,
 with the sign-off's frozen, equivalence, slack, electrical, routing, antenna, DRC and LVS checks.
 Its cells are release 2.0's.
+Run 21 is release 2.1's whole sign-off in the working tree, and run 22 has a row for each of the
+four configurations.
