@@ -6,11 +6,12 @@ surface in each of 32 x 32 columns, keeps the 16 depths below it in eight 512x32
 a 1024x8 surface map, and serves en-face slices, B-scans and the surface map to the host link.
 It is one flat hard block, `bottrop_vre`, in sky130hd at an 80 MHz core clock, signed off in
 the modes `func` and `shift` at every corner. Release 2.0 is a 100 MHz grade of the same block
-for the same slot in the chip.
+for the same slot in the chip, and release 2.1 changes its status word in metal alone.
 
-![Routed layout of release 2.0 (runs 15 and 16), its 19 groups of spare cells marked](doc/layout_2_0.png)
+![Routed layout of release 2.1 (run 21): the three spares used in group g04, the rewired cells and the eight rerouted nets](doc/layout_2_1.png)
 
-**Status: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS, release 2.0 SIGNOFF PASS.**
+**Status: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS, release 2.0 SIGNOFF PASS,
+release 2.1 SIGNOFF PASS.**
 A release is named
 by its commit, because a tag does not travel with a handed-over branch. Release 1.0 is commit
 15233bc (15233bc2dcecf7d2f91114a33b5b25db18995b03), and the tag `v1.0` is only a convenience
@@ -46,45 +47,61 @@ built (run 14), so none of the plan's timing fixes was made. The base layers car
 cells for metal-only changes. Run 15 signed it off in the working tree under
 `signoff/bottrop_vre_100.toml` (`runs/15_grade_signoff.rst`), and run 16, `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of bbfbac9, signed off all three releases
-(`runs/16_three_releases.rst`). The pictures of releases 1.0 and 1.1 are `doc/layout.png` and
-`doc/layout_1_1.png`.
+(`runs/16_three_releases.rst`). The pictures of releases 1.0, 1.1 and 2.0 are `doc/layout.png`,
+`doc/layout_1_1.png` and `doc/layout_2_0.png`.
+
+Release 2.1, commit db34b57, is release 2.0 with two changes of the status word: `ARM` clears
+`bad_opcode` with the other flags, and bits [31:28] of every status beat carry the revision,
+4'h1. It is a metal-only change on release 2.0's routed database, made by
+`eco/status_word/eco.tcl` with three spare cells of group g04 and three existing gates, so every
+cell of 2.0, fill and decap included, keeps its master and place, and met5 and via4 are
+unchanged. Only the eight nets whose pins change were routed, with every other net held as it
+was, and hold at ff is 2.0's +0.096 ns exactly. Its sources are release 2.0's copy with
+`eco/status_word/rtl.patch`, and its bench has `eco/status_word/tb.patch`. Run 21 signed it off
+in the working tree under `signoff/bottrop_vre_100_eco1.toml` (`runs/21_status_word_signoff.rst`),
+and run 22, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of db34b57, signed off
+all four releases (`runs/22_four_releases.rst`). `doc/layout_2_1_detail.png` shows the change
+close up.
 
 ## Targets and results
 
 SRAM timing and power rest on the macros' typical-only views and are estimates. Run 09 is the
 layout of runs 06 and 07 with two hold cells resized by the ECO stage, and its sign-off figures
 equal theirs. The release 1.1 column comes from the sign-off of the ECO's layout, and the 2.0
-column from the sign-off of the grade's layout under its own limits (core period 10.0 ns).
+column from the sign-off of the grade's layout under its own limits (core period 10.0 ns). The
+2.1 column comes from the sign-off of the change's layout under the same limits.
 
-| Target | Limit | 1.0: run 09, commit 15233bc | 1.1: run 12, commit 22e22d7 | 2.0: runs 15 and 16, commit bbfbac9 |
-|---|---|---|---|---|
-| Core clock period, func | 12.5 ns, 10.0 ns in 2.0 | 12.5 ns | 12.5 ns | 10.0 ns |
-| Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.724 ns | +0.724 ns | +0.274 ns |
-| Hold slack, every mode and corner | at least 0 | +0.085 ns at ff | +0.103 ns at ff | +0.096 ns at ff |
-| First voxel after a request is accepted | at most 7 cycles | 7 (SURFACE), 6 (ENFACE, BSCAN) (87.5 ns, 75 ns) | 7, 6, 6 | 7, 6, 6 (70 ns, 60 ns) |
-| En-face slice | at most 262 cycles | 261 (3,262.5 ns) | 261 | 261 (2,610 ns) |
-| B-scan | at most 134 cycles | 133 (1,662.5 ns) | 133 | 133 (1,330 ns) |
-| Surface map | two entries a cycle | 517 cycles (6,462.5 ns) | 517 cycles | 517 cycles (5,170 ns) |
-| core_clk insertion and skew, ss | 3.5 ns, 0.7 ns | 2.615 ns, 0.329 ns | 2.632 ns, 0.344 ns | 2.723 ns, 0.283 ns |
-| Lane clock insertion and skew, ss | 3.0 ns, 0.5 ns | at most 1.248 ns, 0.137 ns | at most 1.248 ns, 0.137 ns | at most 1.397 ns, 0.165 ns |
-| Gray pointer skew, 8 buses, ss and ff | spread 0.8 ns, longest 5.0 ns | 16 of 16 pass; worst spread 0.153 ns, longest 0.972 ns | 16 of 16; 0.153 ns, 0.972 ns | 16 of 16; 0.123 ns, 0.931 ns |
-| Lane pins against the PHY pin view | order, within 2.76 um | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off |
-| Power at the release's period, workload | estimate | 86.8 mW | 86.8 mW | 93.9 mW at 10 ns |
-| Static IR drop | 3% a rail | 0.041% (fed over all met5 pin shapes) | 0.041% | 0.044% |
-| Maximum fanout | 20 | met (electrical check) | met | met |
-| Outline, starting utilization | 2:1, 46% | 2.0001:1, 45.99% | unchanged | release 1.0's; 46.00% of its core |
-| Die area | at most 5,820,000 um2 | 5,816,300 um2 | 5,816,300 um2 | 5,816,300 um2 |
-| Synthesized cells | at most 1.5 x 36,000 | 13,082 | 13,095 | 13,121 |
-| Placed cells | about 18,000 (corrected from 36,000, runs 02 and 06) | 17,837 at SEARCH_DEPTH 48 | 17,861 | 18,588, 190 of them spare cells |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS pass, 0 antenna | 0, pass, 0 | 0, pass, 0 |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 29 of 30 and 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 |
-| `no_surface` in bit 7 of each `SURFACE` byte | as the interface specification | not in 1.0, bit 7 reads 0 | checked in every entry (`stalls` run); the case fails on 1.0's RTL (run 10) | checked in every entry (`stalls` run at 10 ns) |
-| Ports, pins, pin order and outline against release 1.0 | unchanged | not applicable, the start layout | 0 changes (frozen check); pin order file equal | abstract and pin order file equal release 1.0's (hand-off check) |
-| ECO: cells moved, resized, added; nets rerouted | 0, 0, at most 115, at most 320 | not applicable | 0, 0, 89 and 5 antenna diodes (70 removed), 291 | not applicable, new base layers |
-| Planted faults caught by the sign-off | every one | 9 of 9 | 8 of 8 in the flag logic (run 13) | 19 of 19 (grade, flag and project-check faults) |
-| Bench at core periods 10.0, 11.0 and 12.5 ns (`make bench-period`) | 12 of 12 runs at each | 12 of 12 at each (run 13) | 12 of 12 at each (run 13) | 12 of 12 at 10.0 ns, its period |
-| Timer of the ECO repair against the sign-off | within 5 ps | 2 ps at most (`make timer-gap`) | 1.6 ps at most | 0.6 ps at most |
-| Spare cells for metal-only changes | about 1% of placed cells | none | none | 190 in 19 groups of gates (1.02%) |
+| Target | Limit | 1.0: run 09, commit 15233bc | 1.1: run 12, commit 22e22d7 | 2.0: runs 15 and 16, commit bbfbac9 | 2.1: runs 21 and 22, commit db34b57 |
+|---|---|---|---|---|---|
+| Core clock period, func | 12.5 ns, 10.0 ns in 2.0 | 12.5 ns | 12.5 ns | 10.0 ns | 10.0 ns |
+| Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.724 ns | +0.724 ns | +0.274 ns | +0.272 ns |
+| Hold slack, every mode and corner | at least 0 | +0.085 ns at ff | +0.103 ns at ff | +0.096 ns at ff | +0.096 ns at ff |
+| First voxel after a request is accepted | at most 7 cycles | 7 (SURFACE), 6 (ENFACE, BSCAN) (87.5 ns, 75 ns) | 7, 6, 6 | 7, 6, 6 (70 ns, 60 ns) | 7, 6, 6 |
+| En-face slice | at most 262 cycles | 261 (3,262.5 ns) | 261 | 261 (2,610 ns) | 261 |
+| B-scan | at most 134 cycles | 133 (1,662.5 ns) | 133 | 133 (1,330 ns) | 133 |
+| Surface map | two entries a cycle | 517 cycles (6,462.5 ns) | 517 cycles | 517 cycles (5,170 ns) | 517 cycles |
+| core_clk insertion and skew, ss | 3.5 ns, 0.7 ns | 2.615 ns, 0.329 ns | 2.632 ns, 0.344 ns | 2.723 ns, 0.283 ns | 2.723 ns, 0.283 ns |
+| Lane clock insertion and skew, ss | 3.0 ns, 0.5 ns | at most 1.248 ns, 0.137 ns | at most 1.248 ns, 0.137 ns | at most 1.397 ns, 0.165 ns | at most 1.397 ns, 0.165 ns |
+| Gray pointer skew, 8 buses, ss and ff | spread 0.8 ns, longest 5.0 ns | 16 of 16 pass; worst spread 0.153 ns, longest 0.972 ns | 16 of 16; 0.153 ns, 0.972 ns | 16 of 16; 0.123 ns, 0.931 ns | 16 of 16; 0.123 ns, 0.931 ns |
+| Lane pins against the PHY pin view | order, within 2.76 um | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off |
+| Power at the release's period, workload | estimate | 86.8 mW | 86.8 mW | 93.9 mW at 10 ns | 93.9 mW at 10 ns |
+| Static IR drop | 3% a rail | 0.041% (fed over all met5 pin shapes) | 0.041% | 0.044% | 0.044% |
+| Maximum fanout | 20 | met (electrical check) | met | met | met |
+| Outline, starting utilization | 2:1, 46% | 2.0001:1, 45.99% | unchanged | release 1.0's; 46.00% of its core | 2.0's |
+| Die area | at most 5,820,000 um2 | 5,816,300 um2 | 5,816,300 um2 | 5,816,300 um2 | 5,816,300 um2 |
+| Synthesized cells | at most 1.5 x 36,000 | 13,082 | 13,095 | 13,121 | 13,108 (the patched copy's own synthesis) |
+| Placed cells | about 18,000 (corrected from 36,000, runs 02 and 06) | 17,837 at SEARCH_DEPTH 48 | 17,861 | 18,588, 190 of them spare cells | 18,588, as 2.0 |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS pass, 0 antenna | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
+| Coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 29 of 30 and 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 |
+| `no_surface` in bit 7 of each `SURFACE` byte | as the interface specification | not in 1.0, bit 7 reads 0 | checked in every entry (`stalls` run); the case fails on 1.0's RTL (run 10) | checked in every entry (`stalls` run at 10 ns) | as 2.0 |
+| Ports, pins, pin order and outline against release 1.0 | unchanged | not applicable, the start layout | 0 changes (frozen check); pin order file equal | abstract and pin order file equal release 1.0's (hand-off check) | 0 changes against 2.0 (frozen check); abstract and pin order file equal 2.0's |
+| ECO: cells moved, resized, added; nets rerouted | 0, 0, at most 115, at most 320 | not applicable | 0, 0, 89 and 5 antenna diodes (70 removed), 291 | not applicable, new base layers | 0, 0, 0 (and 0 removed, fill and decap included); 8, the nets whose pins change |
+| Planted faults caught by the sign-off | every one | 9 of 9 | 8 of 8 in the flag logic (run 13) | 19 of 19 (grade, flag and project-check faults) | 5 of 5 (four in the status word, registered `slice_ready`) |
+| Bench at core periods 10.0, 11.0 and 12.5 ns (`make bench-period`) | 12 of 12 runs at each | 12 of 12 at each (run 13) | 12 of 12 at each (run 13) | 12 of 12 at 10.0 ns, its period | 12 of 12 at 10.0 ns |
+| Timer of the ECO repair against the sign-off | within 5 ps | 2 ps at most (`make timer-gap`) | 1.6 ps at most | 0.6 ps at most | 0.6 ps at most, no repair made |
+| Spare cells for metal-only changes | about 1% of placed cells | none | none | 190 in 19 groups of gates (1.02%) | 187 left; 3 used (nand2_2, inv_2, mux2_2 of g04) |
+| Status word: `ARM` clears `bad_opcode`, revision 4'h1 in [31:28] | as the interface specification, 2.1 | reads 0, kept through `ARM` | as 1.0 | as 1.0 | every status beat checked; the cases fail on 2.0's sources (run 17) |
+| New nets at ss: slew, load | 0.75 ns, Liberty | not applicable | not applicable | not applicable | worst 0.477 ns; longest new net 41.4 fF (run 20) |
 
 The frozen check counts added cells without antenna diodes and fill. The ECO placed 94 new
 cells by its own change lists, 5 of them antenna diodes (run 13 has the breakdown).
@@ -94,6 +111,61 @@ more. The requirement's four voxels a cycle is met by en-face slices and B-scans
 is flat, so flat timing across a hierarchy does not apply.
 
 ## Closed and open
+
+Closed in release 2.1 (runs 17 to 22):
+
+- The status word change as a metal-only ECO on release 2.0's routed database
+  (`eco/status_word/`): a gate-level change list from the cones of the patched copy's own
+  synthesis, mapped onto the routed netlist, and the change made with a spare nand2_2, inv_2
+  and mux2_2 of group g04 and three existing gates. No cell is added, removed, moved or
+  resized, and the three spares used lose dont_touch while the others keep it (run 20).
+- Drive of the new nets (review row 25): sources are drivers of strength 2 or more and no
+  flop, and the worst slew of a new or changed net is 0.477 ns at ss against 0.75 ns. The
+  slack of `slice_data[28]` (review row 26) is +0.894 ns before and +0.899 ns after.
+- Wiring held (review row 27): every other signal net is held as special wiring while the
+  eight changed nets are routed, and their entries are spliced into 2.0's DEF. The frozen check
+  counts 8 nets rerouted, no clock net among them, and hold at ff stays +0.096315 ns.
+- The bench's 2.1 cases, which fail every run on 2.0's sources, and four planted faults in the
+  status word logic, each caught (run 17).
+- The `errors` run ends with a read with `slice_ready` toggling, so a registered
+  `slice_ready` is caught by three runs, not by `stalls` alone (review row 14, run 17).
+  Releases 1.0, 1.1 and 2.0 pass the new bench with their figures unchanged.
+- Synthesis stops on an SDC line that it cannot run or that matches nothing, seen on a planted
+  line, with the netlists of 1.0, 1.1 and 2.0 unchanged by MD5 (review row 19, run 19).
+- The four-state check takes its core period from the make call and runs at 10 ns on the 2.0
+  and 2.1 sources and synthesized netlists (review row 24, run 19).
+- The spare groups' places against the function's cells, and each spare master's usable load
+  at 0.75 ns, measured on 2.0's layout and given in the integration notes (run 18).
+- The synchronizer settling deck is committed and runs with `make settling`, and the
+  specification's figures name its run (run 18).
+- The storage read bound's loss of 0.24 ns between runs 14 and 15 was traced to cell delays.
+  Run 14's timing repair upsized three gates and a buffer of the path, while run 15's repair,
+  with no setup miss at global route, left them at their synthesized sizes. Not a fault, so
+  nothing was changed (run 18).
+- The floorplan check traces the scan enable through bufinv cells, which 2.0's repair put
+  into that tree, so it reads the routed DEFs of 2.0 and 2.1.
+
+Open, or weak, in release 2.1 and its base layers:
+
+- The spare grid of 2.0's base layers is uniform over the core, while the function's cells
+  crowd the south centre. Twelve of the 19 groups have fewer than 50 function cells within
+  200 um, and only g02, g03, g04, g10 and g11 stand among more than 1,000 (run 18).
+- The spares' drive: at 0.75 ns of slew at ss a nor2_2 reaches about 230 um of wire, an
+  a21oi_2 about 210 um and an xor2_1 about 120 um, so only their nand2_2, mux2_2, inv_2 and
+  buf_4 serve long nets. The groups hold no flop, so no register can be added in metal (review
+  row 23).
+- The mutant draw of the 2.1 copy is 2.0's, so no mutant falls in the new logic, which the
+  planted faults cover instead. A second draw (seed 2), run as a probe, catches 23 of 30 (bar
+  26) and 15 of 20, on 2.0 as well, with survivors in the lane receivers, aligner, lane clock
+  mux and volume writer that have not been answered with tests (run 17).
+- The `ARM` fault in the status word fails two runs only, and every case runs at one seed.
+- The synthesis stop reads the tool's standard error as a file, so synthesis must be run with
+  its standard error sent to a log, as every make target does.
+- The settling deck runs at ss without layout parasitics, on the captured side only. The lane
+  side's settling times of the specification were not reproduced (run 18).
+- A plain OpenROAD session can run the change's script but cannot hold every wire patch, and
+  its router left three met1 shorts in a trial. The layout is made with the team's router
+  (run 20).
 
 Closed in release 2.0 (runs 14 to 16):
 
@@ -114,19 +186,16 @@ Closed in release 2.0 (runs 14 to 16):
 - CI runs the grade's bench, coverage and mutants, its flow through detailed placement, the
   equivalence proof of its placed netlist, the early check and the floorplan check.
 
-Open, or weak, in release 2.0:
+Open, or weak, in release 2.0, and where each stands now:
 
-- No four-state run at 10 ns: the four-state bench fixes its core period at 12.5 ns, and it
-  passes on the grade's copy at that period (review row 24).
-- Only the `stalls` run catches a registered `slice_ready` (review row 14). The bench is
-  locked for the grade, so no toggling-ready read was added.
-- The spare groups hold gates only, so a metal-only change can add no register (review row
-  23), and no routed trial of a metal-only change has been made.
-- The crossing bound of the lane buffers' storage read lost 0.24 ns between runs 14 and 15
-  and keeps 0.28 ns at ss. Where the path grew was not looked into.
-- Synthesis only warns when a line of an SDC cannot run (review row 19).
-- The synchronizer settling and MTBF figures rest on a transient simulation of the kit's cell
-  without layout parasitics, and are low estimates.
+- No four-state run at 10 ns (review row 24). Closed by run 19.
+- Only the `stalls` run caught a registered `slice_ready` (review row 14). Closed by run 17.
+- The spare groups hold gates only (review row 23), and no routed trial of a metal-only change
+  had been made. Release 2.1 is that change (runs 20 and 21).
+- The storage read bound's loss between runs 14 and 15 was not looked into. Traced by run 18.
+- Synthesis only warned on an SDC line that it could not run (review row 19). Closed by run 19.
+- The synchronizer settling and MTBF figures rested on a simulation outside the repository.
+  Its deck is committed (run 18), and the figures remain low estimates without parasitics.
 
 Closed after release 1.1, in verification only (run 13):
 
@@ -171,8 +240,9 @@ Closed in release 1.0:
 Open, and listed in the run records:
 
 - The two surviving mutants are equivalent at the ports (reasons in the specification). The
-  mutant draw of the patched copy is the release's, so no mutant falls in the new logic, and no
-  other seed was tried. The planted flag faults cover that logic instead.
+  mutant draw of the patched copy is the release's, so no mutant falls in the new logic. The
+  planted flag faults cover that logic instead. A second draw was tried on 2.0 and 2.1 only
+  (run 17).
 - The ECO configuration's faults are all in the flag logic. Its project checks are the
   release's, whose faults are caught under `signoff/bottrop_vre.toml`.
 - The review's worst-phase case at 8 words of skew (row 15) does not fail at 10.0 ns on these
@@ -204,6 +274,10 @@ every view against the routed layout:
 | constraints | `bottrop_vre_func.sdc`, `bottrop_vre_shift.sdc` |
 | pin order | `bottrop_vre_pin_order.tsv` |
 | Gray pointer skew, each bus at ss and ff | `bottrop_vre_gray_skew.txt` |
+
+`make sw-handoff` writes the release 2.1 set into `build/eco/status_word/handoff/`, checks it
+the same way with `core_clk` at 10.0 ns, and then shows that its abstract and its pin order
+file equal release 2.0's, which `make grade-handoff` builds first.
 
 `make eco-handoff` writes the release 1.1 set, the same 13 files from the ECO's layout, into
 `build/eco/no_surface/handoff/` and checks it the same way. `make grade-handoff` writes the
@@ -250,21 +324,31 @@ of each path class.
 
 `make ci` also runs the 100 MHz grade: the bench, coverage and mutants of its patched copy under
 `signoff/bottrop_vre_100.toml`, its flow through detailed placement, the equivalence proof of its
-placed netlist, the early check on its placed DEF and its floorplan check. On a clean checkout
-with an empty build folder CI ran 17 steps in 8.4 minutes on an idle machine, and in about 11
-beside a sign-off run (the grade's steps take about 5 of them). `make signoff` ends with `make grade-signoff`, which builds the grade's final layout,
+placed netlist, the early check on its placed DEF and its floorplan check. It then runs release
+2.1's bench, coverage and mutants on its copy under `signoff/bottrop_vre_100_eco1.toml`
+(`sw-bench`, `sw-coverage`, `sw-mutants`). On a clean checkout of db34b57 with an empty build
+folder and home, CI ran 20 steps in 11.8 minutes beside a sign-off run (`ci: 20 passed, 0
+failed`), 2.5 minutes of them in the 2.1 steps. `make signoff` ends with `make grade-signoff`, which builds the grade's final layout,
 pictures, project checks and hand-off, runs the whole sign-off into `build/signoff_grade`, and
 compares the repair timer with it (`build/grade100/timer_gap`). The grade's other targets are
 `grade-copy`, `grade-synth`, `grade-place`, `grade-final`, `grade-paths` (paths by class on a
 stage database, `GRADE_STAGE=8_detail_place`), `grade-closure`, `grade-checks` and
 `grade-handoff`.
 
+`make signoff` then ends with `make sw-signoff`, which makes release 2.1's layout from 2.0's
+final DEF (`sw-changes`, `sw-layout`), its GDS, parasitics and picture, the project checks and
+the hand-off set on it, runs the whole sign-off into `build/signoff_sw` and compares the timer
+with it. `make sw-net-report` gives the load, slew and slack of every changed net on both
+layouts. `make spare-table`, `make settling` and `make crossing-paths` run the analyses of run
+18, and `make settling` needs ngspice.
+
 Needed on the machine: the sign-off command `signoff`, the synthesis, place-and-route,
 simulation and equivalence tools named in `tools/README.rst`, KLayout for the picture and
 the GDS, OpenROAD for the ECO repair's extraction, OpenSTA for the hand-off check, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/bottrop_vre.toml` signs release 1.0
-off, from `signoff run signoff/bottrop_vre_eco1.toml` release 1.1, and from `signoff run
-signoff/bottrop_vre_100.toml` release 2.0.
+off, from `signoff run signoff/bottrop_vre_eco1.toml` release 1.1, from `signoff run
+signoff/bottrop_vre_100.toml` release 2.0, and from `signoff run
+signoff/bottrop_vre_100_eco1.toml` release 2.1.
 
 `build/` is not committed. Every result in it is rebuilt by make from committed files.
 
@@ -302,3 +386,14 @@ signoff SIGNOFF_FLAGS=--record` of that commit, for all three releases, with the
 of releases 1.0 and 1.1 byte-identical to run 13's (`runs/16_three_releases.rst`). `signoff
 run signoff/bottrop_vre_100.toml --release` on run 15's build gave SIGNOFF PASS with 31 checks
 and nothing open.
+
+2.1, commit db34b57: release 2.0 with two changes of the status word. An `ARM` clears
+`bad_opcode` with the other flags, and bits [31:28] of every status beat carry the revision,
+4'h1, where earlier releases read 0. Nothing else at the ports changes. It is a metal-only
+change on release 2.0's base layers, made with three of its spare cells, with every cell in its
+place and met5 and via4 unchanged. Its configuration is `signoff/bottrop_vre_100_eco1.toml`,
+and its hand-off set comes from `make sw-handoff`. Sign-off: run 21 in the working tree, SIGNOFF
+PASS with 31 checks and `--release` with 32 and nothing open (`runs/21_status_word_signoff.rst`),
+and run 22, the clean-checkout `make signoff SIGNOFF_FLAGS=--record` of that commit, for all four
+releases (`runs/22_four_releases.rst`). The base bench gained a read with `slice_ready` toggling,
+which releases 1.0, 1.1 and 2.0 pass with their figures unchanged.
