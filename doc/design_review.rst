@@ -258,13 +258,16 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        which allowed one. The port class, whose worst path is ``slice_ready`` into
        ``u_packet_port.credits[2]`` at every stage, is -0.005 ns placed, +0.232 ns with the
        tree built and +0.250 ns routed (run 14).
-     - ``tests/cases/registered_slice_ready.patch`` in the grade's copy fails ``stalls`` at
-       10.0 ns with ``slice_valid`` falling before its beat was transferred, as on release
-       1.1's sources at 10.0 and 12.5 ns (run 13). Run. Once 2.0 was released the bench was
-       open again, and the ``errors`` run now ends with a whole en-face read with
-       ``slice_ready`` toggling, compared with the model. The fault then fails ``errors`` at
-       both seeds and ``stalls``, on the grade's copy and on release 2.1's, and releases 1.0,
-       1.1 and 2.0 pass the new bench with their workload figures unchanged (run 17). Run.
+     - ``tests/cases/registered_slice_ready.patch`` fails ``errors``, ``errors`` at seed 2
+       and ``stalls`` on the copies of releases 2.0 and 2.1, first with ``slice beat changed
+       while stalled`` in ``errors`` (run 17). Run. The ``errors`` run ends with a whole
+       en-face read with ``slice_ready`` low on a drawn 20 to 70% of its cycles, compared with
+       the model, and releases 1.0, 1.1 and 2.0 pass the new bench with their workload figures
+       unchanged (run 17). Run. The sign-off's faults check catches the fault under the configurations
+       of 2.0 and 2.1 (19 of 19 and 5 of 5 in run 22). Run. Until run 17 only ``stalls`` read
+       with ``slice_ready`` toggling, so the fault failed that run alone, with
+       ``slice_valid`` falling before its beat was transferred, on release 1.1's sources at
+       10.0 and 12.5 ns (run 13) and on the grade's copy at 10.0 ns (run 15).
    * - 15
      - Release 2.0. The 12-cycle marker wait does not cover 8 words of skew at 10 ns: from
        idle lanes, a late marker 8 words and 12 ns after the others is written 13 core edges

@@ -1,0 +1,250 @@
+BOTTROP-VRE releases
+====================
+
+BOTTROP-VRE is one flat hard block, ``bottrop_vre``, in sky130hd. Four releases are signed off.
+Each is named by its commit, because a tag does not travel with a handed-over branch, and each
+has a sign-off configuration of its own in ``signoff/``. RTL freeze is at commit 3b08e99, and
+no file under ``rtl/`` has changed since. Every later release applies its patches to a copy of
+the frozen sources, so ``make`` still rebuilds release 1.0 and each later one from the same
+checkout.
+
+=======  =======  =======================================  ==============================  ==========
+Release  Commit   Built as                                 Configuration                   Sign-off
+=======  =======  =======================================  ==============================  ==========
+1.0      15233bc  the block at 12.5 ns                     ``bottrop_vre.toml``            run 09
+1.1      22e22d7  functional ECO on 1.0's routed database  ``bottrop_vre_eco1.toml``       run 12
+2.0      bbfbac9  new implementation at 10.0 ns            ``bottrop_vre_100.toml``        runs 15, 16
+2.1      db34b57  metal-only change on 2.0's database      ``bottrop_vre_100_eco1.toml``   runs 21, 22
+=======  =======  =======================================  ==============================  ==========
+
+Items that are still open and bear on the current releases stand once, in the README's open
+list. The lists below give every other item with its state, including those still open that
+concern only the frozen flow or configuration of release 1.0 or 1.1.
+
+Release 1.0
+-----------
+
+Commit 15233bc (15233bc2dcecf7d2f91114a33b5b25db18995b03). The tag ``v1.0`` is only a
+convenience where a clone has it.
+
+This is the first release, the whole function at an 80 MHz core clock, under
+``signoff/bottrop_vre.toml``. The hand-off set comes from ``make handoff``, and the picture of
+its layout is ``doc/layout.png``. Its layout is that of runs 06 and 07 with two hold cells
+resized by the ECO stage, and its sign-off figures equal theirs.
+
+It was signed off by `run 09 <../runs/09_release_signoff.rst>`__, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of that commit. The run passed every check of the
+sign-off in both modes at every corner, with DRC and LVS clean, all nine planted faults caught
+and the project's own checks passing, and ended in SIGNOFF PASS with 30 checks. ``signoff run
+--release`` on that build ended in SIGNOFF PASS with 31 checks and nothing open.
+
+Closed in release 1.0:
+
+- Limits at RTL freeze: the cell limit of 36,000 and the die-area goal, both met.
+- The lane buffer overflow is reached by the bench (a lane clock at 88 MHz in the ``errors``
+  test), so coverage reaches every line and branch.
+- A capture cycle across the crossings is timed by ``make capture-hold``. Every crossing
+  register path meets hold, so patterns need mask only the synchronizer first stages.
+- Every project check has a planted fault that the sign-off sees caught: four-state,
+  floorplan (outline, PHY pin order, scan chain end), Gray pointer skew, clock insertion and
+  skew, scan shift (two faults) and the hand-off check.
+- The PHY pin view drives the lane pin placement and the floorplan check.
+- The ECO stage is in the flow (run 08).
+
+Release 1.1
+-----------
+
+Commit 22e22d7.
+
+Release 1.1 adds a ``no_surface`` flag in bit 7 of each surface map entry, which is 1 when the
+detector found no surface and took the default depth. A host reads it in bit 7 of each
+``SURFACE`` byte, where release 1.0 gives 0. Nothing else at the ports changes. Its pins, pin
+order, timing budgets and outline are those of release 1.0.
+
+The change is a functional ECO on the routed database of release 1.0, kept as patches and a
+script in ``eco/no_surface/``, so the frozen sources still rebuild release 1.0. Its
+configuration is ``signoff/bottrop_vre_eco1.toml``, the hand-off set comes from ``make
+eco-handoff``, and the picture of its layout is ``doc/layout_1_1.png``.
+
+It was signed off by `run 12 <../runs/12_release_1_1_resized_goal.rst>`__, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of that commit. Run 12 signed off both
+releases, each under its own configuration, SIGNOFF PASS with 30 checks for release 1.1 and
+with 30 for release 1.0, with every project check passing on both layouts. Run 11 (commit
+f0f4b5a) had passed the same way before the goal on resized cells was added.
+
+Closed in release 1.1:
+
+- The ``no_surface`` flag, as a functional ECO on release 1.0's routed database (``eco/``),
+  with its own sign-off configuration, frozen table and goals, and the project's checks and the
+  hand-off set on the ECO layout.
+- The ECO repair's timer equals the sign-off's within 2 ps on both layouts (``make
+  timer-gap``, run in ``make signoff``). The release's ECO stage read setup 70 ps worse and the
+  worst hold 16 ps better, from the router's own extraction and from timing all corners in one
+  session (run 10). Nothing of the gap lay in the sign-off command.
+- The floorplan check's scan chain trace steps through double buffers and delay cells too, so
+  it reads the routed DEF of the ECO as well as the placed one.
+- Releases are named by commit in the README and in these notes.
+- A review of release 1.1 (*BOTTROP-VRE design review*, rows f to h) found that the ECO
+  configuration bounded no resized cell of the release. A goal now does, and run 12 passed it.
+
+Verification after release 1.1
+------------------------------
+
+Commit 4df8af2 changed verification only, with no change to either layout. The bench runs at
+any core period from 10.0 to 12.5 ns (``make bench-period``), and release 1.1's configuration
+plants eight faults in the flag logic. `Run 13 <../runs/13_bench_core_period.rst>`__, ``make
+signoff SIGNOFF_FLAGS=--record`` on a clean checkout of that commit, gave SIGNOFF PASS for both
+releases, and both layouts and every sign-off figure are those of run 12. ``signoff run
+--release`` on that build gave SIGNOFF PASS with nothing open for release 1.0 (31 checks) and
+release 1.1 (32 checks).
+
+Closed in run 13:
+
+- The bench runs at any core period from 10.0 to 12.5 ns. Its lane-paced waits and watchdogs
+  follow the period, and at 12.5 ns they equal the old constants, so every figure there is
+  unchanged. Before, four of twelve runs failed at 10.0 and 11.0 ns on correct sources.
+- The bench holds the cases of the review of the 100 MHz grade (*BOTTROP-VRE design review*,
+  rows 13 to 17): a frame start from idle lanes at the worst lane phase for 8 words of skew,
+  and two planted faults in ``tests/cases/`` (the aligner's pop one cycle late, a registered
+  ``slice_ready``), both caught at 10.0 ns.
+- The ECO configuration plants eight faults in the flag logic, and the sign-off catches each.
+- ``signoff run --release`` was run on both configurations.
+
+Open after run 13, and where each stands now:
+
+- The ECO configuration's planted faults are all in the flag logic. Its project checks are the
+  release's, whose faults are caught under ``signoff/bottrop_vre.toml``. Still open (runs 11
+  and 13).
+- Release 1.0's own ECO stage (``flow/eco.tcl``) keeps its timer, since the flow of 1.0 is
+  frozen. Its hold figure, 16 ps more optimistic than the sign-off's, is the reason the 1.1
+  repair has a stage of its own. Still open (run 10).
+- The setup branch of the 1.1 repair has not had to add a cell in any run. Still open (run 10).
+- The review's worst-phase case at 8 words of skew (design review row 15) does not fail at
+  10.0 ns on these sources, because the aligner gives a late lane a second wait at the slot
+  while the lanes are idle. It stays in the bench for the 100 MHz grade. Answered in release
+  2.0, whose marker wait of 15 cycles merges the case in the first wait (design review row 15),
+  and whose bench passes at 10.0 ns (run 15).
+- The surviving mutants, the mutant draw of the patched copy, the bench's periods and the
+  changed-cone search of ``eco/cones.py`` are still open and stand in the README's open list.
+  The registered ``slice_ready`` is under release 2.0 below.
+
+Release 2.0
+-----------
+
+Commit bbfbac9.
+
+Release 2.0 is the 100 MHz grade of release 1.1's function, with ``core_clk`` at 10.0 ns in
+``func`` (``shift`` stays at 50 ns) and every port cycle of release 1.1. Readout is paced by
+the core clock, so every read takes a fifth less time, while acquisition stays paced by the
+lanes. It is a new implementation on new base layers in release 1.0's slot, with release 1.0's
+outline, pins, pin order, PHY pin view and power pins, so the chip takes it without a
+floorplan change.
+
+Its sources are ``rtl/`` with release 1.1's patch and ``grade100/rtl.patch``, which sets the
+aligner's marker wait to 15 core cycles (the 150 ns of release 1.0). Synthesized for 10 ns,
+release 1.1's logic met every path class once the clock tree was built (run 14), so none of the
+plan's timing fixes was made. The base layers carry 190 spare cells for metal-only changes. The
+configuration is ``signoff/bottrop_vre_100.toml``, the hand-off set comes from ``make
+grade-handoff``, and the picture of its layout is ``doc/layout_2_0.png``.
+
+It was signed off by `run 15 <../runs/15_grade_signoff.rst>`__ in the working tree and by
+`run 16 <../runs/16_three_releases.rst>`__, ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of bbfbac9, for all three releases, with the final DEFs of releases 1.0 and 1.1
+byte-identical to run 13's. ``signoff run signoff/bottrop_vre_100.toml --release`` on run 15's
+build gave SIGNOFF PASS with 31 checks and nothing open.
+
+Closed in release 2.0 (runs 14 to 16):
+
+- The grade's sources, patch, constraints, settings and make files (``grade100/``,
+  ``constraints/grade100/``), with a trial of release 1.1's sources at 10 ns before any change
+  (run 14). Every path class met 10 ns once the tree was built, so the plan's four timing fixes
+  were not made. The design review gives each departure (rows 13, 14, 16, 18 and 23).
+- The marker wait of 15 cycles, with its derivation at 10 ns and the synchronizer settling time
+  in the specification. The review's worst-phase case at 8 words of skew now merges in the
+  first wait.
+- Lane clock leaf buffers seated in their regions, which cleared 21 clock pins at 154.6 ps of
+  slew at tt (run 14), and an inverter clock tree, after the tree builder's own choice of cells
+  gave 3.5 ns of core insertion on some placements (run 15).
+- 190 spare cells in 19 groups of gates, placed by query and kept out of optimization, counted
+  in size and power.
+- The project's checks and the 13-file hand-off on the grade's layout, with its abstract and
+  pin order held to release 1.0's. Nineteen planted faults under the grade's configuration.
+- CI runs the grade's bench, coverage and mutants, its flow through detailed placement, the
+  equivalence proof of its placed netlist, the early check and the floorplan check.
+
+Open or weak in release 2.0, and where each stands now:
+
+- No four-state run at 10 ns (design review row 24). Closed by run 19. The four-state check
+  takes its core period from the make call and runs at 10 ns on the 2.0 and 2.1 sources and
+  synthesized netlists.
+- Only the ``stalls`` run caught a registered ``slice_ready`` (design review row 14), since
+  every other slice read held ``slice_ready`` high. Closed by `run 17
+  <../runs/17_bench_status_word.rst>`__. The ``errors`` run now ends with a whole ``ENFACE``
+  read with ``slice_ready`` toggling, and the fault fails ``errors``, ``errors`` at seed 2 and
+  ``stalls``, on the copies of releases 2.0 and 2.1. Releases 1.0, 1.1 and 2.0 pass the new
+  bench with their figures unchanged.
+- Synthesis only warned on an SDC line that it could not run (design review row 19). Closed by
+  run 19. Synthesis stops on an SDC line that it cannot run or that matches nothing, seen on a
+  planted line, with the netlists of 1.0, 1.1 and 2.0 unchanged by MD5.
+- The storage read bound's loss of 0.24 ns between runs 14 and 15 was not looked into. Traced
+  by run 18 to cell delays. Run 14's timing repair upsized three gates and a buffer of the
+  path, while run 15's repair, with no setup miss at global route, left them at their
+  synthesized sizes. Not a fault, so nothing was changed.
+- The spare groups hold gates only (design review row 23), and no routed trial of a metal-only
+  change had been made. Release 2.1 is that change (runs 20 and 21). That no register can be
+  added in metal is still open and stands in the README's open list.
+- The synchronizer settling and MTBF figures rested on a simulation outside the repository.
+  Its deck is committed and runs with ``make settling``, and the specification's figures name
+  its run (run 18). That the figures remain low estimates without parasitics is still open and
+  stands in the README's open list.
+
+Release 2.1
+-----------
+
+Commit db34b57.
+
+Release 2.1 is release 2.0 with two changes of the status word. An ``ARM`` clears
+``bad_opcode`` with the other flags, and bits [31:28] of every status beat carry the revision,
+4'h1, where earlier releases read 0. Nothing else at the ports changes.
+
+It is a metal-only change on release 2.0's routed database, made by ``eco/status_word/eco.tcl``
+with three spare cells of group g04 and three existing gates. Every cell of 2.0, fill and decap
+included, keeps its master and place, and met5 and via4 are unchanged. Only the eight nets
+whose pins change were routed, with every other net held as it was, and hold at ff is 2.0's
++0.096 ns exactly. Its sources are release 2.0's copy with ``eco/status_word/rtl.patch``, and
+its bench has ``eco/status_word/tb.patch``. The configuration is
+``signoff/bottrop_vre_100_eco1.toml``, the hand-off set comes from ``make sw-handoff``, and the
+pictures of its layout are ``doc/layout_2_1.png`` and, close up, ``doc/layout_2_1_detail.png``.
+
+It was signed off by `run 21 <../runs/21_status_word_signoff.rst>`__ in the working tree,
+SIGNOFF PASS with 31 checks and ``--release`` with 32 and nothing open, and by `run 22
+<../runs/22_four_releases.rst>`__, ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of db34b57, for all four releases. The first call of run 22 signed off 1.0 and 1.1,
+but release 2.0's faults check could not copy the project for lack of disk space and failed.
+With old build folders removed, ``make grade-signoff`` and ``make sw-signoff`` in the same
+checkout passed (faults 19 of 19 and 5 of 5). The final DEFs of 1.0, 1.1 and 2.0 equal run
+16's and 2.1's equals run 21's. The base bench gained a read with ``slice_ready`` toggling,
+which releases 1.0, 1.1 and 2.0 pass with their figures unchanged.
+
+Closed in release 2.1 (runs 17 to 22), besides the items of release 2.0 above:
+
+- The status word change as a metal-only ECO on release 2.0's routed database
+  (``eco/status_word/``). A gate-level change list comes from the cones of the patched copy's
+  own synthesis and is mapped onto the routed netlist, and the change is made with a spare
+  nand2_2, inv_2 and mux2_2 of group g04 and three existing gates. No cell is added, removed,
+  moved or resized, and the three spares used lose dont_touch while the others keep it
+  (run 20).
+- Drive of the new nets (design review row 25). Sources are drivers of strength 2 or more and
+  no flop, and the worst slew of a new or changed net is 0.477 ns at ss against 0.75 ns. The
+  slack of ``slice_data[28]`` (row 26) is +0.894 ns before and +0.899 ns after.
+- Wiring held (design review row 27). Every other signal net is held as special wiring while
+  the eight changed nets are routed, and their entries are spliced into 2.0's DEF. The frozen
+  check counts 8 nets rerouted, no clock net among them, and hold at ff stays +0.096315 ns.
+- The bench's 2.1 cases, which fail every run on 2.0's sources, and four planted faults in the
+  status word logic, each caught (run 17).
+- The spare groups' places against the function's cells, and each spare master's usable load
+  at 0.75 ns, measured on 2.0's layout and given in the integration notes (run 18).
+- The floorplan check traces the scan enable through bufinv cells, which 2.0's repair put into
+  that tree, so it reads the routed DEFs of 2.0 and 2.1.
+
+Every item still open in release 2.1 and its base layers stands in the README's open list.
