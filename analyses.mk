@@ -49,3 +49,43 @@ crossing-paths:
 		grep -E "slack \(" $(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.txt | head -1; \
 		grep -E '^(lane|synchronizers)' $(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.txt; \
 	done
+
+# POWER OF RELEASE 2.1 BY GROUP AND UNIT
+# Reads the per-instance power and the activity of a whole sign-off of release 2.1, and fails unless
+# the groups and the units add up to its recorded power_mw. Nothing is rerun.
+POWER_DIR := build/docs_power
+POWER_SIGNOFF ?= $(SW_SIGNOFF_DIR)/signoff_sw
+POWER_DEF ?= $(SW_LAYOUT_DIR)/final.def
+POWER_NAME ?= bottrop_vre_100-eco1
+POWER_LIMITS ?= signoff/bottrop_vre_100.limits.toml
+POWER_LEFS := $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(GRADE_FLOW_DIR)/views/$(name).lef)
+
+.PHONY: power-groups clock-tree-cells
+
+power-groups:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_groups.py --instances $(POWER_SIGNOFF)/power/instances.tsv --def $(POWER_DEF) \
+		--lef $(POWER_LEFS) --activity $(POWER_SIGNOFF)/activity/activity.tcl --report $(POWER_SIGNOFF)/report.json \
+		--limits $(POWER_LIMITS) --record runs/signoff.csv --name $(POWER_NAME) > $(POWER_DIR)/power_groups.txt \
+		|| { tail -5 $(POWER_DIR)/power_groups.txt; exit 1; }
+	@cat $(POWER_DIR)/power_groups.txt
+
+# CLOCK TREE CELLS OF RELEASES 1.0 AND 2.0
+# Each final DEF is traced from the clock ports, with the settings from its clock tree stage's key,
+# wire capacitance from the flow's slow extraction and pin capacitance from the typical Liberty.
+# The tree cells take their power from each release's whole sign-off, at its own clock period.
+TREE_BASE_DIR ?= build/pnr
+TREE_BASE_POWER ?= build/signoff_full/power/instances.tsv
+TREE_GRADE_POWER ?= $(GRADE_SIGNOFF_DIR)/signoff_grade/power/instances.tsv
+
+clock-tree-cells:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/clock_tree_cells.py \
+		--layout 1.0 $(TREE_BASE_DIR)/final.def $(TREE_BASE_DIR)/9_clock_tree.key $(TREE_BASE_DIR)/final_slow.spef \
+			$(TREE_BASE_POWER) \
+		--layout 2.0 $(GRADE_FLOW_DIR)/final.def $(GRADE_FLOW_DIR)/9_clock_tree.key $(GRADE_FLOW_DIR)/final_slow.spef \
+			$(TREE_GRADE_POWER) \
+		--lef $(POWER_LEFS) --liberty $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+			$(foreach name,$(SRAM_NAMES),$(GRADE_FLOW_DIR)/views/$(name)_TT_1p8V_25C.lib) \
+		> $(POWER_DIR)/clock_tree_cells.txt || { tail -5 $(POWER_DIR)/clock_tree_cells.txt; exit 1; }
+	@cat $(POWER_DIR)/clock_tree_cells.txt

@@ -212,6 +212,178 @@ margin of more than twice its measured drop. The macro figure counts the 6 mW fo
 512 x 32 bank and 3 mW for the 1024 x 8 that the sign-off charges on top of their clock
 power, and rests on the macros' typical-only views, so it is an estimate.
 
+Power of release 2.1
+--------------------
+
+Release 2.1 draws 93.858 mW on the workload at 10 ns. This is the ``power_mw`` figure of run
+21's whole sign-off, which ``runs/signoff.csv`` records and run 22 repeated. It is the
+layout's instance power, 42.858 mW, plus the 51 mW that the sign-off charges on top of the
+macros' own power (section Power). The macro figures rest on the SRAMs' typical-only views, so
+the total is an estimate.
+
+Run 21's power check (``build/signoff_sw/power/``, with its script, command line and log) ran
+the open timer in OpenROAD on one thread, in mode ``func`` at tt_025C_1v80, with:
+
+- the final database of 2.1, which the sign-off builds from the final DEF,
+- sky130_fd_sc_hd at tt_025C_1v80 and the SRAMs' typical views, whose read arcs it takes as
+  combinational with the power tables unchanged,
+- the sign-off's own extraction of the final layout with the kit's nominal rules
+  (``build/signoff_sw/parasitics/tt_025C_1v80.spef``) and the port loads of the functional SDC,
+- the toggle rate and duty of every pin from ``build/signoff_sw/activity/activity.tcl``. This is
+  a simulation of 2.1's routed netlist without cell delays, running the bench's ``workload``
+  test (seed 1) for 292,935 ns with ``core_clk`` at 10 ns and the lane clocks at 13.883 to
+  13.894 ns. It annotated all 70,817 pins, and glitches are not counted.
+
+The check writes one row for each of the 408,846 instances (``instances.tsv``) with its
+internal, switching and leakage power.
+
+Power by group
+~~~~~~~~~~~~~~
+
+``make power-groups`` (``scripts/power_groups.py``) splits that report and writes
+``build/docs_power/power_groups.txt``. It fails when a file, a figure or a line of its inputs
+is missing or not read, when the report and the final DEF do not hold the same instances, or
+when the groups do not add up to the recorded ``power_mw``. A cell's group is set by its
+master, except for the clock tree:
+
+- each macro is a group of its own,
+- the clock tree cells are the inverters and lane clock muxes that the script reaches from the
+  five clock ports through the DEF's nets, passing buffers, inverters, clock gates and muxes,
+- clock gates (sdlclkp), flops and latches, and the physical cells (taps, fill, decap and
+  antenna diodes) go by master,
+- every other cell is combinational, the spare cells and their tie cells included.
+
+The figures below are in mW, from ``make power-groups`` on run 21's sign-off folder.
+
+=======================================  =======  ========  =========  =======  ======
+Group                                    Cells    Internal  Switching  Leakage  Total
+=======================================  =======  ========  =========  =======  ======
+bank 0 (``u_volume_store.u_bank0``)      1        2.762     0.003      0.018    2.782
+bank 1                                   1        2.762     0.003      0.018    2.782
+bank 2                                   1        2.762     0.003      0.018    2.783
+bank 3                                   1        2.762     0.003      0.018    2.783
+bank 4                                   1        2.762     0.003      0.018    2.783
+bank 5                                   1        2.762     0.004      0.018    2.783
+bank 6                                   1        2.762     0.004      0.018    2.783
+bank 7                                   1        2.762     0.004      0.018    2.783
+surface map (``u_surface_map``)          1        3.756     0.000      0.009    3.765
+flops and latches                        4,141    7.636     0.312      0.000    7.947
+clock tree cells                         746      1.000     4.971      0.000    5.971
+clock gates                              31       0.092     0.009      0.000    0.101
+combinational                            13,633   0.751     2.060      0.000    2.812
+physical cells                           390,286  0.000     0.000      0.000    0.000
+instance power                           408,846  35.329    7.378      0.151    42.858
+charged to the nine macros                                                      51.000
+``power_mw``                                                                    93.858
+=======================================  =======  ========  =========  =======  ======
+
+The macros take 26.026 mW of the instance power, nearly all of it internal power at their
+clock pins. The standard cells leak under 0.001 mW in all at tt. The clock tree cells and the
+clock gates together (6.073 mW) equal the sign-off's clock figure, the flops and latches its
+sequential figure, and the combinational group its combinational figure.
+
+Power by unit
+~~~~~~~~~~~~~
+
+A cell's unit is taken from its instance name where the name has one. Registers, clock gates
+and macros keep the name of their unit (``u_slice_read.*``), the spare cells are named
+``spare_g*``, the tree cells belong to the clock tree and the physical cells stand apart.
+Synthesis flattens the logic between registers into top-level cells, and the repairs add their
+buffers at the top as well, so 13,310 cells carry no unit in their name. Each of them takes the
+unit of the named cells that its output reaches, through other such cells, by a majority of
+load pins. The 38 whose outputs reach no named cell, unloaded buffers and inverters left by the
+repairs among them, take the unit of their drivers. A cell that feeds two units is therefore
+counted whole in one of them. The 20 buffers of ``test_mode`` that end at the lane clock muxes
+fall to the clock tree this way, with under 0.001 mW.
+
+==========================  =======  ========  =========  =======  ========  ======
+Unit                        Cells    Internal  Switching  Leakage  Charged   Total
+==========================  =======  ========  =========  =======  ========  ======
+volume store                724      25.935    0.347      0.151    51.000    77.434
+clock tree                  766      1.000     4.971      0.000              5.971
+lane receiver 0             1,340    1.305     0.217      0.000              1.522
+lane receiver 1             1,349    1.304     0.226      0.000              1.529
+lane receiver 2             1,341    1.300     0.219      0.000              1.518
+lane receiver 3             1,327    1.303     0.209      0.000              1.512
+surface detector            5,216    0.663     0.402      0.000              1.065
+slice reader                1,297    0.576     0.300      0.000              0.875
+aligner                     908      0.587     0.280      0.000              0.866
+volume writer               523      0.616     0.044      0.000              0.660
+packet port                 1,014    0.480     0.061      0.000              0.541
+flattening shifter          2,554    0.250     0.102      0.000              0.352
+core reset synchronizer     11       0.009     0.000      0.000              0.009
+spares                      190      0.000     0.001      0.000              0.001
+physical cells              390,286  0.000     0.000      0.000              0.000
+all                         408,846  35.329    7.378      0.151    51.000    93.858
+==========================  =======  ========  =========  =======  ========  ======
+
+Outside the macros and the clock tree, the four lane receivers draw the most, 6.08 mW together,
+of which 5.09 mW is in their 1,308 flops.
+
+Macro clocks and accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs' Liberty charges every clock edge, whatever csb and web are: 13.81 pJ at each rise
+and each fall of a bank's ``clk0``, and 9.39 pJ at each transition of either clock of the
+1024x8. Every macro clock runs on every core cycle, and ``clk1`` of each bank is held low. The
+macros' power therefore follows the clock and not the traffic. ``make power-groups`` also counts
+each port's accesses, the core cycles in which its csb is low, from the duty of csb in the same
+activity file. The simulation has no cell delays, so csb changes only at a clock edge, and the
+script fails unless each count comes out whole.
+
+=================================  ====  ===========  ========  =====  ==========  ===============
+Macro                              Port  Clock edges  Accesses  Share  Power (mW)  Energy per edge
+=================================  ====  ===========  ========  =====  ==========  ===============
+each bank (``u_bank0`` to ``7``)   0     29,293.5     2,624     9.0%   2.782 to    27.8 pJ
+                                                                       2.783
+each bank                          1     0            0
+surface map                        0     29,293.5     1,536     5.2%   3.765 for   18.8 pJ
+                                                                       both ports
+surface map                        1     29,293.5     512       1.7%               18.8 pJ
+=================================  ====  ===========  ========  =====  ==========  ===============
+
+Clock edges are the rising edges over the 292,935 ns of the workload, and the energy of an edge
+is the macro's Liberty power over the edges of its running ports. The counts equal what the
+workload implies. Each bank takes 512 of the 4,096 words written, 2,048 reads for the 16
+en-face slices and 64 for the B-scan, and the 1024x8 takes 1,024 writes and 512 reads on port 0
+and 512 reads on port 1.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is release 2.0's, since 2.1 changed no cell. ``make clock-tree-cells``
+(``scripts/clock_tree_cells.py``) traces it, and release 1.0's, from the final DEFs and writes
+``build/docs_power/clock_tree_cells.txt``. Release 2.0's tree holds 742 inverters (clkinv_4,
+clkinv_8 and clkinv_16, the only masters that ``grade100/config.mk`` lets the tree builder use),
+4 lane clock muxes and 31 clock gates, and it drives 4,141 flops, 10 macro clock pins and the
+muxes' 4 test inputs. Release 1.0's tree holds 717 buffers and inverters of 23 masters for the
+same sinks less two flops. Note that a count of the kit's masters named clk* is not a count of
+the tree. Release 2.0 has 2,004 such cells and release 1.0 has 1,100, but 1,262 of 2.0's and
+900 of 1.0's sit on data nets, most of them buffers and inverters added by the timing, slew and
+hold repairs.
+
+===========================================  ======================  ======================
+Figure                                       Release 1.0             Release 2.0
+===========================================  ======================  ======================
+buffers and inverters in the tree            717                     742
+leaf drivers                                 605                     557
+sinks per core leaf driver, mean             5.6                     6.3
+tree cells from a port to a core sink        5 to 9                  6 to 12
+input capacitance of the leaf drivers        2.45 pF                 6.08 pF
+clock net capacitance, upper and leaf nets   9.8 pF and 16.4 pF      16.9 pF and 15.5 pF
+tree and clock gate power                    5.079 mW at 12.5 ns     6.072 mW at 10 ns
+===========================================  ======================  ======================
+
+Capacitance is the flow's slow extraction of each final layout plus the typical Liberty's pin
+capacitance, and power is each release's whole sign-off (release 1.0's on the layout before its
+ECO stage, whose ``power_mw`` equals run 09's). Both trees have about the same number of cells.
+Their leaves come from the same sink clustering, at most 20 sinks within 60 um, and such a
+cluster holds about six core flops on average. The inverter tree loads its upper levels more. 520 of its 557 leaf drivers are clkinv_4, with
+10.2 fF at the input, where most of release 1.0's leaves were buffers and small inverters of
+1.7 to 4.5 fF. It also has 185 upper-level inverters against 112 buffers and inverters in 1.0.
+Scaled to 10 ns, release 1.0's tree would draw about 6.35 mW, an estimate, so the two trees cost
+about the same at one clock period.
+
 Neighbours
 ----------
 

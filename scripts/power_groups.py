@@ -1,0 +1,306 @@
+import argparse
+import csv
+import json
+import math
+import re
+import sys
+import tomllib
+from collections import Counter, defaultdict
+
+import def_netlist
+
+UNITS = {
+    "u_lane_rx0": "lane receiver 0",
+    "u_lane_rx1": "lane receiver 1",
+    "u_lane_rx2": "lane receiver 2",
+    "u_lane_rx3": "lane receiver 3",
+    "u_lane_align": "aligner",
+    "u_surface_detect": "surface detector",
+    "u_flatten_shift": "flattening shifter",
+    "u_volume_write": "volume writer",
+    "u_volume_store": "volume store",
+    "u_slice_read": "slice reader",
+    "u_packet_port": "packet port",
+    "u_core_reset": "core reset synchronizer",
+}
+OUTPUT_PORT_UNITS = {"req_ready": "packet port", "slice_": "packet port"}
+CLOCK_ROOTS = [(f"lane_clk{lane}", f"lane_clk[{lane}]") for lane in range(4)] + [("core_clk", "core_clk")]
+COLUMNS = ("internal_w", "switching_w", "leakage_w", "total_w")
+
+
+def fail(message):
+    print(f"POWER GROUPS FAIL: {message}")
+    sys.exit(1)
+
+
+def milliwatts(values):
+    return [value * 1e3 for value in values]
+
+
+# INPUTS
+def read_instances(path):
+    rows = {}
+    with open(path, newline="") as source:
+        reader = csv.reader(source, delimiter="\t")
+        header = next(reader, None)
+        if header != ["instance", "cell", *COLUMNS]:
+            fail(f"{path}: unexpected header {header}")
+        for number, row in enumerate(reader, 2):
+            if len(row) != 6:
+                fail(f"{path}:{number}: {len(row)} columns")
+            try:
+                values = [float(value) for value in row[2:]]
+            except ValueError:
+                fail(f"{path}:{number}: power not a number")
+            if abs(sum(values[:3]) - values[3]) > 1e-15 + 1e-6 * abs(values[3]):
+                fail(f"{path}:{number}: total is not internal + switching + leakage")
+            rows[row[0]] = (row[1], values)
+    if not rows:
+        fail(f"{path}: no instance")
+    return rows
+
+
+ACTIVITY_LINE = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+
+
+def read_activity(path):
+    activity = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            line = line.rstrip("\n")
+            match = ACTIVITY_LINE.match(line)
+            if match:
+                activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+            elif line.startswith("foreach "):
+                break
+            else:
+                fail(f"{path}:{number}: line not parsed")
+    if not activity:
+        fail(f"{path}: no activity")
+    return activity
+
+
+def read_record(path, name):
+    with open(path, newline="") as source:
+        for row in csv.DictReader(source):
+            if row.get("name") == name and row.get("figure") == "power_mw":
+                return float(row["value"])
+    fail(f"{path}: no power_mw row for {name}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--instances", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--activity", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--record", required=True)
+    parser.add_argument("--name", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        instances = read_instances(arguments.instances)
+        activity = read_activity(arguments.activity)
+        with open(arguments.report) as source:
+            figures = json.load(source)["figures"]
+        with open(arguments.limits, "rb") as source:
+            charged_mw = tomllib.load(source)["power"]["macro_mw"]
+        recorded_mw = read_record(arguments.record, arguments.name)
+        layout = def_netlist.read_def(arguments.def_file)
+        directions = def_netlist.read_lef_directions(arguments.lef)
+        connectivity = def_netlist.Connectivity(layout, directions)
+        tree, _ = def_netlist.clock_tree(layout, connectivity, CLOCK_ROOTS)
+    except (OSError, ValueError, KeyError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
+        fail(f"{type(error).__name__}: {error}")
+
+    needed = ("power_mw", "workload_ns", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw")
+    for figure in needed:
+        if not isinstance(figures.get(figure), (int, float)):
+            fail(f"{arguments.report}: no figure {figure}")
+    if set(instances) != set(layout.components):
+        missing = sorted(set(layout.components) - set(instances))[:3]
+        extra = sorted(set(instances) - set(layout.components))[:3]
+        fail(f"instances and DEF components differ: not in the report {missing}, not in the DEF {extra}")
+
+    # GROUPS BY MASTER
+    groups = {}
+    for instance, (master, values) in instances.items():
+        name = def_netlist.short_master(master)
+        if master.startswith("sky130_sram_"):
+            group = "macro " + instance
+        elif instance in tree and tree[instance].family == "gate":
+            group = "clock gates"
+        elif instance in tree:
+            group = "clock tree cells"
+        elif def_netlist.GATE_PATTERN.match(name):
+            group = "clock gates"
+        elif def_netlist.FLOP_PATTERN.match(name) or def_netlist.LATCH_PATTERN.match(name):
+            group = "flops and latches"
+        elif def_netlist.PHYSICAL_PATTERN.match(name):
+            group = "physical cells"
+        else:
+            group = "combinational"
+        groups[instance] = group
+
+    # UNITS BY NAME, THEN BY CONNECTION
+    # Synthesis flattens the logic between registers into top-level cells, and the repairs add
+    # buffers there too. Each such cell takes the unit of the named cells that its output reaches,
+    # through other top-level cells, by a majority of load pins. A cell that drives nothing takes
+    # the unit of its drivers instead.
+    fixed = {}
+    for instance in instances:
+        if instance in tree and tree[instance].family != "gate":
+            fixed[instance] = "clock tree"
+        elif groups[instance] == "physical cells":
+            fixed[instance] = "physical cells"
+        elif instance.startswith("spare_g"):
+            fixed[instance] = "spares"
+        elif "." in instance:
+            prefix = instance.split(".")[0]
+            if prefix not in UNITS:
+                fail(f"{instance}: no unit for {prefix}")
+            fixed[instance] = UNITS[prefix]
+
+    sys.setrecursionlimit(100000)
+    forward = {}
+
+    def forward_unit(instance, visiting):
+        if instance in forward:
+            return forward[instance]
+        votes = Counter()
+        visiting.add(instance)
+        for net in connectivity.output_nets.get(instance, []):
+            for load, _ in connectivity.loads[net]:
+                if groups[load] == "physical cells" or load in visiting:
+                    continue
+                if load in fixed and fixed[load] != "spares":
+                    votes[fixed[load]] += 1
+                else:
+                    unit = forward_unit(load, visiting)
+                    if unit:
+                        votes[unit] += 1
+            if any(instance_name == "PIN" for instance_name, _ in layout.nets[net]):
+                for prefix, unit in OUTPUT_PORT_UNITS.items():
+                    if net.startswith(prefix):
+                        votes[unit] += 1
+        visiting.discard(instance)
+        unit = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0] if votes else None
+        forward[instance] = unit
+        return unit
+
+    units = {}
+    method = Counter()
+    for instance in instances:
+        if instance in fixed:
+            units[instance] = fixed[instance]
+            method["by name or tree"] += 1
+            continue
+        unit = forward_unit(instance, set())
+        if unit:
+            units[instance] = unit
+            method["by the loads it reaches"] += 1
+    for instance in instances:
+        if instance in units:
+            continue
+        votes = Counter()
+        for _, net in connectivity.input_nets.get(instance, []):
+            driver = connectivity.driver.get(net, (None, None))[0]
+            if driver in units and driver not in tree:
+                votes[units[driver]] += 1
+        if votes:
+            units[instance] = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
+            method["by its drivers"] += 1
+        else:
+            units[instance] = "not assigned"
+            method["not assigned"] += 1
+
+    # TABLES
+    def table(title, key_of, charged_of):
+        sums = defaultdict(lambda: [0, [0.0] * 4])
+        for instance, (master, values) in instances.items():
+            entry = sums[key_of(instance)]
+            entry[0] += 1
+            entry[1] = [total + value for total, value in zip(entry[1], values)]
+        print(title)
+        print(f"{'':34s} {'cells':>7s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'instance':>9s} {'charged':>8s} {'total':>9s}")
+        grand = [0, [0.0] * 4, 0.0]
+        for key, (count, values) in sorted(sums.items(), key=lambda item: -(item[1][1][3] * 1e3 + charged_of(item[0]))):
+            internal, switching, leakage, total = milliwatts(values)
+            charged = charged_of(key)
+            print(f"{key:34s} {count:7d} {internal:9.4f} {switching:9.4f} {leakage:9.4f} {total:9.4f} {charged:8.3f} {total + charged:9.4f}")
+            grand[0] += count
+            grand[1] = [sum_value + value for sum_value, value in zip(grand[1], values)]
+            grand[2] += charged
+        internal, switching, leakage, total = milliwatts(grand[1])
+        print(f"{'all':34s} {grand[0]:7d} {internal:9.4f} {switching:9.4f} {leakage:9.4f} {total:9.4f} {grand[2]:8.3f} {total + grand[2]:9.4f}")
+        print()
+        return total + grand[2]
+
+    macro_masters = {instance: master for instance, (master, _) in instances.items() if master.startswith("sky130_sram_")}
+    for master in set(macro_masters.values()):
+        if master not in charged_mw:
+            fail(f"{arguments.limits}: no charged power for {master}")
+
+    def group_charge(group):
+        return charged_mw[macro_masters[group[6:]]] if group.startswith("macro ") else 0.0
+
+    def unit_charge(unit):
+        return sum(charged_mw[master] for instance, master in macro_masters.items() if units[instance] == unit)
+
+    print(f"power report {arguments.instances}, {len(instances)} instances; charged macro power from {arguments.limits}")
+    group_total = table("BY GROUP (mW)", lambda instance: groups[instance], group_charge)
+    unit_total = table("BY UNIT (mW)", lambda instance: units[instance], unit_charge)
+    print("unit assignment: " + ", ".join(f"{count} {how}" for how, count in sorted(method.items())))
+    not_assigned = [instance for instance in instances if units[instance] == "not assigned"]
+    if not_assigned:
+        print("not assigned: " + " ".join(sorted(not_assigned)[:20]))
+    print()
+
+    # MACRO CLOCKS AGAINST ACCESSES
+    # An access is a clock edge with the port's chip select low. The workload's simulation has no cell
+    # delays, so csb changes only at a clock edge and its low time over the clock period counts them.
+    workload_ns = figures["workload_ns"]
+    print(f"MACRO CLOCKS AND ACCESSES over the workload of {workload_ns:.0f} ns")
+    print(f"{'macro':40s} {'port':>4s} {'period ns':>9s} {'edges':>9s} {'accesses':>8s} {'share':>6s} {'power mW':>9s} {'pJ/edge':>8s}")
+    for instance in sorted(macro_masters):
+        power_mw = instances[instance][1][3] * 1e3
+        edges_total = 0.0
+        rows = []
+        for port in ("0", "1"):
+            clock = activity.get(f"{instance}.clk{port}")
+            select = activity.get(f"{instance}.csb{port}")
+            if clock is None or select is None:
+                fail(f"no activity for {instance} clk{port} or csb{port}")
+            if clock[0] == 0:
+                rows.append((port, None, 0.0, 0.0))
+                continue
+            period_ns = 2e9 / clock[0]
+            edges = workload_ns / period_ns
+            accesses = (1.0 - select[1]) * edges
+            if abs(accesses - round(accesses)) > 0.05:
+                fail(f"{instance} port {port}: {accesses:.3f} accesses, not a whole count")
+            rows.append((port, period_ns, edges, float(round(accesses))))
+            edges_total += edges
+        for port, period_ns, edges, accesses in rows:
+            if period_ns is None:
+                print(f"{instance:40s} {port:>4s} {'stopped':>9s} {0:9d} {0:8d}")
+                continue
+            share = accesses / edges
+            energy = power_mw * workload_ns / edges_total
+            print(f"{instance:40s} {port:>4s} {period_ns:9.3f} {edges:9.1f} {accesses:8.0f} {share:6.1%} {power_mw:9.4f} {energy:8.2f}")
+    print("power is the macro's Liberty instance power (all its pins); pJ/edge is that power over the clock edges of its running ports")
+    print()
+
+    # TOTAL
+    print("sign-off class figures (mW): " + ", ".join(f"{figure} {figures[figure]:.4f}" for figure in needed if figure.endswith("_mw")))
+    print(f"total by group {group_total:.4f} mW, by unit {unit_total:.4f} mW, sign-off power_mw {figures['power_mw']:.4f} mW, recorded {recorded_mw:.4f} mW")
+    if not math.isclose(group_total, figures["power_mw"], abs_tol=1e-6) or not math.isclose(unit_total, figures["power_mw"], abs_tol=1e-6):
+        fail("groups or units do not add up to the sign-off's power_mw")
+    if abs(group_total - recorded_mw) > 1e-4:
+        fail(f"total differs from the recorded power_mw of {arguments.name}")
+    print("POWER GROUPS PASS")
+
+
+main()
