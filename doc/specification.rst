@@ -966,6 +966,20 @@ lane 1's overflow synchronizer gives one overflow pulse two cycles after reset, 
 exactly one pulse. A ``hit_valid`` without reset can differ only when ``test_mode`` bypasses
 the reset synchronizer.
 
+The probe draw with ``--seed 2`` leaves one more mutant in the volume writer that is
+equivalent at the ports. With the enable of ``profile_seq`` and ``profile_frame`` inverted,
+the two registers copy ``merge_seq`` and ``merge_frame`` in every cycle except a first beat,
+where they should load them only at the first beat. They are read only in the cycle of a
+profile's last beat. The aligner loads ``merge_seq`` and ``merge_frame`` only when it starts
+a merge, which it cannot do inside a profile, and it stays inside the profile up to the step
+that sends the last beat. In the cycle before a last beat both outputs therefore still hold
+that profile's number and F, which is what the unmutated registers took at its first beat. A
+profile cut short never reaches a last beat, and the next one begins with a new merge. The
+aligner and the writer share the core reset, and neither ``test_mode`` nor ``scan_en``
+reaches this logic, so no mode shows the change. The sign-off's proof sees the writer alone
+with its merge inputs free, and so cannot replace the mutant. A scan capture of the stitched
+netlist would show it, but as a structural test and not as a function.
+
 Beside the sign-off, the project's own checks are a scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after reset, the
 per-bus Gray pointer skew report at both corners, clock insertion and skew for each clock,
