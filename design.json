@@ -48,7 +48,7 @@
       "+test=lane_resets +seed=2 +lost_marker_span=8",
       "+test=resets",
       "+test=quiet",
-      "+test=frame_restart",
+      "+test=frame_restart +then=write_sequence",
       "+test=stalls"
     ]
   },
