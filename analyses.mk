@@ -7,18 +7,61 @@ KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 .PHONY: settling spare-table crossing-paths
 
 # SYNCHRONIZER SETTLING
-# The simulator runs in the output folder, because the device models write a note file where they run.
+# Each deck runs on the kit's cell netlists, which have no layout parasitics, and on netlists that Magic
+# extracts from the kit's cell layouts. The simulator runs in the output folder, because the device
+# models write a note file where they run, and the four runs go side by side on one thread each. Magic
+# goes on with an empty cell when it cannot read a layout, so each extracted netlist must hold as many
+# transistors as the kit's.
+SETTLING_DIR ?= $(ANALYSIS_DIR)
+SETTLING_DECK ?= spice/settling.sp
+STAGES_DECK ?= spice/sync_stages.sp
+EXTRACT_SCRIPT ?= spice/extract_cells.tcl
+SETTLING_CELLS := sky130_fd_sc_hd__sdfrtp_1 sky130_fd_sc_hd__sdfrtp_2
+SETTLING_NUMBER := -?[0-9.]+([eE][-+]?[0-9]+)?
+SETTLING_LINES := nominal_clock_to_q_s|balance_point_s|offset_s|missed_offset_s|fit_points|tau_s|aperture_one_side_s|clock_to_q_s|setup_s|settling_s
+
 settling:
-	@mkdir -p $(ANALYSIS_DIR)
-	cd $(ANALYSIS_DIR) && ngspice -b $(CURDIR)/spice/settling.sp > settling.log 2>&1 \
-		|| { tail -20 settling.log; exit 1; }
-	@grep -E '^(nominal_clock_to_q_s|balance_point_s|offset_s|fit_points|tau_s|aperture_one_side_s) ' \
-		$(ANALYSIS_DIR)/settling.log > $(ANALYSIS_DIR)/settling.txt
-	@grep -q '^offset_s 1e-16 clock_to_q_s [0-9]' $(ANALYSIS_DIR)/settling.txt \
-		&& grep -q '^fit_points 9$$' $(ANALYSIS_DIR)/settling.txt \
-		&& grep -Eq '^tau_s [0-9.]+[eE]-1[01]$$' $(ANALYSIS_DIR)/settling.txt \
-		|| { echo "settling: incomplete results in $(ANALYSIS_DIR)/settling.log"; exit 1; }
-	@cat $(ANALYSIS_DIR)/settling.txt
+	@mkdir -p $(SETTLING_DIR)
+	cd $(SETTLING_DIR) && rm -f $(addsuffix .spice,$(SETTLING_CELLS)) $(addsuffix .ext,$(SETTLING_CELLS)) \
+		&& magic -dnull -noconsole -rcfile $(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.magicrc \
+		$(abspath $(EXTRACT_SCRIPT)) < /dev/null > extract.log 2>&1 || { tail -n 20 extract.log; exit 1; }
+
+	@cd $(SETTLING_DIR) && for cell in $(SETTLING_CELLS); do \
+		kit=$$(awk "/^.subckt $$cell /,/^.ends/" $(KIT_CELLS)/spice/sky130_fd_sc_hd.spice | grep -c '^X'); \
+		extracted=$$(awk "/^.subckt $$cell /,/^.ends/" $$cell.spice 2> /dev/null | grep -c '^X'); \
+		test $$kit -gt 0 && test $$kit -eq $$extracted \
+			|| { echo "settling: $$cell extracted with $$extracted transistors against $$kit in the kit"; exit 1; }; \
+	done
+	cd $(SETTLING_DIR) && cat $(addsuffix .spice,$(SETTLING_CELLS)) > extracted_cells.spice \
+		&& sed 's|^\.include .*/sky130_fd_sc_hd\.spice$$|.include extracted_cells.spice|' $(abspath $(SETTLING_DECK)) > settling_extracted.sp \
+		&& sed 's|^\.include .*/sky130_fd_sc_hd\.spice$$|.include extracted_cells.spice|' $(abspath $(STAGES_DECK)) > stages_extracted.sp \
+		&& grep -q '^\.include extracted_cells\.spice$$' settling_extracted.sp \
+		&& grep -q '^\.include extracted_cells\.spice$$' stages_extracted.sp
+
+	cd $(SETTLING_DIR) && export OMP_NUM_THREADS=1 && { \
+			ngspice -b $(abspath $(SETTLING_DECK)) > settling_kit.log 2>&1 & runs=$$!; \
+			ngspice -b $(abspath $(STAGES_DECK)) > stages_kit.log 2>&1 & runs="$$runs $$!"; \
+			ngspice -b settling_extracted.sp > settling_extracted.log 2>&1 & runs="$$runs $$!"; \
+			ngspice -b stages_extracted.sp > stages_extracted.log 2>&1 & runs="$$runs $$!"; \
+			failed=0; for run in $$runs; do wait $$run || failed=1; done; test $$failed -eq 0; } \
+		|| { tail -n 20 settling_kit.log stages_kit.log settling_extracted.log stages_extracted.log; exit 1; }
+
+	@cd $(SETTLING_DIR) && for netlist in kit extracted; do \
+		grep -hE '^($(SETTLING_LINES)) ' settling_$$netlist.log stages_$$netlist.log | sed "s/^/$$netlist /"; \
+	done > settling.txt; \
+	number='$(SETTLING_NUMBER)'; \
+	test $$(grep -Ec "^(kit|extracted) nominal_clock_to_q_s (rise|fall) $$number$$" settling.txt) -eq 4 \
+		&& test $$(grep -Ec "^(kit|extracted) offset_s (rise|fall) [0-9e-]+ clock_to_q_s $$number$$" settling.txt) -eq 52 \
+		&& test $$(grep -Ec "^(kit|extracted) offset_s (rise|fall) 1e-16 clock_to_q_s $$number$$" settling.txt) -eq 4 \
+		&& test $$(grep -Ec "^(kit|extracted) missed_offset_s (rise|fall) [0-9e-]+ q_excursion_v $$number$$" settling.txt) -eq 12 \
+		&& test $$(grep -Ec "^(kit|extracted) fit_points (rise|fall) 9$$" settling.txt) -eq 4 \
+		&& test $$(grep -Ec "^(kit|extracted) tau_s (rise|fall) [0-9.]+[eE]-1[01]$$" settling.txt) -eq 4 \
+		&& test $$(grep -Ec "^(kit|extracted) aperture_one_side_s (rise|fall) [0-9.]+[eE]-1[0-3]$$" settling.txt) -eq 4 \
+		&& test $$(grep -Ec "^(kit|extracted) clock_to_q_s (rise|fall) sdfrtp_1 into sdfrtp_[12] [0-9.]+[eE]-10$$" settling.txt) -eq 8 \
+		&& test $$(grep -Ec "^(kit|extracted) setup_s (rise|fall) sdfrtp_[12] [0-9.]+[eE]-1[01]$$" settling.txt) -eq 8 \
+		&& test $$(grep -Ec "^(kit|extracted) settling_s (core|lane) [0-9.]+ sdfrtp_1 sdfrtp_[12] [0-9.]+[eE]-0[89]$$" settling.txt) -eq 8 \
+		|| { echo "settling: incomplete results in $(SETTLING_DIR)"; exit 1; }
+	@cat $(SETTLING_DIR)/settling.txt
 
 # SPARE PLACEMENT
 # Release 2.0's spare groups against its function's cells, and the drive of each spare master at the

@@ -884,12 +884,19 @@ Synchronizer settling deck
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The synchronizer figures of *BOTTROP-VRE specification*, section Synchronizer settling at 10 ns,
-come from ``spice/settling.sp``. ``make settling`` runs it in batch with ngspice and writes the
-log and a summary into ``build/docs_review/``, in about a minute. The deck reads the kit's
-netlist of sky130_fd_sc_hd__sdfrtp_1 and the kit's ss models from the installed PDK
-(``$PDK_ROOT/sky130A``) at run time, so the chip team can rerun it on its own PDK install or
-move it to another corner by changing the model section, the temperature and the supply. The
-target fails when the simulator stops or a figure is missing from the summary.
+come from two decks: ``spice/settling.sp`` (resolution constant and aperture of the first stage)
+and ``spice/sync_stages.sp`` (clock-to-Q of the first stage, setup of the second-stage cells and
+the settling time on each side). ``make settling`` first extracts sdfrtp_1 and sdfrtp_2 from the
+kit's layouts with Magic (``spice/extract_cells.tcl``), then runs each deck on the kit's cell
+netlists and on the extracted ones, four ngspice runs side by side on one thread each. It writes
+the logs and a summary, ``settling.txt``, into ``build/docs_review/`` (``SETTLING_DIR`` moves
+them), in about two minutes. The decks read the kit's models and cells from
+``$PDK_ROOT/sky130A`` at run time, so the chip team can rerun them on its own PDK install or
+move them to another corner by changing the model section, the temperature and the supply.
+
+The target fails when Magic or the simulator stops, when an extracted cell holds a different
+number of transistors from the kit's netlist, when a bisection's bracket never moved, or when a
+figure is missing or unparsed in the summary.
 
 The settling time in layout for each synchronizer comes from ``make crossing-paths``, which
 times the path from each first stage to its second stage's D pin at ss on a routed layout.

@@ -1225,61 +1225,124 @@ With 12 cycles the same sweep gave 11, 12 to 23 and 24 edges.
 Synchronizer settling at 10 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After scan insertion every synchronizer stage is a scan flop with reset
-(sky130_fd_sc_hd__sdfrtp_1). A first stage has the clock period to settle, less the setup
-uncertainty, its own clock-to-Q and the second stage's setup. At ss_100C_1v60 the cell's
-clock-to-Q is 0.671 ns and its setup 0.638 ns (ideal clock with a 0.15 ns transition, no
-wire). In a layout the settling time is the setup slack from each first stage to the D pin of
-its second stage at ss with the flow's extraction, which also counts the wire and the clock
-skew. ``make crossing-paths`` reports it (run 18).
+After scan insertion every synchronizer stage is a scan flop with reset. In the routed
+netlists of releases 1.0 and 2.0 every first stage is sky130_fd_sc_hd__sdfrtp_1, and so is
+every second stage but three in release 2.0: the core-side second stages of lane 1's overflow
+synchronizer and of the reset-seen synchronizers of lanes 1 and 2 are sdfrtp_2. Releases 1.1
+and 2.1 keep these cells. Each first stage drives its second stage's D pin and the SCD pin of
+the next flop in its scan chain.
+
+A first stage has the clock period to settle, less the setup uncertainty, its own clock-to-Q
+and the second stage's setup. In a layout the settling time is the setup slack from each first
+stage to its second stage's D pin at ss with the flow's extraction and 5% OCV, so it also
+counts the wire and the clock skew. ``make crossing-paths`` reports the worst on each side,
+and the failure rates below use these layout figures. ``make settling`` gives the same budget
+for the cells alone from a transient simulation, described below, without wire, skew or OCV.
+An sdfrtp_2 second stage changes the cell figures by 2 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Synchronizers
      - Clock, period
-     - Cell alone
-     - Worst in layout (run 18)
+     - Cells alone, kit netlist and extracted cell (run 25)
+     - Worst in layout (run 18 for releases 1.0 and 2.0, run 25 for 1.1 and 2.1)
    * - write pointers, overflow toggles, lane reset seen (32)
      - ``core_clk``, 12.5 ns
-     - 10.84 ns
-     - 10.540 ns (release 1.0)
+     - 11.529 ns, 11.043 ns
+     - 10.540 ns (releases 1.0 and 1.1)
    * - the same
      - ``core_clk``, 10.0 ns
-     - 8.34 ns
-     - 8.034 ns (release 2.0), 7.730 ns (run 14's trial layout)
+     - 9.029 ns, 8.543 ns
+     - 8.034 ns (releases 2.0 and 2.1), 7.730 ns (run 14's trial layout, run 18)
    * - read pointers, lane resets (28)
      - ``lane_clkI``, 13.889 ns
-     - 12.18 ns
-     - 11.980 ns (release 1.0), 11.967 ns (release 2.0)
+     - 12.868 ns, 12.382 ns
+     - 11.980 ns (releases 1.0 and 1.1), 11.967 ns (releases 2.0 and 2.1)
+
+The cell figures are the period less the uncertainty (0.35 ns on ``core_clk``, 0.40 ns on the
+lane clocks), the simulated clock-to-Q of the first stage into its load and the simulated setup
+of the second stage, for the worse of the two data directions.
+
+Two decks give them. ``spice/settling.sp`` times the first stage's resolution, and
+``spice/sync_stages.sp`` the first stage's clock-to-Q and the setup of each second-stage cell.
+Both use the kit's ss models at 100 C and 1.60 V with 0.15 ns ramps on clock and data, and load
+the first stage's Q with 3.29 fF, the Liberty pin capacitance of an sdfrtp_1 D pin and an SCD
+pin (3.31 fF with an sdfrtp_2 D pin). The resolution deck bisects the data edge to the balance
+point between capture and miss, moves it earlier by 0.1 fs to 100 ps and fits the clock-to-Q
+against the logarithm of that offset up to 1 ps, which gives τ and the aperture on the captured
+side. It also moves the edge later than the balance point and records how far Q moves. The
+setup is the data-to-clock time at which the clock-to-Q has grown by 10%, the Liberty's
+criterion. Both data directions are run.
+
+The kit's cell netlists carry no layout parasitics, so ``make settling`` runs both decks again
+on netlists that Magic extracts from the kit's cell layouts, with the devices' junction areas
+and the cell's own wiring capacitance but no resistance. Run 25 gave:
+
+============================================  ====================  ====================
+Figure, rising and falling data               Kit netlist           Extracted cell
+============================================  ====================  ====================
+clock-to-Q, data 1 ns ahead                   0.334, 0.342 ns       0.552, 0.586 ns
+clock-to-Q, data 0.1 fs before balance        1.537, 1.615 ns       2.733, 2.916 ns
+τ, fitted from 0.1 fs to 1 ps (9 points)      102.9, 101.9 ps       179.7, 179.4 ps
+aperture on the captured side                 11.7, 26.8 ps         18.3, 43.6 ps
+largest move of Q on the missed side          1.9, 1.4 mV           0.7, 1.1 mV
+setup of sdfrtp_1                             0.140, 0.279 ns       0.287, 0.521 ns
+setup of sdfrtp_2                             0.139, 0.277 ns       0.286, 0.519 ns
+============================================  ====================  ====================
+
+Q does not move when the edge is missed, so a missed edge reaches the second stage as the old
+level, and T0 is the aperture on the captured side alone. We take the falling edge's, the
+larger. The kit netlist reproduces run 18's τ of 103.4 ps, but with the cell's own parasitics
+τ is 75% larger. We therefore use the extracted cell's figures, τ = 179.7 ps and T0 = 43.6 ps.
 
 The mean time between failures of one synchronizer is e^(t/τ) / (T0 · f_clk · f_data) for a
-settling time t, the flop's resolution constant τ, its aperture T0 and the rate at which the
-data changes. A Gray bus changes one bit per lane word, at most 72 MHz.
+settling time t and a rate f_data at which its input changes. A Gray pointer bus changes one
+bit per word, so a whole bus is taken at f_data = 72 MHz. For the read pointer that is the
+long-run rate, because the core cannot pop more words than the lane writes. The overflow
+toggles and the lane resets change far less often. With the layout settling times:
 
-τ and T0 come from a transient simulation of the kit's own netlist of the cell, with the kit's
-ss models at 100 C and 1.60 V, 5 fF on Q and 0.15 ns ramps on clock and data
-(``spice/settling.sp``, ``make settling``). The deck bisects the data edge to the balance
-point between capture and miss, then moves the edge earlier by 0.1 fs to 100 ps and fits the
-clock-to-Q against the logarithm of that offset up to 1 ps. Run 18 gave:
+.. list-table::
+   :header-rows: 1
 
-============================================  ==========
-Figure                                        Run 18
-============================================  ==========
-clock-to-Q, data 1 ns ahead                   0.354 ns
-clock-to-Q, data 1 ps from the balance point  0.611 ns
-clock-to-Q, data 0.1 fs from it               1.560 ns
-τ, fitted from 0.1 fs to 1 ps (9 points)      103.4 ps
-T0 on the captured side                       11.4 ps
-============================================  ==========
+   * - Bus
+     - t
+     - t/τ
+     - f_clk
+     - T0 · f_clk · f_data
+     - One bus fails once in
+     - τ at which a block's four buses fail once in 1,000 years
+   * - write pointer, releases 1.0 and 1.1
+     - 10.540 ns
+     - 58.65
+     - 80 MHz
+     - 2.51 × 10^5 /s
+     - 3.7 × 10^12 years
+     - 277 ps
+   * - write pointer, releases 2.0 and 2.1
+     - 8.034 ns
+     - 44.70
+     - 100 MHz
+     - 3.14 × 10^5 /s
+     - 2.6 × 10^6 years
+     - 210 ps
+   * - read pointer, releases 2.0 and 2.1
+     - 11.967 ns
+     - 66.59
+     - 72 MHz
+     - 2.26 × 10^5 /s
+     - 1.2 × 10^16 years
+     - 316 ps
 
-We take T0 as 22.9 ps, twice the captured side's figure, because the deck measures that side
-only. The netlist has no layout parasitics (its clock-to-Q is 0.354 ns
-against the Liberty's 0.671 ns), so both figures are low estimates. With them and the settling
-times above, one write pointer bus of release 2.0 fails about once in 10^21 years, against
-10^31 years in release 1.0, and a read pointer bus once in 10^37 years in both. τ would have
-to reach about 214 ps before the four write pointer buses of release 2.0 together failed once
-in 1,000 years.
+The write pointers of release 2.0 are the weakest. The block's four buses together fail about
+once in 650,000 years, and the sixteen of the chip's four engines once in 160,000 years. τ
+would have to grow by 17%, to 210 ps, before the block's four buses failed once in 1,000 years.
+The read pointers of releases 1.0 and 1.1 (11.980 ns) fare slightly better than those of 2.0.
+
+The decks were run at ss, 100 C and 1.60 V only, with ideal ramps, the Liberty's pin
+capacitance as the load and no wire on Q, no resistance inside the cell, no device mismatch
+and a quiet supply. The release of ``core_rst_n`` into each domain is a recovery event on the
+reset synchronizers' reset pins, which the decks do not simulate.
 
 Exceptions at 10 ns
 ~~~~~~~~~~~~~~~~~~~
