@@ -49,7 +49,8 @@
       "+test=resets",
       "+test=quiet",
       "+test=frame_restart",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=align_markers"
     ]
   },
   "spec": "doc/specification.rst",
