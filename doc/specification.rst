@@ -966,6 +966,24 @@ lane 1's overflow synchronizer gives one overflow pulse two cycles after reset, 
 exactly one pulse. A ``hit_valid`` without reset can differ only when ``test_mode`` bypasses
 the reset synchronizer.
 
+A second draw (``--only mutants --seed 2``) on the sources of releases 2.0 and 2.1 left seven
+survivors in the aligner. The ``align_markers`` run catches six of them. The seventh, the
+``!flushing`` term of ``start_merge`` stuck at 1, is equivalent at the ports in every mode:
+
+- A merge needs the registered compare, which is valid only when all four heads showed a
+  marker in the cycle before and none of them was popped.
+- The flush flag rises only in the cycle after a break-up, and while it is set every marker
+  at a head is popped. So the compare can be valid in a flushing cycle only in the first one,
+  where it holds the markers of the break-up cycle.
+- A break-up with a marker at every head needs a valid compare of unequal numbers in that
+  cycle, because equal numbers start a merge instead.
+- A head that is shown and not popped keeps its word in the next cycle, and a lane reset only
+  hides it. The markers of the break-up cycle are therefore the ones compared there, and they
+  are unequal.
+
+The first flushing cycle thus never has a valid compare of equal numbers, and the term never
+decides. This holds in test mode as well, where the heads behave the same.
+
 Beside the sign-off, the project's own checks are a scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after reset, the
 per-bus Gray pointer skew report at both corners, clock insertion and skew for each clock,
