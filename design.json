@@ -49,7 +49,7 @@
       "+test=resets",
       "+test=quiet",
       "+test=frame_restart +then=write_sequence",
-      "+test=stalls"
+      "+test=stalls +then=align_markers"
     ]
   },
   "spec": "doc/specification.rst",
