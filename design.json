@@ -49,7 +49,8 @@
       "+test=resets",
       "+test=quiet",
       "+test=frame_restart",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=lanes"
     ]
   },
   "spec": "doc/specification.rst",
