@@ -46,7 +46,7 @@
       "+test=arm_collide",
       "+test=lane_resets",
       "+test=lane_resets +seed=2 +lost_marker_span=8",
-      "+test=resets",
+      "+test=resets +then=lanes",
       "+test=quiet",
       "+test=frame_restart +then=write_sequence",
       "+test=stalls +then=align_markers"
