@@ -295,6 +295,11 @@ are held open while `scan_en` is high. There are eight chains, `scan_in[i]` to
 `scan_out[i]`: one for each lane's registers and four for the core. `scan_out` is driven
 low until the chains are stitched. In functional mode `test_mode` and `scan_en` are 0.
 
+With `test_mode` at 1 and `scan_en` at 0 the block keeps its function. Every lane takes a word
+at each rising edge of `core_clk` through its lane clock mux, the lane clock pins are not used,
+and since `core_rst_n` resets every register directly, `req_ready` can rise at the first edge
+after the release.
+
 Changes in release 1.1
 ----------------------
 

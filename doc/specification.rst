@@ -844,8 +844,10 @@ Verification
 ------------
 
 The self-checking testbench and its reference model are written from this specification and
-*BOTTROP-VRE interface*, independently of the RTL. The bench has nine tests, run as 12 runs
-with the seeds below.
+*BOTTROP-VRE interface*, independently of the RTL. The bench has twelve tests, run as 12 runs
+with the seeds below. The sign-off allows twelve runs, so the three directed tests follow a base
+test in its run (``+then=NAME``). Before a chained test the bench stops the head and applies both
+resets, and every setting of the bench returns to that of a new run.
 
 .. list-table::
    :header-rows: 1
@@ -870,7 +872,10 @@ with the seeds below.
      - 1, 2
      - in mid-volume, a lane reset shorter and one longer than a profile, a marker sent
        without its flag, one lane leading by 35 words or more, and one lane clock at 88 MHz
-       until its buffer overflows, then a whole volume
+       until its buffer overflows, then a whole volume, and a whole ``ENFACE`` read with
+       ``slice_ready`` low on a drawn 20 to 70% of its cycles. In release 2.1 the run ends with
+       the status word cases of ``arm_collide``, ``resets`` and ``stalls`` again, drawn at the
+       run's seed.
    * - ``arm_collide``
      - 1
      - ``ARM`` and a slice or ``STATUS`` request on consecutive cycles, in both orders
@@ -882,6 +887,12 @@ with the seeds below.
      - 1
      - a core reset during readout, during acquisition and while idle, and a lane reset alone
        during readout, each followed by a request in the first cycle after the release
+   * - ``lanes``
+     - 1, after ``resets``
+     - in test mode with the lane clocks held low and every lane word driven after a core edge,
+       a short volume with the lanes up to 8 cycles apart, then each lane in turn leading the
+       others by 27 core cycles for 8 to 12 profiles without a dropped word, and by 31 until its
+       buffer overflows, with the first dropped word predicted from the pin edges
    * - ``quiet``
      - 1
      - armed with idle lanes, lane clocks stopped inside a profile, the head falling silent,
@@ -890,11 +901,22 @@ with the seeds below.
      - 1
      - a lane reset just before the last profile of a frame, then a new frame whose first
        profile must start the volume
+   * - ``write_sequence``
+     - 1, after ``frame_restart``
+     - all four lanes skip profile numbers or repeat one in mid-volume, a break two profiles
+       before the frame start while armed, and a renumbered frame after idle lanes; each break
+       ends the volume with ``sequence_break`` and exactly the profiles before it, within 40
+       cycles of that profile's last word
    * - ``stalls``
      - 1
      - an unknown opcode before ``ARM``, an ``ARM`` with reserved bits set and a default depth
        above 48, and 30 random back-to-back requests with ``slice_ready`` low 20 to 70% of
        the time
+   * - ``align_markers``
+     - 1, after ``stalls``
+     - markers 32 apart before any group forms, a group lane whose marker carries the next
+       number, renumbered profiles with a lost flag, the break-up at the fifth skip, and a marker
+       during a flush
 
 Each early end but the timeout must show ``error`` with its cause within 40 core cycles of
 the fault, and the next volume must be correct. For a lost marker the waiting lanes may
@@ -926,6 +948,17 @@ cycles wide, and ``req_ready`` must rise at least 3 and at most 40 core cycles a
 The 40 cycles cover the overflow synchronizer and the end of the volume (about 5 cycles), the
 writes of a profile already taken (up to 14 cycles) and the width of the window, so the case
 keeps the bound of the other early ends.
+
+In test mode every lane runs on ``core_clk``, so the ``lanes`` test knows the lags exactly. A
+late lane's word taken at edge e is written at e+1, passes the write pointer synchronizer at
+e+3, is in the head register at e+4 and is popped at e+6, one edge after the registered marker
+compare. The leading lane's writes see the place that this pop frees from e+9 on. A word that
+the leading lane takes at edge t therefore finds stored every word it took in the lead plus 7
+cycles before t, less the one in the head register, and it is dropped when 32 are stored. With
+17 words and 3 idle words every 20 cycles, a 27-cycle lead stores at most 30 words, 28 cycles
+store 31 and 29 cycles overflow, so the test holds 27 cycles without a drop and then rises to
+31, where the buffer must overflow. ``req_ready`` must rise 3 to 40 cycles after the predicted
+first dropped word, with only ``error`` and that lane's ``lane_overflow`` bit set.
 
 Core period of the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~
