@@ -119,7 +119,11 @@ A lane outside the group discards samples and holds a marker that carries the nu
 group expects next, and it joins the group at that slot. At a slot it may instead hold the
 marker after the expected one (it lost its flag for this slot), and the group then goes on
 without it. Any other marker is dropped. When all four heads show agreeing markers at a slot,
-the merge starts with every lane in the group.
+the merge starts with every lane in the group, even when their number is not the one the group
+expects. A group lane whose own marker carries the number after the expected one is not popped
+at the skip of that slot. It keeps that marker and rejoins at the next slot, so the profile
+merged there pairs its samples with the other lanes' and the volume then ends on a sequence
+break. The ``align_markers`` test expects both.
 
 Marker slot
 ~~~~~~~~~~~
