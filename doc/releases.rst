@@ -248,3 +248,32 @@ Closed in release 2.1 (runs 17 to 22), besides the items of release 2.0 above:
   that tree, so it reads the routed DEFs of 2.0 and 2.1.
 
 Every item still open in release 2.1 and its base layers stands in the README's open list.
+
+Bench and documents after release 2.1
+-------------------------------------
+
+Commits after db34b57 strengthen the bench and the documents and change no layout. The final
+DEFs of all four releases stay byte-identical, and run 28 signs all four off again with the new
+bench (see the README's status).
+
+Closed (runs 23 to 27):
+
+- The second mutant draw's survivors (seed 2). Directed tests for the lane receivers and lane
+  clock muxes in test mode (``lanes``), the aligner (``align_markers``) and the volume writer
+  (``write_sequence``) catch ten of the twelve, and the other two are reasoned equivalent in the
+  specification. The directed tests follow base tests in their runs, since the sign-off allows
+  twelve runs (run 24).
+- The status word cases of 2.1 also run at the end of both ``errors`` runs, so at two seeds, and
+  the ``ARM`` fault fails four runs (run 23).
+- Both sides' synchronizer settling times are reproduced by ``make settling``, on the kit's
+  netlists and on cells extracted from the kit's layouts, and the MTBF figures of the
+  specification are reworked from tau 179.7 ps. Each figure names its run (run 25).
+- Release 2.1's power by group, unit and macro access, and release 2.0's clock tree read cell by
+  cell. Its tree holds 742 inverters. The figure of 2,004 counted every cell whose master name
+  begins with ``clk``, most of them repair buffers on data nets (run 26).
+- The labels of ``doc/layout_2_1_detail.png`` stand clear of the cells and wires.
+- The README is a short hand-off document, and the release history moved into these notes.
+
+Still open from this work, in the README's open list: the two equivalent survivors of the
+second draw, the survivors of the third draw (run 27), the directed tests' place behind base
+tests, and the settling decks' corners and parasitics.

@@ -39,6 +39,11 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 22    db34b57     ECO sign-off      +0.724    0        +0.103    n/a        0      222,766
 22    db34b57     2.0 sign-off      +0.274    0        +0.096    31 grt     0      230,660
 22    db34b57     2.1 sign-off      +0.272    0        +0.096    n/a        0      230,660
+23    c773b64     bench, 2.1 cases  n/a       n/a      n/a       n/a        n/a    n/a
+24    c439a7c     bench, mutants    n/a       n/a      n/a       n/a        n/a    n/a
+25    7dae740     settling decks    n/a       n/a      n/a       n/a        n/a    n/a
+26    f002cde     power, trees      n/a       n/a      n/a       n/a        n/a    n/a
+27    c439a7c     mutants, seed 3   n/a       n/a      n/a       n/a        n/a    n/a
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
 Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``,
@@ -47,7 +52,9 @@ Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_sign
 ``10_eco_no_surface.rst``, ``11_release_1_1_signoff.rst``, ``12_release_1_1_resized_goal.rst``,
 ``13_bench_core_period.rst``, ``14_grade_trial_10ns.rst``, ``15_grade_signoff.rst``, ``16_three_releases.rst``,
 ``17_bench_status_word.rst``, ``18_review_analyses.rst``, ``19_review_findings.rst``,
-``20_status_word_eco_trial.rst``, ``21_status_word_signoff.rst``, ``22_four_releases.rst``.
+``20_status_word_eco_trial.rst``, ``21_status_word_signoff.rst``, ``22_four_releases.rst``,
+``23_status_cases_second_seed.rst``, ``24_second_draw_survivors.rst``, ``25_settling_both_sides.rst``,
+``26_power_and_clock_trees.rst``, ``27_third_draw_probe.rst``.
 Runs 11 to 13 have a row for each configuration, release 1.0 and the ECO of release 1.1. Runs 14
 and 15 are the 100 MHz grade (release 2.0) at a 10 ns core clock, run 14 with the flow's
 extraction and run 15 from the sign-off. Run 16 has a row for each of the three configurations.
@@ -59,3 +66,5 @@ with the sign-off's frozen, equivalence, slack, electrical, routing, antenna, DR
 Its cells are release 2.0's.
 Run 21 is release 2.1's whole sign-off in the working tree, and run 22 has a row for each of the
 four configurations.
+Runs 23, 24 and 27 are bench and mutant runs on the sources of releases 2.0 and 2.1, and runs 25
+and 26 read the finished layouts and change none.
