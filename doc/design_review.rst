@@ -23,6 +23,10 @@ give their present state. Rows 25 to 28 come from a review of the plan for relea
 change of the status word made in metal alone on release 2.0's routed layout (*BOTTROP-VRE
 specification*, section Release 2.1), worked against release 1.0's routed layout and the 2.0
 spare grid.
+Rows 29 to 35 come from a review of the plan for release 2.2, a power recovery of the 100 MHz
+grade that gates every macro clock by its access and rebuilds the clock tree, worked through
+release 2.1's RTL, the layouts and instance power of releases 1.0 and 2.0, and the SRAM and
+cell Liberty files. Release 2.2 is not built yet, so their tests are planned.
 
 The last column names the testbench runs by their test names and the layout runs that cover
 each row. "Run" means that what is named has run and passed, and "planned" that it has not run
@@ -447,3 +451,59 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        net.
      - ``make sw-layout`` reports the marks (``database: 206 spare cells and tie nets
        dont_touch, 3 spares used``), and the frozen and equivalence checks pass (run 21). Run.
+   * - 29
+     - Release 2.2. A memory clock gate stuck enabled is caught by nothing. One bank gate stuck
+       enabled adds about 2.5 mW, and the bench and the mutant check, which sets aside changes
+       of a RAM's idle pins, see no change.
+     - serious
+     - Each SRAM wrapper asserts after reset that its gate's enable equals its port's select,
+       and a failing assertion fails the run. The planted faults include a gate stuck enabled
+       and a gate enabled by any bank's read, and the power goal is 72 mW, which one stuck
+       bank gate also fails.
+     - The planted faults under the 2.2 configuration. Planned.
+   * - 30
+     - Release 2.2. Spare flops with a tied clock fail the floorplan check, which also fails a
+       flop off the chains, and a flop with its clock tied needs a new clock branch to be
+       used, which a metal-only change cannot add.
+     - serious
+     - Spare flops are scan flops with reset, placed before stitching, on the core tree and the
+       chains, with D tied off.
+     - The floorplan, scan shift and four-state checks on the 2.2 layout. Planned.
+   * - 31
+     - Release 2.2. A memory gate balanced as a plain sink puts every macro clock pin about
+       0.35 to 0.43 ns late at ss, taking the bank half-cycle read from +0.82 to about
+       +0.4 ns.
+     - minor
+     - The gates are built into the tree as gates, and the clock check reports the macro pins.
+     - The clock check and the half-cycle read class before and after. Planned.
+   * - 32
+     - Release 2.2. The plan's lane buffer gating example was wrong: each of the 32 entries is
+       written once in 32 lane cycles, gating saves at most about 1.8 mW, and one gate adds
+       about 0.4 ns to a lane branch with 0.165 ns of skew against 0.5 ns.
+     - minor
+     - The example is dropped, and register gating comes only after the macro gates and the
+       tree are measured.
+     - None needed.
+   * - 33
+     - Release 2.2. The tie net ``spare_g04_low`` already has 18 loads, and one or two scan
+       flops a group add 4 to 8.
+     - minor
+     - No tie net above 20 loads.
+     - The electrical check of the 2.2 layout. Planned.
+   * - 34
+     - Release 2.2. The interface calls the status revision field the block's revision, and
+       2.2 would also read 4'h1.
+     - minor
+     - The field numbers the register interface, which 2.2 keeps, and the documents say so.
+     - None needed.
+   * - 35
+     - Release 2.2. The plan's workload figures were release 1.0's at 12.5 ns. At 10 ns the
+       workload takes about 29,300 cycles, and a bank is accessed on 9% of them.
+     - minor
+     - Figures corrected, and the clock tree taken as the next group. Run 26 measured 29,293.5
+       edges and 2,624 accesses a bank (9.0%), and found that release 2.0's tree holds 742
+       inverters drawing 6.07 mW with its gates. The figure of 2,004 inverters and 6.3 mW
+       counts every cell whose master name begins with ``clk``, most of them repair buffers on
+       data nets.
+     - Run 26 for the figures of 2.0 and 2.1 (``make power-groups``, ``make
+       clock-tree-cells``). Run. The power record of 2.2. Planned.
