@@ -1003,8 +1003,10 @@ lane 1's overflow synchronizer gives one overflow pulse two cycles after reset, 
 exactly one pulse. A ``hit_valid`` without reset can differ only when ``test_mode`` bypasses
 the reset synchronizer.
 
-A second draw (``--only mutants --seed 2``) on the sources of releases 2.0 and 2.1 left seven
-survivors in the aligner. The ``align_markers`` run catches six of them. The seventh, the
+A second draw (``--only mutants --seed 2``) on the sources of releases 2.0 and 2.1 caught 23 of
+30 and 15 of 20. With the directed tests ``lanes``, ``align_markers`` and ``write_sequence`` it
+catches 29 of 30 and 19 of 20 on both (run 24), and its two survivors are equivalent at the
+ports, as follows. That draw left seven survivors in the aligner. The ``align_markers`` run catches six of them. The seventh, the
 ``!flushing`` term of ``start_merge`` stuck at 1, is equivalent at the ports in every mode:
 
 - A merge needs the registered compare, which is valid only when all four heads showed a
