@@ -3,52 +3,75 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.result build/ci/*.summary
 
+run_step() {
+    local lane=$1
+    local name=$2
+    shift 2
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    {
+        echo "== $name: $*"
+        if "$@" > "$log" 2>&1; then
+            echo "passed" > build/ci/$name.result
+            echo "   passed in $((SECONDS - start)) s"
+        else
+            echo "failed" > build/ci/$name.result
+            echo "   FAILED in $((SECONDS - start)) s; last lines of $log:"
+            tail -25 "$log" | sed 's/^/   | /'
+        fi
+        grep -E "^(PASS|FAIL|SIGNOFF) " "$log" | sed 's/^/   /' || true
+    } >> build/ci/$lane.summary
+}
+
+# FUNCTION AND LAYOUT, IN THREE LANES
+# Each release's steps stay in one lane, since steps of one release share its copy and keys.
+{
+    run_step first bench make bench
+    run_step first mutants make mutants
+    run_step first coverage make coverage
+    run_step first four_state make four-state
+    run_step first eco_bench make eco-bench
+    run_step first eco_bench_10ns make bench-period BENCH_SOURCES=1.1 PERIOD_NS=10.0
+} &
+{
+    run_step second grade_bench make grade-bench
+    run_step second grade_coverage make grade-coverage
+    run_step second grade_mutants make grade-mutants
+    run_step second grade_place make grade-place
+    run_step second grade_equivalence make grade-equivalence
+    run_step second grade_early make grade-early
+    run_step second grade_floorplan make grade-check-floorplan
+} &
+{
+    run_step third sw_bench make sw-bench
+    run_step third sw_coverage make sw-coverage
+    run_step third sw_mutants make sw-mutants
+    run_step third place make place
+    run_step third equivalence make equivalence
+    run_step third early make early
+    run_step third floorplan make check-floorplan
+} &
+wait
+cat build/ci/first.summary build/ci/second.summary build/ci/third.summary
+
+# RESULTS
+# A step without a result file did not run to its end, and counts as failed.
+steps="bench mutants coverage four_state eco_bench eco_bench_10ns grade_bench grade_coverage
+    grade_mutants sw_bench sw_coverage sw_mutants place equivalence early floorplan grade_place
+    grade_equivalence grade_early grade_floorplan"
 passed=0
 failed=0
 failures=""
-
-run_step() {
-    local name=$1
-    shift
-    local log=build/ci/$name.log
-    local start=$SECONDS
-    echo "== $name: $*"
-    if "$@" > "$log" 2>&1; then
+for name in $steps; do
+    if [ "$(cat build/ci/$name.result 2>/dev/null)" = "passed" ]; then
         passed=$((passed + 1))
-        echo "   passed in $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
         failures="$failures $name"
-        echo "   FAILED in $((SECONDS - start)) s; last lines of $log:"
-        tail -25 "$log" | sed 's/^/   | /'
     fi
-    grep -E "^(PASS|FAIL|SIGNOFF) " "$log" | sed 's/^/   /' || true
-}
-
-# FUNCTION
-run_step bench make bench
-run_step mutants make mutants
-run_step coverage make coverage
-run_step four_state make four-state
-run_step eco_bench make eco-bench
-run_step eco_bench_10ns make bench-period BENCH_SOURCES=1.1 PERIOD_NS=10.0
-run_step grade_bench make grade-bench
-run_step grade_coverage make grade-coverage
-run_step grade_mutants make grade-mutants
-run_step sw_bench make sw-bench
-run_step sw_coverage make sw-coverage
-run_step sw_mutants make sw-mutants
-
-# LAYOUT THROUGH PLACEMENT
-run_step place make place
-run_step equivalence make equivalence
-run_step early make early
-run_step floorplan make check-floorplan
-run_step grade_place make grade-place
-run_step grade_equivalence make grade-equivalence
-run_step grade_early make grade-early
-run_step grade_floorplan make grade-check-floorplan
+done
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
