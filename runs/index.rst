@@ -44,6 +44,10 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 25    7dae740     settling decks    n/a       n/a      n/a       n/a        n/a    n/a
 26    f002cde     power, trees      n/a       n/a      n/a       n/a        n/a    n/a
 27    c439a7c     mutants, seed 3   n/a       n/a      n/a       n/a        n/a    n/a
+28    c439a7c     whole sign-off    +0.724    0        +0.085    22 grt     0      222,563
+28    c439a7c     ECO sign-off      +0.724    0        +0.103    n/a        0      222,766
+28    c439a7c     2.0 sign-off      +0.274    0        +0.096    31 grt     0      230,660
+28    c439a7c     2.1 sign-off      +0.272    0        +0.096    n/a        0      230,660
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
 Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``,
@@ -54,7 +58,7 @@ Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_sign
 ``17_bench_status_word.rst``, ``18_review_analyses.rst``, ``19_review_findings.rst``,
 ``20_status_word_eco_trial.rst``, ``21_status_word_signoff.rst``, ``22_four_releases.rst``,
 ``23_status_cases_second_seed.rst``, ``24_second_draw_survivors.rst``, ``25_settling_both_sides.rst``,
-``26_power_and_clock_trees.rst``, ``27_third_draw_probe.rst``.
+``26_power_and_clock_trees.rst``, ``27_third_draw_probe.rst``, ``28_four_releases_new_bench.rst``.
 Runs 11 to 13 have a row for each configuration, release 1.0 and the ECO of release 1.1. Runs 14
 and 15 are the 100 MHz grade (release 2.0) at a 10 ns core clock, run 14 with the flow's
 extraction and run 15 from the sign-off. Run 16 has a row for each of the three configurations.
@@ -68,3 +72,5 @@ Run 21 is release 2.1's whole sign-off in the working tree, and run 22 has a row
 four configurations.
 Runs 23, 24 and 27 are bench and mutant runs on the sources of releases 2.0 and 2.1, and runs 25
 and 26 read the finished layouts and change none.
+Run 28 has a row for each of the four configurations, from a clean checkout with the bench of
+runs 23 and 24.

@@ -11,25 +11,24 @@ for the same slot in the chip, and release 2.1 changes its status word in metal 
 <img src="doc/layout_2_1.png" width="560" alt="Routed layout of release 2.1 (run 21), with the three spares used in group g04, the rewired cells and the eight rerouted nets">
 
 **Status: releases 1.0, 1.1, 2.0 and 2.1 are signed off, each with SIGNOFF PASS.** The last
-clean-checkout sign-off is [run 22](runs/22_four_releases.rst), `make signoff
-SIGNOFF_FLAGS=--record` on commit db34b57. Its first call ran out of disk space in release
-2.0's faults check, and once space was freed the rest of the chain passed in the same checkout,
-with 19 of 19 of 2.0's faults caught. The final DEFs of 1.0, 1.1 and 2.0 came out with the MD5
-sums of run 16, and 2.1's with that of run 21. No later commit has been through the whole
-sign-off yet. A release is named by its commit, because a tag does not travel
-with a handed-over branch. RTL freeze is at commit 3b08e99, and no file under `rtl/` has
+clean-checkout sign-off is [run 28](runs/28_four_releases_new_bench.rst), `make signoff
+SIGNOFF_FLAGS=--record` on commit c439a7c with the locked limits beside the checkout. It
+rebuilt and signed off all four releases in one call with the bench of runs 23 and 24, and
+every final DEF came out byte-identical to run 22's. A release is named by its commit, because
+a tag does not travel with a handed-over branch. RTL freeze is at commit 3b08e99, and no file under `rtl/` has
 changed since. The [release notes](doc/releases.rst) give what each release changes, its closed
 items and the state of every item that was open at its release.
 
 | Release | Commit | Core clock | Configuration | Signed off by |
 |---|---|---|---|---|
-| 1.0 | 15233bc | 12.5 ns | `signoff/bottrop_vre.toml` | [run 09](runs/09_release_signoff.rst) |
-| 1.1 | 22e22d7 | 12.5 ns | `signoff/bottrop_vre_eco1.toml` | [run 12](runs/12_release_1_1_resized_goal.rst) |
-| 2.0 | bbfbac9 | 10.0 ns | `signoff/bottrop_vre_100.toml` | [run 15](runs/15_grade_signoff.rst), [run 16](runs/16_three_releases.rst) |
-| 2.1 | db34b57 | 10.0 ns | `signoff/bottrop_vre_100_eco1.toml` | [run 21](runs/21_status_word_signoff.rst), [run 22](runs/22_four_releases.rst) |
+| 1.0 | 15233bc | 12.5 ns | `signoff/bottrop_vre.toml` | [run 09](runs/09_release_signoff.rst), [run 28](runs/28_four_releases_new_bench.rst) |
+| 1.1 | 22e22d7 | 12.5 ns | `signoff/bottrop_vre_eco1.toml` | [run 12](runs/12_release_1_1_resized_goal.rst), [run 28](runs/28_four_releases_new_bench.rst) |
+| 2.0 | bbfbac9 | 10.0 ns | `signoff/bottrop_vre_100.toml` | [run 15](runs/15_grade_signoff.rst), [run 16](runs/16_three_releases.rst), [run 28](runs/28_four_releases_new_bench.rst) |
+| 2.1 | db34b57 | 10.0 ns | `signoff/bottrop_vre_100_eco1.toml` | [run 21](runs/21_status_word_signoff.rst), [run 22](runs/22_four_releases.rst), [run 28](runs/28_four_releases_new_bench.rst) |
 
-<!-- SIGN-OFF AFTER RUN 22 -->
-<!-- END OF SIGN-OFF AFTER RUN 22 -->
+Since db34b57 the bench has gained three directed tests and runs release 2.1's status word
+cases at a second seed (runs 23 and 24). No layout has changed, and later commits than c439a7c
+change documents and CI only.
 
 ## Targets and results
 
@@ -87,21 +86,31 @@ or 1.1 are kept with that release in the release notes, as is every closed item.
   equivalent at the ports (*BOTTROP-VRE specification*, section Verification). The draw of a
   patched copy is its base release's, so no mutant falls in the logic that 1.1 or 2.1 adds,
   and planted faults cover it instead.
-- A second draw (seed 2), run as a probe on 2.0 and 2.1 only, catches 23 of 30 (bar 26) and
-  15 of 20. Its survivors in the lane receivers, aligner, lane clock mux and volume writer have
-  not been answered with tests (run 17).
-- The `ARM` fault in the status word fails two runs only, and every case runs at one seed
-  (run 17). The bench has run at 10.0, 11.0 and 12.5 ns, and not at other periods or on
-  netlists at another period (run 13).
+- The second draw (seed 2) catches 29 of 30 and 19 of 20 on 2.0 and 2.1 since
+  run 24's directed tests. Its two survivors, 16 in the aligner and 90 in the volume writer,
+  change no port in any mode (*BOTTROP-VRE specification*, section Bench results), which rests
+  on reasoning and scratch checks, not on the sign-off's proof. The draw was not run on 1.0 or
+  1.1.
+- A third draw (seed 3), a probe against which no test was written, catches 27 of 30 and 18 of
+  20 on 2.0 and 2.1. Its five survivors, three of them lost resets, are not analysed (run 27).
+- The three directed tests run after a base test in the same run, because the sign-off allows
+  twelve runs. A fault that fails the base test first hides what the directed test would show.
+  In the test mode case the check that `req_ready` rises within 5 cycles of the release was
+  never seen to fail (run 24).
+- The status word cases of 2.1 run at two seeds, since both `errors` runs end with them. The
+  `ARM` fault fails four runs (`arm_collide`, `errors`, `errors` seed 2, `stalls`) and a
+  registered `slice_ready` three (run 23). The bench has run at 10.0, 11.0 and 12.5 ns, and not
+  at other periods or on netlists at another period (run 13).
 - The spare grid of 2.0's base layers is uniform over the core, while the function's cells
   crowd the south centre. Twelve of the 19 groups have fewer than 50 function cells within
   200 um, and only g02, g03, g04, g10 and g11 stand among more than 1,000 (run 18).
 - At 0.75 ns of slew at ss a spare nor2_2 reaches about 230 um of wire, an a21oi_2 about 210 um
   and an xor2_1 about 120 um, so only the nand2_2, mux2_2, inv_2 and buf_4 serve long nets. The
   groups hold no flop, so no register can be added in metal (review row 23).
-- The synchronizer settling deck runs at ss without layout parasitics, on the captured side
-  only, so its figures remain low estimates. The lane side's settling times of the
-  specification were not reproduced (run 18).
+- The settling decks run at ss, 100 C and 1.60 V only, with the flop's own extracted
+  capacitance but no block wiring, resistance, mismatch or supply noise. Release 2.0's write
+  pointer buses fail about once in 650,000 years a block, with tau 17% below the 1,000-year
+  bound (run 25).
 - The synthesis stop reads the tool's standard error as a file, so synthesis must be run with
   its standard error sent to a log, as every make target does.
 - `eco/cones.py` finds changed cones by random simulation. An endpoint whose change it missed
@@ -111,8 +120,6 @@ or 1.1 are kept with that release in the release notes, as is every closed item.
   its router left three met1 shorts in a trial. The layout is made with the team's router
   (run 20).
 
-<!-- OPEN ITEMS AFTER RUN 22 -->
-<!-- END OF OPEN ITEMS AFTER RUN 22 -->
 
 ## Building and testing
 
@@ -120,8 +127,11 @@ The test command, run by `.ci/run`, is `make ci`. It runs the testbench, coverag
 of releases 1.0, 2.0 and 2.1 through the sign-off command, release 1.1's bench at 12.5 and
 10.0 ns and the four-state check. For 1.0 and 2.0 it runs the flow through detailed placement,
 the equivalence proof of the placed netlist against the RTL, the sign-off command's early check
-on the placed DEF and the floorplan check. On a second clean checkout of db34b57 CI ran 20
-steps in 11 min 45 s beside a sign-off run (`ci: 20 passed, 0 failed`, run 22).
+on the placed DEF and the floorplan check. The steps run in three lanes, one for releases 1.0
+and 1.1, one for 2.0 and one for 2.1 with 1.0's layout steps. On a clean checkout of f77d50c
+with an empty home, CI ran its 20 steps in 9 min 42 s beside a whole sign-off (`ci: 20 passed,
+0 failed`, run 28). Before the lanes, the same 20 steps one after another took 22 min 22 s
+beside that sign-off, with the longer bench of run 24.
 
 `make signoff` runs outside CI. It rebuilds release 1.0 from a clean checkout to GDS, runs the
 project checks (floorplan, clock insertion and skew, Gray pointer skew, scan shift through all
@@ -133,7 +143,10 @@ releases also run alone under the prefixes `eco-`, `grade-` and `sw-` (for examp
 `grade-synth`, `grade-paths`, `sw-layout`, `sw-net-report`), and the integration notes
 describe the ECO targets. `make bench-period PERIOD_NS="10.0 11.0" BENCH_SOURCES="1.0 1.1"`
 runs the bench at other core periods, `make closure` prints the worst slack of each path class,
-and `make spare-table`, `make settling` and `make crossing-paths` run the analyses of run 18.
+and `make spare-table`, `make settling` and `make crossing-paths` run the analyses of runs 18
+and 25. `make power-groups` splits release 2.1's sign-off power by group, unit and macro access,
+and `make clock-tree-cells` traces the clock trees of 1.0 and 2.0 (integration notes, section
+Power of release 2.1, run 26).
 
 ## Tools needed
 
@@ -142,7 +155,7 @@ and `make spare-table`, `make settling` and `make crossing-paths` run the analys
 - A synthesis tool, a place-and-route tool that takes OpenROAD's commands, a simulator and an
   equivalence checker, named with their versions in [tools/README.rst](tools/README.rst).
 - KLayout (GDS and pictures), OpenROAD (extraction for the ECO repair and the timer gap),
-  OpenSTA (hand-off check), tclsh, python3, and ngspice for `make settling`. `.ci/run`
+  OpenSTA (hand-off check), tclsh, python3, and ngspice and Magic for `make settling`. `.ci/run`
   installs the Debian packages make, python3, git, rsync and patch where they are missing.
 - The sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and the
   sky130hd platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
