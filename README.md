@@ -36,7 +36,8 @@ SRAM timing and power rest on the macros' typical-only views and are estimates. 
 layout of runs 06 and 07 with two hold cells resized by the ECO stage, and its sign-off figures
 equal theirs. The release 1.1 column comes from the sign-off of the ECO's layout, and the 2.0
 column from the sign-off of the grade's layout under its own limits (core period 10.0 ns). The
-2.1 column comes from the sign-off of the change's layout under the same limits.
+2.1 column comes from the sign-off of the change's layout under the same limits. Run 28
+recorded the same figures for every column from a clean checkout with the present bench.
 
 | Target | Limit | 1.0: run 09, commit 15233bc | 1.1: run 12, commit 22e22d7 | 2.0: runs 15 and 16, commit bbfbac9 | 2.1: runs 21 and 22, commit db34b57 |
 |---|---|---|---|---|---|
@@ -86,8 +87,8 @@ or 1.1 are kept with that release in the release notes, as is every closed item.
   equivalent at the ports (*BOTTROP-VRE specification*, section Verification). The draw of a
   patched copy is its base release's, so no mutant falls in the logic that 1.1 or 2.1 adds,
   and planted faults cover it instead.
-- The second draw (seed 2) catches 29 of 30 and 19 of 20 on 2.0 and 2.1 since
-  run 24's directed tests. Its two survivors, 16 in the aligner and 90 in the volume writer,
+- The second draw (seed 2) catches 29 of 30 and 19 of 20 on 2.0 and 2.1 since run 24's
+  directed tests. Its two survivors, 16 in the aligner and 90 in the volume writer,
   change no port in any mode (*BOTTROP-VRE specification*, section Bench results), which rests
   on reasoning and scratch checks, not on the sign-off's proof. The draw was not run on 1.0 or
   1.1.
@@ -119,7 +120,6 @@ or 1.1 are kept with that release in the release notes, as is every closed item.
 - A plain OpenROAD session can run 2.1's change script but cannot hold every wire patch, and
   its router left three met1 shorts in a trial. The layout is made with the team's router
   (run 20).
-
 
 ## Building and testing
 
