@@ -96,7 +96,8 @@ Release check and CI
   70 to 105 s each under that load. ``scripts/ci.sh`` now runs the steps in three lanes, one
   for releases 1.0 and 1.1, one for 2.0 and one for 2.1 with 1.0's layout steps. On a clean
   checkout of f77d50c, again beside this run, ``.ci/run`` gave ``ci: 20 passed, 0 failed`` in
-  9 min 42 s. A planted failing step made the count fail (``ci: 19 passed, 1 failed``, exit 1).
+  9 min 42 s, and on a clean checkout of 21eb4bf with the machine otherwise idle in 7 min 4 s.
+  A planted failing step made the count fail (``ci: 19 passed, 1 failed``, exit 1).
 
 Not run
 -------
