@@ -166,4 +166,5 @@ include scan.mk
 include handoff.mk
 include grade100/grade.mk
 include eco/status_word/status_word.mk
+include lowpower/lowpower.mk
 include analyses.mk

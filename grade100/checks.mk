@@ -13,6 +13,7 @@ GRADE_CORE_PERIOD_NS := 10.0
 
 # Release 1.0's hand-off, which the grade's abstract and pin order must equal.
 GRADE_RELEASE_HANDOFF_DIR ?= build/handoff
+GRADE_RELEASE_NAME ?= release 1.0
 GRADE_RELEASE_LEF := $(GRADE_RELEASE_HANDOFF_DIR)/$(DESIGN_NAME).lef
 GRADE_RELEASE_PIN_ORDER := $(GRADE_RELEASE_HANDOFF_DIR)/$(DESIGN_NAME)_pin_order.tsv
 
@@ -64,14 +65,14 @@ GRADE_HANDOFF_MAKE = $(GRADE_MAKE) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_SCRA
 
 define grade_against_release
 	@for file in $(GRADE_RELEASE_LEF) $(GRADE_RELEASE_PIN_ORDER); do \
-		test -s $$file || { echo "FAIL  no release 1.0 hand-off file $$file, make handoff builds it"; exit 1; }; \
+		test -s $$file || { echo "FAIL  no $(GRADE_RELEASE_NAME) hand-off file $$file"; exit 1; }; \
 	done
 	@python3 scripts/compare_abstract.py $(GRADE_RELEASE_LEF) $(GRADE_HANDOFF_DIR)/$(DESIGN_NAME).lef
 	@ours=$(GRADE_HANDOFF_DIR)/$(DESIGN_NAME)_pin_order.tsv; \
 	if cmp -s $(GRADE_RELEASE_PIN_ORDER) $$ours; then \
-		echo "PASS  pin order equals release 1.0's $(GRADE_RELEASE_PIN_ORDER), $$(($$(wc -l < $$ours) - 1)) ports"; \
+		echo "PASS  pin order equals $(GRADE_RELEASE_NAME)'s $(GRADE_RELEASE_PIN_ORDER), $$(($$(wc -l < $$ours) - 1)) ports"; \
 	else \
-		echo "FAIL  pin order differs from release 1.0's $(GRADE_RELEASE_PIN_ORDER):"; \
+		echo "FAIL  pin order differs from $(GRADE_RELEASE_NAME)'s $(GRADE_RELEASE_PIN_ORDER):"; \
 		diff $(GRADE_RELEASE_PIN_ORDER) $$ours | head -10; exit 1; \
 	fi
 endef

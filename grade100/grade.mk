@@ -13,7 +13,10 @@ GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
 # The grade's period is the one that its functional SDC states.
 GRADE_PERIOD_NS := $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' $(GRADE_SDC_DIR)/func.sdc)
 
-include $(GRADE_SOURCE)/config.mk
+# Release 2.2 runs these rules on its own copy and settings, through GRADE_DIR, GRADE_PATCHES and
+# GRADE_SETTINGS_FILE.
+GRADE_SETTINGS_FILE ?= $(GRADE_SOURCE)/config.mk
+include $(GRADE_SETTINGS_FILE)
 
 .PHONY: grade-copy grade-synth grade-place grade-clock grade-global-route grade-route grade-final grade-closure
 

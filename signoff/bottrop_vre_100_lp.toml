@@ -1,0 +1,217 @@
+include = "signoff/bottrop_vre_100_lp.limits.toml"
+name = "bottrop_vre_100-lp"
+design = "$grade/design.json"
+
+# Release 2.2: release 2.1's function at release 2.0's clocks, on new base layers in release 1.0's
+# outline, with every macro clock gated by its access. A run on another build of the release sets its
+# folder with -D grade=FOLDER.
+[vars]
+grade = "build/lowpower"
+
+[files]
+synth = "$grade/synth/bottrop_vre.synth.v"
+def = "$grade/pnr/final.def"
+gds = "$grade/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade100/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade100/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$grade/pnr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "$grade/pnr/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+# SCAN SHIFT PORTS
+# Shift runs at 50 ns as in release 1.0. The functional ports keep their functional budgets on
+# core_clk, and the scan ports take a fifth of the shift period on each side.
+[[timing.port]]
+name = ["lane_data*", "lane_ctrl*"]
+modes = ["shift"]
+input_ns = [2.0, 7.0]
+
+[[timing.port]]
+name = ["req_data*", "req_valid", "slice_ready"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["req_ready"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["slice_data*", "slice_valid", "slice_last"]
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# A fifth of the 10 ns core period in functional mode.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["u_volume_store.u_bank*.u_macro/addr0*", "u_volume_store.u_bank*.u_macro/wmask0*", "u_volume_store.u_bank*.u_macro/addr1*", "u_volume_store.u_surface_map.u_macro/addr0*", "u_volume_store.u_surface_map.u_macro/wmask0*", "u_volume_store.u_surface_map.u_macro/addr1*"]
+reason = "the macro view's 0.04 ns slew limit on address and mask pins is met by no kit cell; these pins are held to the SDC's design-wide limit"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement, and functional mode holds scan_en at 0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.write_gray", "u_lane_rx*.read_gray", "u_lane_rx*.overflow_toggle"]
+reason = "Gray-coded buffer pointers and the overflow toggle, launched from registers straight into two-flop synchronizers; one bit changes at a time"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_rx*.u_lane_reset_sync.meta", "u_lane_rx*.u_reset_seen_sync.meta"]
+reason = "the lane reset pin is taken only by a two-flop synchronizer in its lane domain, which stops writes, and another in the core domain, which flushes the buffer; it clears no register directly"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n"]
+reason = "in scan shift test_mode bypasses every reset synchronizer, so the tester drives the asynchronous resets from the pin and holds it inactive while shifting"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.sync", "u_lane_rx*.u_write_reset.meta", "u_lane_rx*.u_write_reset.sync"]
+reason = "the core reset is asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_rx*.storage"]
+to = ["u_lane_rx*.head_word"]
+reason = "buffer words are read into the head register only after the write pointer that covers them has passed its synchronizer, so they are stable when taken"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["req_data[10]", "req_data[11]", "req_data[12]", "req_data[13]", "req_data[14]", "req_data[15]", "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[26]", "req_data[27]"]
+reason = "reserved bits of the request word, which the interface specification says are ignored"
+
+
+# FAULTS IN THE MEMORY CLOCK GATES
+# Planted in the release's patched copy, after its build, and each must fail the bench at 10 ns. A gate
+# that opens too often changes no port, so the gate checks of the SRAM wrappers must catch it.
+[[fault]]
+name = "bank_gate_stuck_enabled"
+build = "patch -p1 -d $grade -s < tests/cases/bank_gate_stuck_enabled.patch"
+fails = "bench"
+
+[[fault]]
+name = "bank_gate_any_read"
+build = "patch -p1 -d $grade -s < tests/cases/bank_gate_any_read.patch"
+fails = "bench"
+
+[[fault]]
+name = "bank_gate_late"
+build = "patch -p1 -d $grade -s < tests/cases/bank_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "map_gate_stuck_0"
+build = "patch -p1 -d $grade -s < tests/cases/map_gate_stuck_0.patch"
+fails = "bench"
+
+# FAULTS OF THE FUNCTION
+# Release 2.1's status word fault and release 2.0's registered slice_ready, on the release's copy.
+[[fault]]
+name = "status_arm_keeps_bad_opcode"
+build = "patch -p1 -d $grade -s < tests/cases/status_arm_keeps_bad_opcode.patch"
+fails = "bench"
+
+[[fault]]
+name = "registered_slice_ready"
+build = "patch -p1 -d $grade -s < tests/cases/registered_slice_ready.patch"
+fails = "bench"
+
+# PROJECT CHECKS ON BAD INPUTS
+# Release 2.0's faults on the release's copy and layout, through the release's own targets.
+[[fault]]
+name = "no_response_reset"
+build = "patch -p1 -d $grade -s < tests/cases/no_response_reset.patch"
+command = "make lp-four-state LP_DIR=$grade"
+says = "FOUR STATE FAIL"
+
+[[fault]]
+name = "slow_gray_bit"
+build = "python3 tests/cases/slow_net.py $grade/pnr/final.def 'u_lane_rx0.u_write_gray_sync.meta\\[0\\]$_DFF_PN0_ D' 10000 $grade/pnr/final_slow.spef"
+command = "make lp-gray-skew LP_DIR=$grade"
+says = "GRAY SKEW FAIL"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/final.def", "$grade/pnr/final_slow.spef", "$grade/pnr/final_fast.spef"]
+
+[[fault]]
+name = "slow_lane_leaf"
+build = "python3 tests/cases/slow_net.py $grade/pnr/final.def 'u_lane_rx0.storage\\[0\\]\\[0\\]$_DFFE_PP_ CLK' 1000 $grade/pnr/final_slow.spef"
+command = "make lp-check-clocks LP_DIR=$grade"
+says = "CLOCK CHECK FAIL"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/final.def", "$grade/pnr/final_slow.spef", "$grade/pnr/final_fast.spef"]
+
+[[fault]]
+name = "swapped_phy_pins"
+patch = "tests/cases/swapped_phy_view.patch"
+build = "python3 tests/cases/swap_phy_pins.py flow/phy_pins.lef 'lane_data[20]' 'lane_data[19]' build/phy_swapped.lef"
+command = "make lp-check-floorplan LP_DIR=$grade"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/1_floorplan.def", "$grade/pnr/8_detail_place.def"]
+
+[[fault]]
+name = "reordered_chain"
+build = "make lp-case-reorder-chain LP_DIR=$grade"
+command = "make lp-scan-shift LP_DIR=$grade"
+says = "scan flops are on no chain"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/final.def"]
+
+[[fault]]
+name = "flop_off_scan_enable"
+build = "make lp-case-flop-off-scan-enable LP_DIR=$grade"
+command = "make lp-scan-shift LP_DIR=$grade"
+says = "SCAN SHIFT FAIL"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/final.def"]
+
+[[fault]]
+name = "chain_ends_on_sync"
+build = "make lp-case-chain-ends-on-sync LP_DIR=$grade"
+command = "make lp-check-floorplan LP_DIR=$grade"
+says = "ends on a first synchronizer stage"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/1_floorplan.def", "$grade/pnr/8_detail_place.def"]
+
+[[fault]]
+name = "moved_lef_pin"
+build = "tclsh tests/cases/move_lef_pin.tcl $grade/handoff/bottrop_vre.lef 'lane_data[5]' 0.46"
+command = "make lp-handoff-check LP_DIR=$grade"
+says = "1 of 135 pins (direction, use, layer and shapes) differ: lane_data[5]"
+needs = ["$grade/handoff/bottrop_vre.gds", "$grade/handoff/bottrop_vre.v", "$grade/handoff/bottrop_vre_ss_100C_1v60.spef", "$grade/handoff/bottrop_vre_tt_025C_1v80.spef", "$grade/handoff/bottrop_vre_ff_n40C_1v95.spef", "$grade/pnr/final_slow.spef", "$grade/pnr/final_fast.spef"]
