@@ -492,12 +492,63 @@ proc check_scan_chains {} {
     puts "scan: [dict size $seen] flops on 8 chains"
 }
 
+# A memory clock gate is a clock gate whose output drives only macro clock pins. Scan enable reaches
+# its GATE pin through one logic cell, which shuts it during shift, and its SCE pin is tied off.
+proc is_memory_gate {inst} {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            return 0
+        }
+        incr loads
+    }
+    expr {$loads > 0}
+}
+
+# Loads of a net behind the buffers that repair inserts.
+proc loads_behind_buffers {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer [[$inst getMaster] getName]]} {
+            lappend loads {*}[loads_behind_buffers [[$inst findITerm X] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc shuts_memory_gates {inst} {
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    set loads [loads_behind_buffers [$output getNet]]
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] ne "GATE" || ![is_memory_gate [$iterm getInst]]} {
+            return 0
+        }
+    }
+    llength $loads
+}
+
 # The scan enable tree keeps every net at the fanout limit or under, antenna diodes counted, and
-# reaches every SCE pin without inversion.
+# reaches every SCE pin without inversion, but those of the memory clock gates.
 proc check_scan_enable {limit} {
     set worst 0
     set sinks 0
     set inverted 0
+    set memory_gates 0
     set pending [list [list [[[ord::get_db_block] findBTerm scan_en] getNet] 0]]
     while {[llength $pending]} {
         set pending [lassign $pending item]
@@ -521,6 +572,8 @@ proc check_scan_enable {limit} {
             } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
                 incr sinks
                 incr inverted $odd
+            } elseif {[set shut [shuts_memory_gates $inst]]} {
+                incr memory_gates $shut
             } else {
                 error "scan enable: [$inst getName] ($master) stands in the scan_en tree"
             }
@@ -528,15 +581,25 @@ proc check_scan_enable {limit} {
         set worst [expr {max($worst, $loads)}]
     }
     set pins 0
+    set memory_pins 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst findITerm SCE] ne "NULL"} {
+        if {[$inst findITerm SCE] eq "NULL"} {
+            continue
+        }
+        if {[is_memory_gate $inst]} {
+            incr memory_pins
+        } else {
             incr pins
         }
     }
-    if {$worst > $limit || $inverted || $sinks != $pins} {
-        error "scan enable: largest fanout $worst (limit $limit), $inverted of $sinks SCE pins inverted, $pins SCE pins in the design"
+    if {$worst > $limit || $inverted || $sinks != $pins || $memory_gates != $memory_pins} {
+        error "scan enable: largest fanout $worst (limit $limit), $inverted of $sinks SCE pins inverted, $pins SCE pins in the design, $memory_gates of $memory_pins memory clock gates shut by it"
     }
-    puts "scan enable: $sinks SCE pins, largest fanout $worst"
+    if {$memory_pins} {
+        puts "scan enable: $sinks SCE pins, $memory_gates memory clock gates shut, largest fanout $worst"
+    } else {
+        puts "scan enable: $sinks SCE pins, largest fanout $worst"
+    }
 }
 
 # CORNER TIMING
