@@ -70,7 +70,15 @@ $(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_scan.odb,PIN_PITCH PIN_GROUP_GAP S
 $(eval $(call stage,4_macros,macros,$(FLOW_DIR)/3_pins.odb,MACRO_EDGE_MARGIN MACRO_BANK_GAP MACRO_CHANNEL MACRO_MAP_GAP MACRO_ROW_GRID MACRO_TOP_OFFSET LANE_REGION_WIDTH LANE_REGION_DENSITY))
 $(eval $(call stage,5_grid,grid,$(FLOW_DIR)/4_macros.odb,TAP_DISTANCE MACRO_HALO GRID_MET4_WIDTH GRID_MET4_PITCH GRID_MET5_WIDTH GRID_MET5_PITCH))
 $(eval $(call stage,6_global_place,global_place,$(FLOW_DIR)/5_grid.odb,PLACE_DENSITY PLACE_SEED))
-$(eval $(call stage,7_scan_chains,scan_chains,$(FLOW_DIR)/6_global_place.odb,SCAN_SDC SCAN_STRIP_WIDTH MAX_FANOUT PLACE_DENSITY PLACE_SEED))
+# A layout with spare clusters places its spare groups, flops included, before the scan chains are
+# stitched.
+ifneq ($(SPARE_CLUSTER_SHARE),)
+$(eval $(call stage,6_spare_groups,spare_groups,$(FLOW_DIR)/6_global_place.odb,SPARE_CLUSTER_SHARE SPARE_CLUSTER_CELLS SPARE_CLUSTER_FLOPS MAX_FANOUT MACRO_HALO))
+SCAN_CHAINS_INPUT := $(FLOW_DIR)/6_spare_groups.odb
+else
+SCAN_CHAINS_INPUT := $(FLOW_DIR)/6_global_place.odb
+endif
+$(eval $(call stage,7_scan_chains,scan_chains,$(SCAN_CHAINS_INPUT),SCAN_SDC SCAN_STRIP_WIDTH MAX_FANOUT PLACE_DENSITY PLACE_SEED))
 # A layout with spare cells places them between scan stitching and legalization.
 ifneq ($(SPARE_GROUPS),)
 $(eval $(call stage,7_spare_cells,spare_cells,$(FLOW_DIR)/7_scan_chains.odb,SPARE_GROUPS SPARE_GROUP_CELLS))

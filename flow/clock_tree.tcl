@@ -9,14 +9,110 @@ check_supplies
 # skew limits need with the SRAM clock pins counted. Leaf clusters are kept to CTS_CLUSTER_DIAMETER,
 # because wide leaves in the crowded lane regions came out up to 0.5 ns late once routed.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# MEMORY CLOCK GATES
+# A memory clock gate drives one macro clock pin. The tree builder taps a gate early by its own delay
+# (about 0.4 ns at ss), as it does for the read register's gates, so the gate must stand at the pin:
+# a wire between gate and pin is seen by the macro alone. With MEMORY_GATES_AT_PINS set, each gate
+# moves just outside its macro's halo, level with the clock pin, and legalization seats it there.
+if {[info exists ::env(MEMORY_GATES_AT_PINS)] && $::env(MEMORY_GATES_AT_PINS)} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set memory_gates {}
+    foreach inst [$block getInsts] {
+        if {![is_memory_gate $inst]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend pins $iterm
+            }
+        }
+        if {[llength $pins] != 1} {
+            error "memory gates: [$inst getName] drives [llength $pins] macro pins"
+        }
+        set pin [lindex $pins 0]
+        set macro [$pin getInst]
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set box [$macro getBBox]
+        set halo [$macro getHalo]
+        set margin [expr {round($::env(MACRO_HALO) * $dbu)}]
+        if {$halo ne "NULL"} {
+            set margin [expr {max([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax])}]
+        }
+        set master [$inst getMaster]
+        set edges [list \
+            [expr {$pin_x - [$box xMin]}] west \
+            [expr {[$box xMax] - $pin_x}] east \
+            [expr {$pin_y - [$box yMin]}] south \
+            [expr {[$box yMax] - $pin_y}] north]
+        set side [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+        set x [expr {$pin_x - [$master getWidth] / 2}]
+        set y [expr {$pin_y - [$master getHeight] / 2}]
+        switch $side {
+            west {set x [expr {[$box xMin] - $margin - [$master getWidth]}]}
+            east {set x [expr {[$box xMax] + $margin}]}
+            south {set y [expr {[$box yMin] - $margin - [$master getHeight]}]}
+            north {set y [expr {[$box yMax] + $margin}]}
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend memory_gates $inst $pin
+    }
+    if {[llength $memory_gates] != 20} {
+        error "memory gates: [expr {[llength $memory_gates] / 2}] found, not 10"
+    }
+    legalize
+    foreach {inst pin} $memory_gates {
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        puts [format "memory gates: %s %.1f um from %s/%s" [$inst getName] [expr {double($distance) / $dbu}] \
+            [[$pin getInst] getName] [[$pin getMTerm] getName]]
+    }
+}
+
 estimate_parasitics -placement
 set tree_options {}
 if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
     lappend tree_options -buf_list $::env(CTS_BUF_LIST)
 }
+if {[info exists ::env(CTS_LEAF_BUF)] && $::env(CTS_LEAF_BUF) ne ""} {
+    lappend tree_options -sink_clustering_buffer $::env(CTS_LEAF_BUF)
+}
 clock_tree_synthesis -sink_clustering_size $::env(MAX_FANOUT) -max_skew $::env(CTS_MAX_SKEW) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$tree_options
 report_cts -out_file $::flow_dir/reports/9_cts.txt
+
+# CORE TRUNK
+# The tree builder drives core_clk's trunk from the port with its smallest inverters, and the trunk
+# reaches the banks, where each memory gate adds its own delay to the longest branch. With
+# CTS_ROOT_BUF set, the inverters of the trunk ahead of its first branch take that master. Every core
+# sink is behind them, so insertion falls by the same amount everywhere and skew stays. The lane
+# roots keep no tree of their own ahead of their muxes.
+if {[info exists ::env(CTS_ROOT_BUF)] && $::env(CTS_ROOT_BUF) ne ""} {
+    set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
+    if {$root_master eq "NULL" || ![is_inverter $::env(CTS_ROOT_BUF)]} {
+        error "core trunk: CTS_ROOT_BUF $::env(CTS_ROOT_BUF) is no inverter of the library"
+    }
+    set net [[[ord::get_db_block] findBTerm core_clk] getNet]
+    set resized {}
+    while 1 {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![string match clkbuf_* [$inst getName]] || ![is_inverter [[$inst getMaster] getName]]} {
+            break
+        }
+        lappend resized "[$inst getName] [[$inst getMaster] getName]"
+        $inst swapMaster $root_master
+        set net [[$inst findITerm Y] getNet]
+    }
+    puts "core trunk: [llength $resized] inverters to [$root_master getName]: [join $resized {, }]"
+}
 
 # LANE LEAVES
 # The tree builder's legalization keeps its buffers out of the lane regions, so a lane leaf buffer
@@ -90,5 +186,40 @@ with_output_to_variable fast_latency {report_clock_latency -corner fast}
 set channel [open $::flow_dir/reports/9_clock_latency.txt w]
 puts $channel "slow corner\n$latency\nfast corner\n$fast_latency"
 close $channel
+
+# MEMORY CLOCK PINS
+# Late arrival at ss of each memory gate's clock pin and of its macro clock pin, against the mean of
+# the core_clk registers.
+if {[info exists ::env(MEMORY_GATES_AT_PINS)] && $::env(MEMORY_GATES_AT_PINS)} {
+    proc core_arrival {pin} {
+        with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+        if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+            return ""
+        }
+        return $late
+    }
+    set sum 0.0
+    set registers 0
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+        set late [core_arrival $pin]
+        if {$late ne ""} {
+            set sum [expr {$sum + $late}]
+            incr registers
+        }
+    }
+    set mean [expr {$sum / $registers}]
+    set channel [open $::flow_dir/reports/9_memory_gates.txt w]
+    puts $channel [format "core_clk registers %d, mean late arrival %.3f ns at ss" $registers $mean]
+    puts $channel [format "%-50s %8s %8s %8s" gate gate_clk macro_pin vs_mean]
+    foreach {inst pin} $memory_gates {
+        set gate_clk [core_arrival [get_pins [$inst getName]/CLK]]
+        set macro_clk [core_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+        if {$gate_clk eq "" || $macro_clk eq ""} {
+            error "memory gates: no arrival of core_clk at [$inst getName] or its macro pin"
+        }
+        puts $channel [format "%-50s %8.3f %8.3f %+8.3f" [$inst getName] $gate_clk $macro_clk [expr {$macro_clk - $mean}]]
+    }
+    close $channel
+}
 
 save_stage 9_clock_tree

@@ -4,15 +4,27 @@ GRADE_SETTINGS := FLOORPLAN_VARS="DIE_AREA CORE_AREA" DIE_AREA="0 0 3410.44 1705
 	CORE_AREA="10.58 5.44 3399.86 1700.0"
 
 # SPARE CELLS
-# 19 groups of 10 cells, about 1% of the placed cells
-GRADE_SETTINGS += SPARE_GROUPS=19
-# Gates of a group, beside its tie cell
-GRADE_SETTINGS += SPARE_GROUP_CELLS="nand2_2 nand2_2 nor2_2 nor2_2 inv_2 mux2_2 xor2_1 a21oi_2 buf_4"
+# One group for about every 1,000 function cells, at the centres of the clusters of cells after global
+# placement. Each group holds drivers for long new nets and two scan flops with reset, placed before
+# the chains are stitched, so the chains take them like every other core flop. The tie cell drives
+# 17 inputs.
+GRADE_SETTINGS += SPARE_CLUSTER_SHARE=1000
+GRADE_SETTINGS += SPARE_CLUSTER_CELLS="nand2_2 nand2_2 nand2_2 mux2_2 mux2_2 inv_2 inv_2 buf_4"
+GRADE_SETTINGS += SPARE_CLUSTER_FLOPS="sdfrtp_1 sdfrtp_1"
 
 # CLOCK TREE
-# Lane leaf buffers are seated inside their lane region, next to their flops (see flow/clock_tree.tcl).
-# Left to pick its cells, the tree builder sometimes kept to one buffer family for the whole core tree,
-# and its insertion came out near 3.5 ns instead of 2.5 ns after a one-site move of a single flop. An
-# inverter tree came out at 2.6 to 2.9 ns on four different placements.
-GRADE_SETTINGS += CLOCK_TREE_VARS="LANE_LEAVES_IN_REGION CTS_BUF_LIST" LANE_LEAVES_IN_REGION=1 \
+# Lane leaf buffers are seated inside their lane region, next to their flops (see flow/clock_tree.tcl),
+# and each memory clock gate beside its macro's clock pin. The tree is built of inverters, as release
+# 2.0's, whose insertion held on several placements.
+GRADE_SETTINGS += CLOCK_TREE_VARS="LANE_LEAVES_IN_REGION CTS_BUF_LIST MEMORY_GATES_AT_PINS CTS_ROOT_BUF CTS_LEAF_BUF" \
+	LANE_LEAVES_IN_REGION=1 MEMORY_GATES_AT_PINS=1 \
 	CTS_BUF_LIST="sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16"
+# Leaf clusters of 150 um hold about ten sinks under the slew aim, against six at 60 um, which cuts
+# the leaf drivers by a third. A strong root drives the trunk to the banks, where each memory gate adds
+# its own delay to the longest branch.
+GRADE_SETTINGS += CTS_CLUSTER_DIAMETER=150 CTS_ROOT_BUF=sky130_fd_sc_hd__clkinv_16 CTS_LEAF_BUF=
+# Each memory gate's own delay (about 0.4 ns at ss) lies on the longest branch, to the north banks, so
+# the core tree comes out at 2.9 to 3.2 ns at this check on every setting tried, against 2.5 to 2.9 ns
+# in release 2.0. The plan keeps 0.3 ns for repair and routing under the specification's 3.5 ns, which
+# release 2.0 used 0.1 ns of.
+GRADE_SETTINGS += CORE_CLOCK_PLAN="3.2 0.5"

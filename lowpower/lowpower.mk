@@ -18,7 +18,7 @@ LP_MAKE = $(MAKE) --no-print-directory GRADE_DIR=$(LP_DIR) GRADE_PATCHES="$(LP_P
 LP_TARGETS := copy synth place clock global-route route final closure paths bench coverage mutants \
 	equivalence early checks check-floorplan check-clocks gray-skew scan-shift four-state capture-hold \
 	picture picture-spares handoff handoff-check signoff case-reorder-chain case-flop-off-scan-enable \
-	case-chain-ends-on-sync
+	case-chain-ends-on-sync case-memory-gate-open-in-shift case-memory-gate-sce-on-scan-en
 
 .PHONY: $(addprefix lp-,$(LP_TARGETS))
 

@@ -9,7 +9,8 @@ import def_netlist
 CLOCK_ROOTS = [(f"lane_clk{lane}", f"lane_clk[{lane}]") for lane in range(4)] + [("core_clk", "core_clk")]
 CLOCKS = [clock for clock, _ in reversed(CLOCK_ROOTS)]
 SETTINGS = ("MAX_FANOUT", "CTS_CLUSTER_DIAMETER", "CTS_MAX_SKEW", "CTS_BUF_LIST", "LANE_LEAVES_IN_REGION",
-            "CLOCK_LAYERS", "CORE_CLOCK_PLAN", "LANE_CLOCK_PLAN")
+            "CLOCK_LAYERS", "CORE_CLOCK_PLAN", "LANE_CLOCK_PLAN", "MEMORY_GATES_AT_PINS", "CTS_ROOT_BUF",
+            "CTS_LEAF_BUF")
 REQUIRED_SETTINGS = ("MAX_FANOUT", "CTS_CLUSTER_DIAMETER", "CTS_MAX_SKEW", "CLOCK_LAYERS")
 LEAF_BINS = ((1, 1), (2, 4), (5, 8), (9, 12), (13, 16), (17, 20), (21, 10**6))
 GRID_COLUMNS = 8
@@ -254,6 +255,17 @@ def analyse(label, def_path, key_path, spef_path, power_path, directions, capaci
         nets, wire_pf, pin_pf, gated_pf = totals[kind]
         print(f"  {kind:6s} nets {nets:4d}  wire {wire_pf:7.3f}  pins {pin_pf:7.3f}  total {wire_pf + pin_pf:7.3f}  behind clock gates {gated_pf:7.3f}")
     print(f"  sinks behind clock gates: {gated_sinks} of {len(sinks)}")
+
+    # Input capacitance of the leaf drivers, the load that they put on the levels above.
+    leaf_input = defaultdict(float)
+    for instance, cell in leaves.items():
+        master = layout.components[instance][0]
+        pin = def_netlist.CLOCK_PASS[cell.family][0][0]
+        if (master, pin) not in capacitance:
+            fail(f"no Liberty capacitance for {master} pin {pin}")
+        leaf_input["core" if cell.clock == "core_clk" else "lanes"] += capacitance[(master, pin)]
+    print(f"  leaf driver inputs: core {leaf_input['core']:.3f}  lanes {leaf_input['lanes']:.3f}  "
+          f"all {sum(leaf_input.values()):.3f} pF over {len(leaves)} leaf drivers")
     print()
 
     # POWER OF THE TREE

@@ -139,7 +139,16 @@ def main():
     parser.add_argument("--slew-limit", type=float, default=0.75)
     parser.add_argument("--input-slew", type=float, default=0.30)
     parser.add_argument("--wire-cap", type=float, default=0.18)
+    parser.add_argument("--groups", type=int, default=GROUP_COUNT)
+    parser.add_argument("--groups-report", help="stage report whose spare_groups line gives the count")
+    parser.add_argument("--masters", nargs="+", default=SPARE_MASTERS)
     arguments = parser.parse_args()
+    group_count = arguments.groups
+    if arguments.groups_report:
+        counts = re.findall(r"^spare_groups (\d+)$", open(arguments.groups_report).read(), re.M)
+        if len(counts) != 1:
+            fail(f"no spare_groups line in {arguments.groups_report}")
+        group_count = int(counts[0])
 
     digest = hashlib.md5(open(arguments.def_path, "rb").read()).hexdigest()
     sizes = read_sizes(arguments.lef)
@@ -162,8 +171,8 @@ def main():
             groups[int(spare.group(1))].append((name, master, box))
         elif master.startswith(LIBRARY) and not PHYSICAL.match(master):
             function.append(box)
-    if len(groups) != GROUP_COUNT:
-        fail(f"{len(groups)} spare groups in {arguments.def_path}, expected {GROUP_COUNT}")
+    if len(groups) != group_count:
+        fail(f"{len(groups)} spare groups in {arguments.def_path}, expected {group_count}")
     for number, members in sorted(groups.items()):
         if not any(TIE_NAME.match(name) for name, _, _ in members):
             fail(f"group {number} has no tie cell")
@@ -172,7 +181,7 @@ def main():
     print(f"function cells {len(function)} (standard cells less spares, taps, fill, decap and diodes)")
     print(f"window +-{arguments.window:.0f} um in x and y about the group's centre")
     print()
-    print(f"{'group':10} {'x_um':>8} {'y_um':>8} {'nearest_um':>10} {'cells_in_window':>15}")
+    print(f"{'group':10} {'x_um':>8} {'y_um':>8} {'nearest_um':>10} {'cells_in_window':>15} {'cells':>5} {'flops':>5}")
     crowded = sparse = 0
     for number, members in sorted(groups.items()):
         left = min(box[0] for _, _, box in members)
@@ -187,7 +196,8 @@ def main():
                    and abs((box[1] + box[3]) / 2 - centre_y) <= arguments.window)
         crowded += near > 1000
         sparse += near < 50
-        print(f"spare_g{number:02d} {centre_x:8.1f} {centre_y:8.1f} {nearest:10.1f} {near:15d}")
+        flops = sum(1 for _, master, _ in members if re.match(LIBRARY + r"s?df\w*_\d+$", master))
+        print(f"spare_g{number:02d} {centre_x:8.1f} {centre_y:8.1f} {nearest:10.1f} {near:15d} {len(members):5d} {flops:5d}")
     print(f"groups under 50 cells {sparse}, over 1000 cells {crowded}")
 
     # DRIVE AT THE SLEW LIMIT
@@ -195,7 +205,7 @@ def main():
     print(f"drive at {arguments.slew_limit} ns output transition, input transition "
           f"{arguments.input_slew} ns, {arguments.lib}")
     print(f"{'master':10} {'load_fF':>8} {'wire_um':>8} {'lib_max_fF':>10}")
-    for name, text in liberty_cells(arguments.lib, SPARE_MASTERS).items():
+    for name, text in liberty_cells(arguments.lib, arguments.masters).items():
         load = load_at_slew(transition_tables(text), arguments.input_slew, arguments.slew_limit)
         maximum = re.search(r"max_capacitance : ([0-9.]+)", text)
         if maximum is None:
