@@ -12,7 +12,7 @@ Layout figures here come from run 09, the clean-checkout sign-off of release 1.0
 9f83dd2) and left every figure named here as run 06 gave it. Release 1.1 changes only the
 surface map format, and section Release 1.1 gives its views and figures. Release 2.0 runs the
 function of release 1.1 at 100 MHz in the same slot, and section Release 2.0 says what that
-changes for the chip.
+changes for the chip. Sections Release 2.1 and Release 2.2 do the same for the later releases.
 
 Pins
 ----
@@ -904,12 +904,12 @@ times the path from each first stage to its second stage's D pin at ss on a rout
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0 with two changes of the status word (*BOTTROP-VRE interface*,
-section Status word). An ``ARM`` clears ``bad_opcode`` with the other flags, and bits [31:28]
-of every status beat carry the revision, 4'h1, where releases 1.0 to 2.0 read 0. Host software
-that checks reserved bits must allow the revision, and software that serves both releases can
-tell them apart by it. Nothing else at the ports changes, and the pins, budgets, clocks, modes,
-supply pins and cycle counts are release 2.0's.
+Release 2.1 is release 2.0 with two changes of the status word (*BOTTROP-VRE interface*, section
+Status word). An ``ARM`` clears ``bad_opcode`` with the other flags, and bits [31:28] of every
+status beat carry the revision, 4'h1, where releases 1.0 to 2.0 read 0. Host software that
+checks reserved bits must allow the revision. The field numbers the register interface, which
+release 2.2 keeps, so release 2.2 reads 4'h1 as well. Nothing else at the ports changes, and the
+pins, budgets, clocks, modes, supply pins and cycle counts are release 2.0's.
 
 The change is made in metal alone on release 2.0's base layers, so the chip takes the 2.1 masks
 from met1 up in place of 2.0's, with every layer up to li1 and met5 and via4 unchanged. No
@@ -981,3 +981,30 @@ The table gives the figures of release 2.1 beside those of release 2.0.
    * - wire length
      - 1,087,650 um
      - 1,088,240 um
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's function at release 2.0's clocks, with each macro clock gated by
+its accesses to save power (*BOTTROP-VRE specification*, section Release 2.2). It takes the same
+slot, and nothing changes at the pins:
+
+- the outline and die area, the pins with their order, layers and shapes, and the supply pins
+  are those of release 1.0, and the PHY pin view and the floorplan check are as before,
+- every port cycle and every status bit is release 2.1's, so the revision still reads 4'h1,
+- the clocks (``core_clk`` at 10.0 ns in ``func`` and 50 ns in ``shift``, the lane clocks at
+  72 MHz), the budgets at the pins, the modes and the reset sequencing are release 2.0's.
+
+The block is a new layout on new base layers, so the chip takes new masks for every layer in
+place of those of release 2.0 or 2.1. Its clock trees and chains are new as well, so the host
+link's tree is balanced to the insertion that the 2.2 Liberty views give, and test patterns must
+be generated from the 2.2 netlist. Take the 2.2 hand-off set as a whole. ``make lp-handoff``
+writes it into ``build/lowpower/handoff/`` with the same 13 files as the 2.0 set, checks it as
+``make handoff`` does, and fails unless its abstract and its pin order file equal release 2.0's
+in ``build/grade100/handoff/``, which ``make grade-handoff`` must have built first.
+
+The macros are not clocked during shift. Each memory clock gate is held shut while ``scan_en``
+is 1, so a shift writes no memory, where the macros of release 2.0 take ``core_clk`` through
+shift. A capture cycle clocks every macro whose select was shifted in as 1 and can write it, so
+the memory contents are still not kept through a scan test. The macros are on no chain and no
+pattern needs them, and the capture masks of Modes and test pins still apply.

@@ -5,9 +5,9 @@ BOTTROP-VRE has four lane inputs from the deserializer PHY, a 32-bit request por
 32-bit slice port to the host link, and scan ports. This note gives every port, the lane
 word format, the request and status formats, and what is seen at the ports when requests,
 resets and errors meet. It is written so that a testbench can be built from it alone. It
-covers releases 1.0, 1.1, 2.0 and 2.1. Releases 1.0 and 1.1 differ only in the surface map
-entry, release 2.0 is release 1.1 with a faster core clock, and release 2.1 is release 2.0 with
-two changes in the status word.
+covers releases 1.0 to 2.2. Releases 1.0 and 1.1 differ only in the surface map entry, release
+2.0 is release 1.1 with a faster core clock, release 2.1 is release 2.0 with two changes in the
+status word, and release 2.2 is release 2.1 at every port.
 
 Ports
 -----
@@ -18,7 +18,7 @@ clock. Resets are active low and asserted asynchronously.
 ================  ====  ====  ===========  ==============================================================
 Port              Dir   Bits  Clock        Description
 ================  ====  ====  ===========  ==============================================================
-``core_clk``      in    1                  Core clock, 80 MHz, 100 MHz in releases 2.0 and 2.1 (20 MHz in scan shift)
+``core_clk``      in    1                  Core clock, 80 MHz, 100 MHz in releases 2.0 to 2.2 (20 MHz in scan shift)
 ``core_rst_n``    in    1     async        Core reset, clears every register
 ``lane_clk``      in    4                  Lane i clock from the PHY, 72 MHz
 ``lane_rst_n``    in    4     async        Lane i reset
@@ -45,7 +45,7 @@ the request port and on the slice port alike. `req_ready`, `slice_valid`, `slice
 The lane pins are sampled on the rising edge of their lane clock. The PHY holds them valid
 from 2.0 ns to 7.0 ns after that edge at the pin.
 
-Releases 2.0 and 2.1 run `core_clk` at 100 MHz in functional mode, and at 20 MHz in scan
+Releases 2.0 to 2.2 run `core_clk` at 100 MHz in functional mode, and at 20 MHz in scan
 shift as the earlier releases do. Every cycle count in this note holds for them unchanged,
 except the marker wait (see Lane words), so a count of core cycles such as a read or the
 4096-cycle timeout takes four fifths of the time that it takes in releases 1.0 and 1.1. The
@@ -87,7 +87,7 @@ otherwise, so that a lost marker flag costs that profile alone. A lane that is r
 marker where a sample is due because it lost words, or brings no sample for 4 core cycles
 inside a profile leaves the group. At a marker slot the group waits for a missing lane at most
 for the marker wait, which is 12 core cycles in releases 1.0 and 1.1 and 15 in releases 2.0
-and 2.1 (150 ns in releases 1.0, 2.0 and 2.1), enough for 8 words of skew and the
+to 2.2 (150 ns in releases 1.0 and 2.0 to 2.2), enough for 8 words of skew and the
 synchronizers. It waits that long only for a lane that has shown it trails the group or while
 the group lanes hold no backlog, and otherwise 2 cycles. A group lane that stays empty for the marker wait at a slot
 leaves the group. When a fifth profile in a row would be skipped while no lane is in reset, or
@@ -229,10 +229,10 @@ Status word
 -----------
 
 The ``STATUS`` beat carries the status word. Bits 0 to 26 are flags and counts, the same in
-every release. Release 2.1 puts the block's revision into bits 31 to 28.
+every release. From release 2.1 on, bits 31 to 28 carry the revision of the register interface.
 
 =========  ==================  ===============================================  ==================
-Bits       Field               Release 2.1                                      Releases 1.0 to
+Bits       Field               Releases 2.1 and 2.2                             Releases 1.0 to
                                                                                 2.0
 =========  ==================  ===============================================  ==================
 0          ``done``            The last volume ended with 1024 profiles         the same
@@ -252,22 +252,23 @@ Bits       Field               Release 2.1                                      
 31:28      ``revision``        4'h1, a constant                                 reserved, 0
 =========  ==================  ===============================================  ==================
 
-The flags are bits 0, 1 and 3 to 14. In release 2.1 ``ARM`` clears every flag, ``bad_opcode``
-included, and the profile count, and an unknown opcode accepted after the ``ARM`` sets
-``bad_opcode`` again. In releases 1.0 to 2.0 ``ARM`` clears the same fields but
+The flags are bits 0, 1 and 3 to 14. In releases 2.1 and 2.2 ``ARM`` clears every flag,
+``bad_opcode`` included, and the profile count, and an unknown opcode accepted after the
+``ARM`` sets ``bad_opcode`` again. In releases 1.0 to 2.0 ``ARM`` clears the same fields but
 ``bad_opcode``. In every release ``STATUS`` clears ``bad_opcode`` after reporting it, and a
 core reset clears every flag and the count.
 
 Requests are accepted one at a time, so ``ARM``, ``STATUS`` and an unknown opcode never take
 effect in the same cycle, and the order of their accepts decides the outcome. An unknown
 opcode leaves `req_ready` high, so ``ARM`` or ``STATUS`` can be accepted on the very next edge.
-That ``STATUS`` reports ``bad_opcode`` as 1, and that ``ARM`` clears it in release 2.1. While a
-volume is armed or acquiring no request is accepted, so an unknown opcode after an ``ARM``
-arrives after the volume has ended.
+That ``STATUS`` reports ``bad_opcode`` as 1, and that ``ARM`` clears it in releases 2.1 and
+2.2. While a volume is armed or acquiring no request is accepted, so an unknown opcode after an
+``ARM`` arrives after the volume has ended.
 
-The revision reads 4'h1 in every status beat of release 2.1, the first one after a core reset
-included. Only status beats carry it, and bits 31 to 28 of every ``ENFACE``, ``BSCAN`` and
-``SURFACE`` beat are still data.
+The revision numbers the register interface, not the release. Releases 2.1 and 2.2 have the
+same interface and read 4'h1 in every status beat, the first one after a core reset included.
+Only status beats carry it, and bits 31 to 28 of every ``ENFACE``, ``BSCAN`` and ``SURFACE``
+beat are still data.
 
 Resets
 ------
@@ -291,9 +292,10 @@ Scan
 
 With `test_mode` high, `core_clk` clocks every register, lane registers included, each
 reset synchronizer is bypassed so that `core_rst_n` resets directly, and the clock gates
-are held open while `scan_en` is high. There are eight chains, `scan_in[i]` to
-`scan_out[i]`: one for each lane's registers and four for the core. `scan_out` is driven
-low until the chains are stitched. In functional mode `test_mode` and `scan_en` are 0.
+are held open while `scan_en` is high. Release 2.2 holds the memories' own clock gates shut
+instead, so that no memory is clocked or written during shift. There are eight chains,
+`scan_in[i]` to `scan_out[i]`: one for each lane's registers and four for the core. `scan_out`
+is driven low until the chains are stitched. In functional mode `test_mode` and `scan_en` are 0.
 
 With `test_mode` at 1 and `scan_en` at 0 the block keeps its function. Every lane takes a word
 at each rising edge of `core_clk` through its lane clock mux, the lane clock pins are not used,
@@ -314,9 +316,16 @@ Changes in release 2.1
 Release 2.1 changes two things in the status word (see Status word):
 
 - ``ARM`` clears ``bad_opcode`` with the other flags,
-- bits 31 to 28 of every status beat read the revision, 4'h1, where release 2.0 reads 0.
+- bits 31 to 28 of every status beat read the register interface's revision, 4'h1, where
+  release 2.0 reads 0.
 
 Bits 27 and 15 stay reserved and read 0. Everything else at the ports is release 2.0's: the
 pins and their order, the clocks (`core_clk` at 10.0 ns in functional mode and 50 ns in scan
 shift), the modes, every cycle count and budget, the slice data (bit 28 of a slice beat
 included), the resets and the early ends.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 changes nothing at the ports. Every port, cycle count, status bit and budget is
+release 2.1's, the revision 4'h1 included.

@@ -9,7 +9,8 @@ en-face slices, B-scans and the surface map to the host link. It is built in sky
 sky130_fd_sc_hd as one flat level, ``bottrop_vre``, with nine SRAM macros and an 80 MHz core
 clock. The block places at about 18,000 cells (see Size). Release 2.0 is the same function
 with a 100 MHz core clock (see Release 2.0), and release 2.1 changes two functions of its
-status word in metal alone (see Release 2.1).
+status word in metal alone (see Release 2.1). Release 2.2 is release 2.1's function on new base
+layers, with each macro clock gated by its accesses to save power (see Release 2.2).
 
 What is seen at the ports (port list, lane word, request and status formats, responses,
 resets and errors) is specified in *BOTTROP-VRE interface*, which wins where the two
@@ -1549,7 +1550,8 @@ and the reads end at 261, 133 and 517 cycles. ``req_ready`` rises within four cy
 release of ``core_rst_n``, and the 4,096-cycle timeout and the stall limit count the same
 cycles. Port budgets stay in ns, except the scan ports in ``func``, which take a fifth of the
 core period, 2.0 ns. The marker wait changes in cycles but keeps release 1.0's 150 ns.
-*BOTTROP-VRE interface* gives the ports of all three releases.
+*BOTTROP-VRE interface* gives the ports of every release.
+
 Results
 ~~~~~~~
 
@@ -1581,8 +1583,9 @@ Release 2.1 is release 2.0 with two changes in the status word:
 - ``ARM`` clears ``bad_opcode`` together with the other flags, where release 2.0 keeps it
   through an ``ARM``. An unknown opcode accepted after the ``ARM`` sets it again, and
   ``STATUS`` still clears it after reporting it.
-- Bits 31 to 28 of every status beat carry the block's revision, 4'h1. They are reserved and
-  read 0 in releases 1.0, 1.1 and 2.0. Bits 27 and 15 stay reserved.
+- Bits 31 to 28 of every status beat carry the revision of the register interface, 4'h1.
+  They are reserved and read 0 in releases 1.0, 1.1 and 2.0. Bits 27 and 15 stay reserved.
+  Release 2.2 keeps the interface, so it reads 4'h1 as well.
 
 Nothing else changes at the ports. Bit 28 of every ``ENFACE``, ``BSCAN`` and ``SURFACE`` beat
 is still data, and the pins, pin order, outline, clocks (``core_clk`` at 10.0 ns in ``func``
@@ -1654,3 +1657,175 @@ with ``status_push`` cleared from it, for the entries' D gate and the gate befor
 worst slew of a new or changed net is 0.477 ns at ss, and ``slice_data[28]`` keeps +0.899 ns of
 setup at ss, against +0.894 ns before (run 20). Run 21 signed off the layout with hold at ff
 unchanged at +0.096 ns and setup at ss 2 ps lower, at +0.272 ns.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's function at release 2.0's clocks, laid out on new base layers in
+the same slot, with each macro clock gated by its accesses and a leaner clock tree. Every port
+cycle and every status bit is release 2.1's, the revision 4'h1 included, because that field
+numbers the register interface and the interface does not change. Release 2.0 draws 93.9 mW on
+the workload at 10 ns (run 15), and release 2.2 must reach a ``power_mw`` of at most 72 mW on
+the same workload. Releases 1.0 to 2.1 stay as they are and are still built from the same
+checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 2.2
+   * - clocks
+     - release 2.0's, ``core_clk`` 10.0 ns in ``func`` and 50 ns in ``shift``, lane clocks
+       13.889 ns
+   * - sources
+     - release 2.1's copy (``rtl/`` with ``eco/no_surface/rtl.patch``, ``grade100/rtl.patch`` and
+       ``eco/status_word/rtl.patch``) with ``lowpower/rtl.patch`` on top, applied by make to a
+       copy in ``build/lowpower/`` (``make lp-copy``)
+   * - constraints
+     - release 2.0's, ``constraints/grade100/func.sdc`` and ``constraints/grade100/shift.sdc``
+   * - settings
+     - ``lowpower/config.mk``
+   * - sign-off
+     - ``signoff/bottrop_vre_100_lp.toml`` (name ``bottrop_vre_100-lp``) with the locked
+       ``signoff/bottrop_vre_100_lp.limits.toml``, which holds release 2.0's limits and a goal
+       of ``power_mw`` at most 72.0
+   * - testbench
+     - release 2.1's (``tb/`` with release 1.1's and release 2.1's bench patches), locked for
+       the release and run at 10.0 ns
+
+``lowpower/lowpower.mk`` runs the grade's rules on the release's own folder, settings and
+configuration, so ``make lp-NAME`` does for release 2.2 what ``make grade-NAME`` does for
+release 2.0. ``make lp-final`` builds the layout, ``make lp-checks`` and ``lp-handoff`` run the
+project's checks and the hand-off on it, and ``make lp-signoff`` runs all of these and the
+sign-off.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+The macros' Liberty charges an energy at every transition of a clock pin, whatever csb is, and
+in releases 2.0 and 2.1 every macro clock runs on every core cycle while each macro is accessed
+on few of them. The 2.2 patch therefore puts a clock gate in front of each of the ten macro
+clock pins and adds nothing that a port can see. Each gate is a ``clock_gate``
+(sky130_fd_sc_hd__sdlclkp_2) inside the SRAM wrapper, one in each ``sram_512x32`` on ``clk0``
+(``clk1`` of the banks stays tied low) and one for each port of ``sram_1024x8``.
+``volume_store`` gives each wrapper the port's select as the gate's enable, beside the inverted
+select that drives csb as in release 2.1. The top level gives ``volume_store`` the synchronized
+core reset and ``scan_en``, which it passes on to the wrappers for the gates and their
+assertions.
+
+===================  ============================================  ===========================
+Macro clock pin      Enable, equal to the port's select            Registered in
+===================  ============================================  ===========================
+bank i, ``clk0``     ``write_bank[i] | bank_read[i]``              ``volume_write``,
+                     (``bank_select[i]``)                          ``slice_read``
+surface map,         ``map_write || map_read`` (``map_select0``)   ``volume_write``,
+``clk0``                                                           ``slice_read``
+surface map,         ``map_read`` (``map_select1``)                ``slice_read``
+``clk1``
+===================  ============================================  ===========================
+
+Each enable is made from registers alone, set on the edge before the access edge. The gate's
+latch takes it while the clock is low and opens at the access edge, so the macro sees that
+rising edge and the high phase and falling edge that follow, on which it drives read data. It
+sees no other edge. No read, write or latency changes, and core reset clears the selects, so
+every gate is shut in reset.
+
+With its clock stopped a macro holds its output. Nothing reads a held output, because the
+crossbar's byte enables (``byte_enable``) and the map's enable (``map_enable``) are registered
+from ``bank_read`` and ``map_read``, so the read register takes a macro's data only in the cycle
+after that macro's own read.
+
+Gate checks
+~~~~~~~~~~~
+
+A gate that opens on more edges than its accesses clocks its macro with csb high, which neither
+reads nor writes, and the crossbar's enables hide the macro's output then. A gate stuck enabled
+or enabled by any bank's read therefore changes nothing that the ports show, and the bench would
+pass it. It costs power alone, about 2.5 mW for one bank gate stuck enabled, 1.8 mW for a map
+port's, and 1.6 mW when every bank gate opens on any bank's read (the design review's
+estimates). On the estimate of Power budget below, the goal of 72 mW would catch only the first
+of these. Each SRAM wrapper therefore asserts, at every rising edge of ``core_clk`` outside
+reset and outside shift, that the enable at its gate's input equals its port's select
+(``gate_enable == !csb0``, and the same for port 1 of the surface map). A failing assertion
+stops the simulation with an error, and the bench run fails.
+
+The enable and csb reach the wrapper as separate inputs, and the assertion reads the enable
+where it enters the gate, so it sees any fault in the enables that ``volume_store`` makes and in
+the wrapper's own enable term. A fault that bypasses that term inside the wrapper, or one in the
+gate cell, is not seen by it. A gate that opens late or not at all also loses accesses, which
+the ports show.
+
+Four faults are planted in the gates (``tests/cases/NAME.patch``). Each was run with
+``make LP_DIR=build/faults/NAME lp-bench`` on a patched copy of the release, and each failed
+every one of the 12 bench runs on a wrapper's assertion (logs in
+``build/faults/NAME/signoff_lp_bench/bench/``).
+
+===========================  ===================================================  =============
+Fault                        Change                                               Bench runs
+                                                                                  passed
+===========================  ===================================================  =============
+``bank_gate_stuck_enabled``  bank 3's gate enabled on every edge                  0 of 12
+``bank_gate_any_read``       each bank's gate enabled by its write or by any      0 of 12
+                             bank's read
+``bank_gate_late``           each bank's gate enabled one cycle after its select  0 of 12
+``map_gate_stuck_0``         enable of the surface map's port 1 gate stuck at 0   0 of 12
+===========================  ===================================================  =============
+
+The first and the last fault fail as follows in the ``workload`` run::
+
+  [125000] %Error: sram_512x32.sv:30: Assertion failed in bottrop_vre_tb.dut.u_volume_store.u_bank3: 'assert' failed.
+  [248255000] %Error: sram_1024x8.sv:44: Assertion failed in bottrop_vre_tb.dut.u_volume_store.u_surface_map: 'assert' failed.
+
+On the release's copy without a fault, ``make lp-bench`` (``build/signoff_lp_bench``) passed
+19 of 19 bench items, with a first voxel at 7 cycles and en-face, B-scan and surface map reads
+of 261, 133 and 517 cycles, which are release 2.1's counts.
+
+Scan shift
+~~~~~~~~~~
+
+The memory clock gates are shut while ``scan_en`` is 1. Each gate's enable is the select with
+``scan_en`` cleared from it, and its SCE pin is tied low, so the macros are neither clocked nor
+written during shift. The macros are on no chain, so no pattern needs them. Every other clock
+gate passes the clock through its SCE pin in shift, as in release 2.0. The assertions are
+disabled while ``scan_en`` is 1. In a capture cycle ``scan_en`` is 0, so a macro whose select
+was shifted in as 1 is clocked as in functional mode.
+
+Power budget
+~~~~~~~~~~~~
+
+The macros' Liberty charges 13.81 pJ at each rise and each fall of a bank's ``clk0`` and
+9.39 pJ at each transition of either clock of the 1024x8, whatever csb is. A gated macro sees
+one rise and one fall for each access. The table takes the access counts of release 2.1's
+workload at 10 ns, 29,293.5 core cycles, and its macro power from run 21 (*BOTTROP-VRE
+integration notes*, section Power of release 2.1). The gated figures are estimates.
+
+=========================  ========  =====  ==========  ==========  ========
+Macro clock pin            Accesses  Share  Ungated     Gated       Saved
+=========================  ========  =====  ==========  ==========  ========
+each bank, ``clk0``        2,624     9.0%   2.762 mW    0.247 mW    2.515 mW
+surface map, ``clk0``      1,536     5.2%   1.878 mW    0.098 mW    1.780 mW
+surface map, ``clk1``      512       1.7%   1.878 mW    0.033 mW    1.845 mW
+all ten                                     25.85 mW    2.11 mW     23.74 mW
+=========================  ========  =====  ==========  ==========  ========
+
+The ungated figure of a pin is a rise and a fall on every cycle at 100 MHz (2 x 13.81 pJ x
+100 MHz = 2.762 mW for a bank). It equals the internal power of run 21, 2.762 mW for each bank
+and 3.756 mW for the two ports of the 1024x8. The gated figure is the ungated one times the
+share. Gating removes about 23.7 mW and takes the workload from 93.9 mW to about 70 mW, which
+leaves about 2 mW under the goal for the gates themselves and the new layout. The clock tree is
+the next group, at 6.07 mW in release 2.0 with its gates (run 26).
+
+Enable timing
+~~~~~~~~~~~~~
+
+A memory clock gate's enable must be set up before the rising edge at the gate. The macro pin
+behind the gate is balanced with the leaf registers, so the clock reaches the gate earlier than
+the registers that launch its enable, by the insertion of its branch, and the enable path loses
+that much. The enable starts at the select registers at the centre of the macro channel, 1.1 to
+1.35 mm from the farthest banks on release 1.0's layout, and passes the OR of the selects and
+the term that clears it in shift. The design review estimated about +2.8 ns of setup at ss for
+these paths. The closure table gives them as a class of their own (memory clock gate enables),
+at ss with their hold at ff, and it splits the half-cycle read into a bank class and a map
+class. The project's clock check also holds the ten macro clock pins behind the gates to
+``core_clk``'s insertion and skew limits.
