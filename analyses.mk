@@ -1,6 +1,7 @@
-# ANALYSES OF RELEASE 2.0
-# Each target reads a finished layout or the PDK and writes into build/docs_review/. None of them
-# builds a layout: a missing input fails the target.
+# ANALYSES OF RELEASES 2.0 TO 2.2
+# Each target reads a finished layout, a sign-off's reports or the PDK. The settling, spare and
+# crossing rules write into build/docs_review/, the power and clock tree rules into build/docs_power/.
+# None of them builds a layout or runs a sign-off: a missing input fails the target.
 ANALYSIS_DIR := build/docs_review
 KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 
@@ -67,12 +68,14 @@ settling:
 # Release 2.0's spare groups against its function's cells, and the drive of each spare master at the
 # design's slew limit at ss.
 SPARE_DEF ?= $(GRADE_FLOW_DIR)/final.def
+SPARE_TABLE_NAME ?= spare_table
+SPARE_TABLE_OPTIONS ?=
 
 spare-table:
 	@mkdir -p $(ANALYSIS_DIR)
 	python3 scripts/spare_table.py --def $(SPARE_DEF) --lef $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef \
-		--lib $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib > $(ANALYSIS_DIR)/spare_table.txt
-	@cat $(ANALYSIS_DIR)/spare_table.txt
+		--lib $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SPARE_TABLE_OPTIONS) > $(ANALYSIS_DIR)/$(SPARE_TABLE_NAME).txt
+	@cat $(ANALYSIS_DIR)/$(SPARE_TABLE_NAME).txt
 
 # CROSSING PATHS
 # The storage read paths of a routed layout, stage by stage, and the synchronizers' settling time, in
@@ -93,25 +96,40 @@ crossing-paths:
 		grep -E '^(lane|synchronizers)' $(ANALYSIS_DIR)/crossing_$(CROSSING_NAME)_$$mode.txt; \
 	done
 
-# POWER OF RELEASE 2.1 BY GROUP AND UNIT
-# Reads the per-instance power and the activity of a whole sign-off of release 2.1, and fails unless
-# the groups and the units add up to its recorded power_mw. Nothing is rerun.
+# POWER BY GROUP AND UNIT
+# Reads the per-instance power and the activity of a sign-off, release 2.1's whole one by default,
+# and fails unless the groups and the units add up to its power_mw, and to the recorded figure where
+# POWER_RECORD names a record. Nothing is rerun. The macro accesses are counted in core cycles of
+# POWER_CORE_PERIOD_NS.
 POWER_DIR := build/docs_power
 POWER_SIGNOFF ?= $(SW_SIGNOFF_DIR)/signoff_sw
 POWER_DEF ?= $(SW_LAYOUT_DIR)/final.def
 POWER_NAME ?= bottrop_vre_100-eco1
 POWER_LIMITS ?= signoff/bottrop_vre_100.limits.toml
+POWER_RECORD ?= runs/signoff.csv
+POWER_CORE_PERIOD_NS ?= $(GRADE_PERIOD_NS)
+POWER_TABLE ?= power_groups
 POWER_LEFS := $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(GRADE_FLOW_DIR)/views/$(name).lef)
 
-.PHONY: power-groups clock-tree-cells
+.PHONY: power-groups power-groups-lp clock-tree-cells
 
 power-groups:
 	@mkdir -p $(POWER_DIR)
 	python3 scripts/power_groups.py --instances $(POWER_SIGNOFF)/power/instances.tsv --def $(POWER_DEF) \
 		--lef $(POWER_LEFS) --activity $(POWER_SIGNOFF)/activity/activity.tcl --report $(POWER_SIGNOFF)/report.json \
-		--limits $(POWER_LIMITS) --record runs/signoff.csv --name $(POWER_NAME) > $(POWER_DIR)/power_groups.txt \
-		|| { tail -5 $(POWER_DIR)/power_groups.txt; exit 1; }
-	@cat $(POWER_DIR)/power_groups.txt
+		--limits $(POWER_LIMITS) $(if $(POWER_RECORD),--record $(POWER_RECORD)) --name $(POWER_NAME) \
+		--core-period-ns $(POWER_CORE_PERIOD_NS) > $(POWER_DIR)/$(POWER_TABLE).txt \
+		|| { tail -5 $(POWER_DIR)/$(POWER_TABLE).txt; exit 1; }
+	@cat $(POWER_DIR)/$(POWER_TABLE).txt
+
+# Release 2.2 from its power-only sign-off, which has no recorded figure until the release signs off.
+# Its memory clock gates are a group of their own.
+LP_POWER_SIGNOFF ?= $(LP_SIGNOFF_DIR)/signoff_lp_power
+
+power-groups-lp:
+	+$(MAKE) --no-print-directory power-groups POWER_SIGNOFF=$(LP_POWER_SIGNOFF) \
+		POWER_DEF=$(LP_DIR)/pnr/final.def POWER_NAME=bottrop_vre_100-lp POWER_LIMITS=signoff/bottrop_vre_100_lp.limits.toml \
+		POWER_RECORD= POWER_TABLE=power_groups_lp
 
 # CLOCK TREE CELLS OF RELEASES 1.0 AND 2.0
 # Each final DEF is traced from the clock ports, with the settings from its clock tree stage's key,

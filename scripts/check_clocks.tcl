@@ -48,7 +48,9 @@ if {[llength $macro_pins] != 10} {
 # earliest late arrival, at each corner. The latest late arrival less the earliest early one, which
 # adds the derates on both sides without crediting the shared trunk, is listed beside it.
 set failures 0
+set checks 0
 set rows {}
+set macro_arrivals {}
 foreach corner {slow fast} {
     dict for {clock limit} $limits {
         lassign $limit insertion_limit skew_limit
@@ -95,20 +97,65 @@ foreach corner {slow fast} {
         set skew [expr {$insertion - $earliest_late}]
         set derated [expr {$insertion - $earliest_early}]
         set pass [expr {$insertion <= $insertion_limit && $skew <= $skew_limit}]
+        incr checks
         if {!$pass} {
             incr failures
         }
         lappend rows [format "%-9s %-4s %5d %9.3f %7.3f %7.3f   %3.1f / %3.1f  %s" $clock $corner [dict size $sinks] \
             $insertion $skew $derated $insertion_limit $skew_limit [expr {$pass ? "PASS" : "FAIL"}]]
         lappend rows [format "          latest %s, earliest %s" [lindex $latest 1] $earliest_name]
+
+        # The SRAM clock pins, behind their own clock gates from release 2.2 on, also get a row of
+        # their own against core_clk's limits: their latest arrival, and the largest skew between one
+        # of them and any core_clk register.
+        if {$clock eq "core_clk"} {
+            set macro_latest {0 ""}
+            set macro_earliest {1e9 ""}
+            foreach pin $macro_pins {
+                set name [get_full_name $pin]
+                set late [dict get $sinks $name]
+                dict set macro_arrivals $name $corner $late
+                if {$late > [lindex $macro_latest 0]} {
+                    set macro_latest [list $late $name]
+                }
+                if {$late < [lindex $macro_earliest 0]} {
+                    set macro_earliest [list $late $name]
+                }
+            }
+            set registers [dict remove $sinks {*}[lmap pin $macro_pins {get_full_name $pin}]]
+            set first_register [tcl::mathfunc::min {*}[dict values $registers]]
+            set last_register [tcl::mathfunc::max {*}[dict values $registers]]
+            set macro_skew [expr {max([lindex $macro_latest 0] - $first_register, $last_register - [lindex $macro_earliest 0])}]
+            incr checks
+            set macro_pass [expr {[lindex $macro_latest 0] <= $insertion_limit && $macro_skew <= $skew_limit}]
+            if {!$macro_pass} {
+                incr failures
+            }
+            lappend rows [format "%-9s %-4s %5d %9.3f %7.3f %7s   %3.1f / %3.1f  %s" "  macros" $corner [llength $macro_pins] \
+                [lindex $macro_latest 0] $macro_skew - $insertion_limit $skew_limit [expr {$macro_pass ? "PASS" : "FAIL"}]]
+            lappend rows [format "          latest %s, earliest %s, skew against core_clk's registers" \
+                [lindex $macro_latest 1] [lindex $macro_earliest 1]]
+        }
     }
 }
 
 puts "design $::env(ROUTED_DEF), parasitics $::env(SPEF_SLOW) and $::env(SPEF_FAST)"
 puts "clock     corner sinks insertion  skew  derated  limits     verdict"
 puts [join $rows "\n"]
+
+# MACRO CLOCK PINS
+puts ""
+puts [format "%-42s %-64s %7s %7s" "SRAM clock pin" "driven by" slow fast]
+foreach pin $macro_pins {
+    set name [get_full_name $pin]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set driver_cell [get_cells -of_objects $driver]
+    puts [format "%-42s %-64s %7.3f %7.3f" $name \
+        "[get_full_name $driver_cell] ([get_property $driver_cell ref_name])" \
+        [dict get $macro_arrivals $name slow] [dict get $macro_arrivals $name fast]]
+}
 if {$failures} {
-    puts "CLOCK CHECK FAIL: $failures of [expr {[llength $rows] / 2}] clock and corner pairs"
+    puts "CLOCK CHECK FAIL: $failures of $checks clock and corner checks"
     exit 1
 }
 puts "CLOCK CHECK PASS"

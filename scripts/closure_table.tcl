@@ -5,11 +5,13 @@ set directory $::env(CLOSURE_DIR)
 set corner_names {slow ss_100C_1v60 fast ff_n40C_1v95}
 set classes {
     "crossing bound"
-    "macro read, half cycle"
+    "bank read, half cycle"
+    "map read, half cycle"
     "macro inputs"
     "core register to register"
     "lane register to register"
     "clock gate enables"
+    "memory clock gate enables"
     "lane input"
     "request and slice ports"
     "scan ports"

@@ -12,11 +12,16 @@ foreach lane {0 1 2 3} {
     }
 }
 set macros {}
+set banks {}
 set core_registers {}
 foreach cell [all_registers -cells] {
     set name [get_full_name $cell]
-    if {[string match sky130_sram_* [get_property $cell ref_name]]} {
+    set master [get_property $cell ref_name]
+    if {[string match sky130_sram_* $master]} {
         lappend macros $name
+        if {[string match *_32x512_* $master]} {
+            lappend banks $name
+        }
     } elseif {![dict exists $tree $name]} {
         lappend core_registers $name
     }
@@ -24,18 +29,32 @@ foreach cell [all_registers -cells] {
         dict set tree $name core
     }
 }
+
+# A memory clock gate is one whose gated clock reaches SRAM clock pins alone. Releases before 2.2
+# have none.
 set gates {}
+set memory_gates {}
 foreach cell [get_cells *] {
-    if {[string match *__sdlclkp_* [get_property $cell ref_name]]} {
-        lappend gates [get_full_name $cell]
+    if {![string match *__sdlclkp_* [get_property $cell ref_name]]} {
+        continue
+    }
+    set name [get_full_name $cell]
+    set loads [get_fanout -from [get_pins $name/GCLK] -endpoints_only -only_cells]
+    set masters [lmap load $loads {get_property $load ref_name}]
+    if {[llength $masters] && ![llength [lsearch -all -not -glob $masters sky130_sram_*]]} {
+        lappend memory_gates $name
+    } else {
+        lappend gates $name
     }
 }
 set asynchronous {}
 foreach pin [all_registers -async_pins] {
     dict set asynchronous [get_full_name $pin] 1
 }
-if {![llength $macros] || ![llength $core_registers] || ![llength $gates]} {
-    error "closure table: found [llength $macros] SRAMs, [llength $core_registers] core registers and [llength $gates] clock gates"
+set map_macros [lmap name $macros {expr {$name in $banks ? [continue] : $name}}]
+if {[llength $banks] != 8 || [llength $map_macros] != 1 || ![llength $core_registers] || ![llength $gates]
+        || [llength $memory_gates] ni {0 10}} {
+    error "closure table: found [llength $banks] banks, [llength $map_macros] surface maps, [llength $core_registers] core registers, [llength $gates] clock gates and [llength $memory_gates] memory clock gates"
 }
 
 # PORTS
@@ -54,9 +73,10 @@ dict for {patterns name} $port_classes {
 
 # CLASSIFICATION
 # Every path goes to exactly one class, in this order: asynchronous pin endpoints, ports, SRAM
-# outputs, SRAM inputs, clock gate enables, then by the clock trees of its two registers.
+# outputs, SRAM inputs, memory clock gate enables, other clock gate enables, then by the clock trees
+# of its two registers.
 proc path_class {end} {
-    global asynchronous port_class macros gates tree
+    global asynchronous port_class macros banks gates memory_gates tree
     set start [get_full_name [get_property $end startpoint]]
     set finish [get_full_name [get_property $end endpoint]]
     set start_cell [string range $start 0 [expr {[string last / $start] - 1}]]
@@ -69,11 +89,17 @@ proc path_class {end} {
             return [expr {[dict exists $port_class $port] ? [dict get $port_class $port] : ""}]
         }
     }
+    if {$start_cell in $banks} {
+        return "bank read, half cycle"
+    }
     if {$start_cell in $macros} {
-        return "macro read, half cycle"
+        return "map read, half cycle"
     }
     if {$finish_cell in $macros} {
         return "macro inputs"
+    }
+    if {$finish_cell in $memory_gates} {
+        return "memory clock gate enables"
     }
     if {$finish_cell in $gates} {
         return "clock gate enables"
@@ -93,13 +119,16 @@ proc path_class {end} {
 # Where each class looks for its paths. A query finds the worst path of each endpoint among the
 # paths it allows, and only paths that the classification puts in the class count, so that a class
 # keeps its worst path even at an endpoint that another class also reaches.
+# In shift the worst path to a memory clock gate's GATE starts at scan_en and is a scan port path,
+# so that class also asks for the paths from the registers alone.
 set lane_registers [dict keys [dict filter $tree value lane*]]
 set queries [dict create \
     "crossing bound" [list \
         [list -from [get_cells $lane_registers] -to [get_cells [concat $core_registers $macros]]] \
         [list -from [get_cells [concat $core_registers $macros]] -to [get_cells $lane_registers]] \
         [list -from [get_ports {lane_rst_n[*] core_rst_n}]]] \
-    "macro read, half cycle" [list [list -from [get_cells $macros]]] \
+    "bank read, half cycle" [list [list -from [get_cells $banks]]] \
+    "map read, half cycle" [list [list -from [get_cells $map_macros]]] \
     "macro inputs" [list [list -to [get_cells $macros]]] \
     "core register to register" [list [list -from [get_cells $core_registers] -to [get_cells $core_registers]]] \
     "lane register to register" [lmap lane {0 1 2 3} {
@@ -107,6 +136,8 @@ set queries [dict create \
         list -from $cells -to $cells
     }] \
     "clock gate enables" [list [list -to [get_cells $gates]]] \
+    "memory clock gate enables" [list [list -to [get_cells $memory_gates]] \
+        [list -from [get_cells $core_registers] -to [get_cells $memory_gates]]] \
     "lane input" [list [list -from [get_ports {lane_data[*] lane_ctrl[*]}]]] \
     "request and slice ports" [list \
         [list -from [get_ports {req_data[*] req_valid slice_ready}]] \
@@ -130,6 +161,10 @@ proc path_ends {delay arguments} {
 set rows {}
 set failures {}
 foreach name $classes {
+    if {$name eq "memory clock gate enables" && ![llength $memory_gates]} {
+        dict set rows $name [list 0 {{no gates} {} {}} {{no gates} {} {}}]
+        continue
+    }
     set endpoints {}
     set row [list setup {} hold {}]
     foreach {side delay} {setup max hold min} {

@@ -96,9 +96,12 @@ def main():
     parser.add_argument("--activity", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--limits", required=True)
-    parser.add_argument("--record", required=True)
+    parser.add_argument("--record")
     parser.add_argument("--name", required=True)
+    parser.add_argument("--core-period-ns", type=float, required=True)
     arguments = parser.parse_args()
+    if arguments.core_period_ns <= 0:
+        fail(f"core period {arguments.core_period_ns} ns")
 
     try:
         instances = read_instances(arguments.instances)
@@ -107,7 +110,7 @@ def main():
             figures = json.load(source)["figures"]
         with open(arguments.limits, "rb") as source:
             charged_mw = tomllib.load(source)["power"]["macro_mw"]
-        recorded_mw = read_record(arguments.record, arguments.name)
+        recorded_mw = read_record(arguments.record, arguments.name) if arguments.record else None
         layout = def_netlist.read_def(arguments.def_file)
         directions = def_netlist.read_lef_directions(arguments.lef)
         connectivity = def_netlist.Connectivity(layout, directions)
@@ -124,12 +127,41 @@ def main():
         extra = sorted(set(instances) - set(layout.components))[:3]
         fail(f"instances and DEF components differ: not in the report {missing}, not in the DEF {extra}")
 
+    # MEMORY CLOCK GATES
+    # A clock gate whose gated clock reaches SRAM clock pins alone, through tree buffers if any.
+    def gated_sinks(instance):
+        sinks = []
+        for net in connectivity.output_nets.get(instance, []):
+            for load, pin in connectivity.loads[net]:
+                if load in tree and tree[load].family == "buffer":
+                    sinks += gated_sinks(load)
+                else:
+                    sinks.append((layout.components[load][0], pin))
+        return sinks
+
+    def clock_source(instance, pin):
+        nets = [net for input_pin, net in connectivity.input_nets.get(instance, []) if input_pin == pin]
+        driver = connectivity.driver.get(nets[0], (None, None))[0] if nets else None
+        while driver in tree and tree[driver].family == "buffer":
+            driver = connectivity.driver.get(connectivity.input_nets[driver][0][1], (None, None))[0]
+        return driver
+
+    memory_gates = set()
+    for instance, cell in tree.items():
+        if cell.family != "gate":
+            continue
+        sinks = gated_sinks(instance)
+        if sinks and all(master.startswith("sky130_sram_") and pin in ("clk0", "clk1") for master, pin in sinks):
+            memory_gates.add(instance)
+
     # GROUPS BY MASTER
     groups = {}
     for instance, (master, values) in instances.items():
         name = def_netlist.short_master(master)
         if master.startswith("sky130_sram_"):
             group = "macro " + instance
+        elif instance in memory_gates:
+            group = "memory clock gates"
         elif instance in tree and tree[instance].family == "gate":
             group = "clock gates"
         elif instance in tree:
@@ -201,20 +233,27 @@ def main():
         if unit:
             units[instance] = unit
             method["by the loads it reaches"] += 1
-    for instance in instances:
-        if instance in units:
-            continue
-        votes = Counter()
-        for _, net in connectivity.input_nets.get(instance, []):
-            driver = connectivity.driver.get(net, (None, None))[0]
-            if driver in units and driver not in tree:
-                votes[units[driver]] += 1
-        if votes:
-            units[instance] = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
-            method["by its drivers"] += 1
-        else:
-            units[instance] = "not assigned"
-            method["not assigned"] += 1
+    # Passes go on while they assign cells, so a chain of such cells takes the unit of its first driver.
+    pending = [instance for instance in instances if instance not in units]
+    while pending:
+        left = []
+        for instance in pending:
+            votes = Counter()
+            for _, net in connectivity.input_nets.get(instance, []):
+                driver = connectivity.driver.get(net, (None, None))[0]
+                if driver in units and driver not in tree:
+                    votes[units[driver]] += 1
+            if votes:
+                units[instance] = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
+                method["by its drivers"] += 1
+            else:
+                left.append(instance)
+        if len(left) == len(pending):
+            break
+        pending = left
+    for instance in pending:
+        units[instance] = "not assigned"
+        method["not assigned"] += 1
 
     # TABLES
     def table(title, key_of, charged_of):
@@ -259,11 +298,15 @@ def main():
     print()
 
     # MACRO CLOCKS AGAINST ACCESSES
-    # An access is a clock edge with the port's chip select low. The workload's simulation has no cell
-    # delays, so csb changes only at a clock edge and its low time over the clock period counts them.
+    # An access is a core clock edge with the port's chip select low. The workload's simulation has no
+    # cell delays, so csb changes only at a clock edge and its low time over the core period counts
+    # them. A macro clock that runs ungated must run at the core period; a gated one may give fewer
+    # edges, and never fewer than the accesses.
     workload_ns = figures["workload_ns"]
-    print(f"MACRO CLOCKS AND ACCESSES over the workload of {workload_ns:.0f} ns")
-    print(f"{'macro':40s} {'port':>4s} {'period ns':>9s} {'edges':>9s} {'accesses':>8s} {'share':>6s} {'power mW':>9s} {'pJ/edge':>8s}")
+    core_cycles = workload_ns / arguments.core_period_ns
+    print(f"MACRO CLOCKS AND ACCESSES over the workload of {workload_ns:.0f} ns, {core_cycles:.1f} core cycles of {arguments.core_period_ns:g} ns")
+    print(f"{'macro':40s} {'port':>4s} {'clock':>7s} {'edges':>9s} {'accesses':>8s} {'share':>6s} {'edges/acc':>9s} {'power mW':>9s} {'pJ/edge':>8s}")
+    gated_ports = 0
     for instance in sorted(macro_masters):
         power_mw = instances[instance][1][3] * 1e3
         edges_total = 0.0
@@ -273,32 +316,42 @@ def main():
             select = activity.get(f"{instance}.csb{port}")
             if clock is None or select is None:
                 fail(f"no activity for {instance} clk{port} or csb{port}")
-            if clock[0] == 0:
-                rows.append((port, None, 0.0, 0.0))
-                continue
-            period_ns = 2e9 / clock[0]
-            edges = workload_ns / period_ns
-            accesses = (1.0 - select[1]) * edges
+            edges = clock[0] * workload_ns * 1e-9 / 2.0
+            accesses = (1.0 - select[1]) * core_cycles
             if abs(accesses - round(accesses)) > 0.05:
                 fail(f"{instance} port {port}: {accesses:.3f} accesses, not a whole count")
-            rows.append((port, period_ns, edges, float(round(accesses))))
+            accesses = float(round(accesses))
+            gated = clock_source(instance, f"clk{port}") in memory_gates
+            if edges == 0:
+                kind = "stopped"
+            elif gated:
+                kind = "gated"
+            elif math.isclose(edges, core_cycles, rel_tol=1e-3):
+                kind = "core"
+            else:
+                fail(f"{instance} port {port}: {edges:.1f} clock edges without a memory clock gate, against {core_cycles:.1f} core cycles")
+            if accesses > edges + 0.5:
+                fail(f"{instance} port {port}: {accesses:.0f} accesses on {edges:.1f} clock edges")
+            gated_ports += gated
+            rows.append((port, kind, edges, accesses))
             edges_total += edges
-        for port, period_ns, edges, accesses in rows:
-            if period_ns is None:
-                print(f"{instance:40s} {port:>4s} {'stopped':>9s} {0:9d} {0:8d}")
-                continue
-            share = accesses / edges
-            energy = power_mw * workload_ns / edges_total
-            print(f"{instance:40s} {port:>4s} {period_ns:9.3f} {edges:9.1f} {accesses:8.0f} {share:6.1%} {power_mw:9.4f} {energy:8.2f}")
-    print("power is the macro's Liberty instance power (all its pins); pJ/edge is that power over the clock edges of its running ports")
+        for port, kind, edges, accesses in rows:
+            share = accesses / core_cycles
+            ratio = f"{edges / accesses:9.3f}" if accesses else f"{'-':>9s}"
+            energy = f"{power_mw * workload_ns / edges_total:8.2f}" if edges_total else f"{'-':>8s}"
+            print(f"{instance:40s} {port:>4s} {kind:>7s} {edges:9.1f} {accesses:8.0f} {share:6.1%} {ratio} {power_mw:9.4f} {energy}")
+    print(f"{gated_ports} macro clock ports behind memory clock gates, {len(memory_gates)} memory clock gates")
+    print("share is accesses over core cycles; power is the macro's Liberty instance power (all its pins); "
+          "pJ/edge is that power over the clock edges of its running ports")
     print()
 
     # TOTAL
     print("sign-off class figures (mW): " + ", ".join(f"{figure} {figures[figure]:.4f}" for figure in needed if figure.endswith("_mw")))
-    print(f"total by group {group_total:.4f} mW, by unit {unit_total:.4f} mW, sign-off power_mw {figures['power_mw']:.4f} mW, recorded {recorded_mw:.4f} mW")
+    recorded = f"recorded {recorded_mw:.4f} mW" if recorded_mw is not None else "no recorded figure compared"
+    print(f"total by group {group_total:.4f} mW, by unit {unit_total:.4f} mW, sign-off power_mw {figures['power_mw']:.4f} mW, {recorded}")
     if not math.isclose(group_total, figures["power_mw"], abs_tol=1e-6) or not math.isclose(unit_total, figures["power_mw"], abs_tol=1e-6):
         fail("groups or units do not add up to the sign-off's power_mw")
-    if abs(group_total - recorded_mw) > 1e-4:
+    if recorded_mw is not None and abs(group_total - recorded_mw) > 1e-4:
         fail(f"total differs from the recorded power_mw of {arguments.name}")
     print("POWER GROUPS PASS")
 
