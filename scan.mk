@@ -19,7 +19,8 @@ scan-shift: $(SCAN_NETLIST)
 # PLANTED FAULTS
 # Each case rewrites a database of the build in place, for the sign-off's faults check, which runs
 # it in a copy of the project and its build. Never run one in the working tree.
-.PHONY: case-reorder-chain case-flop-off-scan-enable case-chain-ends-on-sync
+.PHONY: case-reorder-chain case-flop-off-scan-enable case-chain-ends-on-sync case-memory-gate-open-in-shift \
+	case-memory-gate-sce-on-scan-en
 
 case-reorder-chain: $(FLOW_DIR)/final.odb
 	DB_IN=$< $(PNR) tests/cases/reorder_chain.tcl
@@ -30,3 +31,10 @@ case-flop-off-scan-enable: $(FLOW_DIR)/final.odb
 # The floorplan check reads the placed DEF, so the case writes the DEF beside the database.
 case-chain-ends-on-sync: $(FLOW_DIR)/8_detail_place.odb
 	DB_IN=$< $(PNR) tests/cases/chain_ends_on_sync.tcl
+
+# Release 2.2 and later only, since they need a memory clock gate.
+case-memory-gate-open-in-shift: $(FLOW_DIR)/final.odb
+	DB_IN=$< $(PNR) tests/cases/memory_gate_open_in_shift.tcl
+
+case-memory-gate-sce-on-scan-en: $(FLOW_DIR)/8_detail_place.odb
+	DB_IN=$< $(PNR) tests/cases/memory_gate_sce_on_scan_en.tcl

@@ -88,7 +88,8 @@ grade-handoff-check:
 # PLANTED FAULTS
 # The scan cases on the grade's databases, for the sign-off's faults check, which runs them in a copy
 # of the project and its build. Never run one in the working tree.
-.PHONY: grade-case-reorder-chain grade-case-flop-off-scan-enable grade-case-chain-ends-on-sync
+.PHONY: grade-case-reorder-chain grade-case-flop-off-scan-enable grade-case-chain-ends-on-sync \
+	grade-case-memory-gate-open-in-shift grade-case-memory-gate-sce-on-scan-en
 
 grade-case-reorder-chain: $(GRADE_DESIGN)
 	+$(GRADE_MAKE) case-reorder-chain
@@ -98,3 +99,9 @@ grade-case-flop-off-scan-enable: $(GRADE_DESIGN)
 
 grade-case-chain-ends-on-sync: $(GRADE_DESIGN)
 	+$(GRADE_MAKE) case-chain-ends-on-sync
+
+grade-case-memory-gate-open-in-shift: $(GRADE_DESIGN)
+	+$(GRADE_MAKE) case-memory-gate-open-in-shift
+
+grade-case-memory-gate-sce-on-scan-en: $(GRADE_DESIGN)
+	+$(GRADE_MAKE) case-memory-gate-sce-on-scan-en

@@ -353,6 +353,129 @@ foreach inst [$block getInsts] {
 verdict scan_flops [expr {$plain == 0 && $wrong_enable == 0}] \
     "[llength $scan_flops] scan flops, $plain plain flops, $wrong_enable with SCE off scan_en"
 
+# CLOCK GATES
+# Every clock gate passes the clock in shift, with SCE on scan_en, but for a memory clock gate, whose
+# clock reaches SRAM clock pins alone. That one is held shut in shift: its SCE is tied low and scan_en
+# enters the cell that drives its GATE. If there are memory clock gates, every SRAM clock pin that is
+# not tied off is behind one.
+
+# The cell behind the buffers and inverters that drive a net, as its output pin, or "" for a port
+# or an undriven net.
+proc logic_driver {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {__(clk|buf)?inv_\d+$|__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc reaches_scan_en {net} {
+    while {$net ne "NULL" && [logic_driver $net] eq ""} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "scan_en"}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+proc gated_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+            lappend pins {*}[gated_pins [[$inst findITerm X] getNet]]
+        } else {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc tied_off {net} {
+    set driver [logic_driver $net]
+    expr {$driver ne "" && [string match *__conb_* [[[$driver getInst] getMaster] getName]]}
+}
+
+set gates 0
+set memory_gates 0
+set gate_faults {}
+set gated_macro_pins {}
+foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pins [gated_pins [[$inst findITerm GCLK] getNet]]
+    set macro_pins [lmap iterm $pins {
+        expr {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in {clk0 clk1} ? $iterm : [continue]}
+    }]
+    if {[llength $pins] && [llength $macro_pins] == [llength $pins]} {
+        incr memory_gates
+        lappend gated_macro_pins {*}$macro_pins
+        if {![tied_off [[$inst findITerm SCE] getNet]]} {
+            lappend gate_faults "[$inst getName] has SCE off a tie cell"
+        }
+        set enable [logic_driver [[$inst findITerm GATE] getNet]]
+        set enters 0
+        if {$enable ne ""} {
+            foreach iterm [[$enable getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reaches_scan_en [$iterm getNet]]} {
+                    set enters 1
+                }
+            }
+        }
+        if {!$enters} {
+            lappend gate_faults "scan_en does not enter the cell in front of the GATE of [$inst getName]"
+        }
+    } else {
+        incr gates
+        if {[source_of [[$inst findITerm SCE] getNet]] ne "scan_en"} {
+            lappend gate_faults "[$inst getName] has SCE off scan_en"
+        }
+    }
+}
+set macro_clock_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match sky130_sram_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach port {clk0 clk1} {
+        set iterm [$inst findITerm $port]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![tied_off [$iterm getNet]]} {
+            incr macro_clock_pins
+        }
+    }
+}
+if {$memory_gates && [llength $gated_macro_pins] != $macro_clock_pins} {
+    lappend gate_faults "[llength $gated_macro_pins] of $macro_clock_pins SRAM clock pins behind memory clock gates"
+}
+verdict clock_gates [expr {![llength $gate_faults]}] \
+    "$gates with SCE on scan_en, $memory_gates memory clock gates with SCE tied low and scan_en into their enable, $macro_clock_pins SRAM clock pins[expr {[llength $gate_faults] ? ", [llength $gate_faults] wrong, such as: [lindex $gate_faults 0]" : ""}]"
+
 if {$held == [llength $scan_flops]} {
     lappend skipped "chains: not stitched yet, every scan flop holds its own Q on SCD"
 } else {

@@ -21,6 +21,7 @@ close $channel
 # unknown construct stops the check instead of dropping a cell.
 set instances {}
 set drivers {}
+set loads {}
 set module ""
 set outputs {X Y Q Q_N GCLK SUM COUT HI LO dout0 dout1}
 set pin_pattern {\.(\w+)\(\s*(\{[^\}]*\}|\\\S+\s|[^\s\(\)\{\}]*)\s*\)}
@@ -57,6 +58,8 @@ foreach statement [lrange $statements 0 end-1] {
                     fail "net $net has two drivers"
                 }
                 dict set drivers $net [list pin $name $pin]
+            } elseif {$pin ni $outputs} {
+                dict lappend loads $net [list $name $pin]
             }
         }
         dict set instances $name [list $cell $pins]
@@ -102,6 +105,7 @@ proc is_plain_register {cell} {
 # (core) or to a lane clock mux (lane0 to lane3). In shift the muxes select core_clk, so the root
 # names the clock of functional mode.
 set roots {}
+set flop_gates {}
 proc clock_root {net flop} {
     set path {}
     while {1} {
@@ -133,6 +137,7 @@ proc clock_root {net flop} {
         } elseif {[is_buffer $cell] || [is_inverter $cell]} {
             set net [pin_net $inst A]
         } elseif {[regexp {__s?dlclkp_\d+$} $cell] && $pin eq "GCLK"} {
+            dict set ::flop_gates $inst 1
             set net [pin_net $inst CLK]
         } else {
             fail "the clock of $flop passes $inst ($cell)"
@@ -158,6 +163,117 @@ dict for {name item} $instances {
 if {[llength $plain]} {
     fail "[llength $plain] registers have no scan twin, the first: [lindex $plain 0] ([cell_of [lindex $plain 0]])"
 }
+
+# SOURCES
+# The driver of a net behind assignments, buffers and inverters: {port NAME parity} for a port or
+# an undriven net, {pin INSTANCE PIN parity}, or {constant VALUE parity}.
+proc net_source {net} {
+    set parity 0
+    for {set steps 0} {$steps < 1000} {incr steps} {
+        if {[regexp {^1'b([01])$} $net -> value]} {
+            return [list constant $value $parity]
+        }
+        if {![dict exists $::drivers $net]} {
+            return [list port $net $parity]
+        }
+        set driver [dict get $::drivers $net]
+        if {[lindex $driver 0] eq "assign"} {
+            set net [lindex $driver 1]
+            continue
+        }
+        lassign $driver kind inst pin
+        set cell [cell_of $inst]
+        if {[regexp {__conb_\d+$} $cell]} {
+            return [list constant [expr {$pin eq "HI"}] $parity]
+        } elseif {[is_buffer $cell]} {
+            set net [pin_net $inst A]
+        } elseif {[is_inverter $cell]} {
+            set parity [expr {!$parity}]
+            set net [pin_net $inst A]
+        } else {
+            return [list pin $inst $pin $parity]
+        }
+    }
+    fail "the source of $net lies more than 1000 cells back"
+}
+
+# Cells that a net reaches, behind buffers and inverters.
+proc net_sinks {net} {
+    set sinks {}
+    if {![dict exists $::loads $net]} {
+        return {}
+    }
+    foreach load [dict get $::loads $net] {
+        lassign $load inst pin
+        set cell [cell_of $inst]
+        if {[is_buffer $cell]} {
+            lappend sinks {*}[net_sinks [pin_net $inst X]]
+        } elseif {[is_inverter $cell]} {
+            lappend sinks {*}[net_sinks [pin_net $inst Y]]
+        } else {
+            lappend sinks $load
+        }
+    }
+    return $sinks
+}
+
+# CLOCK GATES
+# A gate on the clock of a scan flop must pass the clock in shift, so its SCE is scan_en itself. A
+# memory clock gate, whose clock reaches SRAM clock pins alone, is held shut in shift instead: its
+# SCE is tied low and scan_en enters the cell that drives its GATE. The simulation shows that the
+# SRAM clocks stay still while scan_en is 1.
+foreach gate [dict keys $flop_gates] {
+    if {[net_source [pin_net $gate SCE]] ne {port scan_en 0}} {
+        fail "the clock gate $gate carries a scan flop's clock, and its SCE is not scan_en"
+    }
+}
+set memory_gates {}
+set macro_clocks {}
+dict for {name item} $instances {
+    lassign $item cell pins
+    if {[regexp {__s?dlclkp_\d+$} $cell]} {
+        set sinks [net_sinks [pin_net $name GCLK]]
+        set masters [lmap sink $sinks {cell_of [lindex $sink 0]}]
+        if {[llength $sinks] && ![llength [lsearch -all -not -glob $masters sky130_sram_*]]} {
+            if {[dict exists $flop_gates $name]} {
+                fail "the memory clock gate $name also carries a scan flop's clock"
+            }
+            if {[net_source [pin_net $name SCE]] ni {{constant 0 0} {constant 1 1}}} {
+                fail "the memory clock gate $name has SCE [pin_net $name SCE], which is not tied low"
+            }
+            set enable [net_source [pin_net $name GATE]]
+            if {[lindex $enable 0] ne "pin"} {
+                fail "the GATE of the memory clock gate $name comes from $enable"
+            }
+            set driver [lindex $enable 1]
+            set inputs [lmap {pin net} [lindex [dict get $instances $driver] 1] {
+                expr {$pin in $outputs ? [continue] : [lindex [net_source $net] 1]}
+            }]
+            if {"scan_en" ni $inputs} {
+                fail "scan_en does not enter $driver ([cell_of $driver]), which drives the GATE of the memory clock gate $name"
+            }
+            dict set memory_gates $name $sinks
+        }
+    } elseif {[string match sky130_sram_* $cell]} {
+        foreach port {clk0 clk1} {
+            if {[dict exists $pins $port] && [lindex [net_source [dict get $pins $port]] 0] ne "constant"} {
+                lappend macro_clocks "$name/$port"
+            }
+        }
+    }
+}
+set gated {}
+dict for {gate sinks} $memory_gates {
+    foreach sink $sinks {
+        lappend gated "[lindex $sink 0]/[lindex $sink 1]"
+    }
+}
+if {[llength $gated] && [lsort $gated] ne [lsort $macro_clocks]} {
+    fail "[llength $gated] of [llength $macro_clocks] SRAM clock pins are behind memory clock gates"
+}
+puts "scan-shift: netlist [dict size $flop_gates] clock gates on scan flop clocks with SCE on scan_en,\
+    [dict size $memory_gates] memory clock gates with SCE tied low and GATE fed by scan_en,\
+    [llength $macro_clocks] SRAM clock pins, [llength $gated] of them gated"
 
 # CHAINS
 # Each chain is traced from its scan_out port back to its scan_in port, through buffers and pairs
@@ -239,6 +355,7 @@ if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths
 }
 puts "scan-shift: netlist [dict size $on_chain] scan flops on 8 chains, each chain on one clock root"
 
+lappend plusargs "+gated_macros=[expr {[llength $gated] > 0}]"
 set channel [open $plusarg_file w]
 puts $channel [join $plusargs "\n"]
 close $channel

@@ -107,6 +107,46 @@ module four_state_tb #(
     end
   end
 
+  // SRAM CLOCKS
+  // Behind a memory clock gate a macro clock is low while core_clk is low, whatever the enable, so it
+  // is sampled in the high phase, just before the falling edge, where an unknown enable shows.
+  logic [9:0] macro_clock;
+
+`ifdef FOUR_STATE_NETLIST
+  assign macro_clock = {dut.\u_volume_store.u_surface_map.u_macro .clk1,
+                        dut.\u_volume_store.u_surface_map.u_macro .clk0,
+                        dut.\u_volume_store.u_bank7.u_macro .clk0,
+                        dut.\u_volume_store.u_bank6.u_macro .clk0,
+                        dut.\u_volume_store.u_bank5.u_macro .clk0,
+                        dut.\u_volume_store.u_bank4.u_macro .clk0,
+                        dut.\u_volume_store.u_bank3.u_macro .clk0,
+                        dut.\u_volume_store.u_bank2.u_macro .clk0,
+                        dut.\u_volume_store.u_bank1.u_macro .clk0,
+                        dut.\u_volume_store.u_bank0.u_macro .clk0};
+`else
+  assign macro_clock = {dut.u_volume_store.u_surface_map.u_macro.clk1,
+                        dut.u_volume_store.u_surface_map.u_macro.clk0,
+                        dut.u_volume_store.u_bank7.u_macro.clk0,
+                        dut.u_volume_store.u_bank6.u_macro.clk0,
+                        dut.u_volume_store.u_bank5.u_macro.clk0,
+                        dut.u_volume_store.u_bank4.u_macro.clk0,
+                        dut.u_volume_store.u_bank3.u_macro.clk0,
+                        dut.u_volume_store.u_bank2.u_macro.clk0,
+                        dut.u_volume_store.u_bank1.u_macro.clk0,
+                        dut.u_volume_store.u_bank0.u_macro.clk0};
+`endif
+
+  always @(posedge core_clk) begin
+    #(CORE_PERIOD / 2 - 0.5);
+    if (checking && $isunknown(macro_clock)) begin
+      unknown_cycles++;
+      if (unknown_cycles <= 10) begin
+        $display("UNKNOWN at cycle %0d (%0t): SRAM clocks %b (map clk1, map clk0, banks 7 to 0)",
+                 cycle, $realtime, macro_clock);
+      end
+    end
+  end
+
   // LANE WORDS
   // Each lane drives its next word 3 ns after its edge, which lies inside the PHY's window.
 
@@ -226,10 +266,10 @@ module four_state_tb #(
     repeat (20) @(posedge core_clk);
 
     if (unknown_cycles == 0) begin
-      $display("four-state: control outputs known in every cycle from cycle 2 to %0d", cycle);
+      $display("four-state: control outputs and SRAM clocks known in every cycle from cycle 2 to %0d", cycle);
       $display("FOUR STATE PASS");
     end else begin
-      $display("FOUR STATE FAIL: %0d cycles with an unknown control output", unknown_cycles);
+      $display("FOUR STATE FAIL: %0d cycles with an unknown control output or SRAM clock", unknown_cycles);
       $error("control output unknown");
     end
     $finish;

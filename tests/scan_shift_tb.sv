@@ -56,6 +56,32 @@ module scan_shift_tb;
   defparam dut.\u_volume_store.u_bank7.u_macro .VERBOSE = 0;
   defparam dut.\u_volume_store.u_surface_map.u_macro .VERBOSE = 0;
 
+  // SRAM CLOCKS
+  // Behind memory clock gates (+gated_macros=1) the macros must see no clock edge while scan_en is 1,
+  // so that nothing is written during shift. Ungated, they take every core_clk edge.
+  logic [9:0] macro_clock;
+  int         macro_edges [10];
+  bit         gated_macros;
+
+  assign macro_clock = {dut.\u_volume_store.u_surface_map.u_macro .clk1,
+                        dut.\u_volume_store.u_surface_map.u_macro .clk0,
+                        dut.\u_volume_store.u_bank7.u_macro .clk0,
+                        dut.\u_volume_store.u_bank6.u_macro .clk0,
+                        dut.\u_volume_store.u_bank5.u_macro .clk0,
+                        dut.\u_volume_store.u_bank4.u_macro .clk0,
+                        dut.\u_volume_store.u_bank3.u_macro .clk0,
+                        dut.\u_volume_store.u_bank2.u_macro .clk0,
+                        dut.\u_volume_store.u_bank1.u_macro .clk0,
+                        dut.\u_volume_store.u_bank0.u_macro .clk0};
+
+  for (genvar pin = 0; pin < 10; pin++) begin : g_macro_clock
+    always @(posedge macro_clock[pin] or negedge macro_clock[pin]) begin
+      if (scan_en && macro_clock[pin] !== 1'b0) begin
+        macro_edges[pin]++;
+      end
+    end
+  end
+
   // CLOCK
   // Lane clocks stay low: the clock muxes select core_clk while test_mode is high.
   always #(PERIOD / 2) core_clk = !core_clk;
@@ -75,6 +101,11 @@ module scan_shift_tb;
         $finish;
       end
       longest = (length[chain] > longest) ? length[chain] : longest;
+    end
+    if (!$value$plusargs("gated_macros=%d", gated_macros)) begin
+      $display("SCAN SHIFT FAIL: not told whether the SRAM clocks are gated");
+      $error("gated_macros not given");
+      $finish;
     end
   end
 
@@ -142,6 +173,7 @@ module scan_shift_tb;
 
   // CHECK
   int failures = 0;
+  bit macro_failed = 1'b0;
 
   // The delay from 1 to longest + 16 whose stream matches best, to tell a wrong length from noise
   function automatic int best_delay(int chain, output int best_errors);
@@ -201,10 +233,20 @@ module scan_shift_tb;
                  chain, first_error, toggle_start, delay, delay_errors);
       end
     end
-    if (failures == 0) begin
+    begin
+      int edges = 0;
+      for (int pin = 0; pin < 10; pin++) begin
+        edges += macro_edges[pin];
+      end
+      macro_failed = gated_macros && edges != 0;
+      $display("scan-shift: SRAM clocks %s, %0d edges or unknown values in shift on 10 pins%s",
+               gated_macros ? "gated" : "ungated", edges, macro_failed ? ", FAIL" : "");
+    end
+    if (failures == 0 && !macro_failed) begin
       $display("SCAN SHIFT PASS");
     end else begin
-      $display("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);
+      $display("SCAN SHIFT FAIL: %0d of %0d chains%s", failures, CHAINS,
+               macro_failed ? ", and the gated SRAM clocks ran in shift" : "");
       $error("scan shift failed");
     end
   endtask
