@@ -25,7 +25,7 @@ run_step() {
     } >> build/ci/$lane.summary
 }
 
-# FUNCTION AND LAYOUT, IN THREE LANES
+# FUNCTION AND LAYOUT, IN FOUR LANES
 # Each release's steps stay in one lane, since steps of one release share its copy and keys.
 {
     run_step first bench make bench
@@ -53,14 +53,24 @@ run_step() {
     run_step third early make early
     run_step third floorplan make check-floorplan
 } &
+{
+    run_step fourth lp_bench make lp-bench
+    run_step fourth lp_coverage make lp-coverage
+    run_step fourth lp_mutants make lp-mutants
+    run_step fourth lp_place make lp-place
+    run_step fourth lp_equivalence make lp-equivalence
+    run_step fourth lp_early make lp-early
+    run_step fourth lp_floorplan make lp-check-floorplan
+} &
 wait
-cat build/ci/first.summary build/ci/second.summary build/ci/third.summary
+cat build/ci/first.summary build/ci/second.summary build/ci/third.summary build/ci/fourth.summary
 
 # RESULTS
 # A step without a result file did not run to its end, and counts as failed.
 steps="bench mutants coverage four_state eco_bench eco_bench_10ns grade_bench grade_coverage
     grade_mutants sw_bench sw_coverage sw_mutants place equivalence early floorplan grade_place
-    grade_equivalence grade_early grade_floorplan"
+    grade_equivalence grade_early grade_floorplan lp_bench lp_coverage lp_mutants lp_place lp_equivalence
+    lp_early lp_floorplan"
 passed=0
 failed=0
 failures=""

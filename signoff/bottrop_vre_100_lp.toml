@@ -215,3 +215,33 @@ build = "tclsh tests/cases/move_lef_pin.tcl $grade/handoff/bottrop_vre.lef 'lane
 command = "make lp-handoff-check LP_DIR=$grade"
 says = "1 of 135 pins (direction, use, layer and shapes) differ: lane_data[5]"
 needs = ["$grade/handoff/bottrop_vre.gds", "$grade/handoff/bottrop_vre.v", "$grade/handoff/bottrop_vre_ss_100C_1v60.spef", "$grade/handoff/bottrop_vre_tt_025C_1v80.spef", "$grade/handoff/bottrop_vre_ff_n40C_1v95.spef", "$grade/pnr/final_slow.spef", "$grade/pnr/final_fast.spef"]
+
+[[fault]]
+name = "narrow_outline"
+patch = "tests/cases/lp_narrow_outline.patch"
+command = "make lp-check-floorplan LP_DIR=$grade"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["$grade/synth/bottrop_vre.synth.v"]
+
+# The memory gates put the macro clock pins behind a gate, so the clock check must see a slow one. A
+# factor of 1000 on this net still passed on the release's layout.
+[[fault]]
+name = "slow_macro_clock"
+build = "python3 tests/cases/slow_net.py $grade/pnr/final.def 'u_volume_store.u_bank5.u_macro clk0' 10000 $grade/pnr/final_slow.spef"
+command = "make lp-check-clocks LP_DIR=$grade"
+says = "CLOCK CHECK FAIL"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/final.def", "$grade/pnr/final_slow.spef", "$grade/pnr/final_fast.spef"]
+
+[[fault]]
+name = "memory_gate_open_in_shift"
+build = "make lp-case-memory-gate-open-in-shift LP_DIR=$grade"
+command = "make lp-scan-shift LP_DIR=$grade"
+says = "the gated SRAM clocks ran in shift"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/final.def"]
+
+[[fault]]
+name = "memory_gate_sce_on_scan_en"
+build = "make lp-case-memory-gate-sce-on-scan-en LP_DIR=$grade"
+command = "make lp-check-floorplan LP_DIR=$grade"
+says = "has SCE off a tie cell"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/1_floorplan.def", "$grade/pnr/8_detail_place.def"]
