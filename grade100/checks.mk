@@ -3,6 +3,7 @@
 # layout and constraints, and every result is written under the grade's folder.
 GRADE_SCAN_DIR := $(GRADE_DIR)/scan
 GRADE_FOUR_STATE_DIR := $(GRADE_DIR)/four_state
+GRADE_FOUR_STATE_NETLIST_DIR := $(GRADE_DIR)/four_state_netlist
 GRADE_CAPTURE_DIR := $(GRADE_DIR)/capture_hold
 GRADE_HANDOFF_DIR := $(GRADE_DIR)/handoff
 GRADE_HANDOFF_SCRATCH := $(GRADE_DIR)/handoff_scratch
@@ -18,12 +19,15 @@ GRADE_RELEASE_LEF := $(GRADE_RELEASE_HANDOFF_DIR)/$(DESIGN_NAME).lef
 GRADE_RELEASE_PIN_ORDER := $(GRADE_RELEASE_HANDOFF_DIR)/$(DESIGN_NAME)_pin_order.tsv
 
 .PHONY: grade-checks grade-check-floorplan grade-check-clocks grade-gray-skew grade-scan-shift grade-four-state \
-	grade-capture-hold grade-picture grade-handoff grade-handoff-check
+	grade-four-state-netlist grade-capture-hold grade-picture grade-handoff grade-handoff-check
 .NOTPARALLEL: grade-checks grade-handoff
 
 # PROJECT CHECKS
+# A release's settings file can add checks of its own in GRADE_EXTRA_CHECKS.
+GRADE_EXTRA_CHECKS ?=
+
 grade-checks: grade-check-floorplan grade-check-clocks grade-gray-skew grade-scan-shift grade-four-state \
-	grade-capture-hold grade-picture
+	grade-capture-hold grade-picture $(GRADE_EXTRA_CHECKS)
 
 # The outline is release 1.0's, so the starting utilization is measured against that core.
 grade-check-floorplan: $(GRADE_DESIGN)
@@ -49,6 +53,12 @@ GRADE_RTL_PAIRS = python3 -c 'import json, sys; \
 grade-four-state: $(GRADE_DESIGN)
 	replacements=$$($(GRADE_RTL_PAIRS)) && scripts/four_state.sh -o $(GRADE_FOUR_STATE_DIR) \
 		-p $(or $(FOUR_STATE_PERIOD_NS),$(GRADE_PERIOD_NS)) $$replacements
+
+# The stitched placed netlist, whose spare flops the RTL lacks, with the flop list checked against the
+# spare stage's report. It reads the layout as built and builds nothing.
+grade-four-state-netlist:
+	scripts/four_state.sh -o $(GRADE_FOUR_STATE_NETLIST_DIR) -p $(or $(FOUR_STATE_PERIOD_NS),$(GRADE_PERIOD_NS)) \
+		-n $(GRADE_FLOW_DIR)/8_detail_place.v -s $(GRADE_FLOW_DIR)/reports/spare_groups.txt
 
 grade-capture-hold: $(GRADE_DESIGN)
 	+$(GRADE_MAKE) capture-hold CAPTURE_DIR=$(GRADE_CAPTURE_DIR)

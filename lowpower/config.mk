@@ -28,3 +28,7 @@ GRADE_SETTINGS += CTS_CLUSTER_DIAMETER=150 CTS_ROOT_BUF=sky130_fd_sc_hd__clkinv_
 # in release 2.0. The plan keeps 0.3 ns for repair and routing under the specification's 3.5 ns, which
 # release 2.0 used 0.1 ns of.
 GRADE_SETTINGS += CORE_CLOCK_PLAN="3.2 0.5"
+
+# CHECKS
+# The spare flops exist only in the layout, so the four-state check also runs on the placed netlist.
+GRADE_EXTRA_CHECKS := grade-four-state-netlist

@@ -16,8 +16,8 @@ LP_MAKE = $(MAKE) --no-print-directory GRADE_DIR=$(LP_DIR) GRADE_PATCHES="$(LP_P
 	GRADE_RELEASE_NAME="release 2.0"
 
 LP_TARGETS := copy synth place clock global-route route final closure paths bench coverage mutants \
-	equivalence early checks check-floorplan check-clocks gray-skew scan-shift four-state capture-hold \
-	picture picture-spares handoff handoff-check signoff case-reorder-chain case-flop-off-scan-enable \
+	equivalence early checks check-floorplan check-clocks gray-skew scan-shift four-state four-state-netlist \
+	capture-hold picture picture-spares handoff handoff-check signoff case-reorder-chain case-flop-off-scan-enable \
 	case-chain-ends-on-sync case-memory-gate-open-in-shift case-memory-gate-sce-on-scan-en
 
 .PHONY: $(addprefix lp-,$(LP_TARGETS))

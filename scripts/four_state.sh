@@ -5,14 +5,16 @@ cd "$(dirname "$0")/.."
 out=build/four_state
 replacements=()
 netlist=
+spare_report=
 period=${FOUR_STATE_PERIOD_NS:-}
-while getopts "o:r:n:p:" option; do
+while getopts "o:r:n:p:s:" option; do
     case $option in
         o) out=$OPTARG ;;
         r) replacements+=("$OPTARG") ;;
         n) netlist=$OPTARG ;;
         p) period=$OPTARG ;;
-        *) echo "usage: $0 [-o DIR] [-p CORE_PERIOD_NS] [-r RTL_FILE=REPLACEMENT]... | [-n NETLIST]" >&2; exit 2 ;;
+        s) spare_report=$OPTARG ;;
+        *) echo "usage: $0 [-o DIR] [-p CORE_PERIOD_NS] [-r RTL_FILE=REPLACEMENT]... | [-n NETLIST [-s SPARE_GROUPS_REPORT]]" >&2; exit 2 ;;
     esac
 done
 
@@ -26,6 +28,10 @@ if [ -n "$netlist" ] && [ ${#replacements[@]} -ne 0 ]; then
     echo "four-state: -n replaces the whole RTL, so it takes no -r" >&2
     exit 2
 fi
+if [ -n "$spare_report" ] && [ -z "$netlist" ]; then
+    echo "four-state: -s lists the spare flops of a netlist, so it needs -n" >&2
+    exit 2
+fi
 
 if [ -z "${PDK_ROOT:-}" ]; then
     echo "four-state: PDK_ROOT is not set" >&2
@@ -33,19 +39,21 @@ if [ -z "${PDK_ROOT:-}" ]; then
 fi
 mkdir -p "$out"
 log=$out/four_state.log
-rm -f "$log"
+rm -f "$log" "$out/settings.txt" "$out/spare_flops.svh"
 
 # FILE LIST
 # Kit models first, then the RTL of design.json, with any replacement, or a netlist, then the testbench.
-python3 - "$out/files.f" "$netlist" "${replacements[@]}" <<'PYTHON' || exit 1
+python3 - "$out" "$netlist" "$spare_report" "${replacements[@]}" <<'PYTHON' || exit 1
 import json
 import os
+import re
 import sys
 
-list_path = sys.argv[1]
+out = sys.argv[1]
 netlist = sys.argv[2]
+spare_report = sys.argv[3]
 replacements = {}
-for argument in sys.argv[3:]:
+for argument in sys.argv[4:]:
     original, _, replacement = argument.partition("=")
     replacements[original] = replacement
 
@@ -69,8 +77,68 @@ if replacements:
 missing = [name for name in files if not os.path.isfile(name)]
 if missing:
     sys.exit("four-state: missing " + " ".join(missing))
-with open(list_path, "w") as handle:
+with open(os.path.join(out, "files.f"), "w") as handle:
     handle.write("\n".join(files) + "\n")
+settings = []
+
+# NETLIST CELLS
+# Each instance's master, name and pin nets, from the netlist as written by the layout flow.
+cells = []
+if netlist:
+    text = open(netlist).read()
+    instance = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.M | re.S)
+    pin = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)\s*\)")
+    for match in instance.finditer(text):
+        cells.append((match.group(1), match.group(2), dict(pin.findall(match.group(3)))))
+    if not cells:
+        sys.exit("four-state: no kit cell instances in " + netlist)
+
+# STITCHED CHAINS
+# A chain link is a scan flop whose SCD is on another scan flop's Q.
+scan_flops = [cell for cell in cells if re.search(r"__sdf\w*_\d+$", cell[0])]
+scan_q = {pins.get("Q") for _, _, pins in scan_flops} - {None}
+links = sum(pins.get("SCD") in scan_q for _, _, pins in scan_flops)
+if links:
+    print("four-state: stitched scan chains, %d of %d scan flops take SCD from a scan flop's Q, "
+          "so scan_out is left out" % (links, len(scan_flops)))
+    settings.append("FOUR_STATE_STITCHED=1")
+
+# SPARE FLOPS
+# Every flop of a spare group in the netlist, checked against the spare stage's report when given.
+spares = sorted(name for master, name, _ in cells
+                if re.match(r"spare_g\d+_", name) and re.search(r"__\w*df\w*_\d+$", master))
+found = {re.match(r"spare_g\d+", name).group(0) for name in spares}
+if spare_report:
+    if not os.path.isfile(spare_report):
+        sys.exit("four-state: missing " + spare_report)
+    report = open(spare_report).read()
+    count = re.search(r"^spare_groups (\d+)$", report, re.M)
+    flops = re.search(r"^spare_cells \d+, flops (\d+),", report, re.M)
+    groups = set(re.findall(r"^(spare_g\d+) ", report, re.M))
+    if not (count and flops and groups):
+        sys.exit("four-state: no group or flop count in " + spare_report)
+    if len(groups) != int(count.group(1)):
+        sys.exit("four-state: %s lists %d groups but counts %s" % (spare_report, len(groups), count.group(1)))
+    if len(spares) != int(flops.group(1)) or found != groups:
+        sys.exit("four-state: %d spare flops in %d groups of the netlist, against %s flops in %d groups of %s"
+                 "; groups without a flop: %s"
+                 % (len(spares), len(found), flops.group(1), len(groups), spare_report,
+                    " ".join(sorted(groups - found)) or "none"))
+    if not spares:
+        sys.exit("four-state: no spare flops in " + netlist)
+if spares:
+    print("four-state: %d spare flops in %d groups" % (len(spares), len(found)))
+    lines = ["localparam int SPARE_FLOPS = %d;" % len(spares),
+             "localparam string SPARE_NAMES [SPARE_FLOPS] = '{%s};" % ", ".join('"%s"' % name for name in spares),
+             "wire [SPARE_FLOPS-1:0] spare_q;"]
+    lines += ["assign spare_q[%d] = dut.%s.Q;" % (index, name) for index, name in enumerate(spares)]
+    with open(os.path.join(out, "spare_flops.svh"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    settings.append("FOUR_STATE_SPARE_DIR=" + out)
+
+if netlist:
+    with open(os.path.join(out, "settings.txt"), "w") as handle:
+        handle.write("".join(line + "\n" for line in settings))
 PYTHON
 
 # SIMULATION
@@ -81,6 +149,7 @@ if [ -n "$period" ]; then
 fi
 if [ -n "$netlist" ]; then
     settings+=("FOUR_STATE_NETLIST=1")
+    mapfile -t -O ${#settings[@]} settings < "$out/settings.txt" || exit 1
 fi
 make -s -f tools/four_state.mk four-state FILE_LIST="$out/files.f" LOG="$log" "${settings[@]}"
 status=$?

@@ -89,16 +89,25 @@ module four_state_tb #(
 
   int  cycle = 0;
   int  unknown_cycles = 0;
+  int  spare_cycles = 0;   // netlist spare flops only
   bit  checking = 1'b0;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
   end
 
+  // In functional mode a stitched netlist's scan_out shows the last flop of each chain, and some chains
+  // end on a data flop without reset, so scan_out is left out there.
+`ifdef FOUR_STATE_STITCHED
+  wire [7:0] scan_out_checked = '0;
+`else
+  wire [7:0] scan_out_checked = scan_out;
+`endif
+
   always @(negedge core_clk) begin
     #(CORE_PERIOD / 2 - 0.5);
     if (checking && ($isunknown(req_ready) || $isunknown(slice_valid) || $isunknown(slice_last)
-                     || $isunknown(scan_out))) begin
+                     || $isunknown(scan_out_checked))) begin
       unknown_cycles++;
       if (unknown_cycles <= 10) begin
         $display("UNKNOWN at cycle %0d (%0t): req_ready %b slice_valid %b slice_last %b scan_out %b",
@@ -146,6 +155,29 @@ module four_state_tb #(
       end
     end
   end
+
+  // SPARE FLOPS
+  // The script lists the netlist's spare flops in spare_flops.svh. Their D is tied low, so only the
+  // reset makes Q known before the first rising edge, and the check starts just ahead of that edge.
+`ifdef FOUR_STATE_SPARE_FLOPS
+  `include "spare_flops.svh"
+
+  initial begin
+    #(CORE_PERIOD / 2 - 0.5);
+    forever begin
+      if ($isunknown(spare_q)) begin
+        spare_cycles++;
+        for (int flop = 0; flop < SPARE_FLOPS; flop++) begin
+          if ($isunknown(spare_q[flop]) && spare_cycles <= 10) begin
+            $display("UNKNOWN at cycle %0d (%0t): spare flop %s Q %b", cycle, $realtime, SPARE_NAMES[flop],
+                     spare_q[flop]);
+          end
+        end
+      end
+      #(CORE_PERIOD);
+    end
+  end
+`endif
 
   // LANE WORDS
   // Each lane drives its next word 3 ns after its edge, which lies inside the PHY's window.
@@ -265,12 +297,27 @@ module four_state_tb #(
     lane_rst_n[2] = 1'b1;
     repeat (20) @(posedge core_clk);
 
+`ifdef FOUR_STATE_STITCHED
+    $display("four-state: scan_out left out, since in functional mode it shows the last flop of each chain");
+`endif
+`ifdef FOUR_STATE_SPARE_FLOPS
+    if (spare_cycles == 0) begin
+      $display("four-state: Q of %0d spare flops known in every cycle from cycle 0 to %0d", SPARE_FLOPS, cycle);
+    end else begin
+      $display("FOUR STATE FAIL: %0d cycles with an unknown spare flop", spare_cycles);
+    end
+`endif
     if (unknown_cycles == 0) begin
       $display("four-state: control outputs and SRAM clocks known in every cycle from cycle 2 to %0d", cycle);
-      $display("FOUR STATE PASS");
     end else begin
       $display("FOUR STATE FAIL: %0d cycles with an unknown control output or SRAM clock", unknown_cycles);
+    end
+    if (unknown_cycles == 0 && spare_cycles == 0) begin
+      $display("FOUR STATE PASS");
+    end else if (unknown_cycles != 0) begin
       $error("control output unknown");
+    end else begin
+      $error("spare flop unknown");
     end
     $finish;
   end
