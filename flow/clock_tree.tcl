@@ -15,6 +15,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # (about 0.4 ns at ss), as it does for the read register's gates, so the gate must stand at the pin:
 # a wire between gate and pin is seen by the macro alone. With MEMORY_GATES_AT_PINS set, each gate
 # moves just outside its macro's halo, level with the clock pin, and legalization seats it there.
+# The tie cell on its SCE pin goes along, because a tie left 60 um away took an antenna diode, which
+# the router placed against the tie's padding, and the ECO stage's placement check then failed.
 if {[info exists ::env(MEMORY_GATES_AT_PINS)] && $::env(MEMORY_GATES_AT_PINS)} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -59,6 +61,26 @@ if {[info exists ::env(MEMORY_GATES_AT_PINS)] && $::env(MEMORY_GATES_AT_PINS)} {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         lappend memory_gates $inst $pin
+
+        # SCE tie beside the gate
+        set tie_net [[$inst findITerm SCE] getNet]
+        set tie ""
+        set tie_loads 0
+        foreach iterm [$tie_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tie [$iterm getInst]
+            } else {
+                incr tie_loads
+            }
+        }
+        if {$tie ne "" && [string match *__conb_* [[$tie getMaster] getName]] && $tie_loads == 1} {
+            set tie_x [expr {$x - [[$tie getMaster] getWidth]}]
+            if {$side eq "east"} {
+                set tie_x [expr {$x + [$master getWidth]}]
+            }
+            $tie setLocation $tie_x $y
+            $tie setPlacementStatus PLACED
+        }
     }
     if {[llength $memory_gates] != 20} {
         error "memory gates: [expr {[llength $memory_gates] / 2}] found, not 10"

@@ -19,14 +19,14 @@ GRADE_SETTINGS += SPARE_CLUSTER_FLOPS="sdfrtp_1 sdfrtp_1"
 GRADE_SETTINGS += CLOCK_TREE_VARS="LANE_LEAVES_IN_REGION CTS_BUF_LIST MEMORY_GATES_AT_PINS CTS_ROOT_BUF CTS_LEAF_BUF" \
 	LANE_LEAVES_IN_REGION=1 MEMORY_GATES_AT_PINS=1 \
 	CTS_BUF_LIST="sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16"
-# Leaf clusters of 150 um hold about ten sinks under the slew aim, against six at 60 um, which cuts
-# the leaf drivers by a third. A strong root drives the trunk to the banks, where each memory gate adds
-# its own delay to the longest branch.
-GRADE_SETTINGS += CTS_CLUSTER_DIAMETER=150 CTS_ROOT_BUF=sky130_fd_sc_hd__clkinv_16 CTS_LEAF_BUF=
-# Each memory gate's own delay (about 0.4 ns at ss) lies on the longest branch, to the north banks, so
-# the core tree comes out at 2.9 to 3.2 ns at this check on every setting tried, against 2.5 to 2.9 ns
-# in release 2.0. The plan keeps 0.3 ns for repair and routing under the specification's 3.5 ns, which
-# release 2.0 used 0.1 ns of.
+# Leaf clusters of 150 um hold about ten sinks, against six at 60 um, which cuts the leaf drivers by
+# a third. Left to choose, the tree builder drove half of these leaves with clkinv_8 and clkinv_16,
+# whose inputs loaded the upper levels more than the fewer leaves saved, so every leaf is a clkinv_4.
+# A strong root drives the trunk.
+GRADE_SETTINGS += CTS_CLUSTER_DIAMETER=150 CTS_ROOT_BUF=sky130_fd_sc_hd__clkinv_16 \
+	CTS_LEAF_BUF=sky130_fd_sc_hd__clkinv_4
+# The plan keeps 0.3 ns for repair and routing under the specification's 3.5 ns, which release 2.0
+# used 0.1 ns of.
 GRADE_SETTINGS += CORE_CLOCK_PLAN="3.2 0.5"
 
 # CHECKS
