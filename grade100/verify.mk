@@ -28,7 +28,9 @@ grade-early: grade-place
 # The grade's layout, pictures, project checks and hand-off, then the sign-off and the repair timer
 # against it. The timer runs in a sub-make of the grade, so that it reads the grade's constraints
 # and macro views.
+# The sign-off's faults check runs make in a copy of the project, so the make variables of this call
+# are kept from it: release 2.2 reaches this rule through a sub-make with overrides of its own.
 grade-signoff: grade-final grade-picture grade-picture-spares grade-checks grade-handoff
-	$(GRADE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_DIR)/signoff_$(GRADE_SIGNOFF_NAME)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(GRADE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_DIR)/signoff_$(GRADE_SIGNOFF_NAME)
 	+$(GRADE_MAKE) timer-gap GAP_LAYOUT=$(GRADE_FLOW_DIR)/final GAP_SIGNOFF=$(GRADE_SIGNOFF_DIR)/signoff_$(GRADE_SIGNOFF_NAME)/report.json \
 		GAP_DIR=$(GRADE_DIR)/timer_gap

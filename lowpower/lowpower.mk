@@ -5,14 +5,16 @@
 # folder, settings and configuration, so lp-NAME runs grade-NAME for release 2.2.
 LP_DIR ?= build/lowpower
 LP_SOURCE := lowpower
-LP_PATCHES := $(SW_PATCHES) $(wildcard $(LP_SOURCE)/*.patch)
+LP_PATCHES := $(wildcard $(ECO_SOURCE)/*.patch) $(wildcard grade100/*.patch) $(wildcard $(SW_SOURCE)/*.patch) \
+	$(wildcard $(LP_SOURCE)/*.patch)
 LP_CONFIG := signoff/bottrop_vre_100_lp.toml
 LP_SIGNOFF_DIR ?= build
 
 # The abstract and pin order file of release 2.2 must equal release 2.0's.
+LP_BASE_HANDOFF_DIR ?= build/grade100/handoff
 LP_MAKE = $(MAKE) --no-print-directory GRADE_DIR=$(LP_DIR) GRADE_PATCHES="$(LP_PATCHES)" \
 	GRADE_SETTINGS_FILE=$(LP_SOURCE)/config.mk GRADE_CONFIG=$(LP_CONFIG) GRADE_SIGNOFF_NAME=lp \
-	GRADE_SIGNOFF_DIR=$(LP_SIGNOFF_DIR) GRADE_RELEASE_HANDOFF_DIR=$(GRADE_DIR)/handoff \
+	GRADE_SIGNOFF_DIR=$(LP_SIGNOFF_DIR) GRADE_RELEASE_HANDOFF_DIR=$(LP_BASE_HANDOFF_DIR) \
 	GRADE_RELEASE_NAME="release 2.0"
 
 LP_TARGETS := copy synth place clock global-route route final closure paths bench coverage mutants \
@@ -34,9 +36,9 @@ lp-spare-table:
 		SPARE_TABLE_OPTIONS="--groups-report $(LP_DIR)/pnr/reports/spare_groups.txt --masters nand2_2 mux2_2 inv_2 buf_4 sdfrtp_1"
 
 # CLOCK TREE CELLS OF RELEASES 2.0 AND 2.2
-# Each tree with the power of a power-only sign-off run of its own layout on the bench workload.
-LP_TREE_GRADE_POWER ?= build/signoff_grade_power/power/instances.tsv
-LP_TREE_POWER ?= build/signoff_lp_power/power/instances.tsv
+# Each tree with the power of its release's whole sign-off on the bench workload.
+LP_TREE_GRADE_POWER ?= $(GRADE_SIGNOFF_DIR)/signoff_grade/power/instances.tsv
+LP_TREE_POWER ?= $(LP_SIGNOFF_DIR)/signoff_lp/power/instances.tsv
 
 .PHONY: lp-clock-tree-cells
 
