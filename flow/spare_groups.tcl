@@ -232,23 +232,32 @@ proc fit_group {x y} {
 
 # GROUP PLACES
 # A group goes to its cluster's centre, or where that has no room (a macro, a lane region, a full
-# row), beside the cluster's cell nearest to the centre that has room.
-set places {}
-foreach centre $centres cluster $members {
-    lassign $centre centre_x centre_y
+# row), beside the cluster's cell nearest to the centre that has room. A cluster that lies wholly
+# in a lane region takes the nearest such cell of the whole design instead.
+proc place_near {centre_x centre_y cluster} {
     set candidates [list [list 0.0 $centre_x $centre_y]]
     foreach cell $cluster {
         lassign $cell x y
         lappend candidates [list [expr {hypot($x - $centre_x, $y - $centre_y)}] $x $y]
     }
-    set place {}
     foreach candidate [lsort -real -index 0 $candidates] {
         lassign $candidate offset x y
-        set place [fit_group [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+        set place [fit_group [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]
         if {[llength $place]} {
-            break
+            return [list $offset $place]
         }
     }
+    return {}
+}
+
+set places {}
+foreach centre $centres cluster $members {
+    lassign $centre centre_x centre_y
+    set found [place_near $centre_x $centre_y $cluster]
+    if {![llength $found]} {
+        set found [place_near $centre_x $centre_y $cells]
+    }
+    lassign $found offset place
     if {![llength $place]} {
         error "spare groups: no room for the group of the cluster at ($centre_x, $centre_y) um"
     }

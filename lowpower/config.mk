@@ -25,9 +25,6 @@ GRADE_SETTINGS += CLOCK_TREE_VARS="LANE_LEAVES_IN_REGION CTS_BUF_LIST MEMORY_GAT
 # A strong root drives the trunk.
 GRADE_SETTINGS += CTS_CLUSTER_DIAMETER=150 CTS_ROOT_BUF=sky130_fd_sc_hd__clkinv_16 \
 	CTS_LEAF_BUF=sky130_fd_sc_hd__clkinv_4
-# The plan keeps 0.3 ns for repair and routing under the specification's 3.5 ns, which release 2.0
-# used 0.1 ns of.
-GRADE_SETTINGS += CORE_CLOCK_PLAN="3.2 0.5"
 
 # CHECKS
 # The spare flops exist only in the layout, so the four-state check also runs on the placed netlist.
