@@ -122,14 +122,13 @@ power-groups:
 		|| { tail -5 $(POWER_DIR)/$(POWER_TABLE).txt; exit 1; }
 	@cat $(POWER_DIR)/$(POWER_TABLE).txt
 
-# Release 2.2 from its power-only sign-off, which has no recorded figure until the release signs off.
-# Its memory clock gates are a group of their own.
-LP_POWER_SIGNOFF ?= $(LP_SIGNOFF_DIR)/signoff_lp_power
+# Release 2.2 from its whole sign-off, with its memory clock gates as a group of their own.
+LP_POWER_SIGNOFF ?= $(LP_SIGNOFF_DIR)/signoff_lp
 
 power-groups-lp:
 	+$(MAKE) --no-print-directory power-groups POWER_SIGNOFF=$(LP_POWER_SIGNOFF) \
 		POWER_DEF=$(LP_DIR)/pnr/final.def POWER_NAME=bottrop_vre_100-lp POWER_LIMITS=signoff/bottrop_vre_100_lp.limits.toml \
-		POWER_RECORD= POWER_TABLE=power_groups_lp
+		POWER_TABLE=power_groups_lp
 
 # CLOCK TREE CELLS OF RELEASES 1.0 AND 2.0
 # Each final DEF is traced from the clock ports, with the settings from its clock tree stage's key,
