@@ -71,3 +71,21 @@ bottrop_vre_100-eco1,setup_slack_ns,0.272387
 bottrop_vre_100-eco1,synth_cells,13108
 bottrop_vre_100-eco1,timed_endpoints,22885
 bottrop_vre_100-eco1,wire_length_um,1.08824e+06
+bottrop_vre_100-lp,bench_bscan_cycles,133
+bottrop_vre_100-lp,bench_enface_cycles,261
+bottrop_vre_100-lp,bench_first_voxel_cycles,7
+bottrop_vre_100-lp,bench_surface_cycles,517
+bottrop_vre_100-lp,bench_volume_cycles,24380
+bottrop_vre_100-lp,cell_area_um2,226996
+bottrop_vre_100-lp,core_area_um2,5.74334e+06
+bottrop_vre_100-lp,die_area_um2,5.8163e+06
+bottrop_vre_100-lp,excepted_endpoints,1742
+bottrop_vre_100-lp,exceptions,15
+bottrop_vre_100-lp,hold_slack_ns,0.100152
+bottrop_vre_100-lp,max_delays_ns,5
+bottrop_vre_100-lp,period_ns,10
+bottrop_vre_100-lp,power_mw,70.0135
+bottrop_vre_100-lp,setup_slack_ns,0.347302
+bottrop_vre_100-lp,synth_cells,13137
+bottrop_vre_100-lp,timed_endpoints,23075
+bottrop_vre_100-lp,wire_length_um,1.10622e+06
