@@ -460,7 +460,9 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        and a failing assertion fails the run. The planted faults include a gate stuck enabled
        and a gate enabled by any bank's read, and the power goal is 72 mW, which one stuck
        bank gate also fails.
-     - The planted faults under the 2.2 configuration. Planned.
+     - The four planted gate faults under the 2.2 configuration, each failing all 12 bench
+       runs on a wrapper's assertion (run 29) and caught by the sign-off's faults check (run
+       31). Run.
    * - 30
      - Release 2.2. Spare flops with a tied clock fail the floorplan check, which also fails a
        flop off the chains, and a flop with its clock tied needs a new clock branch to be
@@ -468,14 +470,20 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
      - serious
      - Spare flops are scan flops with reset, placed before stitching, on the core tree and the
        chains, with D tied off.
-     - The floorplan, scan shift and four-state checks on the 2.2 layout. Planned.
+     - 34 spare sdfrtp_1 in 17 groups, placed before stitching. The floorplan check counts
+       4,175 scan flops on the chains, the scan shift passes through all eight chains, and the
+       four-state check of the stitched placed netlist finds every spare flop's Q known
+       (``make lp-four-state-netlist``), on the 2.2 layout (run 31). Run.
    * - 31
      - Release 2.2. A memory gate balanced as a plain sink puts every macro clock pin about
        0.35 to 0.43 ns late at ss, taking the bank half-cycle read from +0.82 to about
        +0.4 ns.
      - minor
      - The gates are built into the tree as gates, and the clock check reports the macro pins.
-     - The clock check and the half-cycle read class before and after. Planned.
+     - The clock check reports the ten macro pins: latest 2.689 ns and 0.295 ns of skew
+       against core_clk's registers at ss on 2.2, 2.570 and 0.253 ns on 2.0. The bank read
+       class goes from +0.820 to +0.973 ns and the map read from +0.962 to +0.804 ns (runs 30
+       and 31). Run.
    * - 32
      - Release 2.2. The plan's lane buffer gating example was wrong: each of the 32 entries is
        written once in 32 lane cycles, gating saves at most about 1.8 mW, and one gate adds
@@ -489,7 +497,8 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        flops a group add 4 to 8.
      - minor
      - No tie net above 20 loads.
-     - The electrical check of the 2.2 layout. Planned.
+     - Each tie cell drives 17 inputs, and the sign-off's electrical check passes on the 2.2
+       layout (run 31). Run.
    * - 34
      - Release 2.2. The interface calls the status revision field the block's revision, and
        2.2 would also read 4'h1.
@@ -506,4 +515,5 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        counts every cell whose master name begins with ``clk``, most of them repair buffers on
        data nets.
      - Run 26 for the figures of 2.0 and 2.1 (``make power-groups``, ``make
-       clock-tree-cells``). Run. The power record of 2.2. Planned.
+       clock-tree-cells``). Run. Release 2.2 draws 70.01 mW on the same workload, with each
+       bank clocked on its 2,624 accesses (runs 30 and 31, ``make power-groups-lp``). Run.

@@ -1008,3 +1008,112 @@ is 1, so a shift writes no memory, where the macros of release 2.0 take ``core_c
 shift. A capture cycle clocks every macro whose select was shifted in as 1 and can write it, so
 the memory contents are still not kept through a scan test. The macros are on no chain and no
 pattern needs them, and the capture masks of Modes and test pins still apply.
+
+Power of release 2.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 draws 70.014 mW on the workload at 10 ns, against 93.857 mW for release 2.0. Both
+figures are the sign-off's ``power_mw`` on its own layout, with the same check, corner,
+workload run and 51 mW charged for the macros as in section Power of release 2.1, so both are
+estimates. Release 2.0's comes from a power check of run 28's layout in the working tree, equal
+to its recorded figure, and release 2.2's from its sign-off (run 31). ``make power-groups``
+splits the first and ``make power-groups-lp`` the second, in mW:
+
+=======================================  =============  =============
+Group                                    Release 2.0    Release 2.2
+=======================================  =============  =============
+eight banks (Liberty)                    22.26          2.15
+surface map (Liberty)                    3.77           0.14
+flops and latches                        7.95           8.12
+clock tree cells                         5.97           5.70
+clock gates                              0.10           0.10
+memory clock gates                                      0.03
+combinational                            2.81           2.78
+charged to the nine macros               51.00          51.00
+``power_mw``                             93.86          70.01
+=======================================  =============  =============
+
+Release 2.2's flops and latches include the 34 spare flops, and its combinational group the
+spare gates, 0.161 mW in all. The rest of the flops' 0.17 mW rise was not broken down.
+
+Each bank now sees one clock edge for each access. Over the workload (29,293.5 core cycles)
+each bank is accessed on 2,624 cycles (9.0%), port 0 of the surface map on 1,536 (5.2%) and
+port 1 on 512 (1.7%), and those are the edges that each port sees. A bank draws 0.268 to
+0.270 mW, 29.9 to 30.1 pJ for each access, and the surface map 0.141 mW for its 2,048, against
+2.78 mW and 3.77 mW with the clocks running on every cycle. ``clk1`` of each bank stays
+stopped, as before.
+
+The static drop falls with the current, on release 2.0's grid: 0.031% of the supply at 70 mW
+(0.56 mV), against 0.044% for release 2.0.
+
+Clock tree of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is rebuilt for power. Its leaves are cut at 150 um, not 60, so each holds about ten
+sinks, and every leaf is driven by a clkinv_4, since the tree builder's own choice of clkinv_8
+and clkinv_16 leaves loaded the upper levels more than the fewer leaves saved. The trunk of
+core_clk ahead of its first branch is three clkinv_16. Each memory gate stands at its macro's
+clock pin, outside the halo, with its SCE tie beside it, and the tree builder taps it early by
+the gate's own delay, as it does the read register's gates. ``make lp-clock-tree-cells`` traces
+both trees:
+
+=====================================  =============  =============
+Figure                                 Release 2.0    Release 2.2
+=====================================  =============  =============
+tree cells, clock gates counted        777            575
+leaf drivers                           557            371
+core sinks a leaf                      6.3            9.7
+input capacitance of leaf drivers      6.08 pF        3.75 pF
+core depth                             6 to 12        6 to 14
+tree and gate power                    6.07 mW        5.83 mW
+core_clk insertion and skew at ss      2.723, 0.283   2.880, 0.327
+macro clock pins at ss, latest, skew   2.570, 0.253   2.689, 0.295
+=====================================  =============  =============
+
+Insertion and skew are those of ``make grade-check-clocks`` and ``make lp-check-clocks`` on the
+routed layouts, with the macro pins counted into core_clk's figures. Clock pin slew at tt rises
+to 132.4 ps against the 150 ps limit, from the longer leaf wires of the small drivers. The lane
+trees keep 1.22 to 1.37 ns of insertion and 0.037 to 0.056 ns of skew at ss.
+
+Spare groups of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups stand where the function's cells are. After global placement the spare stage
+clusters the 16,852 function cells, one cluster for every 1,000, and puts a group at each
+cluster's centre, or next to it where the centre has no room (run 30). Each of the 17 groups
+holds three nand2_2, two mux2_2, two inv_2, a buf_4, two sdfrtp_1 and a conb_1, 187 cells in
+all. The two scan flops of each group are on the core chains and the core tree, with D on the
+group's tie-low output and RESET_B on the core reset, so a metal-only change can use one
+without touching the clock tree. Each tie cell drives 17 inputs, under the fanout limit of 20.
+The table is ``make lp-spare-table``. Its window is 400 um square about each group's centre,
+as in release 2.0's table (section Release 2.0), where 12 of the 19 grid groups had fewer than
+50 function cells in it. In release 2.2 none has fewer than 174, and 13 have more than
+1,000.
+
+=========  ================  ===============
+Group      Centre (um)       Cells in window
+=========  ================  ===============
+g00        1232.3, 202.6     2,474
+g01        1487.4, 248.9     5,207
+g02        1426.0, 202.6     4,973
+g03        1602.0, 202.6     5,880
+g04        1790.8, 202.6     4,300
+g05        2825.1, 1130.2    198
+g06        1883.5, 265.2     3,341
+g07        1758.8, 376.7     5,379
+g08        1606.8, 374.0     6,401
+g09        1466.7, 417.5     5,135
+g10        1634.8, 564.4     6,374
+g11        1635.5, 719.4     3,808
+g12        1838.8, 539.9     3,533
+g13        2053.2, 1130.2    349
+g14        1372.2, 1143.8    228
+g15        1487.0, 559.0     5,242
+g16        627.2, 1160.1     174
+=========  ================  ===============
+
+Groups g00 and g02 to g04 belong to clusters whose centres fell inside the lane regions, which
+hold lane-clocked logic alone, so they stand at the regions' north edge, 78 to 85 um from their
+centres. Groups g05, g13, g14 and g16 stand in the channel between the bank rows, at the
+centres of the clusters there. A spare sdfrtp_1 drives about 57 fF at 0.75 ns of slew at ss,
+about 317 um of wire, the gates as in release 2.0's table.
