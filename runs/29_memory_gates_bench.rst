@@ -55,4 +55,7 @@ sign-off's rule and redrawn: an inverted SCE in a clock gate, and ``!scan_en`` s
 map's port 0 enable, which shows only in shift. Mutant 5, ``!scan_en`` stuck at 0 in bank 6's
 enable, was caught by ``frame_restart``.
 
-Not run here: the seed 2 and seed 3 draws on the 2.2 copy.
+The second draw, ``--only mutants --seed 2`` on the same copy
+(``build/signoff_lp_mutants_seed2``), caught 29 of 30 and 19 of 20 with the survivors of
+releases 2.0 and 2.1, 16 in the aligner and 90 in the volume writer, and set aside three
+mutants by the same rule. The third draw was not run on the 2.2 copy.
