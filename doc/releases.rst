@@ -1,7 +1,7 @@
 BOTTROP-VRE releases
 ====================
 
-BOTTROP-VRE is one flat hard block, ``bottrop_vre``, in sky130hd. Four releases are signed off.
+BOTTROP-VRE is one flat hard block, ``bottrop_vre``, in sky130hd. Five releases are signed off.
 Each is named by its commit, because a tag does not travel with a handed-over branch, and each
 has a sign-off configuration of its own in ``signoff/``. RTL freeze is at commit 3b08e99, and
 no file under ``rtl/`` has changed since. Every later release applies its patches to a copy of
@@ -15,11 +15,143 @@ Release  Commit   Built as                                 Configuration        
 1.1      22e22d7  functional ECO on 1.0's routed database  ``bottrop_vre_eco1.toml``       run 12
 2.0      bbfbac9  new implementation at 10.0 ns            ``bottrop_vre_100.toml``        runs 15, 16
 2.1      db34b57  metal-only change on 2.0's database      ``bottrop_vre_100_eco1.toml``   runs 21, 22
+2.2      3a33214  new implementation, gated macro clocks    ``bottrop_vre_100_lp.toml``     runs 31, 32
 =======  =======  =======================================  ==============================  ==========
 
 Items that are still open and bear on the current releases stand once, in the README's open
 list. The lists below give every other item with its state, including those still open that
 concern only the frozen flow or configuration of release 1.0 or 1.1.
+
+Figures of releases 1.0 and 1.1
+-------------------------------
+
+The README's table of targets gives the releases at 10 ns. These are the figures of releases
+1.0 and 1.1 at 12.5 ns, from run 09 on commit 15233bc and run 12 on commit 22e22d7, which run 28
+recorded again from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.0
+     - 1.1
+   * - Core clock period, func
+     - 12.5 ns, 10.0 ns in 2.0
+     - 12.5 ns
+     - 12.5 ns
+   * - Setup slack, func and shift, ss_100C_1v60, 5% OCV
+     - at least 0
+     - +0.724 ns
+     - +0.724 ns
+   * - Hold slack, every mode and corner
+     - at least 0
+     - +0.085 ns at ff
+     - +0.103 ns at ff
+   * - First voxel after a request is accepted
+     - at most 7 cycles
+     - 7 (SURFACE), 6 (ENFACE, BSCAN) (87.5 ns, 75 ns)
+     - 7, 6, 6
+   * - En-face slice
+     - at most 262 cycles
+     - 261 (3,262.5 ns)
+     - 261
+   * - B-scan
+     - at most 134 cycles
+     - 133 (1,662.5 ns)
+     - 133
+   * - Surface map
+     - two entries a cycle
+     - 517 cycles (6,462.5 ns)
+     - 517 cycles
+   * - core_clk insertion and skew, ss
+     - 3.5 ns, 0.7 ns
+     - 2.615 ns, 0.329 ns
+     - 2.632 ns, 0.344 ns
+   * - Lane clock insertion and skew, ss
+     - 3.0 ns, 0.5 ns
+     - at most 1.248 ns, 0.137 ns
+     - at most 1.248 ns, 0.137 ns
+   * - Gray pointer skew, 8 buses, ss and ff
+     - spread 0.8 ns, longest 5.0 ns
+     - 16 of 16 pass; worst spread 0.153 ns, longest 0.972 ns
+     - 16 of 16; 0.153 ns, 0.972 ns
+   * - Lane pins against the PHY pin view
+     - order, within 2.76 um
+     - 44 of 44, 0.00 um off
+     - 44 of 44, 0.00 um off
+   * - Power at the release's period, workload
+     - estimate
+     - 86.8 mW
+     - 86.8 mW
+   * - Static IR drop
+     - 3% a rail
+     - 0.041% (fed over all met5 pin shapes)
+     - 0.041%
+   * - Maximum fanout
+     - 20
+     - met (electrical check)
+     - met
+   * - Outline, starting utilization
+     - 2:1, 46%
+     - 2.0001:1, 45.99%
+     - unchanged
+   * - Die area
+     - at most 5,820,000 um2
+     - 5,816,300 um2
+     - 5,816,300 um2
+   * - Synthesized cells
+     - at most 1.5 x 36,000
+     - 13,082
+     - 13,095
+   * - Placed cells
+     - about 18,000 (corrected from 36,000, runs 02 and 06)
+     - 17,837 at SEARCH_DEPTH 48
+     - 17,861
+   * - DRC, LVS, antennas
+     - clean
+     - 0 DRC markers, LVS pass, 0 antenna
+     - 0, pass, 0
+   * - Coverage, mutants
+     - 90%, 85% and 70%
+     - 100% lines, 100% branches; 29 of 30 and 19 of 20
+     - 100%, 100%; 29 of 30, 19 of 20
+   * - ``no_surface`` in bit 7 of each ``SURFACE`` byte
+     - as the interface specification
+     - not in 1.0, bit 7 reads 0
+     - checked in every entry (``stalls`` run); the case fails on 1.0's RTL (run 10)
+   * - Ports, pins, pin order and outline against release 1.0
+     - unchanged
+     - not applicable, the start layout
+     - 0 changes (frozen check); pin order file equal
+   * - ECO: cells moved, resized, added; nets rerouted
+     - 0, 0, at most 115, at most 320
+     - not applicable
+     - 0, 0, 89 and 5 antenna diodes (70 removed), 291
+   * - Planted faults caught by the sign-off
+     - every one
+     - 9 of 9
+     - 8 of 8 in the flag logic (run 13)
+   * - Bench at core periods 10.0, 11.0 and 12.5 ns (``make bench-period``)
+     - 12 of 12 runs at each
+     - 12 of 12 at each (run 13)
+     - 12 of 12 at each (run 13)
+   * - Timer of the ECO repair against the sign-off
+     - within 5 ps
+     - 2 ps at most (``make timer-gap``)
+     - 1.6 ps at most
+   * - Spare cells for metal-only changes
+     - about 1% of placed cells
+     - none
+     - none
+   * - Status word: ``ARM`` clears ``bad_opcode``, revision 4'h1 in [31:28]
+     - as the interface specification, 2.1
+     - reads 0, kept through ``ARM``
+     - as 1.0
+   * - New nets at ss: slew, load
+     - 0.75 ns, Liberty
+     - not applicable
+     - not applicable
 
 Release 1.0
 -----------
@@ -277,3 +409,59 @@ Closed (runs 23 to 27):
 Still open from this work, in the README's open list: the two equivalent survivors of the
 second draw, the survivors of the third draw (run 27), the directed tests' place behind base
 tests, and the settling decks' corners and parasitics.
+
+Release 2.2
+-----------
+
+Commit 3a33214.
+
+Release 2.2 is release 2.1's function at release 2.0's clocks, with every port cycle and status
+bit of release 2.1, the revision 4'h1 included, since that field numbers the register interface.
+It is a new implementation on new base layers in release 1.0's slot, with release 1.0's outline,
+pins, pin order, PHY pin view and power pins, and its abstract and pin order file equal release
+2.0's. Each of the ten macro clock pins is gated by its port's access, and the clock tree is
+rebuilt for power. It draws 70.01 mW on the workload at 10 ns, against 93.86 mW for release
+2.0, under a goal of 72 mW.
+
+Its sources are release 2.1's copy with ``lowpower/rtl.patch``, its settings are
+``lowpower/config.mk``, and ``make lp-NAME`` runs the grade's rule ``grade-NAME`` on its copy
+in ``build/lowpower/``. The configuration is ``signoff/bottrop_vre_100_lp.toml`` with the locked
+``signoff/bottrop_vre_100_lp.limits.toml``, the hand-off set comes from ``make lp-handoff``,
+and the picture of its layout is ``doc/layout_2_2.png``.
+
+It was signed off by `run 31 <../runs/31_release_2_2_signoff.rst>`__ in the working tree and by
+`run 32 <../runs/32_five_releases.rst>`__, ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of 3a33214, for all five releases, with the final DEFs of releases 1.0 to 2.1
+byte-identical to run 28's.
+
+Closed in release 2.2 (runs 29 to 32):
+
+- A clock gate on each macro clock pin, inside the SRAM wrappers, enabled by the registered
+  select that drives the port's csb and shut while ``scan_en`` is 1 (design review rows 29 and
+  31). Each wrapper asserts that the enable at its gate's input equals the port's select, and
+  four planted faults (a gate stuck enabled, every bank's gate opened by any bank's read, a
+  gate enabled one cycle late, an enable stuck at 0) each fail all twelve bench runs (run 29).
+- The memory gates stand at their macro pins and the tree builder taps them early by their own
+  delay. The clock check reports the ten macro pins with core_clk's insertion and skew, and
+  the closure table gives the bank and map half-cycle reads and the memory gate enables as
+  classes of their own (runs 30 and 31).
+- A clock tree of 150 um leaves, each driven by a clkinv_4: 371 leaf drivers against 557, 3.75
+  pF of leaf input against 6.08, and 5.83 mW against 6.07 mW with the gates (run 30).
+- Spare groups at the centres of the placed cell clusters, 17 groups of 11 cells with two reset
+  scan flops each, placed before stitching and covered by the floorplan, scan shift and
+  four-state checks, the last one on the stitched placed netlist (design review rows 30 and
+  33). No tie net drives more than 17 inputs.
+- The scan and floorplan checks hold the memory gates to their own rule (SCE tied, scan_en into
+  the enable, no SRAM clock edge in shift), and two planted cases fail them.
+- Power by group for release 2.2 (``make power-groups-lp``) with each macro's power against its
+  accesses, and the clock trees of 2.0 and 2.2 traced cell by cell (``make
+  lp-clock-tree-cells``).
+- The status revision field numbers the register interface in the interface specification and
+  the integration notes (design review row 34).
+- CI runs release 2.2's bench, coverage, mutants, flow through detailed placement, the
+  equivalence proof of its placed netlist, the early check and the floorplan check.
+
+Register gating beyond the macro clocks was not taken. The goal is met with 2.0 mW to spare,
+and the largest remaining group with an enable, the lane buffers, saves at most about 1.8 mW
+while a gate adds about 0.4 ns to a lane branch (design review row 32). Every item still open
+in release 2.2 stands in the README's open list.

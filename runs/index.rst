@@ -51,6 +51,11 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 29    76b441d     bench, 2.2 gates  n/a       n/a      n/a       n/a        n/a    n/a
 30    f8c0c8c     2.2 layouts       +0.347    0        +0.100    53 grt     0      226,996
 31    f8c0c8c     2.2 sign-off      +0.347    0        +0.100    53 grt     0      226,996
+32    3a33214     whole sign-off    +0.724    0        +0.085    22 grt     0      222,563
+32    3a33214     ECO sign-off      +0.724    0        +0.103    n/a        0      222,766
+32    3a33214     2.0 sign-off      +0.274    0        +0.096    31 grt     0      230,660
+32    3a33214     2.1 sign-off      +0.272    0        +0.096    n/a        0      230,660
+32    3a33214     2.2 sign-off      +0.347    0        +0.100    53 grt     0      226,996
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
 Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``,
@@ -62,7 +67,8 @@ Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_sign
 ``20_status_word_eco_trial.rst``, ``21_status_word_signoff.rst``, ``22_four_releases.rst``,
 ``23_status_cases_second_seed.rst``, ``24_second_draw_survivors.rst``, ``25_settling_both_sides.rst``,
 ``26_power_and_clock_trees.rst``, ``27_third_draw_probe.rst``, ``28_four_releases_new_bench.rst``,
-``29_memory_gates_bench.rst``, ``30_release_2_2_layouts.rst``, ``31_release_2_2_signoff.rst``.
+``29_memory_gates_bench.rst``, ``30_release_2_2_layouts.rst``, ``31_release_2_2_signoff.rst``,
+``32_five_releases.rst``.
 Runs 11 to 13 have a row for each configuration, release 1.0 and the ECO of release 1.1. Runs 14
 and 15 are the 100 MHz grade (release 2.0) at a 10 ns core clock, run 14 with the flow's
 extraction and run 15 from the sign-off. Run 16 has a row for each of the three configurations.
@@ -80,3 +86,4 @@ Run 28 has a row for each of the four configurations, from a clean checkout with
 runs 23 and 24.
 Runs 29 to 31 are release 2.2: the bench and gate faults on its copy, its layouts, whose row
 gives the final one, and its sign-off in the working tree.
+Run 32 has a row for each of the five configurations, from a clean checkout.

@@ -6,70 +6,74 @@ surface in each of 32 x 32 columns, keeps the 16 depths below it in eight 512x32
 a 1024x8 surface map, and serves en-face slices, B-scans and the surface map to the host link.
 It is one flat hard block, `bottrop_vre`, in sky130hd at an 80 MHz core clock, signed off in
 the modes `func` and `shift` at every corner. Release 2.0 is a 100 MHz grade of the same block
-for the same slot in the chip, and release 2.1 changes its status word in metal alone.
+for the same slot in the chip, release 2.1 changes its status word in metal alone, and release
+2.2 is release 2.1's function on new base layers with every macro clock gated by its accesses,
+at 70 mW on the workload where 2.0 and 2.1 draw 94 mW.
 
-<img src="doc/layout_2_1.png" width="560" alt="Routed layout of release 2.1 (run 21), with the three spares used in group g04, the rewired cells and the eight rerouted nets">
+<img src="doc/layout_2_2.png" width="560" alt="Routed layout of release 2.2 (run 31), with its 17 spare groups at the centres of the cell clusters">
 
-**Status: releases 1.0, 1.1, 2.0 and 2.1 are signed off, each with SIGNOFF PASS.** The last
-clean-checkout sign-off is [run 28](runs/28_four_releases_new_bench.rst), `make signoff
-SIGNOFF_FLAGS=--record` on commit c439a7c with the locked limits beside the checkout. It
-rebuilt and signed off all four releases in one call with the bench of runs 23 and 24, and
-every final DEF came out byte-identical to run 22's. A release is named by its commit, because
-a tag does not travel with a handed-over branch. RTL freeze is at commit 3b08e99, and no file under `rtl/` has
+**Status: releases 1.0, 1.1, 2.0, 2.1 and 2.2 are signed off, each with SIGNOFF PASS.** The
+last clean-checkout sign-off is [run 32](runs/32_five_releases.rst), `make signoff
+SIGNOFF_FLAGS=--record` on commit 3a33214 with the locked limits beside the checkout. It rebuilt
+and signed off all five releases in one call, and the final DEFs of 1.0 to 2.1 came out
+byte-identical to run 28's. A release is named by its commit, because a tag does not travel
+with a handed-over branch. RTL freeze is at commit 3b08e99, and no file under `rtl/` has
 changed since. The [release notes](doc/releases.rst) give what each release changes, its closed
-items and the state of every item that was open at its release.
+items, the state of every item that was open at its release, and the figures of releases 1.0
+and 1.1.
 
 | Release | Commit | Core clock | Configuration | Signed off by |
 |---|---|---|---|---|
-| 1.0 | 15233bc | 12.5 ns | `signoff/bottrop_vre.toml` | [run 09](runs/09_release_signoff.rst), [run 28](runs/28_four_releases_new_bench.rst) |
-| 1.1 | 22e22d7 | 12.5 ns | `signoff/bottrop_vre_eco1.toml` | [run 12](runs/12_release_1_1_resized_goal.rst), [run 28](runs/28_four_releases_new_bench.rst) |
-| 2.0 | bbfbac9 | 10.0 ns | `signoff/bottrop_vre_100.toml` | [run 15](runs/15_grade_signoff.rst), [run 16](runs/16_three_releases.rst), [run 28](runs/28_four_releases_new_bench.rst) |
-| 2.1 | db34b57 | 10.0 ns | `signoff/bottrop_vre_100_eco1.toml` | [run 21](runs/21_status_word_signoff.rst), [run 22](runs/22_four_releases.rst), [run 28](runs/28_four_releases_new_bench.rst) |
+| 1.0 | 15233bc | 12.5 ns | `signoff/bottrop_vre.toml` | [run 09](runs/09_release_signoff.rst), [run 28](runs/28_four_releases_new_bench.rst), [run 32](runs/32_five_releases.rst) |
+| 1.1 | 22e22d7 | 12.5 ns | `signoff/bottrop_vre_eco1.toml` | [run 12](runs/12_release_1_1_resized_goal.rst), [run 28](runs/28_four_releases_new_bench.rst), [run 32](runs/32_five_releases.rst) |
+| 2.0 | bbfbac9 | 10.0 ns | `signoff/bottrop_vre_100.toml` | [run 15](runs/15_grade_signoff.rst), [run 16](runs/16_three_releases.rst), [run 28](runs/28_four_releases_new_bench.rst), [run 32](runs/32_five_releases.rst) |
+| 2.1 | db34b57 | 10.0 ns | `signoff/bottrop_vre_100_eco1.toml` | [run 21](runs/21_status_word_signoff.rst), [run 22](runs/22_four_releases.rst), [run 28](runs/28_four_releases_new_bench.rst), [run 32](runs/32_five_releases.rst) |
+| 2.2 | 3a33214 | 10.0 ns | `signoff/bottrop_vre_100_lp.toml` | [run 31](runs/31_release_2_2_signoff.rst), [run 32](runs/32_five_releases.rst) |
 
 Since db34b57 the bench has gained three directed tests and runs release 2.1's status word
-cases at a second seed (runs 23 and 24). No layout has changed, and later commits than c439a7c
-change documents and CI only.
+cases at a second seed (runs 23 and 24), and the bench is locked for release 2.2. Commits after
+3a33214 change documents only.
 
 ## Targets and results
 
-SRAM timing and power rest on the macros' typical-only views and are estimates. Run 09 is the
-layout of runs 06 and 07 with two hold cells resized by the ECO stage, and its sign-off figures
-equal theirs. The release 1.1 column comes from the sign-off of the ECO's layout, and the 2.0
-column from the sign-off of the grade's layout under its own limits (core period 10.0 ns). The
-2.1 column comes from the sign-off of the change's layout under the same limits. Run 28
-recorded the same figures for every column from a clean checkout with the present bench.
+SRAM timing and power rest on the macros' typical-only views and are estimates. Each column
+comes from the sign-off of its release's own layout under its own limits, at a core period of
+10.0 ns, and run 32 recorded the same figures for every column from a clean checkout. The
+figures of releases 1.0 and 1.1 at 12.5 ns are in the release notes.
 
-| Target | Limit | 1.0: run 09, commit 15233bc | 1.1: run 12, commit 22e22d7 | 2.0: runs 15 and 16, commit bbfbac9 | 2.1: runs 21 and 22, commit db34b57 |
-|---|---|---|---|---|---|
-| Core clock period, func | 12.5 ns, 10.0 ns in 2.0 | 12.5 ns | 12.5 ns | 10.0 ns | 10.0 ns |
-| Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.724 ns | +0.724 ns | +0.274 ns | +0.272 ns |
-| Hold slack, every mode and corner | at least 0 | +0.085 ns at ff | +0.103 ns at ff | +0.096 ns at ff | +0.096 ns at ff |
-| First voxel after a request is accepted | at most 7 cycles | 7 (SURFACE), 6 (ENFACE, BSCAN) (87.5 ns, 75 ns) | 7, 6, 6 | 7, 6, 6 (70 ns, 60 ns) | 7, 6, 6 |
-| En-face slice | at most 262 cycles | 261 (3,262.5 ns) | 261 | 261 (2,610 ns) | 261 |
-| B-scan | at most 134 cycles | 133 (1,662.5 ns) | 133 | 133 (1,330 ns) | 133 |
-| Surface map | two entries a cycle | 517 cycles (6,462.5 ns) | 517 cycles | 517 cycles (5,170 ns) | 517 cycles |
-| core_clk insertion and skew, ss | 3.5 ns, 0.7 ns | 2.615 ns, 0.329 ns | 2.632 ns, 0.344 ns | 2.723 ns, 0.283 ns | 2.723 ns, 0.283 ns |
-| Lane clock insertion and skew, ss | 3.0 ns, 0.5 ns | at most 1.248 ns, 0.137 ns | at most 1.248 ns, 0.137 ns | at most 1.397 ns, 0.165 ns | at most 1.397 ns, 0.165 ns |
-| Gray pointer skew, 8 buses, ss and ff | spread 0.8 ns, longest 5.0 ns | 16 of 16 pass; worst spread 0.153 ns, longest 0.972 ns | 16 of 16; 0.153 ns, 0.972 ns | 16 of 16; 0.123 ns, 0.931 ns | 16 of 16; 0.123 ns, 0.931 ns |
-| Lane pins against the PHY pin view | order, within 2.76 um | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off |
-| Power at the release's period, workload | estimate | 86.8 mW | 86.8 mW | 93.9 mW at 10 ns | 93.9 mW at 10 ns |
-| Static IR drop | 3% a rail | 0.041% (fed over all met5 pin shapes) | 0.041% | 0.044% | 0.044% |
-| Maximum fanout | 20 | met (electrical check) | met | met | met |
-| Outline, starting utilization | 2:1, 46% | 2.0001:1, 45.99% | unchanged | release 1.0's; 46.00% of its core | 2.0's |
-| Die area | at most 5,820,000 um2 | 5,816,300 um2 | 5,816,300 um2 | 5,816,300 um2 | 5,816,300 um2 |
-| Synthesized cells | at most 1.5 x 36,000 | 13,082 | 13,095 | 13,121 | 13,108 (the patched copy's own synthesis) |
-| Placed cells | about 18,000 (corrected from 36,000, runs 02 and 06) | 17,837 at SEARCH_DEPTH 48 | 17,861 | 18,588, 190 of them spare cells | 18,588, as 2.0 |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS pass, 0 antenna | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 29 of 30 and 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 |
-| `no_surface` in bit 7 of each `SURFACE` byte | as the interface specification | not in 1.0, bit 7 reads 0 | checked in every entry (`stalls` run); the case fails on 1.0's RTL (run 10) | checked in every entry (`stalls` run at 10 ns) | as 2.0 |
-| Ports, pins, pin order and outline against release 1.0 | unchanged | not applicable, the start layout | 0 changes (frozen check); pin order file equal | abstract and pin order file equal release 1.0's (hand-off check) | 0 changes against 2.0 (frozen check); abstract and pin order file equal 2.0's |
-| ECO: cells moved, resized, added; nets rerouted | 0, 0, at most 115, at most 320 | not applicable | 0, 0, 89 and 5 antenna diodes (70 removed), 291 | not applicable, new base layers | 0, 0, 0 (and 0 removed, fill and decap included); 8, the nets whose pins change |
-| Planted faults caught by the sign-off | every one | 9 of 9 | 8 of 8 in the flag logic (run 13) | 19 of 19 (grade, flag and project-check faults) | 5 of 5 (four in the status word, registered `slice_ready`) |
-| Bench at core periods 10.0, 11.0 and 12.5 ns (`make bench-period`) | 12 of 12 runs at each | 12 of 12 at each (run 13) | 12 of 12 at each (run 13) | 12 of 12 at 10.0 ns, its period | 12 of 12 at 10.0 ns |
-| Timer of the ECO repair against the sign-off | within 5 ps | 2 ps at most (`make timer-gap`) | 1.6 ps at most | 0.6 ps at most | 0.6 ps at most, no repair made |
-| Spare cells for metal-only changes | about 1% of placed cells | none | none | 190 in 19 groups of gates (1.02%) | 187 left; 3 used (nand2_2, inv_2, mux2_2 of g04) |
-| Status word: `ARM` clears `bad_opcode`, revision 4'h1 in [31:28] | as the interface specification, 2.1 | reads 0, kept through `ARM` | as 1.0 | as 1.0 | every status beat checked; the cases fail on 2.0's sources (run 17) |
-| New nets at ss: slew, load | 0.75 ns, Liberty | not applicable | not applicable | not applicable | worst 0.477 ns; longest new net 41.4 fF (run 20) |
+| Target | Limit | 2.2: runs 31 and 32, commit 3a33214 | 2.1: runs 21 and 22, commit db34b57 | 2.0: runs 15 and 16, commit bbfbac9 |
+|---|---|---|---|---|
+| Core clock period, func | 12.5 ns, 10.0 ns from 2.0 | 10.0 ns | 10.0 ns | 10.0 ns |
+| Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.347 ns | +0.272 ns | +0.274 ns |
+| Hold slack, every mode and corner | at least 0 | +0.100 ns at ff | +0.096 ns at ff | +0.096 ns at ff |
+| First voxel after a request is accepted | at most 7 cycles | 7, 6, 6 | 7, 6, 6 | 7, 6, 6 (70 ns, 60 ns) |
+| En-face slice | at most 262 cycles | 261 | 261 | 261 (2,610 ns) |
+| B-scan | at most 134 cycles | 133 | 133 | 133 (1,330 ns) |
+| Surface map | two entries a cycle | 517 cycles | 517 cycles | 517 cycles (5,170 ns) |
+| core_clk insertion and skew, ss | 3.5 ns, 0.7 ns | 2.880 ns, 0.327 ns, with the macro clock pins (2.689 ns, 0.295 ns) | 2.723 ns, 0.283 ns | 2.723 ns, 0.283 ns |
+| Lane clock insertion and skew, ss | 3.0 ns, 0.5 ns | at most 1.371 ns, 0.056 ns | at most 1.397 ns, 0.165 ns | at most 1.397 ns, 0.165 ns |
+| Gray pointer skew, 8 buses, ss and ff | spread 0.8 ns, longest 5.0 ns | 16 of 16; 0.132 ns, 0.963 ns | 16 of 16; 0.123 ns, 0.931 ns | 16 of 16; 0.123 ns, 0.931 ns |
+| Lane pins against the PHY pin view | order, within 2.76 um | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off | 44 of 44, 0.00 um off |
+| Power at the release's period, workload | estimate; at most 72 mW in 2.2 | 70.0 mW at 10 ns (goal at most 72 mW) | 93.9 mW at 10 ns | 93.9 mW at 10 ns |
+| Macro clocks gated by their accesses | every macro clock pin, from 2.2 | 10 of 10; macro clock power 2.29 mW | none; 26.03 mW | none; 26.03 mW |
+| Clock tree and gates: leaf drivers, power | fewer and leaner than 2.0's, from 2.2 | 371 leaf drivers, 5.83 mW | as 2.0 | 557 leaf drivers, 6.07 mW |
+| Static IR drop | 3% a rail | 0.031% | 0.044% | 0.044% |
+| Maximum fanout | 20 | met | met | met |
+| Outline, starting utilization | 2:1, 46% | release 1.0's; 46.00% of its core | 2.0's | release 1.0's; 46.00% of its core |
+| Die area | at most 5,820,000 um2 | 5,816,300 um2 | 5,816,300 um2 | 5,816,300 um2 |
+| Synthesized cells | at most 1.5 x 36,000 | 13,137 | 13,108 (the patched copy's own synthesis) | 13,121 |
+| Placed cells | about 18,000 (corrected from 36,000, runs 02 and 06) | 18,227, 187 of them spare cells | 18,588, as 2.0 | 18,588, 190 of them spare cells |
+| DRC, LVS, antennas | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
+| Coverage, mutants | 90%, 85% and 70% | 100%, 100%; 29 of 30, 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 | 100%, 100%; 29 of 30, 19 of 20 |
+| `no_surface` in bit 7 of each `SURFACE` byte | as the interface specification | checked in every entry, as 2.0 | as 2.0 | checked in every entry (`stalls` run at 10 ns) |
+| Ports, pins, pin order and outline against release 1.0 | unchanged | abstract and pin order file equal 2.0's (hand-off check) | 0 changes against 2.0 (frozen check); abstract and pin order file equal 2.0's | abstract and pin order file equal release 1.0's (hand-off check) |
+| ECO: cells moved, resized, added; nets rerouted | 0, 0, at most 115, at most 320 | not applicable, new base layers | 0, 0, 0 (and 0 removed, fill and decap included); 8, the nets whose pins change | not applicable, new base layers |
+| Planted faults caught by the sign-off | every one | 18 of 18 (four in the memory clock gates, three more in their checks) | 5 of 5 (four in the status word, registered `slice_ready`) | 19 of 19 (grade, flag and project-check faults) |
+| Bench at core periods 10.0, 11.0 and 12.5 ns (`make bench-period`) | 12 of 12 runs at each | 12 of 12 at 10.0 ns, its period | 12 of 12 at 10.0 ns | 12 of 12 at 10.0 ns, its period |
+| Timer of the ECO repair against the sign-off | within 5 ps | 1.2 ps at most | 0.6 ps at most, no repair made | 0.6 ps at most |
+| Spare cells for metal-only changes | about 1% of placed cells | 187 in 17 groups at the cell clusters (1.03%), 34 of them scan flops | 187 left; 3 used (nand2_2, inv_2, mux2_2 of g04) | 190 in 19 groups of gates (1.02%) |
+| Status word: `ARM` clears `bad_opcode`, revision 4'h1 in [31:28] | as the interface specification, 2.1 | every status beat checked, as 2.1 | every status beat checked; the cases fail on 2.0's sources (run 17) | as 1.0 |
+| New nets at ss: slew, load | 0.75 ns, Liberty | not applicable | worst 0.477 ns; longest new net 41.4 fF (run 20) | not applicable |
 
 The frozen check counts added cells without antenna diodes and fill. The ECO placed 94 new
 cells by its own change lists, 5 of them antenna diodes (run 13 has the breakdown).
@@ -84,9 +88,28 @@ These are open now. Items that concern only the frozen flow or configuration of 
 or 1.1 are kept with that release in the release notes, as is every closed item.
 
 - The default mutant draw leaves two survivors in every release, mutants 10 and 92, which are
-  equivalent at the ports (*BOTTROP-VRE specification*, section Verification). The draw of a
-  patched copy is its base release's, so no mutant falls in the logic that 1.1 or 2.1 adds,
-  and planted faults cover it instead.
+  equivalent at the ports (*BOTTROP-VRE specification*, section Verification). In release 2.2
+  the same two are numbered 12 and 92. The draw of a patched copy is its base release's, so no
+  mutant falls in the logic that 1.1 or 2.1 adds, and planted faults cover it instead. The 2.2
+  draw has three mutants in its gate logic: one caught, two set aside by the sign-off's rule
+  for scan-mode changes (run 29).
+- Each SRAM wrapper's assertion reads the enable where it enters the gate. A fault that
+  bypasses that enable inside the wrapper, or one in the gate cell, is not seen by it and
+  changes nothing at the ports, and only the power goal would show a gate stuck enabled
+  (about 2.5 mW a bank).
+- Timing repair sized every memory gate down to sdlclkp_1, whose own delay from the clock to
+  the macro pin is about 0.4 ns at ss. The macro pins still land within 0.295 ns of skew, and
+  the closure table's map read keeps +0.804 ns, 0.16 ns less than in 2.0 (run 30).
+- Release 2.2's clock pin slew at tt is 132.4 ps against the 150 ps limit, from the longer
+  leaf wires of its clkinv_4 leaves (run 30).
+- Register gating beyond the macro clocks was not taken in 2.2. The goal is met with 2.0 mW to
+  spare, and the lane buffers, the largest group with an enable, would save at most about 1.8
+  mW at a cost of about 0.4 ns on a lane branch (review row 32).
+- Release 2.2's spare flops are covered by the floorplan, scan shift and four-state checks,
+  the last on the stitched placed netlist (`make lp-four-state-netlist`), not on the final
+  netlist with the tree and hold buffers. No metal-only change has used a spare flop.
+- Global routing of 2.2 leaves 53 overflowed tracks in the four tiles where 2.0 had 28, which
+  the detailed router clears (run 30).
 - The second draw (seed 2) catches 29 of 30 and 19 of 20 on 2.0 and 2.1 since run 24's
   directed tests. Its two survivors, 16 in the aligner and 90 in the volume writer,
   change no port in any mode (*BOTTROP-VRE specification*, section Bench results), which rests
@@ -102,12 +125,14 @@ or 1.1 are kept with that release in the release notes, as is every closed item.
   `ARM` fault fails four runs (`arm_collide`, `errors`, `errors` seed 2, `stalls`) and a
   registered `slice_ready` three (run 23). The bench has run at 10.0, 11.0 and 12.5 ns, and not
   at other periods or on netlists at another period (run 13).
-- The spare grid of 2.0's base layers is uniform over the core, while the function's cells
-  crowd the south centre. Twelve of the 19 groups have fewer than 50 function cells within
-  200 um, and only g02, g03, g04, g10 and g11 stand among more than 1,000 (run 18).
-- At 0.75 ns of slew at ss a spare nor2_2 reaches about 230 um of wire, an a21oi_2 about 210 um
-  and an xor2_1 about 120 um, so only the nand2_2, mux2_2, inv_2 and buf_4 serve long nets. The
-  groups hold no flop, so no register can be added in metal (review row 23).
+- The spare grid of 2.0's and 2.1's base layers is uniform over the core, while the function's
+  cells crowd the south centre. Twelve of the 19 groups have fewer than 50 function cells within
+  200 um, and only g02, g03, g04, g10 and g11 stand among more than 1,000 (run 18). Release
+  2.2's groups stand at the cell clusters, none with fewer than 174 (run 30).
+- At 0.75 ns of slew at ss a spare nor2_2 of 2.0 reaches about 230 um of wire, an a21oi_2 about
+  210 um and an xor2_1 about 120 um, so only the nand2_2, mux2_2, inv_2 and buf_4 serve long
+  nets. The 2.0 groups hold no flop, so no register can be added in metal on 2.0 or 2.1 (review
+  row 23). Release 2.2's groups hold those four long-net masters and two scan flops each.
 - The settling decks run at ss, 100 C and 1.60 V only, with the flop's own extracted
   capacitance but no block wiring, resistance, mismatch or supply noise. Release 2.0's write
   pointer buses fail about once in 650,000 years a block, with tau 17% below the 1,000-year
@@ -124,29 +149,31 @@ or 1.1 are kept with that release in the release notes, as is every closed item.
 ## Building and testing
 
 The test command, run by `.ci/run`, is `make ci`. It runs the testbench, coverage and mutants
-of releases 1.0, 2.0 and 2.1 through the sign-off command, release 1.1's bench at 12.5 and
-10.0 ns and the four-state check. For 1.0 and 2.0 it runs the flow through detailed placement,
-the equivalence proof of the placed netlist against the RTL, the sign-off command's early check
-on the placed DEF and the floorplan check. The steps run in three lanes, one for releases 1.0
-and 1.1, one for 2.0 and one for 2.1 with 1.0's layout steps. On a clean checkout of f77d50c
-with an empty home, CI ran its 20 steps in 9 min 42 s beside a whole sign-off (`ci: 20 passed,
-0 failed`, run 28), and in 7 min 4 s on 21eb4bf alone. Before the lanes, the same 20 steps one after another took 22 min 22 s
-beside that sign-off, with the longer bench of run 24.
+of releases 1.0, 2.0, 2.1 and 2.2 through the sign-off command, release 1.1's bench at 12.5 and
+10.0 ns and the four-state check. For 1.0, 2.0 and 2.2 it runs the flow through detailed
+placement, the equivalence proof of the placed netlist against the RTL, the sign-off command's
+early check on the placed DEF and the floorplan check. The steps run in four lanes, one for
+releases 1.0 and 1.1, one for 2.0, one for 2.1 with 1.0's layout steps and one for 2.2. On a
+clean checkout of 3a33214 with an empty home, CI ran its 27 steps in 8 min 25 s beside a whole
+sign-off (`ci: 27 passed, 0 failed`, run 32).
 
 `make signoff` runs outside CI. It rebuilds release 1.0 from a clean checkout to GDS, runs the
 project checks (floorplan, clock insertion and skew, Gray pointer skew, scan shift through all
 eight chains, four-state, equivalence, capture hold), builds the hand-off and runs the whole
-sign-off. It then does the same for releases 1.1, 2.0 and 2.1 with `make eco-signoff`, `make
-grade-signoff` and `make sw-signoff`, and compares the layout flow's timer with each sign-off.
+sign-off. It then does the same for releases 1.1, 2.0, 2.1 and 2.2 with `make eco-signoff`,
+`make grade-signoff`, `make sw-signoff` and `make lp-signoff`, and compares the layout flow's
+timer with each sign-off. A whole call takes about two and a half hours.
 `build/` is not committed, and make rebuilds all of it. The stages and checks of the later
-releases also run alone under the prefixes `eco-`, `grade-` and `sw-` (for example
-`grade-synth`, `grade-paths`, `sw-layout`, `sw-net-report`), and the integration notes
-describe the ECO targets. `make bench-period PERIOD_NS="10.0 11.0" BENCH_SOURCES="1.0 1.1"`
+releases also run alone under the prefixes `eco-`, `grade-`, `sw-` and `lp-` (for example
+`grade-synth`, `grade-paths`, `sw-layout`, `sw-net-report`, `lp-final`, `lp-four-state-netlist`),
+and the integration notes describe the ECO targets. `make bench-period PERIOD_NS="10.0 11.0" BENCH_SOURCES="1.0 1.1"`
 runs the bench at other core periods, `make closure` prints the worst slack of each path class,
 and `make spare-table`, `make settling` and `make crossing-paths` run the analyses of runs 18
 and 25. `make power-groups` splits release 2.1's sign-off power by group, unit and macro access,
 and `make clock-tree-cells` traces the clock trees of 1.0 and 2.0 (integration notes, section
-Power of release 2.1, run 26).
+Power of release 2.1, run 26). For release 2.2, `make power-groups-lp`, `make
+lp-clock-tree-cells` and `make lp-spare-table` give its power by group against 2.0's, both
+trees and its spare groups (integration notes, section Release 2.2, runs 30 and 31).
 
 ## Tools needed
 
@@ -163,7 +190,7 @@ Power of release 2.1, run 26).
 ## Hand-off
 
 Each release's target writes its set from the final routed database and checks every view
-against the routed layout, the 2.0 and 2.1 sets with `core_clk` at 10.0 ns. The abstract
+against the routed layout, the 2.0, 2.1 and 2.2 sets with `core_clk` at 10.0 ns. The abstract
 comparison covers the outline and every pin's direction, use, layer and shapes.
 
 | Release | Target | Folder | Held equal to |
@@ -172,6 +199,7 @@ comparison covers the outline and every pin's direction, use, layer and shapes.
 | 1.1 | `make eco-handoff` | `build/eco/no_surface/handoff/` | 1.0's pin order file |
 | 2.0 | `make grade-handoff` | `build/grade100/handoff/` | 1.0's abstract and pin order file |
 | 2.1 | `make sw-handoff` | `build/eco/status_word/handoff/` | 2.0's abstract and pin order file |
+| 2.2 | `make lp-handoff` | `build/lowpower/handoff/` | 2.0's abstract and pin order file |
 
 | View | File in each folder |
 |---|---|
