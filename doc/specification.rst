@@ -1829,3 +1829,9 @@ these paths. The closure table gives them as a class of their own (memory clock 
 at ss with their hold at ff, and it splits the half-cycle read into a bank class and a map
 class. The project's clock check also holds the ten macro clock pins behind the gates to
 ``core_clk``'s insertion and skew limits.
+
+On the final layout (runs 30 and 31) the enables keep +5.670 ns of setup at ss and +0.458 ns of
+hold at ff, more than the review's estimate, which was not traced further. The macro clock pins arrive at 2.689 ns at most at ss, with 0.295 ns of
+skew against ``core_clk``'s registers, and the bank and map half-cycle reads keep +0.973 ns and
++0.804 ns (flow extraction). The sign-off measured 70.01 mW on the workload, with 2.29 mW left in
+the macros' Liberty power.
