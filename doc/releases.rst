@@ -432,7 +432,8 @@ and the picture of its layout is ``doc/layout_2_2.png``.
 It was signed off by `run 31 <../runs/31_release_2_2_signoff.rst>`__ in the working tree and by
 `run 32 <../runs/32_five_releases.rst>`__, ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 checkout of 3a33214, for all five releases, with the final DEFs of releases 1.0 to 2.1
-byte-identical to run 28's.
+byte-identical to run 28's. ``signoff run signoff/bottrop_vre_100_lp.toml --release`` on run
+32's build gave SIGNOFF PASS with 31 checks and nothing open.
 
 Closed in release 2.2 (runs 29 to 32):
 

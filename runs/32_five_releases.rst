@@ -40,5 +40,12 @@ the scan shift through all eight chains, the four-state checks on the RTL and th
 placed netlist, capture hold, and the hand-off check with the abstract and pin order file
 equal to release 2.0's.
 
+On the same build, ``signoff run signoff/bottrop_vre_100_lp.toml --release`` passed the release
+bars with nothing open, the faults check and the record included::
+
+    PASS  faults       18 of 18 items passed, 307 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bottrop_vre_100-lp: 31 passed; not applicable: frozen, rebuilt, levels
+
 CI (``.ci/run`` on a clean checkout of the same commit, empty home) ran beside this sign-off
 and passed, ``ci: 27 passed, 0 failed``, in 8 min 25 s.
