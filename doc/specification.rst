@@ -1835,3 +1835,136 @@ hold at ff, more than the review's estimate, which was not traced further. The m
 skew against ``core_clk``'s registers, and the bank and map half-cycle reads keep +0.973 ns and
 +0.804 ns (flow extraction). The sign-off measured 70.01 mW on the workload, with 2.29 mW left in
 the macros' Liberty power.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.2 with the surface map in a word-wide memory, so that a ``SURFACE``
+read gives one beat a cycle like an en-face slice. Release 2.2 keeps the map in the kit's
+1024 x 8 memory and reads it on both ports, two entries a cycle, so its ``SURFACE`` read takes
+517 cycles. Release 3.0 puts the same 1,024 entries into sky130_sram_1kbyte_1rw1r_32x256_8,
+four entries to a word in the order of a ``SURFACE`` beat, so one read on port 0 gives one
+beat. It is laid out on new base layers in release 1.0's slot. Every other figure of release
+2.2 is held, power included. Releases 1.0 to 2.2 stay as they are and are still built from the
+same checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 3.0
+   * - function
+     - release 2.2's, except that a ``SURFACE`` request gives its 256 beats one a cycle. Every
+       beat's bytes, the entry order, bit 7 (``no_surface``), every status bit and the revision
+       field (4'h1, since the register interface is unchanged) are release 2.2's
+   * - sources
+     - release 2.2's copy with ``widemap/rtl.patch`` on top, applied by make to a copy in
+       ``build/widemap/`` (``make wm-copy``)
+   * - memory
+     - ``sram_256x32`` on port 0 of sky130_sram_1kbyte_1rw1r_32x256_8, port 1 tied off as on the
+       banks (``csb1`` high, ``clk1`` low, ``addr1`` low), in place of ``sram_1024x8``
+   * - constraints, clocks
+     - release 2.0's, ``constraints/grade100/func.sdc`` and ``constraints/grade100/shift.sdc``
+   * - settings
+     - ``widemap/config.mk``
+   * - sign-off
+     - ``signoff/bottrop_vre_100_widemap.toml`` (name ``bottrop_vre_100-widemap``) with the
+       locked ``signoff/bottrop_vre_100_widemap.limits.toml``: release 2.2's limits, the new
+       macro charged at 3.0 mW, and a goal of ``bench_surface_cycles`` at most 262
+   * - testbench
+     - release 2.2's (``tb/`` with release 1.1's and release 2.1's bench patches) with
+       ``widemap/tb.patch`` on top, run at 10.0 ns
+   * - slot
+     - release 1.0's outline, pins, pin order, PHY pin view and power pins. The abstract and pin
+       order file equal release 2.0's
+
+``widemap/widemap.mk`` runs the grade's rules on the release's own folder, settings and
+configuration, so ``make wm-NAME`` does for release 3.0 what ``make lp-NAME`` does for release
+2.2.
+
+Surface map memory
+~~~~~~~~~~~~~~~~~~
+
+Entry e = {y, x} of column (x, y) is byte e[1:0] of word e[9:2]. Bits 7 to 0 of each byte are
+the entry of Volume store and bank map above, so bit 7 is ``no_surface``, bit 6 is 0 and bits
+5 to 0 are the depth.
+
+=====================  ========================================================================
+Port 0 pin             Driven by
+=====================  ========================================================================
+``clk0``               ``core_clk`` through the map's memory clock gate
+``csb0``               the inverse of ``map_write || map_read``
+``web0``               the inverse of ``map_write``
+``addr0[7:0]``         e[9:2] of the entry being written, else the read address of the beat
+``wmask0[3:0]``        one-hot at byte e[1:0] of the entry being written
+``din0[31:0]``         the entry's byte on all four byte lanes
+``dout0[31:0]``        read word, entries 4t to 4t+3 in bytes 0 to 3
+=====================  ========================================================================
+
+The write mask is registered in ``volume_write`` beside the map address and the entry, from the
+same column number, so a write changes exactly one byte and leaves the other three entries of
+the word as they were. One entry is written a profile, 13 cycles after the take, as in release
+2.2. Acquisition and readout never overlap, so port 0 serves both, as on the banks.
+
+The kit's model of the macro keeps the bytes whose mask bit is 0, writes on the gated clock
+pulse, drives its output unknown after each rising edge and holds it while its clock is
+stopped. The map's registered enable keeps that unknown output off the slots of voxel beats.
+
+Surface read
+~~~~~~~~~~~~
+
+Beat t of a ``SURFACE`` read reads word t on port 0, and bytes 0 to 3 of the word go to slots 0
+to 3 through the map's AND-OR, gated by the registered map enable (``map_enable``), with bit 6
+cleared as before. Both halves of the read register take the beat in the same cycle, and the
+rotate select is 0, so byte k of the beat is entry 4t+k. The second read of each beat and its
+state are gone. The beat takes the pipeline edges of an en-face beat:
+
+====  ==============================================================
+Edge  ``SURFACE`` in release 3.0
+====  ==============================================================
+0     request accepted into the request register
+1     decoded, word address and map select registered
+2     map captures the address, map enable registered, data after the
+      falling edge
+3     read register takes entries 0 to 3
+4     rotate register
+5     output register drives ``slice_valid``
+6     first beat transferred
+====  ==============================================================
+
+A ``SURFACE`` read therefore gives its first beat 6 cycles and its last beat 261 cycles after
+the request is accepted, with ``slice_ready`` held high, the counts of an en-face slice. The
+first-voxel figure, the worst over the three request kinds, stays 6 or 7 at most by design,
+and ``surface_cycles`` is held to at most 262 cycles. The credit loop, the output FIFO and every
+other port cycle are release 2.2's.
+
+Memory clock gate and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The map has one memory clock gate, in front of ``clk0`` inside ``sram_256x32``, enabled by
+``map_write || map_read`` and held shut while ``scan_en`` is 1. The wrapper asserts at every
+rising edge outside reset and shift that the enable at the gate equals the port's select
+(``gate_enable == !csb0``), as the banks' wrappers do. Release 3.0 has nine memory gates and
+nine macro clock pins, and every check that counts them takes the number from the design.
+
+The macro is 479.78 x 397.5 um, against 455.3 x 446.46 um for the 1024 x 8. Its LEF (R0) puts
+``din0``, ``dout0``, ``wmask0``, ``clk0`` and ``addr0[0]`` on the south face, with ``addr1[7:4]`` at
+its east end, ``addr0[7:1]``, ``csb0`` and ``web0`` on the west face near the south-west corner,
+``addr1[3:1]`` and ``csb1`` on the east face, and ``addr1[0]``, ``clk1`` and ``dout1`` on the
+north face. The map keeps release 2.2's place east of the corridor's foot in the southern band,
+mirrored (MX) so that its data face looks north toward the read register and the write logic
+and its control face west. The address and mask registers sit at the corner where the two
+faces meet, because both faces carry address pins under the macro's 0.04 ns slew limit. The
+port-1 tie cells stand beside their own pins, four of them at the east end of the data face.
+
+Power of the map
+~~~~~~~~~~~~~~~~
+
+The view charges 9.59 pJ on each edge of ``clk0``, 19.18 pJ a pulse, against 18.78 pJ for a
+pulse of either clock of the 1024 x 8. On the workload the map sees one pulse an access, 1,024
+writes and 256 reads, against 1,536 and 512 pulses on release 2.2's two ports, so its Liberty
+power falls from about 0.13 mW to about 0.09 mW. These are estimates on the typical-only view.
+The statement of work charges 3 mW for the 1 KB map, and the new macro holds the same kilobyte
+at an energy a pulse within 2% of the 1024 x 8's, so the locked limits keep the map at 3.0 mW,
+51 mW in the macros as before. The release's goal is release 2.2's 72 mW.
