@@ -1935,8 +1935,8 @@ Edge  ``SURFACE`` in release 3.0
 
 A ``SURFACE`` read therefore gives its first beat 6 cycles and its last beat 261 cycles after
 the request is accepted, with ``slice_ready`` held high, the counts of an en-face slice. The
-first-voxel figure, the worst over the three request kinds, stays 6 or 7 at most by design,
-and ``surface_cycles`` is held to at most 262 cycles. The credit loop, the output FIFO and every
+first-voxel figure, the worst over the three request kinds, becomes 6 cycles by design, one
+under its limit of 7, and ``surface_cycles`` is held to at most 262 cycles. The credit loop, the output FIFO and every
 other port cycle are release 2.2's.
 
 Memory clock gate and pins
