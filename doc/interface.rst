@@ -5,9 +5,10 @@ BOTTROP-VRE has four lane inputs from the deserializer PHY, a 32-bit request por
 32-bit slice port to the host link, and scan ports. This note gives every port, the lane
 word format, the request and status formats, and what is seen at the ports when requests,
 resets and errors meet. It is written so that a testbench can be built from it alone. It
-covers releases 1.0 to 2.2. Releases 1.0 and 1.1 differ only in the surface map entry, release
+covers releases 1.0 to 3.0. Releases 1.0 and 1.1 differ only in the surface map entry, release
 2.0 is release 1.1 with a faster core clock, release 2.1 is release 2.0 with two changes in the
-status word, and release 2.2 is release 2.1 at every port.
+status word, release 2.2 is release 2.1 at every port, and release 3.0 is release 2.2 with a
+faster ``SURFACE`` read.
 
 Ports
 -----
@@ -18,7 +19,7 @@ clock. Resets are active low and asserted asynchronously.
 ================  ====  ====  ===========  ==============================================================
 Port              Dir   Bits  Clock        Description
 ================  ====  ====  ===========  ==============================================================
-``core_clk``      in    1                  Core clock, 80 MHz, 100 MHz in releases 2.0 to 2.2 (20 MHz in scan shift)
+``core_clk``      in    1                  Core clock, 80 MHz, 100 MHz in releases 2.0 to 3.0 (20 MHz in scan shift)
 ``core_rst_n``    in    1     async        Core reset, clears every register
 ``lane_clk``      in    4                  Lane i clock from the PHY, 72 MHz
 ``lane_rst_n``    in    4     async        Lane i reset
@@ -45,7 +46,7 @@ the request port and on the slice port alike. `req_ready`, `slice_valid`, `slice
 The lane pins are sampled on the rising edge of their lane clock. The PHY holds them valid
 from 2.0 ns to 7.0 ns after that edge at the pin.
 
-Releases 2.0 to 2.2 run `core_clk` at 100 MHz in functional mode, and at 20 MHz in scan
+Releases 2.0 to 3.0 run `core_clk` at 100 MHz in functional mode, and at 20 MHz in scan
 shift as the earlier releases do. Every cycle count in this note holds for them unchanged,
 except the marker wait (see Lane words), so a count of core cycles such as a read or the
 4096-cycle timeout takes four fifths of the time that it takes in releases 1.0 and 1.1. The
@@ -87,7 +88,7 @@ otherwise, so that a lost marker flag costs that profile alone. A lane that is r
 marker where a sample is due because it lost words, or brings no sample for 4 core cycles
 inside a profile leaves the group. At a marker slot the group waits for a missing lane at most
 for the marker wait, which is 12 core cycles in releases 1.0 and 1.1 and 15 in releases 2.0
-to 2.2 (150 ns in releases 1.0 and 2.0 to 2.2), enough for 8 words of skew and the
+to 3.0 (150 ns in releases 1.0 and 2.0 to 3.0), enough for 8 words of skew and the
 synchronizers. It waits that long only for a lane that has shown it trails the group or while
 the group lanes hold no backlog, and otherwise 2 cycles. A group lane that stays empty for the marker wait at a slot
 leaves the group. When a fifth profile in a row would be skipped while no lane is in reset, or
@@ -202,8 +203,9 @@ With `slice_ready` held high, the first beat of ``ENFACE`` and ``BSCAN`` is tran
 cycles after the accepting edge, the first beat of ``SURFACE`` 7 cycles after it, and the
 ``STATUS`` beat at most 7 cycles after it. ``ENFACE`` and ``BSCAN`` beats then follow one
 a cycle and ``SURFACE`` beats two cycles apart, so ``ENFACE`` ends at cycle 261, ``BSCAN`` at
-133 and ``SURFACE`` at 517. `slice_ready` may be low at any beat, which stalls the response
-without loss.
+133 and ``SURFACE`` at 517. In release 3.0 ``SURFACE`` is timed as ``ENFACE``: its first beat
+is transferred 6 cycles after the accepting edge, its beats follow one a cycle, and it ends at
+cycle 261. `slice_ready` may be low at any beat, which stalls the response without loss.
 
 Surface map entry
 ~~~~~~~~~~~~~~~~~
@@ -232,7 +234,7 @@ The ``STATUS`` beat carries the status word. Bits 0 to 26 are flags and counts, 
 every release. From release 2.1 on, bits 31 to 28 carry the revision of the register interface.
 
 =========  ==================  ===============================================  ==================
-Bits       Field               Releases 2.1 and 2.2                             Releases 1.0 to
+Bits       Field               Releases 2.1 to 3.0                              Releases 1.0 to
                                                                                 2.0
 =========  ==================  ===============================================  ==================
 0          ``done``            The last volume ended with 1024 profiles         the same
@@ -252,7 +254,7 @@ Bits       Field               Releases 2.1 and 2.2                             
 31:28      ``revision``        4'h1, a constant                                 reserved, 0
 =========  ==================  ===============================================  ==================
 
-The flags are bits 0, 1 and 3 to 14. In releases 2.1 and 2.2 ``ARM`` clears every flag,
+The flags are bits 0, 1 and 3 to 14. In releases 2.1 to 3.0 ``ARM`` clears every flag,
 ``bad_opcode`` included, and the profile count, and an unknown opcode accepted after the
 ``ARM`` sets ``bad_opcode`` again. In releases 1.0 to 2.0 ``ARM`` clears the same fields but
 ``bad_opcode``. In every release ``STATUS`` clears ``bad_opcode`` after reporting it, and a
@@ -261,12 +263,12 @@ core reset clears every flag and the count.
 Requests are accepted one at a time, so ``ARM``, ``STATUS`` and an unknown opcode never take
 effect in the same cycle, and the order of their accepts decides the outcome. An unknown
 opcode leaves `req_ready` high, so ``ARM`` or ``STATUS`` can be accepted on the very next edge.
-That ``STATUS`` reports ``bad_opcode`` as 1, and that ``ARM`` clears it in releases 2.1 and
-2.2. While a volume is armed or acquiring no request is accepted, so an unknown opcode after an
+That ``STATUS`` reports ``bad_opcode`` as 1, and that ``ARM`` clears it in releases 2.1 to
+3.0. While a volume is armed or acquiring no request is accepted, so an unknown opcode after an
 ``ARM`` arrives after the volume has ended.
 
-The revision numbers the register interface, not the release. Releases 2.1 and 2.2 have the
-same interface and read 4'h1 in every status beat, the first one after a core reset included.
+The revision numbers the register interface, not the release. Releases 2.1, 2.2 and 3.0 have
+the same interface and read 4'h1 in every status beat, the first one after a core reset included.
 Only status beats carry it, and bits 31 to 28 of every ``ENFACE``, ``BSCAN`` and ``SURFACE``
 beat are still data.
 
@@ -292,8 +294,8 @@ Scan
 
 With `test_mode` high, `core_clk` clocks every register, lane registers included, each
 reset synchronizer is bypassed so that `core_rst_n` resets directly, and the clock gates
-are held open while `scan_en` is high. Release 2.2 holds the memories' own clock gates shut
-instead, so that no memory is clocked or written during shift. There are eight chains,
+are held open while `scan_en` is high. Releases 2.2 and 3.0 hold the memories' own clock gates
+shut instead, so that no memory is clocked or written during shift. There are eight chains,
 `scan_in[i]` to `scan_out[i]`: one for each lane's registers and four for the core. `scan_out`
 is driven low until the chains are stitched. In functional mode `test_mode` and `scan_en` are 0.
 
@@ -329,3 +331,12 @@ Changes in release 2.2
 
 Release 2.2 changes nothing at the ports. Every port, cycle count, status bit and budget is
 release 2.1's, the revision 4'h1 included.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 changes one thing at the ports: the pace of a ``SURFACE`` read. Its 256 beats
+follow one a cycle, the first 6 cycles and the last 261 cycles after the accepting edge, with
+`slice_ready` held high. Every beat's bytes and their order, bit 7 of each byte
+(``no_surface``), every status bit, the revision 4'h1, the pins, clocks, budgets, resets and
+early ends are release 2.2's.
