@@ -27,6 +27,9 @@ Rows 29 to 35 come from a review of the plan for release 2.2, a power recovery o
 grade that gates every macro clock by its access and rebuilds the clock tree, worked through
 release 2.1's RTL, the layouts and instance power of releases 1.0 and 2.0, and the SRAM and
 cell Liberty files. Release 2.2 is not built yet, so their tests are planned.
+Rows 36 to 39 come from a review of the plan for release 3.0, which moves the surface map into
+the kit's 32 x 256 macro, read against the requirements, the plan and the kit's views of the
+two map macros.
 
 The last column names the testbench runs by their test names and the layout runs that cover
 each row. "Run" means that what is named has run and passed, and "planned" that it has not run
@@ -517,3 +520,41 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
      - Run 26 for the figures of 2.0 and 2.1 (``make power-groups``, ``make
        clock-tree-cells``). Run. Release 2.2 draws 70.01 mW on the same workload, with each
        bank clocked on its 2,624 accesses (runs 30 and 31, ``make power-groups-lp``). Run.
+   * - 36
+     - Release 3.0. The map read is a half-cycle path, and 3.0 sends 32 bits from one pin face
+       that may sit 49 um farther from the channel than the 1024 x 8's. The 2.0 plan put this
+       class at about -0.02 ns at 10 ns, and the plan's rate of 3.7 ns a millimetre gives about
+       -0.17 ns for 3.0.
+     - serious
+     - The plan carries the measured slack (2.0 +0.962 ns, 2.2 +0.804 ns). The class is judged
+       at placement with the tree estimated, and below +0.3 ns there the map gets its own read
+       register beside the macro, loading on the read register's edge and feeding the rotate
+       stage with a full cycle, which costs no cycle.
+     - The closure table's map read class of 2.2 and 3.0 at placement and at sign-off.
+       Planned.
+   * - 37
+     - Release 3.0. The plan stated the 32 x 256's pin faces wrongly. ``addr1[7:4]`` and
+       ``addr0[0]`` sit on the data face, ``addr0[7:1]``, ``csb0`` and ``web0`` on the west face,
+       so four port-1 ties stand on the data face, and the address has pins on two faces about
+       206 um apart under the 0.04 ns slew limit.
+     - minor
+     - The faces are stated from the LEF. The address and mask registers sit at the corner of
+       the two faces, and the port-1 ties beside their own pins.
+     - The floorplan check's macro orientation item and the slew of the map's address pins in
+       the sign-off's electrical check. Planned.
+   * - 38
+     - Release 3.0. The view charges 9.589 pJ on the rise and again on the fall of ``clk0``, so
+       counting one edge an access halves the map's power against the run records.
+     - minor
+     - One pulse an access at 19.18 pJ, about 0.09 mW on the workload against 2.2's 0.13 mW.
+     - The power record's map power against its access count (``make power-groups-wm``).
+       Planned.
+   * - 39
+     - Release 3.0. The statement of work charges 6 mW for a 512 x 32 and 3 mW for the 1024 x 8,
+       and the 32 x 256 has the former's word and the latter's capacity, so either IR-drop
+       charge can be argued.
+     - minor
+     - The locked limits charge 3.0 mW, since the view's energy a pulse is within 2% of the
+       1024 x 8's and the capacity is the same. A drop run with the map at 6 mW bounds the
+       choice.
+     - The sign-off's static drop at 3.0 mW and a scratch drop run at 6 mW. Planned.
