@@ -10,7 +10,8 @@ foreach {name value} [list OUT_DIR $out_dir SDC $sdc_file VIEWS_DIR $views_dir T
 }
 
 # DESIGN DESCRIPTION
-# Only the top-level "top" and "files" keys are read, so the bench's own "files" list is skipped by depth.
+# Only the top-level "top", "files" and "macros" keys are read, so the bench's own "files" list is
+# skipped by depth.
 proc top_level_value {text key} {
     set depth 0
     set length [string length $text]
@@ -39,8 +40,10 @@ close $channel
 regexp {^\s*:\s*"([^"]+)"} [top_level_value $description top] -> top
 regexp {^\s*:\s*\[([^\]]*)\]} [top_level_value $description files] -> file_list
 set rtl_files [regexp -all -inline {[^\s",]+} $file_list]
-if {![info exists top] || ![llength $rtl_files]} {
-    error "synth.tcl: $design_json gives no top or no files"
+regexp {^\s*:\s*\[([^\]]*)\]} [top_level_value $description macros] -> macro_list
+set macro_names [regexp -all -inline {[^\s",]+} $macro_list]
+if {![info exists top] || ![llength $rtl_files] || ![llength $macro_names]} {
+    error "synth.tcl: $design_json gives no top, no files or no macros"
 }
 
 # LIBRARIES
@@ -54,8 +57,8 @@ foreach lib [lsort [glob $views_dir/*.lib]] {
 }
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-foreach lef [list $pdk/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef $pdk/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef] {
-    read_lef $lef
+foreach name $macro_names {
+    read_lef $pdk/sky130_sram_macros/lef/$name.lef
 }
 flow_source $platform/setRC.tcl
 
