@@ -12,10 +12,10 @@ VIEWS_DIR := $(FLOW_DIR)/views
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).synth.v
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES := $(wildcard constraints/*.sdc)
-SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_NAMES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))
 VIEW_LIBS := $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name)_TT_1p8V_25C.lib)
 VIEW_LEFS := $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name).lef)
-export FLOW_DIR VIEWS_DIR NETLIST
+export FLOW_DIR VIEWS_DIR NETLIST SRAM_NAMES
 
 .PHONY: views synth floorplan place clock global-route route eco final picture equivalence check-floorplan check-clocks gray-skew early clean-flow FORCE
 
@@ -33,7 +33,7 @@ $(VIEWS_DIR)/views.key: FORCE
 	$(call key,flow/macro_views.tcl $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(name)_TT_1p8V_25C.lib $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(name).lef),)
 
 $(VIEW_LIBS) $(VIEW_LEFS) &: $(VIEWS_DIR)/views.key
-	tclsh flow/macro_views.tcl $(VIEWS_DIR)
+	tclsh flow/macro_views.tcl $(VIEWS_DIR) $(SRAM_NAMES)
 
 views: $(VIEW_LIBS) $(VIEW_LEFS)
 
@@ -67,7 +67,7 @@ endef
 $(eval $(call stage,1_floorplan,floorplan,$(NETLIST),CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y $(FLOORPLAN_VARS)))
 $(eval $(call stage,2_scan,scan_swap,$(FLOW_DIR)/1_floorplan.odb,))
 $(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_scan.odb,PIN_PITCH PIN_GROUP_GAP SCAN_PIN_HEIGHT PHY_OFFSET_X,$(PIN_ORDER) $(PHY_VIEW)))
-$(eval $(call stage,4_macros,macros,$(FLOW_DIR)/3_pins.odb,MACRO_EDGE_MARGIN MACRO_BANK_GAP MACRO_CHANNEL MACRO_MAP_GAP MACRO_ROW_GRID MACRO_TOP_OFFSET LANE_REGION_WIDTH LANE_REGION_DENSITY))
+$(eval $(call stage,4_macros,macros,$(FLOW_DIR)/3_pins.odb,MACRO_EDGE_MARGIN MACRO_BANK_GAP MACRO_CHANNEL MACRO_MAP_GAP MACRO_ROW_GRID MACRO_TOP_OFFSET MACRO_MAP_MASTER MACRO_MAP_DATA_SIDE LANE_REGION_WIDTH LANE_REGION_DENSITY))
 $(eval $(call stage,5_grid,grid,$(FLOW_DIR)/4_macros.odb,TAP_DISTANCE MACRO_HALO GRID_MET4_WIDTH GRID_MET4_PITCH GRID_MET5_WIDTH GRID_MET5_PITCH))
 $(eval $(call stage,6_global_place,global_place,$(FLOW_DIR)/5_grid.odb,PLACE_DENSITY PLACE_SEED))
 # A layout with spare clusters places its spare groups, flops included, before the scan chains are

@@ -82,8 +82,30 @@ if {[info exists ::env(MEMORY_GATES_AT_PINS)] && $::env(MEMORY_GATES_AT_PINS)} {
             $tie setPlacementStatus PLACED
         }
     }
-    if {[llength $memory_gates] != 20} {
-        error "memory gates: [expr {[llength $memory_gates] / 2}] found, not 10"
+
+    # Every macro clock pin that is not tied off has a gate of its own.
+    set clock_pins 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set tied 0
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal] && [string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {!$tied} {
+                incr clock_pins
+            }
+        }
+    }
+    if {[llength $memory_gates] != 2 * $clock_pins} {
+        error "memory gates: [expr {[llength $memory_gates] / 2}] found for $clock_pins macro clock pins"
     }
     legalize
     foreach {inst pin} $memory_gates {

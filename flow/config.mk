@@ -28,6 +28,10 @@ export MACRO_MAP_GAP := 60
 export MACRO_HALO := 10
 export MACRO_ROW_GRID := 6.9
 export MACRO_TOP_OFFSET := 0.8
+# The surface map is found by its master, with its port-0 data face on MACRO_MAP_DATA_SIDE. The 1024x8
+# reads port 1 on its north face, toward the read register, so port 0 faces south.
+export MACRO_MAP_MASTER := sky130_sram_1kbyte_1rw1r_8x1024_8
+export MACRO_MAP_DATA_SIDE := south
 
 # LANE REGIONS
 # The regions hold the lane logic as well as its registers since run 06. At 0.3 they stood 260 um tall,

@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {met4 met5}
 
 # MACRO GRID
 define_pdn_grid -name sram -voltage_domains CORE -macro -halo 2.0 -grid_over_boundary \
-    -cells {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+    -cells $::env(SRAM_NAMES)
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen

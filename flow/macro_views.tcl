@@ -1,12 +1,12 @@
-lassign $argv out_dir
-if {$out_dir eq ""} {
-    error "usage: tclsh flow/macro_views.tcl OUT_DIR"
+set names [lassign $argv out_dir]
+if {$out_dir eq "" || ![llength $names]} {
+    error "usage: tclsh flow/macro_views.tcl OUT_DIR MACRO..."
 }
 set source_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 file mkdir $out_dir
 
 # LIBERTY
-foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8} {
+foreach name $names {
     set channel [open $source_dir/lib/${name}_TT_1p8V_25C.lib r]
     set text [read $channel]
     close $channel
@@ -29,7 +29,7 @@ foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_
 # The kit's LEFs carry no antenna values, so a net into an SRAM input could break the antenna rule
 # in the GDS while the router's check passes. Each input pin of the copies gets a gate area, so that
 # antenna repair sees those nets.
-foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8} {
+foreach name $names {
     set channel [open $source_dir/lef/$name.lef r]
     set lines [split [read $channel] "\n"]
     close $channel

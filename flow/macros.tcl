@@ -11,7 +11,7 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 
 # MACROS BY MASTER
 set bank_master sky130_sram_2kbyte_1rw1r_32x512_8
-set map_master sky130_sram_1kbyte_1rw1r_8x1024_8
+set map_master $::env(MACRO_MAP_MASTER)
 set banks {}
 set maps {}
 foreach inst [$block getInsts] {
@@ -32,8 +32,9 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7} || [llength $maps] 
 }
 
 # ORIENTATION FROM THE LEF
-# The side of the port-0 data pins (dout0) and of the port-0 controls (clk0) is read from the master.
+# The side of the port-0 data pins (dout0) and of the port-0 controls (csb0) is read from the master.
 # Each row then takes the orientation that turns data to the wanted side and controls to the wanted side.
+# The select marks the control face, since the 32x256 has clk0 on its data face.
 proc pin_side {master pin} {
     set box [[lindex [[$master findMTerm $pin] getMPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$master getWidth]}]
@@ -44,7 +45,7 @@ proc pin_side {master pin} {
 
 proc orientation_for {master data_side control_side} {
     set data [pin_side $master dout0\[0\]]
-    set control [pin_side $master clk0]
+    set control [pin_side $master csb0]
     set flip_y {south north north south west west east east}
     set flip_x {west east east west south south north north}
     foreach orient {R0 MY MX R180} {
@@ -62,7 +63,7 @@ proc orientation_for {master data_side control_side} {
             return $orient
         }
     }
-    error "macros: no orientation of [$master getName] puts dout0 $data_side and clk0 $control_side"
+    error "macros: no orientation of [$master getName] puts dout0 $data_side and csb0 $control_side"
 }
 
 # ROWS OF BANKS
@@ -115,13 +116,13 @@ foreach index {0 1 2 3 4 5 6 7} {
 
 # SURFACE MAP
 # The map sits in the southern band at the east side of the corridor's foot, with rows on every side
-# because both its ports are used. Its controls face the corridor and its port-0 data the south edge.
+# for the pins of both ports. Its controls face the corridor and its port-0 data MACRO_MAP_DATA_SIDE.
 set map [lindex $maps 0]
 set map_master_db [$map getMaster]
 set map_height [expr {double([$map_master_db getHeight]) / $dbu}]
 set map_x [lindex $column_x 2]
 set map_top [snap_top [expr {$south_top - $bank_height - $::env(MACRO_MAP_GAP)}]]
-set map_orient [orientation_for $map_master_db south west]
+set map_orient [orientation_for $map_master_db $::env(MACRO_MAP_DATA_SIDE) west]
 if {$map_top - $map_height - $core_bottom < $::env(MACRO_MAP_GAP)} {
     error "macros: no room for rows under the surface map"
 }

@@ -29,8 +29,9 @@ set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 if {$::env(DB_IN) eq ""} {
     read_lef $platform/lef/sky130_fd_sc_hd.tlef
     read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-    read_lef $::env(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-    read_lef $::env(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+    foreach name $::env(SRAM_NAMES) {
+        read_lef $::env(VIEWS_DIR)/$name.lef
+    }
     read_verilog $::env(NETLIST)
     link_design $design
 } else {
