@@ -1,4 +1,4 @@
-# ANALYSES OF RELEASES 2.0 TO 2.2
+# ANALYSES OF RELEASES 2.0 TO 3.0
 # Each target reads a finished layout, a sign-off's reports or the PDK. The settling, spare and
 # crossing rules write into build/docs_review/, the power and clock tree rules into build/docs_power/.
 # None of them builds a layout or runs a sign-off: a missing input fails the target.
@@ -109,16 +109,17 @@ POWER_LIMITS ?= signoff/bottrop_vre_100.limits.toml
 POWER_RECORD ?= runs/signoff.csv
 POWER_CORE_PERIOD_NS ?= $(GRADE_PERIOD_NS)
 POWER_TABLE ?= power_groups
+POWER_OPTIONS ?=
 POWER_LEFS := $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(GRADE_FLOW_DIR)/views/$(name).lef)
 
-.PHONY: power-groups power-groups-lp clock-tree-cells
+.PHONY: power-groups power-groups-lp power-groups-wm clock-tree-cells clock-tree-cells-wm
 
 power-groups:
 	@mkdir -p $(POWER_DIR)
 	python3 scripts/power_groups.py --instances $(POWER_SIGNOFF)/power/instances.tsv --def $(POWER_DEF) \
 		--lef $(POWER_LEFS) --activity $(POWER_SIGNOFF)/activity/activity.tcl --report $(POWER_SIGNOFF)/report.json \
 		--limits $(POWER_LIMITS) $(if $(POWER_RECORD),--record $(POWER_RECORD)) --name $(POWER_NAME) \
-		--core-period-ns $(POWER_CORE_PERIOD_NS) > $(POWER_DIR)/$(POWER_TABLE).txt \
+		--core-period-ns $(POWER_CORE_PERIOD_NS)$(if $(POWER_OPTIONS), $(POWER_OPTIONS)) > $(POWER_DIR)/$(POWER_TABLE).txt \
 		|| { tail -5 $(POWER_DIR)/$(POWER_TABLE).txt; exit 1; }
 	@cat $(POWER_DIR)/$(POWER_TABLE).txt
 
@@ -129,6 +130,20 @@ power-groups-lp:
 	+$(MAKE) --no-print-directory power-groups POWER_SIGNOFF=$(LP_POWER_SIGNOFF) \
 		POWER_DEF=$(LP_DIR)/pnr/final.def POWER_NAME=bottrop_vre_100-lp POWER_LIMITS=signoff/bottrop_vre_100_lp.limits.toml \
 		POWER_TABLE=power_groups_lp
+
+# Release 3.0 from its whole sign-off, with its groups against release 2.2's and each macro's clock
+# pulses at the energy of its view. The macros' pin directions and energies come from the kit, since
+# the two releases' run-time views hold different masters.
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+WM_POWER_SIGNOFF ?= $(WM_SIGNOFF_DIR)/signoff_wm
+
+power-groups-wm:
+	+$(MAKE) --no-print-directory power-groups POWER_SIGNOFF=$(WM_POWER_SIGNOFF) POWER_DEF=$(WM_DIR)/pnr/final.def \
+		POWER_NAME=bottrop_vre_100-widemap POWER_LIMITS=signoff/bottrop_vre_100_widemap.limits.toml POWER_TABLE=power_groups_wm \
+		POWER_LEFS="$(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(wildcard $(SRAM_KIT)/lef/sky130_sram_*.lef)" \
+		POWER_OPTIONS="--base bottrop_vre_100-lp $(LP_POWER_SIGNOFF)/power/instances.tsv $(LP_DIR)/pnr/final.def \
+			$(LP_POWER_SIGNOFF)/report.json signoff/bottrop_vre_100_lp.limits.toml \
+			--liberty $(wildcard $(SRAM_KIT)/lib/sky130_sram_*_TT_1p8V_25C.lib)"
 
 # CLOCK TREE CELLS OF RELEASES 1.0 AND 2.0
 # Each final DEF is traced from the clock ports, with the settings from its clock tree stage's key,
@@ -149,3 +164,18 @@ clock-tree-cells:
 			$(foreach name,$(SRAM_NAMES),$(GRADE_FLOW_DIR)/views/$(name)_TT_1p8V_25C.lib) \
 		> $(POWER_DIR)/clock_tree_cells.txt || { tail -5 $(POWER_DIR)/clock_tree_cells.txt; exit 1; }
 	@cat $(POWER_DIR)/clock_tree_cells.txt
+
+# CLOCK TREE CELLS OF RELEASES 2.2 AND 3.0
+# Each tree with the power of its release's whole sign-off on the bench workload. The macros' pin
+# directions and capacitance come from the kit, for the masters of both releases.
+WM_TREE_POWER ?= $(WM_SIGNOFF_DIR)/signoff_wm/power/instances.tsv
+
+clock-tree-cells-wm:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/clock_tree_cells.py \
+		--layout 2.2 $(LP_DIR)/pnr/final.def $(LP_DIR)/pnr/9_clock_tree.key $(LP_DIR)/pnr/final_slow.spef $(LP_TREE_POWER) \
+		--layout 3.0 $(WM_DIR)/pnr/final.def $(WM_DIR)/pnr/9_clock_tree.key $(WM_DIR)/pnr/final_slow.spef $(WM_TREE_POWER) \
+		--lef $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(wildcard $(SRAM_KIT)/lef/sky130_sram_*.lef) \
+		--liberty $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(wildcard $(SRAM_KIT)/lib/sky130_sram_*_TT_1p8V_25C.lib) \
+		> $(POWER_DIR)/clock_tree_cells_wm.txt || { tail -5 $(POWER_DIR)/clock_tree_cells_wm.txt; exit 1; }
+	@cat $(POWER_DIR)/clock_tree_cells_wm.txt

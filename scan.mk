@@ -20,7 +20,7 @@ scan-shift: $(SCAN_NETLIST)
 # Each case rewrites a database of the build in place, for the sign-off's faults check, which runs
 # it in a copy of the project and its build. Never run one in the working tree.
 .PHONY: case-reorder-chain case-flop-off-scan-enable case-chain-ends-on-sync case-memory-gate-open-in-shift \
-	case-memory-gate-sce-on-scan-en
+	case-memory-gate-sce-on-scan-en case-map-turned case-map-port1-clocked
 
 case-reorder-chain: $(FLOW_DIR)/final.odb
 	DB_IN=$< $(PNR) tests/cases/reorder_chain.tcl
@@ -38,3 +38,10 @@ case-memory-gate-open-in-shift: $(FLOW_DIR)/final.odb
 
 case-memory-gate-sce-on-scan-en: $(FLOW_DIR)/8_detail_place.odb
 	DB_IN=$< $(PNR) tests/cases/memory_gate_sce_on_scan_en.tcl
+
+# Release 3.0 and later only, since they need the 32x256 map, whose port 1 is tied off.
+case-map-turned: $(FLOW_DIR)/8_detail_place.odb
+	DB_IN=$< $(PNR) tests/cases/map_turned.tcl
+
+case-map-port1-clocked: $(FLOW_DIR)/8_detail_place.odb
+	DB_IN=$< $(PNR) tests/cases/map_port1_clocked.tcl

@@ -4,6 +4,7 @@
 GRADE_SCAN_DIR := $(GRADE_DIR)/scan
 GRADE_FOUR_STATE_DIR := $(GRADE_DIR)/four_state
 GRADE_FOUR_STATE_NETLIST_DIR := $(GRADE_DIR)/four_state_netlist
+GRADE_FOUR_STATE_FINAL_DIR := $(GRADE_DIR)/four_state_final
 GRADE_CAPTURE_DIR := $(GRADE_DIR)/capture_hold
 GRADE_HANDOFF_DIR := $(GRADE_DIR)/handoff
 GRADE_HANDOFF_SCRATCH := $(GRADE_DIR)/handoff_scratch
@@ -19,7 +20,7 @@ GRADE_RELEASE_LEF := $(GRADE_RELEASE_HANDOFF_DIR)/$(DESIGN_NAME).lef
 GRADE_RELEASE_PIN_ORDER := $(GRADE_RELEASE_HANDOFF_DIR)/$(DESIGN_NAME)_pin_order.tsv
 
 .PHONY: grade-checks grade-check-floorplan grade-check-clocks grade-gray-skew grade-scan-shift grade-four-state \
-	grade-four-state-netlist grade-capture-hold grade-picture grade-handoff grade-handoff-check
+	grade-four-state-netlist grade-four-state-final grade-capture-hold grade-picture grade-handoff grade-handoff-check
 .NOTPARALLEL: grade-checks grade-handoff
 
 # PROJECT CHECKS
@@ -50,15 +51,25 @@ GRADE_RTL_PAIRS = python3 -c 'import json, sys; \
 		or sys.exit("grade: the RTL files of $(GRADE_DESIGN) do not follow those of design.json"); \
 	print(" ".join("-r %s=%s" % pair for pair in pairs))' design.json $(GRADE_DESIGN)
 
+# A copy whose RTL files differ from design.json's by name (release 3.0 replaces the map's wrapper) sets
+# GRADE_RTL_FROM_COPY, and is simulated from its own description.
+GRADE_RTL_FROM_COPY ?=
+
 grade-four-state: $(GRADE_DESIGN)
-	replacements=$$($(GRADE_RTL_PAIRS)) && scripts/four_state.sh -o $(GRADE_FOUR_STATE_DIR) \
-		-p $(or $(FOUR_STATE_PERIOD_NS),$(GRADE_PERIOD_NS)) $$replacements
+	$(if $(GRADE_RTL_FROM_COPY),,replacements=$$($(GRADE_RTL_PAIRS)) && )scripts/four_state.sh -o $(GRADE_FOUR_STATE_DIR) \
+		-p $(or $(FOUR_STATE_PERIOD_NS),$(GRADE_PERIOD_NS)) $(if $(GRADE_RTL_FROM_COPY),-d $(GRADE_DESIGN),$$replacements)
 
 # The stitched placed netlist, whose spare flops the RTL lacks, with the flop list checked against the
 # spare stage's report. It reads the layout as built and builds nothing.
 grade-four-state-netlist:
 	scripts/four_state.sh -o $(GRADE_FOUR_STATE_NETLIST_DIR) -p $(or $(FOUR_STATE_PERIOD_NS),$(GRADE_PERIOD_NS)) \
 		-n $(GRADE_FLOW_DIR)/8_detail_place.v -s $(GRADE_FLOW_DIR)/reports/spare_groups.txt
+
+# The routed netlist, with the clock tree and the repair's buffers, as the scan shift check writes it
+# from the final database. It too builds nothing, so it runs after the scan shift check.
+grade-four-state-final:
+	scripts/four_state.sh -o $(GRADE_FOUR_STATE_FINAL_DIR) -p $(or $(FOUR_STATE_PERIOD_NS),$(GRADE_PERIOD_NS)) \
+		-n $(GRADE_SCAN_DIR)/$(DESIGN_NAME).v -s $(GRADE_FLOW_DIR)/reports/spare_groups.txt
 
 grade-capture-hold: $(GRADE_DESIGN)
 	+$(GRADE_MAKE) capture-hold CAPTURE_DIR=$(GRADE_CAPTURE_DIR)
@@ -99,7 +110,8 @@ grade-handoff-check:
 # The scan cases on the grade's databases, for the sign-off's faults check, which runs them in a copy
 # of the project and its build. Never run one in the working tree.
 .PHONY: grade-case-reorder-chain grade-case-flop-off-scan-enable grade-case-chain-ends-on-sync \
-	grade-case-memory-gate-open-in-shift grade-case-memory-gate-sce-on-scan-en
+	grade-case-memory-gate-open-in-shift grade-case-memory-gate-sce-on-scan-en grade-case-map-turned \
+	grade-case-map-port1-clocked
 
 grade-case-reorder-chain: $(GRADE_DESIGN)
 	+$(GRADE_MAKE) case-reorder-chain
@@ -115,3 +127,9 @@ grade-case-memory-gate-open-in-shift: $(GRADE_DESIGN)
 
 grade-case-memory-gate-sce-on-scan-en: $(GRADE_DESIGN)
 	+$(GRADE_MAKE) case-memory-gate-sce-on-scan-en
+
+grade-case-map-turned: $(GRADE_DESIGN)
+	+$(GRADE_MAKE) case-map-turned
+
+grade-case-map-port1-clocked: $(GRADE_DESIGN)
+	+$(GRADE_MAKE) case-map-port1-clocked

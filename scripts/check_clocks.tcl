@@ -14,7 +14,7 @@ set limits {
 # The registers that the clock reaches under the mode's case analysis, and for core_clk the SRAMs'
 # clock pins as well. A register that no clock reaches fails the check. A macro clock pin that a tie
 # cell holds low (port 1 of the banks) is no sink.
-proc tied_low {pin} {
+proc tied_off {pin} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
         return 1
@@ -27,20 +27,31 @@ proc tied_low {pin} {
     return 0
 }
 
+# The number of macro clock pins comes from the design: a port's clock must run exactly when its chip
+# select is not tied off, and a port that breaks the rule fails the check.
 set macro_pins {}
+set used_ports 0
+set mismatched {}
 foreach cell [get_cells -hierarchical *] {
     if {![string match sky130_sram_* [get_property $cell ref_name]]} {
         continue
     }
-    foreach port {clk0 clk1} {
-        set pin [get_pins -quiet [get_full_name $cell]/$port]
-        if {$pin ne "" && ![tied_low $pin]} {
+    foreach port {0 1} {
+        set pin [get_pins -quiet [get_full_name $cell]/clk$port]
+        set select [get_pins -quiet [get_full_name $cell]/csb$port]
+        set running [expr {$pin ne "" && ![tied_off $pin]}]
+        set used [expr {$select ne "" && ![tied_off $select]}]
+        if {$running} {
             lappend macro_pins $pin
+        }
+        incr used_ports $used
+        if {$running != $used} {
+            lappend mismatched "[get_full_name $cell]/clk$port [expr {$running ? "runs" : "is tied off"}] while csb$port is [expr {$used ? "driven" : "tied off"}]"
         }
     }
 }
-if {[llength $macro_pins] != 10} {
-    error "clocks: [llength $macro_pins] SRAM clock pins are driven, not 10 (eight banks' clk0, the map's clk0 and clk1)"
+if {![llength $macro_pins]} {
+    error "clocks: no SRAM clock pin is driven"
 }
 
 # INSERTION AND SKEW
@@ -154,8 +165,11 @@ foreach pin $macro_pins {
         "[get_full_name $driver_cell] ([get_property $driver_cell ref_name])" \
         [dict get $macro_arrivals $name slow] [dict get $macro_arrivals $name fast]]
 }
-if {$failures} {
-    puts "CLOCK CHECK FAIL: $failures of $checks clock and corner checks"
+foreach item $mismatched {
+    puts "FAIL  $item"
+}
+if {$failures || [llength $mismatched]} {
+    puts "CLOCK CHECK FAIL: $failures of $checks clock and corner checks, [llength $mismatched] of $used_ports SRAM ports in use with a clock against their select"
     exit 1
 }
 puts "CLOCK CHECK PASS"

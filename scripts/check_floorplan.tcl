@@ -15,6 +15,13 @@ set row_grid 6.9       ;# the channel and the north margin may grow by up to thi
 set phy_offset 1362.75 ;# the PHY's west edge east of the die's west edge
 set lane_pin_tolerance 2.76 ;# half the pin pitch
 
+# The surface map is found by the flow's master setting. A map master listed here must turn its
+# port-0 data face and its control face (csb0) to the sides given.
+set map_master $::env(MACRO_MAP_MASTER)
+set map_faces {
+    sky130_sram_1kbyte_1rw1r_32x256_8 {north west}
+}
+
 proc verdict {name ok text} {
     if {$ok} {
         puts "PASS  $name: $text"
@@ -35,7 +42,7 @@ proc box_area {box} {
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+read_lef $kit/sky130_sram_macros/lef/$map_master.lef
 set known_libs [[ord::get_db] getLibs]
 read_lef $::env(CHECK_PHY_VIEW)
 
@@ -180,12 +187,11 @@ if {[llength $misplaced]} {
 
 # MACROS
 # North row data pins face south, south row data pins face north; bank b+4 lies under bank b.
-proc data_side {inst} {
+proc pin_face {inst pin} {
     set box [$inst getBBox]
-    set iterm [$inst findITerm dout0\[0\]]
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+    set shape [[$inst findITerm $pin] getBBox]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2.0}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2.0}]
     set distances [list south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
         west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
     return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
@@ -197,7 +203,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8" && [regexp {u_bank(\d+)\.} [$inst getName] -> index]} {
         dict set banks $index $inst
-    } elseif {$master eq "sky130_sram_1kbyte_1rw1r_8x1024_8"} {
+    } elseif {$master eq $map_master} {
         set map $inst
     }
 }
@@ -210,7 +216,7 @@ dict for {index inst} $banks {
     set north [expr {$index < 4}]
     set orient [$inst getOrient]
     set allowed [expr {$north ? {R0 MY} : {MX R180}}]
-    set side [data_side $inst]
+    set side [pin_face $inst dout0\[0\]]
     verdict bank${index}_orientation [expr {$orient in $allowed && $side eq ($north ? "south" : "north")}] \
         "$orient, data pins on the $side face"
     if {!$north && [dict exists $banks [expr {$index - 4}]]} {
@@ -240,6 +246,13 @@ if {[dict size $banks] == 8} {
         set map_box [$map getBBox]
         verdict surface_map [expr {[$map_box xMin] >= $corridor_east && [$map_box yMax] < [$south_box yMin]}] \
             "[$map getOrient], in the southern band east of the corridor"
+        if {[dict exists $map_faces $map_master]} {
+            lassign [dict get $map_faces $map_master] data_face control_face
+            set data [pin_face $map dout0\[0\]]
+            set control [pin_face $map csb0]
+            verdict map_orientation [expr {$data eq $data_face && $control eq $control_face}] \
+                "[$map getOrient], data pins on the $data face, controls on the $control face"
+        }
     }
 }
 
@@ -458,15 +471,25 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# The design gives the number of SRAM clock pins: a port's clock runs exactly when its chip select is
+# not tied off.
+proc driven_pin {inst pin} {
+    set iterm [$inst findITerm $pin]
+    expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![tied_off [$iterm getNet]]}
+}
+
 set macro_clock_pins 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![string match sky130_sram_* [[$inst getMaster] getName]]} {
         continue
     }
-    foreach port {clk0 clk1} {
-        set iterm [$inst findITerm $port]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![tied_off [$iterm getNet]]} {
-            incr macro_clock_pins
+    foreach port {0 1} {
+        set running [driven_pin $inst clk$port]
+        set used [driven_pin $inst csb$port]
+        incr macro_clock_pins $running
+        if {$running != $used} {
+            lappend gate_faults "[$inst getName]/clk$port [expr {$running ? "runs" : "is tied off"}] while csb$port is [expr {$used ? "driven" : "tied off"}]"
         }
     }
 }

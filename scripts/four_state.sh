@@ -3,18 +3,20 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=build/four_state
+design=design.json
 replacements=()
 netlist=
 spare_report=
 period=${FOUR_STATE_PERIOD_NS:-}
-while getopts "o:r:n:p:s:" option; do
+while getopts "o:d:r:n:p:s:" option; do
     case $option in
         o) out=$OPTARG ;;
+        d) design=$OPTARG ;;
         r) replacements+=("$OPTARG") ;;
         n) netlist=$OPTARG ;;
         p) period=$OPTARG ;;
         s) spare_report=$OPTARG ;;
-        *) echo "usage: $0 [-o DIR] [-p CORE_PERIOD_NS] [-r RTL_FILE=REPLACEMENT]... | [-n NETLIST [-s SPARE_GROUPS_REPORT]]" >&2; exit 2 ;;
+        *) echo "usage: $0 [-o DIR] [-p CORE_PERIOD_NS] [-d DESIGN_JSON] [-r RTL_FILE=REPLACEMENT]... | [-n NETLIST [-s SPARE_GROUPS_REPORT]]" >&2; exit 2 ;;
     esac
 done
 
@@ -26,6 +28,10 @@ if [ -n "$period" ] && ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ && ! $period =~ ^0*(\
 fi
 if [ -n "$netlist" ] && [ ${#replacements[@]} -ne 0 ]; then
     echo "four-state: -n replaces the whole RTL, so it takes no -r" >&2
+    exit 2
+fi
+if [ -n "$netlist" ] && [ "$design" != design.json ]; then
+    echo "four-state: -n takes its memories from the netlist, so it takes no -d" >&2
     exit 2
 fi
 if [ -n "$spare_report" ] && [ -z "$netlist" ]; then
@@ -42,49 +48,29 @@ log=$out/four_state.log
 rm -f "$log" "$out/settings.txt" "$out/spare_flops.svh"
 
 # FILE LIST
-# Kit models first, then the RTL of design.json, with any replacement, or a netlist, then the testbench.
-python3 - "$out" "$netlist" "$spare_report" "${replacements[@]}" <<'PYTHON' || exit 1
+# Kit models first, then the RTL of the design description, with any replacement, or a netlist, then
+# the testbench. The memory models are those that the description names, or that the netlist holds.
+python3 - "$out" "$design" "$netlist" "$spare_report" "${replacements[@]}" <<'PYTHON' || exit 1
 import json
 import os
 import re
 import sys
 
 out = sys.argv[1]
-netlist = sys.argv[2]
-spare_report = sys.argv[3]
+design_path = sys.argv[2]
+netlist = sys.argv[3]
+spare_report = sys.argv[4]
 replacements = {}
-for argument in sys.argv[4:]:
+for argument in sys.argv[5:]:
     original, _, replacement = argument.partition("=")
     replacements[original] = replacement
-
-design = json.load(open("design.json"))
-kit = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
-files = [os.path.join(kit, "sky130_fd_sc_hd", "verilog", "primitives.v"),
-         os.path.join(kit, "sky130_fd_sc_hd", "verilog", "sky130_fd_sc_hd.v")]
-files += [os.path.join(kit, "sky130_sram_macros", "verilog", name + ".v") for name in design["macros"]]
-if netlist:
-    print("four-state: netlist " + netlist)
-    files.append(netlist)
-else:
-    for name in design["files"]:
-        if name in replacements:
-            print("four-state: " + name + " replaced by " + replacements[name])
-        files.append(replacements.pop(name, name))
-files.append("tests/four_state_tb.sv")
-
-if replacements:
-    sys.exit("four-state: not an RTL file of design.json: " + " ".join(replacements))
-missing = [name for name in files if not os.path.isfile(name)]
-if missing:
-    sys.exit("four-state: missing " + " ".join(missing))
-with open(os.path.join(out, "files.f"), "w") as handle:
-    handle.write("\n".join(files) + "\n")
-settings = []
 
 # NETLIST CELLS
 # Each instance's master, name and pin nets, from the netlist as written by the layout flow.
 cells = []
 if netlist:
+    if not os.path.isfile(netlist):
+        sys.exit("four-state: missing " + netlist)
     text = open(netlist).read()
     instance = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.M | re.S)
     pin = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)\s*\)")
@@ -92,6 +78,37 @@ if netlist:
         cells.append((match.group(1), match.group(2), dict(pin.findall(match.group(3)))))
     if not cells:
         sys.exit("four-state: no kit cell instances in " + netlist)
+    macros = sorted({master for master, _, _ in cells if master.startswith("sky130_sram_")})
+    if not macros:
+        sys.exit("four-state: no SRAM in " + netlist)
+else:
+    design = json.load(open(design_path))
+    macros = design["macros"]
+
+kit = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
+files = [os.path.join(kit, "sky130_fd_sc_hd", "verilog", "primitives.v"),
+         os.path.join(kit, "sky130_fd_sc_hd", "verilog", "sky130_fd_sc_hd.v")]
+files += [os.path.join(kit, "sky130_sram_macros", "verilog", name + ".v") for name in macros]
+if netlist:
+    print("four-state: netlist " + netlist)
+    files.append(netlist)
+else:
+    if design_path != "design.json":
+        print("four-state: RTL of " + design_path)
+    for name in design["files"]:
+        if name in replacements:
+            print("four-state: " + name + " replaced by " + replacements[name])
+        files.append(replacements.pop(name, name))
+files.append("tests/four_state_tb.sv")
+
+if replacements:
+    sys.exit("four-state: not an RTL file of " + design_path + ": " + " ".join(replacements))
+missing = [name for name in files if not os.path.isfile(name)]
+if missing:
+    sys.exit("four-state: missing " + " ".join(missing))
+with open(os.path.join(out, "files.f"), "w") as handle:
+    handle.write("\n".join(files) + "\n")
+settings = []
 
 # STITCHED CHAINS
 # A chain link is a scan flop whose SCD is on another scan flop's Q.

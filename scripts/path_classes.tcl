@@ -52,9 +52,27 @@ foreach pin [all_registers -async_pins] {
     dict set asynchronous [get_full_name $pin] 1
 }
 set map_macros [lmap name $macros {expr {$name in $banks ? [continue] : $name}}]
+
+# With memory clock gates, every macro clock pin that a tie cell does not hold has one of its own.
+set macro_clock_pins 0
+foreach name $macros {
+    foreach port {clk0 clk1} {
+        set net [get_nets -quiet -of_objects [get_pins $name/$port]]
+        if {$net eq ""} {
+            continue
+        }
+        set tied 0
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {[string match *__conb_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                set tied 1
+            }
+        }
+        incr macro_clock_pins [expr {!$tied}]
+    }
+}
 if {[llength $banks] != 8 || [llength $map_macros] != 1 || ![llength $core_registers] || ![llength $gates]
-        || [llength $memory_gates] ni {0 10}} {
-    error "closure table: found [llength $banks] banks, [llength $map_macros] surface maps, [llength $core_registers] core registers, [llength $gates] clock gates and [llength $memory_gates] memory clock gates"
+        || [llength $memory_gates] ni [list 0 $macro_clock_pins]} {
+    error "closure table: found [llength $banks] banks, [llength $map_macros] surface maps, [llength $core_registers] core registers, [llength $gates] clock gates and [llength $memory_gates] memory clock gates for $macro_clock_pins macro clock pins"
 }
 
 # PORTS

@@ -80,6 +80,37 @@ def read_activity(path):
     return activity
 
 
+# The energy of one rise and one fall of each SRAM clock pin, in pJ, from the macros' Liberty views.
+# Every state of the pin's internal power must charge the same energy.
+def read_clock_energy(paths):
+    energy = {}
+    for path in paths:
+        with open(path) as source:
+            text = source.read()
+        cell = re.search(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)
+        if not cell:
+            fail(f"{path}: no cell")
+        if not re.search(r'voltage_unit\s*:\s*"1V"', text) or not re.search(r"capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)", text, re.I):
+            fail(f"{path}: energy is not in pJ")
+        for port in ("clk0", "clk1"):
+            start = re.search(r'\bpin\s*\(\s*"?%s"?\s*\)\s*\{' % port, text)
+            if not start:
+                fail(f"{path}: no pin {port}")
+            end, depth = start.end(), 1
+            while depth and end < len(text):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                end += 1
+            block = text[start.start():end]
+            edges = []
+            for edge in ("rise", "fall"):
+                values = set(re.findall(r'%s_power\s*\(\s*\w*\s*\)\s*\{\s*values\s*\(\s*"([^"]+)"' % edge, block))
+                if len(values) != 1:
+                    fail(f"{path}: {port} has {len(values)} {edge} energies")
+                edges.append(float(values.pop()))
+            energy[(cell.group(1), port)] = tuple(edges)
+    return energy
+
+
 def read_record(path, name):
     with open(path, newline="") as source:
         for row in csv.DictReader(source):
@@ -88,47 +119,10 @@ def read_record(path, name):
     fail(f"{path}: no power_mw row for {name}")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--instances", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--activity", required=True)
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--limits", required=True)
-    parser.add_argument("--record")
-    parser.add_argument("--name", required=True)
-    parser.add_argument("--core-period-ns", type=float, required=True)
-    arguments = parser.parse_args()
-    if arguments.core_period_ns <= 0:
-        fail(f"core period {arguments.core_period_ns} ns")
-
-    try:
-        instances = read_instances(arguments.instances)
-        activity = read_activity(arguments.activity)
-        with open(arguments.report) as source:
-            figures = json.load(source)["figures"]
-        with open(arguments.limits, "rb") as source:
-            charged_mw = tomllib.load(source)["power"]["macro_mw"]
-        recorded_mw = read_record(arguments.record, arguments.name) if arguments.record else None
-        layout = def_netlist.read_def(arguments.def_file)
-        directions = def_netlist.read_lef_directions(arguments.lef)
-        connectivity = def_netlist.Connectivity(layout, directions)
-        tree, _ = def_netlist.clock_tree(layout, connectivity, CLOCK_ROOTS)
-    except (OSError, ValueError, KeyError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
-        fail(f"{type(error).__name__}: {error}")
-
-    needed = ("power_mw", "workload_ns", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw")
-    for figure in needed:
-        if not isinstance(figures.get(figure), (int, float)):
-            fail(f"{arguments.report}: no figure {figure}")
-    if set(instances) != set(layout.components):
-        missing = sorted(set(layout.components) - set(instances))[:3]
-        extra = sorted(set(instances) - set(layout.components))[:3]
-        fail(f"instances and DEF components differ: not in the report {missing}, not in the DEF {extra}")
-
-    # MEMORY CLOCK GATES
-    # A clock gate whose gated clock reaches SRAM clock pins alone, through tree buffers if any.
+# GROUPS BY MASTER
+# A memory clock gate is a clock gate whose gated clock reaches SRAM clock pins alone, through tree
+# buffers if any.
+def group_instances(instances, layout, connectivity, tree):
     def gated_sinks(instance):
         sinks = []
         for net in connectivity.output_nets.get(instance, []):
@@ -139,13 +133,6 @@ def main():
                     sinks.append((layout.components[load][0], pin))
         return sinks
 
-    def clock_source(instance, pin):
-        nets = [net for input_pin, net in connectivity.input_nets.get(instance, []) if input_pin == pin]
-        driver = connectivity.driver.get(nets[0], (None, None))[0] if nets else None
-        while driver in tree and tree[driver].family == "buffer":
-            driver = connectivity.driver.get(connectivity.input_nets[driver][0][1], (None, None))[0]
-        return driver
-
     memory_gates = set()
     for instance, cell in tree.items():
         if cell.family != "gate":
@@ -154,7 +141,6 @@ def main():
         if sinks and all(master.startswith("sky130_sram_") and pin in ("clk0", "clk1") for master, pin in sinks):
             memory_gates.add(instance)
 
-    # GROUPS BY MASTER
     groups = {}
     for instance, (master, values) in instances.items():
         name = def_netlist.short_master(master)
@@ -175,6 +161,80 @@ def main():
         else:
             group = "combinational"
         groups[instance] = group
+    return groups, memory_gates
+
+
+# Cells and milliwatts of each group, the charged macro power included.
+def group_sums(instances, groups, charged_mw):
+    sums = defaultdict(lambda: [0, 0.0])
+    for instance, (master, values) in instances.items():
+        entry = sums[groups[instance]]
+        entry[0] += 1
+        entry[1] += values[3] * 1e3 + (charged_mw[master] if master.startswith("sky130_sram_") else 0.0)
+    return sums
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--instances", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--activity", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--record")
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--core-period-ns", type=float, required=True)
+    parser.add_argument("--base", nargs=5, metavar=("NAME", "INSTANCES", "DEF", "REPORT", "LIMITS"),
+                        help="another release's sign-off, whose groups are set beside these")
+    parser.add_argument("--liberty", nargs="+", help="the macros' Liberty views, for their clock energy")
+    arguments = parser.parse_args()
+    if arguments.core_period_ns <= 0:
+        fail(f"core period {arguments.core_period_ns} ns")
+
+    try:
+        instances = read_instances(arguments.instances)
+        activity = read_activity(arguments.activity)
+        with open(arguments.report) as source:
+            figures = json.load(source)["figures"]
+        with open(arguments.limits, "rb") as source:
+            charged_mw = tomllib.load(source)["power"]["macro_mw"]
+        recorded_mw = read_record(arguments.record, arguments.name) if arguments.record else None
+        layout = def_netlist.read_def(arguments.def_file)
+        directions = def_netlist.read_lef_directions(arguments.lef)
+        connectivity = def_netlist.Connectivity(layout, directions)
+        tree, _ = def_netlist.clock_tree(layout, connectivity, CLOCK_ROOTS)
+        if arguments.base:
+            base_name, base_instances_path, base_def, base_report, base_limits = arguments.base
+            base_instances = read_instances(base_instances_path)
+            base_layout = def_netlist.read_def(base_def)
+            base_connectivity = def_netlist.Connectivity(base_layout, directions)
+            base_tree, _ = def_netlist.clock_tree(base_layout, base_connectivity, CLOCK_ROOTS)
+            with open(base_report) as source:
+                base_power_mw = json.load(source)["figures"]["power_mw"]
+            with open(base_limits, "rb") as source:
+                base_charged_mw = tomllib.load(source)["power"]["macro_mw"]
+        clock_energy = read_clock_energy(arguments.liberty) if arguments.liberty else None
+    except (OSError, ValueError, KeyError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
+        fail(f"{type(error).__name__}: {error}")
+
+    needed = ("power_mw", "workload_ns", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw")
+    for figure in needed:
+        if not isinstance(figures.get(figure), (int, float)):
+            fail(f"{arguments.report}: no figure {figure}")
+    if set(instances) != set(layout.components):
+        missing = sorted(set(layout.components) - set(instances))[:3]
+        extra = sorted(set(instances) - set(layout.components))[:3]
+        fail(f"instances and DEF components differ: not in the report {missing}, not in the DEF {extra}")
+
+    groups, memory_gates = group_instances(instances, layout, connectivity, tree)
+
+    def clock_source(instance, pin):
+        nets = [net for input_pin, net in connectivity.input_nets.get(instance, []) if input_pin == pin]
+        driver = connectivity.driver.get(nets[0], (None, None))[0] if nets else None
+        while driver in tree and tree[driver].family == "buffer":
+            driver = connectivity.driver.get(connectivity.input_nets[driver][0][1], (None, None))[0]
+        return driver
 
     # UNITS BY NAME, THEN BY CONNECTION
     # Synthesis flattens the logic between registers into top-level cells, and the repairs add
@@ -297,6 +357,32 @@ def main():
         print("not assigned: " + " ".join(sorted(not_assigned)[:20]))
     print()
 
+    # GROUPS AGAINST ANOTHER RELEASE
+    # The same grouping on the other release's sign-off, each macro with its own charged power. A macro
+    # keeps its instance name across releases, so its row lines up whatever its master.
+    if arguments.base:
+        if set(base_instances) != set(base_layout.components):
+            fail(f"the instances of {base_name} and its DEF components differ")
+        base_groups, _ = group_instances(base_instances, base_layout, base_connectivity, base_tree)
+        for master in {master for master, _ in base_instances.values() if master.startswith("sky130_sram_")}:
+            if master not in base_charged_mw:
+                fail(f"{base_limits}: no charged power for {master}")
+        base_sums = group_sums(base_instances, base_groups, base_charged_mw)
+        sums = group_sums(instances, groups, charged_mw)
+        base_total = sum(total for _, total in base_sums.values())
+        if not math.isclose(base_total, base_power_mw, abs_tol=1e-6):
+            fail(f"the groups of {base_name} add up to {base_total:.4f} mW, not its power_mw of {base_power_mw:.4f} mW")
+        print(f"BY GROUP AGAINST THE BASE {base_name} (mW, charged macro power included)")
+        print(f"{'':34s} {'base':>7s} {'base mW':>9s} {'cells':>7s} {'mW':>9s} {'change':>9s}")
+        rows = {name: (base_sums.get(name, [0, 0.0]), sums.get(name, [0, 0.0])) for name in set(sums) | set(base_sums)}
+        for name in sorted(rows, key=lambda name: (-max(rows[name][0][1], rows[name][1][1]), name)):
+            (base_count, base_mw), (count, mw) = rows[name]
+            print(f"{name:34s} {base_count:7d} {base_mw:9.4f} {count:7d} {mw:9.4f} {mw - base_mw:+9.4f}")
+        total = sum(mw for _, mw in sums.values())
+        print(f"{'all':34s} {sum(count for count, _ in base_sums.values()):7d} {base_total:9.4f} "
+              f"{sum(count for count, _ in sums.values()):7d} {total:9.4f} {total - base_total:+9.4f}")
+        print()
+
     # MACRO CLOCKS AGAINST ACCESSES
     # An access is a core clock edge with the port's chip select low. The workload's simulation has no
     # cell delays, so csb changes only at a clock edge and its low time over the core period counts
@@ -307,6 +393,7 @@ def main():
     print(f"MACRO CLOCKS AND ACCESSES over the workload of {workload_ns:.0f} ns, {core_cycles:.1f} core cycles of {arguments.core_period_ns:g} ns")
     print(f"{'macro':40s} {'port':>4s} {'clock':>7s} {'edges':>9s} {'accesses':>8s} {'share':>6s} {'edges/acc':>9s} {'power mW':>9s} {'pJ/edge':>8s}")
     gated_ports = 0
+    pulses = {}
     for instance in sorted(macro_masters):
         power_mw = instances[instance][1][3] * 1e3
         edges_total = 0.0
@@ -333,6 +420,7 @@ def main():
             if accesses > edges + 0.5:
                 fail(f"{instance} port {port}: {accesses:.0f} accesses on {edges:.1f} clock edges")
             gated_ports += gated
+            pulses[(instance, port)] = edges
             rows.append((port, kind, edges, accesses))
             edges_total += edges
         for port, kind, edges, accesses in rows:
@@ -344,6 +432,33 @@ def main():
     print("share is accesses over core cycles; power is the macro's Liberty instance power (all its pins); "
           "pJ/edge is that power over the clock edges of its running ports")
     print()
+
+    # MACRO CLOCK ENERGY
+    # A pulse is one rising and one falling edge of the clock pin, and the view charges energy on both.
+    # The clock pulses at the view's energy must fit within the macro's instance power.
+    if clock_energy is not None:
+        print("MACRO CLOCK ENERGY: each running port's pulses at its view's energy of a rise and a fall")
+        print(f"{'macro':40s} {'port':>4s} {'pulses':>9s} {'rise pJ':>8s} {'fall pJ':>8s} {'pulse pJ':>8s} {'clock mW':>9s} {'power mW':>9s}")
+        short = []
+        for instance in sorted(macro_masters):
+            master = macro_masters[instance]
+            power_mw = instances[instance][1][3] * 1e3
+            clock_mw = 0.0
+            for port in ("0", "1"):
+                if not pulses[(instance, port)]:
+                    continue
+                if (master, f"clk{port}") not in clock_energy:
+                    fail(f"no Liberty view of {master} given")
+                rise, fall = clock_energy[(master, f"clk{port}")]
+                port_mw = pulses[(instance, port)] * (rise + fall) / workload_ns
+                clock_mw += port_mw
+                print(f"{instance:40s} {port:>4s} {pulses[(instance, port)]:9.1f} {rise:8.3f} {fall:8.3f} {rise + fall:8.3f} {port_mw:9.4f} {power_mw:9.4f}")
+            if clock_mw > power_mw + 1e-6:
+                short.append(f"{instance} draws {power_mw:.4f} mW, less than its clock pulses' {clock_mw:.4f} mW")
+        if short:
+            fail(short[0])
+        print("every macro's instance power covers its clock pulses at the view's energy")
+        print()
 
     # TOTAL
     print("sign-off class figures (mW): " + ", ".join(f"{figure} {figures[figure]:.4f}" for figure in needed if figure.endswith("_mw")))

@@ -32,20 +32,25 @@ name=$(basename "$netlist" .v)
 mkdir -p "$out"
 log=$out/$name.sim.log
 plusargs=$out/$name.chains.f
-rm -f "$log" "$plusargs"
+sram_clocks=$out/sram_clocks.svh
+rm -f "$log" "$plusargs" "$sram_clocks"
 
 # CHAINS IN THE NETLIST
-tclsh scripts/scan_shift.tcl "$netlist" "$plusargs" || {
+tclsh scripts/scan_shift.tcl "$netlist" "$plusargs" "$sram_clocks" || {
     echo "scan-shift: FAIL in the netlist check of $netlist"
     exit 1
 }
 
 # FILE LIST
-# Kit cell models, the memory models that design.json names, the netlist, the testbench and the
-# chain lengths.
+# Kit cell models, the models of the memories that the netlist holds, the netlist, the testbench, the
+# folder of its SRAM clock list and the chain lengths.
 kit=$PDK_ROOT/sky130A/libs.ref
 files=("$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v")
-macros=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))') || exit 1
+macros=$(sed -nE 's/^\s*(sky130_sram_\w+)\s.*/\1/p' "$netlist" | sort -u)
+if [ -z "$macros" ]; then
+    echo "scan-shift: no SRAM in $netlist" >&2
+    exit 1
+fi
 for macro in $macros; do
     files+=("$kit/sky130_sram_macros/verilog/$macro.v")
 done
@@ -57,7 +62,7 @@ for file in "${files[@]}"; do
     fi
 done
 file_list=$out/$name.files.f
-{ printf '%s\n' "${files[@]}"; cat "$plusargs"; } > "$file_list"
+{ printf '%s\n' "${files[@]}" "+incdir+$out"; cat "$plusargs"; } > "$file_list"
 
 # SIMULATION
 make -s -f tools/scan_shift.mk scan-shift-sim FILE_LIST="$file_list" LOG="$log"

@@ -1,8 +1,8 @@
-if {$argc != 2} {
-    puts stderr "usage: tclsh scripts/scan_shift.tcl NETLIST PLUSARG_FILE"
+if {$argc != 3} {
+    puts stderr "usage: tclsh scripts/scan_shift.tcl NETLIST PLUSARG_FILE SRAM_FILE"
     exit 2
 }
-lassign $argv netlist plusarg_file
+lassign $argv netlist plusarg_file sram_file
 
 proc fail {text} {
     puts "scan-shift: $text"
@@ -228,6 +228,7 @@ foreach gate [dict keys $flop_gates] {
     }
 }
 set memory_gates {}
+set macros {}
 set macro_clocks {}
 dict for {name item} $instances {
     lassign $item cell pins
@@ -255,6 +256,7 @@ dict for {name item} $instances {
             dict set memory_gates $name $sinks
         }
     } elseif {[string match sky130_sram_* $cell]} {
+        lappend macros $name
         foreach port {clk0 clk1} {
             if {[dict exists $pins $port] && [lindex [net_source [dict get $pins $port]] 0] ne "constant"} {
                 lappend macro_clocks "$name/$port"
@@ -267,6 +269,9 @@ dict for {gate sinks} $memory_gates {
     foreach sink $sinks {
         lappend gated "[lindex $sink 0]/[lindex $sink 1]"
     }
+}
+if {![llength $macro_clocks]} {
+    fail "no SRAM clock pin runs in the netlist"
 }
 if {[llength $gated] && [lsort $gated] ne [lsort $macro_clocks]} {
     fail "[llength $gated] of [llength $macro_clocks] SRAM clock pins are behind memory clock gates"
@@ -358,4 +363,25 @@ puts "scan-shift: netlist [dict size $on_chain] scan flops on 8 chains, each cha
 lappend plusargs "+gated_macros=[expr {[llength $gated] > 0}]"
 set channel [open $plusarg_file w]
 puts $channel [join $plusargs "\n"]
+close $channel
+
+# SRAM CLOCKS FOR THE TESTBENCH
+# Every running SRAM clock pin of the netlist, and the models' messages turned off. An escaped name
+# needs a space before the pin in a hierarchical reference.
+proc reference {instance pin} {
+    expr {[string match "\\\\*" $instance] ? "dut.$instance .$pin" : "dut.$instance.$pin"}
+}
+set lines {}
+foreach macro $macros {
+    lappend lines "defparam [reference $macro VERBOSE] = 0;"
+}
+lappend lines "localparam int MACRO_CLOCKS = [llength $macro_clocks];" "wire \[MACRO_CLOCKS-1:0\] macro_clock;"
+set index 0
+foreach clock $macro_clocks {
+    regexp {^(.*)/(\w+)$} $clock -> instance pin
+    lappend lines "assign macro_clock\[$index\] = [reference $instance $pin];"
+    incr index
+}
+set channel [open $sram_file w]
+puts $channel [join $lines "\n"]
 close $channel

@@ -117,31 +117,48 @@ module four_state_tb #(
   end
 
   // SRAM CLOCKS
-  // Behind a memory clock gate a macro clock is low while core_clk is low, whatever the enable, so it
-  // is sampled in the high phase, just before the falling edge, where an unknown enable shows.
-  logic [9:0] macro_clock;
+  // Both clock pins of every macro are watched, whether they run or are tied off. Behind a memory clock
+  // gate a macro clock is low while core_clk is low, whatever the enable, so it is sampled in the high
+  // phase, just before the falling edge, where an unknown enable shows.
+  logic [17:0] macro_clock;   // clk1 and clk0 of the map, then of banks 7 to 0
 
 `ifdef FOUR_STATE_NETLIST
   assign macro_clock = {dut.\u_volume_store.u_surface_map.u_macro .clk1,
                         dut.\u_volume_store.u_surface_map.u_macro .clk0,
+                        dut.\u_volume_store.u_bank7.u_macro .clk1,
                         dut.\u_volume_store.u_bank7.u_macro .clk0,
+                        dut.\u_volume_store.u_bank6.u_macro .clk1,
                         dut.\u_volume_store.u_bank6.u_macro .clk0,
+                        dut.\u_volume_store.u_bank5.u_macro .clk1,
                         dut.\u_volume_store.u_bank5.u_macro .clk0,
+                        dut.\u_volume_store.u_bank4.u_macro .clk1,
                         dut.\u_volume_store.u_bank4.u_macro .clk0,
+                        dut.\u_volume_store.u_bank3.u_macro .clk1,
                         dut.\u_volume_store.u_bank3.u_macro .clk0,
+                        dut.\u_volume_store.u_bank2.u_macro .clk1,
                         dut.\u_volume_store.u_bank2.u_macro .clk0,
+                        dut.\u_volume_store.u_bank1.u_macro .clk1,
                         dut.\u_volume_store.u_bank1.u_macro .clk0,
+                        dut.\u_volume_store.u_bank0.u_macro .clk1,
                         dut.\u_volume_store.u_bank0.u_macro .clk0};
 `else
   assign macro_clock = {dut.u_volume_store.u_surface_map.u_macro.clk1,
                         dut.u_volume_store.u_surface_map.u_macro.clk0,
+                        dut.u_volume_store.u_bank7.u_macro.clk1,
                         dut.u_volume_store.u_bank7.u_macro.clk0,
+                        dut.u_volume_store.u_bank6.u_macro.clk1,
                         dut.u_volume_store.u_bank6.u_macro.clk0,
+                        dut.u_volume_store.u_bank5.u_macro.clk1,
                         dut.u_volume_store.u_bank5.u_macro.clk0,
+                        dut.u_volume_store.u_bank4.u_macro.clk1,
                         dut.u_volume_store.u_bank4.u_macro.clk0,
+                        dut.u_volume_store.u_bank3.u_macro.clk1,
                         dut.u_volume_store.u_bank3.u_macro.clk0,
+                        dut.u_volume_store.u_bank2.u_macro.clk1,
                         dut.u_volume_store.u_bank2.u_macro.clk0,
+                        dut.u_volume_store.u_bank1.u_macro.clk1,
                         dut.u_volume_store.u_bank1.u_macro.clk0,
+                        dut.u_volume_store.u_bank0.u_macro.clk1,
                         dut.u_volume_store.u_bank0.u_macro.clk0};
 `endif
 
@@ -150,7 +167,7 @@ module four_state_tb #(
     if (checking && $isunknown(macro_clock)) begin
       unknown_cycles++;
       if (unknown_cycles <= 10) begin
-        $display("UNKNOWN at cycle %0d (%0t): SRAM clocks %b (map clk1, map clk0, banks 7 to 0)",
+        $display("UNKNOWN at cycle %0d (%0t): SRAM clocks %b (clk1 and clk0 of the map, then of banks 7 to 0)",
                  cycle, $realtime, macro_clock);
       end
     end

@@ -45,36 +45,17 @@ module scan_shift_tb;
     .scan_out   (scan_out)
   );
 
-  // The kit's memory models print every access, and the shifted pattern reaches their controls.
-  defparam dut.\u_volume_store.u_bank0.u_macro .VERBOSE = 0;
-  defparam dut.\u_volume_store.u_bank1.u_macro .VERBOSE = 0;
-  defparam dut.\u_volume_store.u_bank2.u_macro .VERBOSE = 0;
-  defparam dut.\u_volume_store.u_bank3.u_macro .VERBOSE = 0;
-  defparam dut.\u_volume_store.u_bank4.u_macro .VERBOSE = 0;
-  defparam dut.\u_volume_store.u_bank5.u_macro .VERBOSE = 0;
-  defparam dut.\u_volume_store.u_bank6.u_macro .VERBOSE = 0;
-  defparam dut.\u_volume_store.u_bank7.u_macro .VERBOSE = 0;
-  defparam dut.\u_volume_store.u_surface_map.u_macro .VERBOSE = 0;
-
   // SRAM CLOCKS
+  // The script writes sram_clocks.svh from the netlist: macro_clock holds every SRAM clock pin that is
+  // not tied off, and the memory models, whose controls the shifted pattern reaches, print nothing.
   // Behind memory clock gates (+gated_macros=1) the macros must see no clock edge while scan_en is 1,
   // so that nothing is written during shift. Ungated, they take every core_clk edge.
-  logic [9:0] macro_clock;
-  int         macro_edges [10];
-  bit         gated_macros;
+  `include "sram_clocks.svh"
 
-  assign macro_clock = {dut.\u_volume_store.u_surface_map.u_macro .clk1,
-                        dut.\u_volume_store.u_surface_map.u_macro .clk0,
-                        dut.\u_volume_store.u_bank7.u_macro .clk0,
-                        dut.\u_volume_store.u_bank6.u_macro .clk0,
-                        dut.\u_volume_store.u_bank5.u_macro .clk0,
-                        dut.\u_volume_store.u_bank4.u_macro .clk0,
-                        dut.\u_volume_store.u_bank3.u_macro .clk0,
-                        dut.\u_volume_store.u_bank2.u_macro .clk0,
-                        dut.\u_volume_store.u_bank1.u_macro .clk0,
-                        dut.\u_volume_store.u_bank0.u_macro .clk0};
+  int macro_edges [MACRO_CLOCKS];
+  bit gated_macros;
 
-  for (genvar pin = 0; pin < 10; pin++) begin : g_macro_clock
+  for (genvar pin = 0; pin < MACRO_CLOCKS; pin++) begin : g_macro_clock
     always @(posedge macro_clock[pin] or negedge macro_clock[pin]) begin
       if (scan_en && macro_clock[pin] !== 1'b0) begin
         macro_edges[pin]++;
@@ -235,12 +216,12 @@ module scan_shift_tb;
     end
     begin
       int edges = 0;
-      for (int pin = 0; pin < 10; pin++) begin
+      for (int pin = 0; pin < MACRO_CLOCKS; pin++) begin
         edges += macro_edges[pin];
       end
       macro_failed = gated_macros && edges != 0;
-      $display("scan-shift: SRAM clocks %s, %0d edges or unknown values in shift on 10 pins%s",
-               gated_macros ? "gated" : "ungated", edges, macro_failed ? ", FAIL" : "");
+      $display("scan-shift: SRAM clocks %s, %0d edges or unknown values in shift on %0d pins%s",
+               gated_macros ? "gated" : "ungated", edges, MACRO_CLOCKS, macro_failed ? ", FAIL" : "");
     end
     if (failures == 0 && !macro_failed) begin
       $display("SCAN SHIFT PASS");
