@@ -175,4 +175,5 @@ include handoff.mk
 include grade100/grade.mk
 include eco/status_word/status_word.mk
 include lowpower/lowpower.mk
+include widemap/widemap.mk
 include analyses.mk

@@ -25,7 +25,7 @@ run_step() {
     } >> build/ci/$lane.summary
 }
 
-# FUNCTION AND LAYOUT, IN FOUR LANES
+# FUNCTION AND LAYOUT, IN FIVE LANES
 # Each release's steps stay in one lane, since steps of one release share its copy and keys.
 {
     run_step first bench make bench
@@ -62,15 +62,25 @@ run_step() {
     run_step fourth lp_early make lp-early
     run_step fourth lp_floorplan make lp-check-floorplan
 } &
+{
+    run_step fifth wm_bench make wm-bench
+    run_step fifth wm_coverage make wm-coverage
+    run_step fifth wm_mutants make wm-mutants
+    run_step fifth wm_place make wm-place
+    run_step fifth wm_equivalence make wm-equivalence
+    run_step fifth wm_early make wm-early
+    run_step fifth wm_floorplan make wm-check-floorplan
+} &
 wait
-cat build/ci/first.summary build/ci/second.summary build/ci/third.summary build/ci/fourth.summary
+cat build/ci/first.summary build/ci/second.summary build/ci/third.summary build/ci/fourth.summary \
+    build/ci/fifth.summary
 
 # RESULTS
 # A step without a result file did not run to its end, and counts as failed.
 steps="bench mutants coverage four_state eco_bench eco_bench_10ns grade_bench grade_coverage
     grade_mutants sw_bench sw_coverage sw_mutants place equivalence early floorplan grade_place
     grade_equivalence grade_early grade_floorplan lp_bench lp_coverage lp_mutants lp_place lp_equivalence
-    lp_early lp_floorplan"
+    lp_early lp_floorplan wm_bench wm_coverage wm_mutants wm_place wm_equivalence wm_early wm_floorplan"
 passed=0
 failed=0
 failures=""

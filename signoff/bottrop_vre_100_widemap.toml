@@ -1,0 +1,286 @@
+include = "signoff/bottrop_vre_100_widemap.limits.toml"
+name = "bottrop_vre_100-widemap"
+design = "$grade/design.json"
+
+# Release 3.0: release 2.2 with the surface map in the 32x256 macro, four entries a word, on new base
+# layers in release 1.0's outline. A run on another build of the release sets its folder with
+# -D grade=FOLDER.
+[vars]
+grade = "build/widemap"
+
+[files]
+synth = "$grade/synth/bottrop_vre.synth.v"
+def = "$grade/pnr/final.def"
+gds = "$grade/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade100/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade100/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$grade/pnr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$grade/pnr/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# SCAN SHIFT PORTS
+# Shift runs at 50 ns as in release 1.0. The functional ports keep their functional budgets on
+# core_clk, and the scan ports take a fifth of the shift period on each side.
+[[timing.port]]
+name = ["lane_data*", "lane_ctrl*"]
+modes = ["shift"]
+input_ns = [2.0, 7.0]
+
+[[timing.port]]
+name = ["req_data*", "req_valid", "slice_ready"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["req_ready"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["slice_data*", "slice_valid", "slice_last"]
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# A fifth of the 10 ns core period in functional mode.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["u_volume_store.u_bank*.u_macro/addr0*", "u_volume_store.u_bank*.u_macro/wmask0*", "u_volume_store.u_bank*.u_macro/addr1*", "u_volume_store.u_surface_map.u_macro/addr0*", "u_volume_store.u_surface_map.u_macro/wmask0*", "u_volume_store.u_surface_map.u_macro/addr1*"]
+reason = "the macro view's 0.04 ns slew limit on address and mask pins is met by no kit cell; these pins are held to the SDC's design-wide limit"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement, and functional mode holds scan_en at 0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.write_gray", "u_lane_rx*.read_gray", "u_lane_rx*.overflow_toggle"]
+reason = "Gray-coded buffer pointers and the overflow toggle, launched from registers straight into two-flop synchronizers; one bit changes at a time"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_rx*.u_lane_reset_sync.meta", "u_lane_rx*.u_reset_seen_sync.meta"]
+reason = "the lane reset pin is taken only by a two-flop synchronizer in its lane domain, which stops writes, and another in the core domain, which flushes the buffer; it clears no register directly"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n"]
+reason = "in scan shift test_mode bypasses every reset synchronizer, so the tester drives the asynchronous resets from the pin and holds it inactive while shifting"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.sync", "u_lane_rx*.u_write_reset.meta", "u_lane_rx*.u_write_reset.sync"]
+reason = "the core reset is asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_rx*.storage"]
+to = ["u_lane_rx*.head_word"]
+reason = "buffer words are read into the head register only after the write pointer that covers them has passed its synchronizer, so they are stable when taken"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["req_data[10]", "req_data[11]", "req_data[12]", "req_data[13]", "req_data[14]", "req_data[15]", "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[26]", "req_data[27]"]
+reason = "reserved bits of the request word, which the interface specification says are ignored"
+
+
+# FAULTS IN THE MEMORY CLOCK GATES
+# Planted in the release's patched copy, after its build, and each must fail the bench at 10 ns. A gate
+# that opens too often changes no port, so the gate checks of the SRAM wrappers must catch it.
+[[fault]]
+name = "bank_gate_stuck_enabled"
+build = "patch -p1 -d $grade -s < tests/cases/bank_gate_stuck_enabled.patch"
+fails = "bench"
+
+[[fault]]
+name = "bank_gate_any_read"
+build = "patch -p1 -d $grade -s < tests/cases/bank_gate_any_read.patch"
+fails = "bench"
+
+[[fault]]
+name = "bank_gate_late"
+build = "patch -p1 -d $grade -s < tests/cases/bank_gate_late.patch"
+fails = "bench"
+
+# FAULTS IN THE SURFACE MAP
+# The word-wide map's write mask, the byte lanes and address of its read, and its gate, on the
+# release's copy. A mask of all ones leaves each word as four copies of its last entry.
+[[fault]]
+name = "map_mask_all_ones"
+build = "patch -p1 -d $grade -s < tests/cases/map_mask_all_ones.patch"
+fails = "bench"
+
+[[fault]]
+name = "map_bytes_swapped"
+build = "patch -p1 -d $grade -s < tests/cases/map_bytes_swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "map_gate_stuck_enabled"
+build = "patch -p1 -d $grade -s < tests/cases/map_gate_stuck_enabled.patch"
+fails = "bench"
+
+[[fault]]
+name = "map_mask_wrong_byte"
+build = "patch -p1 -d $grade -s < tests/cases/map_mask_wrong_byte.patch"
+fails = "bench"
+
+[[fault]]
+name = "map_read_wrong_step"
+build = "patch -p1 -d $grade -s < tests/cases/map_read_wrong_step.patch"
+fails = "bench"
+
+# FAULTS OF THE FUNCTION
+# Release 2.1's status word fault and release 2.0's registered slice_ready, on the release's copy.
+[[fault]]
+name = "status_arm_keeps_bad_opcode"
+build = "patch -p1 -d $grade -s < tests/cases/status_arm_keeps_bad_opcode.patch"
+fails = "bench"
+
+[[fault]]
+name = "registered_slice_ready"
+build = "patch -p1 -d $grade -s < tests/cases/registered_slice_ready.patch"
+fails = "bench"
+
+# PROJECT CHECKS ON BAD INPUTS
+# Release 2.2's faults on the release's copy and layout, through the release's own targets.
+[[fault]]
+name = "no_response_reset"
+build = "patch -p1 -d $grade -s < tests/cases/no_response_reset.patch"
+command = "make wm-four-state WM_DIR=$grade"
+says = "FOUR STATE FAIL"
+
+[[fault]]
+name = "slow_gray_bit"
+build = "python3 tests/cases/slow_net.py $grade/pnr/final.def 'u_lane_rx0.u_write_gray_sync.meta\\[0\\]$_DFF_PN0_ D' 10000 $grade/pnr/final_slow.spef"
+command = "make wm-gray-skew WM_DIR=$grade"
+says = "GRAY SKEW FAIL"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/final.def", "$grade/pnr/final_slow.spef", "$grade/pnr/final_fast.spef"]
+
+[[fault]]
+name = "slow_lane_leaf"
+build = "python3 tests/cases/slow_net.py $grade/pnr/final.def 'u_lane_rx0.storage\\[0\\]\\[0\\]$_DFFE_PP_ CLK' 1000 $grade/pnr/final_slow.spef"
+command = "make wm-check-clocks WM_DIR=$grade"
+says = "CLOCK CHECK FAIL"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/final.def", "$grade/pnr/final_slow.spef", "$grade/pnr/final_fast.spef"]
+
+[[fault]]
+name = "swapped_phy_pins"
+patch = "tests/cases/swapped_phy_view.patch"
+build = "python3 tests/cases/swap_phy_pins.py flow/phy_pins.lef 'lane_data[20]' 'lane_data[19]' build/phy_swapped.lef"
+command = "make wm-check-floorplan WM_DIR=$grade"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/1_floorplan.def", "$grade/pnr/8_detail_place.def"]
+
+[[fault]]
+name = "reordered_chain"
+build = "make wm-case-reorder-chain WM_DIR=$grade"
+command = "make wm-scan-shift WM_DIR=$grade"
+says = "scan flops are on no chain"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/final.def"]
+
+[[fault]]
+name = "flop_off_scan_enable"
+build = "make wm-case-flop-off-scan-enable WM_DIR=$grade"
+command = "make wm-scan-shift WM_DIR=$grade"
+says = "SCAN SHIFT FAIL"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/final.def"]
+
+[[fault]]
+name = "chain_ends_on_sync"
+build = "make wm-case-chain-ends-on-sync WM_DIR=$grade"
+command = "make wm-check-floorplan WM_DIR=$grade"
+says = "ends on a first synchronizer stage"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/1_floorplan.def", "$grade/pnr/8_detail_place.def"]
+
+[[fault]]
+name = "moved_lef_pin"
+build = "tclsh tests/cases/move_lef_pin.tcl $grade/handoff/bottrop_vre.lef 'lane_data[5]' 0.46"
+command = "make wm-handoff-check WM_DIR=$grade"
+says = "1 of 135 pins (direction, use, layer and shapes) differ: lane_data[5]"
+needs = ["$grade/handoff/bottrop_vre.gds", "$grade/handoff/bottrop_vre.v", "$grade/handoff/bottrop_vre_ss_100C_1v60.spef", "$grade/handoff/bottrop_vre_tt_025C_1v80.spef", "$grade/handoff/bottrop_vre_ff_n40C_1v95.spef", "$grade/pnr/final_slow.spef", "$grade/pnr/final_fast.spef"]
+
+[[fault]]
+name = "narrow_outline"
+patch = "tests/cases/wm_narrow_outline.patch"
+command = "make wm-check-floorplan WM_DIR=$grade"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["$grade/synth/bottrop_vre.synth.v"]
+
+# The memory gates put the macro clock pins behind a gate, so the clock check must see a slow one. A
+# factor of 1000 on this net still passed on the release's layout.
+[[fault]]
+name = "slow_macro_clock"
+build = "python3 tests/cases/slow_net.py $grade/pnr/final.def 'u_volume_store.u_bank5.u_macro clk0' 10000 $grade/pnr/final_slow.spef"
+command = "make wm-check-clocks WM_DIR=$grade"
+says = "CLOCK CHECK FAIL"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/final.def", "$grade/pnr/final_slow.spef", "$grade/pnr/final_fast.spef"]
+
+[[fault]]
+name = "memory_gate_open_in_shift"
+build = "make wm-case-memory-gate-open-in-shift WM_DIR=$grade"
+command = "make wm-scan-shift WM_DIR=$grade"
+says = "the gated SRAM clocks ran in shift"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/final.def"]
+
+[[fault]]
+name = "memory_gate_sce_on_scan_en"
+build = "make wm-case-memory-gate-sce-on-scan-en WM_DIR=$grade"
+command = "make wm-check-floorplan WM_DIR=$grade"
+says = "has SCE off a tie cell"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/1_floorplan.def", "$grade/pnr/8_detail_place.def"]
+
+# The word-wide map's own floorplan items: its data face turned back south, and its port 1 clocked
+# while the select is tied off.
+[[fault]]
+name = "map_turned"
+build = "make wm-case-map-turned WM_DIR=$grade"
+command = "make wm-check-floorplan WM_DIR=$grade"
+says = "FAIL  map_orientation"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/1_floorplan.def", "$grade/pnr/8_detail_place.def"]
+
+[[fault]]
+name = "map_port1_clocked"
+build = "make wm-case-map-port1-clocked WM_DIR=$grade"
+command = "make wm-check-floorplan WM_DIR=$grade"
+says = "clk1 runs while csb1 is tied off"
+needs = ["$grade/synth/bottrop_vre.synth.v", "$grade/pnr/*.odb", "$grade/pnr/1_floorplan.def", "$grade/pnr/8_detail_place.def"]
