@@ -142,8 +142,8 @@ build = "patch -p1 -d $grade -s < tests/cases/bank_gate_late.patch"
 fails = "bench"
 
 # FAULTS IN THE SURFACE MAP
-# The word-wide map's write mask, the byte lanes and address of its read, and its gate, on the
-# release's copy. A mask of all ones leaves each word as four copies of its last entry.
+# The word-wide map's write mask, the byte lanes and address of its read, its read register and its
+# gate, on the release's copy. A mask of all ones leaves each word as four copies of its last entry.
 [[fault]]
 name = "map_mask_all_ones"
 build = "patch -p1 -d $grade -s < tests/cases/map_mask_all_ones.patch"
@@ -167,6 +167,11 @@ fails = "bench"
 [[fault]]
 name = "map_read_wrong_step"
 build = "patch -p1 -d $grade -s < tests/cases/map_read_wrong_step.patch"
+fails = "bench"
+
+[[fault]]
+name = "map_register_late"
+build = "patch -p1 -d $grade -s < tests/cases/map_register_late.patch"
 fails = "bench"
 
 # FAULTS OF THE FUNCTION
