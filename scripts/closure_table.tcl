@@ -7,6 +7,7 @@ set classes {
     "crossing bound"
     "bank read, half cycle"
     "map read, half cycle"
+    "map register to rotate"
     "macro inputs"
     "core register to register"
     "lane register to register"

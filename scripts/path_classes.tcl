@@ -53,6 +53,24 @@ foreach pin [all_registers -async_pins] {
 }
 set map_macros [lmap name $macros {expr {$name in $banks ? [continue] : $name}}]
 
+# A map read register takes the map's data and no bank's. From release 3.0 on it stands beside the
+# macro and feeds the rotate stage; earlier releases read the map into the shared read register.
+set bank_fed {}
+foreach bank $banks {
+    foreach cell [get_fanout -from [get_pins $bank/dout0*] -endpoints_only -only_cells] {
+        dict set bank_fed [get_full_name $cell] 1
+    }
+}
+set map_registers {}
+foreach map $map_macros {
+    foreach cell [get_fanout -from [get_pins $map/dout*] -endpoints_only -only_cells] {
+        set name [get_full_name $cell]
+        if {![dict exists $bank_fed $name] && $name in $core_registers} {
+            lappend map_registers $name
+        }
+    }
+}
+
 # With memory clock gates, every macro clock pin that a tie cell does not hold has one of its own.
 set macro_clock_pins 0
 foreach name $macros {
@@ -94,7 +112,7 @@ dict for {patterns name} $port_classes {
 # outputs, SRAM inputs, memory clock gate enables, other clock gate enables, then by the clock trees
 # of its two registers.
 proc path_class {end} {
-    global asynchronous port_class macros banks gates memory_gates tree
+    global asynchronous port_class macros banks gates memory_gates map_registers tree
     set start [get_full_name [get_property $end startpoint]]
     set finish [get_full_name [get_property $end endpoint]]
     set start_cell [string range $start 0 [expr {[string last / $start] - 1}]]
@@ -122,6 +140,9 @@ proc path_class {end} {
     if {$finish_cell in $gates} {
         return "clock gate enables"
     }
+    if {$start_cell in $map_registers} {
+        return "map register to rotate"
+    }
     if {![dict exists $tree $start_cell] || ![dict exists $tree $finish_cell]} {
         return ""
     }
@@ -147,6 +168,7 @@ set queries [dict create \
         [list -from [get_ports {lane_rst_n[*] core_rst_n}]]] \
     "bank read, half cycle" [list [list -from [get_cells $banks]]] \
     "map read, half cycle" [list [list -from [get_cells $map_macros]]] \
+    "map register to rotate" [list [list -from [get_cells $map_registers]]] \
     "macro inputs" [list [list -to [get_cells $macros]]] \
     "core register to register" [list [list -from [get_cells $core_registers] -to [get_cells $core_registers]]] \
     "lane register to register" [lmap lane {0 1 2 3} {
@@ -181,6 +203,10 @@ set failures {}
 foreach name $classes {
     if {$name eq "memory clock gate enables" && ![llength $memory_gates]} {
         dict set rows $name [list 0 {{no gates} {} {}} {{no gates} {} {}}]
+        continue
+    }
+    if {$name eq "map register to rotate" && ![llength $map_registers]} {
+        dict set rows $name [list 0 {{no register} {} {}} {{no register} {} {}}]
         continue
     }
     set endpoints {}
