@@ -30,7 +30,7 @@ proc reaches_scan_en {net} {
             return 0
         }
         set inst [$driver getInst]
-        if {![is_buffer $inst] && ![regexp {__(clk)?inv_\d+$} [[$inst getMaster] getName]]} {
+        if {![is_buffer $inst] && ![regexp {__(clk|buf)?inv_\d+$} [[$inst getMaster] getName]]} {
             return 0
         }
         set net [[$inst findITerm A] getNet]
