@@ -29,7 +29,7 @@ release 2.1's RTL, the layouts and instance power of releases 1.0 and 2.0, and t
 cell Liberty files. Release 2.2 is not built yet, so their tests are planned.
 Rows 36 to 39 come from a review of the plan for release 3.0, which moves the surface map into
 the kit's 32 x 256 macro, read against the requirements, the plan and the kit's views of the
-two map macros.
+two map macros. Release 3.0 is built, and runs 33 to 35 cover them.
 
 The last column names the testbench runs by their test names and the layout runs that cover
 each row. "Run" means that what is named has run and passed, and "planned" that it has not run
@@ -530,8 +530,10 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
        at placement with the tree estimated, and below +0.3 ns there the map gets its own read
        register beside the macro, loading on the read register's edge and feeding the rotate
        stage with a full cycle, which costs no cycle.
-     - The closure table's map read class of 2.2 and 3.0 at placement and at sign-off.
-       Planned.
+     - The closure table's map read class at placement read -0.435 ns in 3.0's first layout
+       against +0.523 ns in 2.2's, so the map took its own read register. The class then reads
+       +3.347 ns placed and +3.447 ns routed, and the register into the rotate stage +6.774 ns,
+       against 2.2's +0.804 ns routed (run 34). Run.
    * - 37
      - Release 3.0. The plan stated the 32 x 256's pin faces wrongly. ``addr1[7:4]`` and
        ``addr0[0]`` sit on the data face, ``addr0[7:1]``, ``csb0`` and ``web0`` on the west face,
@@ -540,15 +542,16 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
      - minor
      - The faces are stated from the LEF. The address and mask registers sit at the corner of
        the two faces, and the port-1 ties beside their own pins.
-     - The floorplan check's macro orientation item and the slew of the map's address pins in
-       the sign-off's electrical check. Planned.
+     - The floorplan check's ``map_orientation`` item (MX, data north, controls west), which a
+       planted turned map fails, and the sign-off's electrical check with the map's address and
+       mask pins held to the SDC's limit, on the 3.0 layout (run 35). Run.
    * - 38
      - Release 3.0. The view charges 9.589 pJ on the rise and again on the fall of ``clk0``, so
        counting one edge an access halves the map's power against the run records.
      - minor
      - One pulse an access at 19.18 pJ, about 0.09 mW on the workload against 2.2's 0.13 mW.
-     - The power record's map power against its access count (``make power-groups-wm``).
-       Planned.
+     - ``make power-groups-wm``: 1,280 pulses at 19.18 pJ, 0.0845 mW, under the map's instance
+       power of 0.0945 mW, and the check fails a map power below its pulses (run 35). Run.
    * - 39
      - Release 3.0. The statement of work charges 6 mW for a 512 x 32 and 3 mW for the 1024 x 8,
        and the 32 x 256 has the former's word and the latter's capacity, so either IR-drop
@@ -557,4 +560,5 @@ all 12 bench runs pass on the RTL and on the synthesized and final netlists.
      - The locked limits charge 3.0 mW, since the view's energy a pulse is within 2% of the
        1024 x 8's and the capacity is the same. A drop run with the map at 6 mW bounds the
        choice.
-     - The sign-off's static drop at 3.0 mW and a scratch drop run at 6 mW. Planned.
+     - The sign-off's static drop at 3.0 mW, 0.031%, and a scratch run at 6 mW, 0.031% with
+       ``power_mw`` 72.84 (run 35). Run.

@@ -1914,11 +1914,13 @@ stopped. The map's registered enable keeps that unknown output off the slots of 
 Surface read
 ~~~~~~~~~~~~
 
-Beat t of a ``SURFACE`` read reads word t on port 0, and bytes 0 to 3 of the word go to slots 0
-to 3 through the map's AND-OR, gated by the registered map enable (``map_enable``), with bit 6
-cleared as before. Both halves of the read register take the beat in the same cycle, and the
-rotate select is 0, so byte k of the beat is entry 4t+k. The second read of each beat and its
-state are gone. The beat takes the pipeline edges of an en-face beat:
+Beat t of a ``SURFACE`` read reads word t on port 0. The word no longer passes the crossbar
+and the read register at the centre of the macro channel. The map has a read register of its
+own beside the macro (``map_entry``, bits 7 and 5 to 0 of each entry), which loads on the read
+register's edge behind a clock gate enabled by the registered map enable (``map_enable``). The
+rotate stage then takes byte k of the beat from entry k of that register, with bit 6 cleared,
+instead of rotating the read register, so byte k of the beat is entry 4t+k. The second read of
+each beat and its state are gone. The beat takes the pipeline edges of an en-face beat:
 
 ====  ==============================================================
 Edge  ``SURFACE`` in release 3.0
@@ -1927,11 +1929,23 @@ Edge  ``SURFACE`` in release 3.0
 1     decoded, word address and map select registered
 2     map captures the address, map enable registered, data after the
       falling edge
-3     read register takes entries 0 to 3
+3     map read register takes entries 4t to 4t+3
 4     rotate register
 5     output register drives ``slice_valid``
 6     first beat transferred
 ====  ==============================================================
+
+With the map gone from the crossbar, the read register holds bank data alone and loads only
+on voxel beats. Each of its bytes takes its slot from one column of banks (b and b+4), so it
+is placed beside that column, and each byte has a clock gate of its own beside it
+(``g_read[i].u_gate``, four gates in place of release 2.2's two for the halves). One gate for
+all 32 bits stood 0.5 mm from bytes spread along 1.5 mm of the channel, and the clock tree that
+balanced that branch missed its plan of 3.0 ns (run 34).
+
+The map's own register answers the timing of the half-cycle read. The 32 data pins of the map
+leave one face in the southern band, and the read register stands at the centre of the macro
+channel, about 0.7 mm away. The path from the map register to the rotate register has a whole
+cycle. Run 34 gives the slack of both ways.
 
 A ``SURFACE`` read therefore gives its first beat 6 cycles and its last beat 261 cycles after
 the request is accepted, with ``slice_ready`` held high, the counts of an en-face slice. The
@@ -1968,3 +1982,19 @@ power falls from about 0.13 mW to about 0.09 mW. These are estimates on the typi
 The statement of work charges 3 mW for the 1 KB map, and the new macro holds the same kilobyte
 at an energy a pulse within 2% of the 1024 x 8's, so the locked limits keep the map at 3.0 mW,
 51 mW in the macros as before. The release's goal is release 2.2's 72 mW.
+
+Bench and results of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``widemap/tb.patch`` expects the first ``SURFACE`` beat at 6 cycles and the last at 261, and
+adds the case ``surface_words`` after ``write_sequence`` in the ``frame_restart`` run. It fills
+the map so that the four entries of every word differ, reads it back whole, then writes a
+volume that ends inside a word and checks that the later entries keep their old values, so a
+write that touches more than its own byte fails. Every other check of the bench is release
+2.2's. Six planted faults in the map's write mask, read, read register and gate each fail all
+twelve runs (run 33).
+
+Release 3.0's sign-off (run 35) measured a first voxel at 6 cycles, en-face, B-scan and
+``SURFACE`` reads of 261, 133 and 261 cycles, setup +0.344 ns at ss, hold +0.091 ns at ff,
+69.84 mW on the workload and a static drop of 0.031%. The map read class keeps +3.447 ns and
+the map register into the rotate stage +6.774 ns on the routed layout (run 34).
