@@ -1117,3 +1117,58 @@ hold lane-clocked logic alone, so they stand at the regions' north edge, 78 to 8
 centres. Groups g05, g13, g14 and g16 stand in the channel between the bank rows, at the
 centres of the clusters there. A spare sdfrtp_1 drives about 57 fF at 0.75 ns of slew at ss,
 about 317 um of wire, the gates as in release 2.0's table.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.2 with the surface map in the 32 x 256 macro, read one word a
+``SURFACE`` beat (*BOTTROP-VRE specification*, section Release 3.0). It takes the same slot, and
+at the pins only the pace of a ``SURFACE`` read changes:
+
+- the outline and die area, the pins with their order, layers and shapes, and the supply pins
+  are release 1.0's, and its abstract and pin order file equal release 2.0's,
+- a ``SURFACE`` response gives its 256 beats one a cycle, the first 6 and the last 261 cycles
+  after the accepting edge with `slice_ready` high, where release 2.2 gives them two cycles
+  apart and ends at 517. The host link's buffer for a surface map must therefore take a beat a
+  cycle, as it does for an en-face slice,
+- every beat's bytes, every status bit and the revision 4'h1, the clocks, budgets, modes and
+  reset sequencing are release 2.2's.
+
+The block is a new layout on new base layers, so the chip takes new masks for every layer, and
+test patterns come from the 3.0 netlist. ``make wm-handoff`` writes the set into
+``build/widemap/handoff/`` with the same 13 files as the 2.2 set, checks it, and fails unless its
+abstract and its pin order file equal release 2.0's in ``build/grade100/handoff/``. Nine macros
+are clocked behind nine memory clock gates, which stay shut in shift as in release 2.2.
+
+Release 3.0 draws 69.84 mW on the workload at 10 ns against release 2.2's 70.01 mW, with the map
+still charged at 3 mW as the statement of work charges the 1 KB map (run 35). The map's port 0
+sees 1,280 pulses on the workload, against 2,048 on the two ports of release 2.2's map. A run
+with the map charged at 6 mW gives 72.84 mW and the same static drop, 0.031%. Clock pin slew at
+tt is 133.1 ps, core_clk's insertion and skew at ss 2.881 and 0.385 ns with the macro pins
+counted.
+
+The spare groups stand at the clusters of the placed cells as in release 2.2, 17 groups of 11
+cells with two reset scan flops each (``make wm-spare-table``). None has fewer than 136 function
+cells in its 400 um window, and 12 have more than 1,000.
+
+=========  ================  ===============
+Group      Centre (um)       Cells in window
+=========  ================  ===============
+g00        1211.2, 205.4     2,163
+g01        1348.0, 202.6     3,786
+g02        1416.6, 202.6     4,007
+g03        1601.5, 202.6     4,360
+g04        1784.8, 202.6     3,522
+g05        1924.2, 202.6     2,438
+g06        1818.4, 281.5     3,295
+g07        1489.7, 240.7     3,960
+g08        1551.1, 564.4     5,021
+g09        1721.5, 480.1     5,125
+g10        1871.5, 629.7     3,976
+g11        2916.9, 1130.2    136
+g12        1748.0, 1056.7    623
+g13        1155.1, 1168.2    239
+g14        1665.0, 752.1     5,191
+g15        2277.9, 1151.9    237
+g16        515.2, 1171.0     139
+=========  ================  ===============
