@@ -1,22 +1,23 @@
 BOTTROP-VRE releases
 ====================
 
-BOTTROP-VRE is one flat hard block, ``bottrop_vre``, in sky130hd. Five releases are signed off.
+BOTTROP-VRE is one flat hard block, ``bottrop_vre``, in sky130hd. Six releases are signed off.
 Each is named by its commit, because a tag does not travel with a handed-over branch, and each
 has a sign-off configuration of its own in ``signoff/``. RTL freeze is at commit 3b08e99, and
 no file under ``rtl/`` has changed since. Every later release applies its patches to a copy of
 the frozen sources, so ``make`` still rebuilds release 1.0 and each later one from the same
 checkout.
 
-=======  =======  =======================================  ==============================  ==========
-Release  Commit   Built as                                 Configuration                   Sign-off
-=======  =======  =======================================  ==============================  ==========
-1.0      15233bc  the block at 12.5 ns                     ``bottrop_vre.toml``            run 09
-1.1      22e22d7  functional ECO on 1.0's routed database  ``bottrop_vre_eco1.toml``       run 12
-2.0      bbfbac9  new implementation at 10.0 ns            ``bottrop_vre_100.toml``        runs 15, 16
-2.1      db34b57  metal-only change on 2.0's database      ``bottrop_vre_100_eco1.toml``   runs 21, 22
-2.2      3a33214  new implementation, gated macro clocks    ``bottrop_vre_100_lp.toml``     runs 31, 32
-=======  =======  =======================================  ==============================  ==========
+=======  =======  =======================================  ================================  ===========
+Release  Commit   Built as                                 Configuration                     Sign-off
+=======  =======  =======================================  ================================  ===========
+1.0      15233bc  the block at 12.5 ns                     ``bottrop_vre.toml``              run 09
+1.1      22e22d7  functional ECO on 1.0's routed database  ``bottrop_vre_eco1.toml``         run 12
+2.0      bbfbac9  new implementation at 10.0 ns            ``bottrop_vre_100.toml``          runs 15, 16
+2.1      db34b57  metal-only change on 2.0's database      ``bottrop_vre_100_eco1.toml``     runs 21, 22
+2.2      3a33214  new implementation, gated macro clocks   ``bottrop_vre_100_lp.toml``       runs 31, 32
+3.0      06eaf92  new implementation, word-wide map        ``bottrop_vre_100_widemap.toml``  runs 35, 36
+=======  =======  =======================================  ================================  ===========
 
 Items that are still open and bear on the current releases stand once, in the README's open
 list. The lists below give every other item with its state, including those still open that
@@ -466,3 +467,93 @@ Register gating beyond the macro clocks was not taken. The goal is met with 2.0 
 and the largest remaining group with an enable, the lane buffers, saves at most about 1.8 mW
 while a gate adds about 0.4 ns to a lane branch (design review row 32). Every item still open
 in release 2.2 stands in the README's open list.
+
+Figures of release 2.0
+----------------------
+
+Release 2.0's column of the README's table of targets, from the sign-off of its own layout
+(runs 15 and 16, commit bbfbac9, and the same figures from runs 22, 28 and 32).
+
+====================================================================  ================================================================
+Target                                                                Release 2.0
+====================================================================  ================================================================
+Core clock period, func                                               10.0 ns
+Setup slack, func and shift, ss_100C_1v60, 5% OCV                     +0.274 ns
+Hold slack, every mode and corner                                     +0.096 ns at ff
+First voxel after a request is accepted                               7, 6, 6 (70 ns, 60 ns)
+En-face slice                                                         261 (2,610 ns)
+B-scan                                                                133 (1,330 ns)
+Surface map                                                           517 cycles (5,170 ns)
+core_clk insertion and skew, ss                                       2.723 ns, 0.283 ns
+Lane clock insertion and skew, ss                                     at most 1.397 ns, 0.165 ns
+Gray pointer skew, 8 buses, ss and ff                                 16 of 16; 0.123 ns, 0.931 ns
+Lane pins against the PHY pin view                                    44 of 44, 0.00 um off
+Power at the release's period, workload                               93.9 mW at 10 ns
+Macro clocks gated by their accesses                                  none; 26.03 mW
+Clock tree and gates: leaf drivers, power                             557 leaf drivers, 6.07 mW
+Static IR drop                                                        0.044%
+Maximum fanout                                                        met
+Outline, starting utilization                                         release 1.0's; 46.00% of its core
+Die area                                                              5,816,300 um2
+Synthesized cells                                                     13,121
+Placed cells                                                          18,588, 190 of them spare cells
+DRC, LVS, antennas                                                    0, pass, 0
+Coverage, mutants                                                     100%, 100%; 29 of 30, 19 of 20
+``no_surface`` in bit 7 of each ``SURFACE`` byte                      checked in every entry (``stalls`` run at 10 ns)
+Ports, pins, pin order and outline against release 1.0                abstract and pin order file equal release 1.0's (hand-off check)
+ECO: cells moved, resized, added; nets rerouted                       not applicable, new base layers
+Planted faults caught by the sign-off                                 19 of 19 (grade, flag and project-check faults)
+Bench at core periods 10.0, 11.0 and 12.5 ns (``make bench-period``)  12 of 12 at 10.0 ns, its period
+Timer of the ECO repair against the sign-off                          0.6 ps at most
+Spare cells for metal-only changes                                    190 in 19 groups of gates (1.02%)
+Status word: ``ARM`` clears ``bad_opcode``, revision 4'h1 in [31:28]  as 1.0
+New nets at ss: slew, load                                            not applicable
+====================================================================  ================================================================
+
+Release 3.0
+-----------
+
+Commit 06eaf92.
+
+Release 3.0 is release 2.2 with the surface map in the kit's 32 x 256 macro, four entries a
+word in the order of a ``SURFACE`` beat, so that a ``SURFACE`` read gives one beat a cycle: the
+first 6 and the last 261 cycles after the request is accepted, where release 2.2 takes 7 and
+517. Every beat's bytes, every status bit and the revision 4'h1 are release 2.2's. It is a new
+implementation on new base layers in release 1.0's slot, and its abstract and pin order file
+equal release 2.0's. It draws 69.84 mW on the workload at 10 ns, under the goal of 72 mW.
+
+Its sources are release 2.2's copy with ``widemap/rtl.patch``, its bench release 2.2's with
+``widemap/tb.patch``, its settings ``widemap/config.mk``, and ``make wm-NAME`` runs the grade's
+rule ``grade-NAME`` on its copy in ``build/widemap/``. The configuration is
+``signoff/bottrop_vre_100_widemap.toml`` with the locked
+``signoff/bottrop_vre_100_widemap.limits.toml``, the hand-off set comes from ``make
+wm-handoff``, and the picture of its layout is ``doc/layout_3_0.png`` (``make
+wm-picture-spares``).
+
+Its sign-off in the working tree is `run 35 <../runs/35_release_3_0_signoff.rst>`__, and run 36
+is ``make signoff`` from a clean checkout for all six releases.
+
+Closed in release 3.0 (runs 33 to 35):
+
+- An ``sram_256x32`` wrapper on port 0 of the macro, port 1 tied off, one memory clock gate
+  enabled by the map's select with its assertion; entry e written at word e[9:2] with a
+  one-hot mask at byte e[1:0] and the byte on all four lanes; one read a ``SURFACE`` beat.
+- The map read on the half cycle read -0.435 ns on the first placed layout against the plan's
+  bar of +0.3 ns (design review row 36), so the map has its own read register beside the macro,
+  and the read register one clock gate a byte beside its bank column. The map read keeps
+  +3.447 ns and the register into the rotate stage +6.774 ns on the routed layout (run 34).
+- The map MX in release 2.2's place, data face north, controls west, with the address and
+  mask registers at the corner of the two faces and the port-1 ties beside their pins (row 37).
+  The flow finds the map by a master that is a setting of the release, and every check that
+  counts memory gates or macro clock pins takes the number from the design.
+- A bench patch with the new ``SURFACE`` latency and a map whose entries differ within every
+  word, six planted faults in the map (mask of all ones, mask at the wrong byte, byte lanes
+  swapped, read from the stored step, read register late, gate stuck enabled), each failing
+  all twelve runs, and two more in its floorplan checks (run 33).
+- Power by group against release 2.2 and the map's pulses at the view's energy (``make
+  power-groups-wm``, row 38), the drop at a 6 mW map (row 39), and the four-state check on the
+  routed netlist with the spare flops, which release 2.2 ran on the placed one.
+- The planted case ``memory_gate_open_in_shift`` follows bufinv cells to ``scan_en``, which it
+  had stopped at on the 3.0 layout (run 35).
+- CI runs release 3.0's bench, coverage, mutants, flow through detailed placement, equivalence
+  proof, early check and floorplan check in a fifth lane.

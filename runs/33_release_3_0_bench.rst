@@ -35,16 +35,16 @@ set-up) or when the short volume ends on a word boundary. The chained run grew f
 Planted faults
 --------------
 
-=========================  =====================================================  ===========
-Fault                      Change                                                 Runs passed
-=========================  =====================================================  ===========
-``map_mask_all_ones``      write mask of all ones                                 0 of 12
-``map_mask_wrong_byte``    mask one-hot at byte 3 - x[1:0]                        0 of 12
-``map_bytes_swapped``      entries 4t+2 and 4t+3 swapped in each beat             0 of 12
-``map_read_wrong_step``    map read address from the stored step                  0 of 12
-``map_register_late``      map read register enabled one cycle late (64e0f60 on)  0 of 12
-``map_gate_stuck_enabled`` the map's clock gate enabled on every edge             0 of 12
-=========================  =====================================================  ===========
+==========================  =======================================================  ===========
+Fault                       Change                                                   Runs passed
+==========================  =======================================================  ===========
+``map_mask_all_ones``       write mask of all ones                                   0 of 12
+``map_mask_wrong_byte``     mask one-hot at byte 3 - x[1:0]                          0 of 12
+``map_bytes_swapped``       entries 4t+2 and 4t+3 swapped in each beat               0 of 12
+``map_read_wrong_step``     map read address from the stored step                    0 of 12
+``map_register_late``       map read register enabled one cycle late (from 64e0f60)  0 of 12
+``map_gate_stuck_enabled``  the map's clock gate enabled on every edge               0 of 12
+==========================  =======================================================  ===========
 
 With a mask of all ones, ``surface_words`` alone reads beat 0 as four copies of entry 3 and
 counts 1,536 mismatches. The gate stuck enabled changes no port and is caught only by the

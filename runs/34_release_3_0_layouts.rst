@@ -52,19 +52,20 @@ layout met the plan::
 Final layout
 ------------
 
-==================================================  ==============  ==============  ==============
-Figure                                              2.2 (run 30)    3.0 first       3.0 final
-==================================================  ==============  ==============  ==============
-synthesized cells                                   13,137          13,152          13,207
-map read, placed / tree stage / routed              +0.523 / +0.656 -0.435 / +0.432 +3.347 / +3.404
-                                                    / +0.804        / +0.642        / +3.447
-map register to rotate stage, routed                none            none            +6.774
-bank read, routed                                   +0.973          +0.835          +1.225
-memory gate enables, routed, setup / hold           +5.670 / +0.458 +5.395 / +0.462 +5.721 / +1.698
-global route overflow, tracks in tiles              53 in 4         55 in 4         30 in 3
-detailed route violations                           0               0               0
-worst setup, func at ss, routed (flow)              +0.242          +0.146          +0.285
-==================================================  ==============  ==============  ==============
+===============================================  ===============  ===============  ===============
+Figure                                           2.2 (run 30)     3.0 first        3.0 final
+===============================================  ===============  ===============  ===============
+synthesized cells                                13,137           13,152           13,207
+map read, placed                                 +0.523           -0.435           +3.347
+map read, clock tree stage                       +0.656           +0.432           +3.404
+map read, routed                                 +0.804           +0.642           +3.447
+map register to rotate stage, routed             none             none             +6.774
+bank read, routed                                +0.973           +0.835           +1.225
+memory gate enables, routed, setup ss / hold ff  +5.670 / +0.458  +5.395 / +0.462  +5.721 / +0.528
+global route overflow, tracks in tiles           53 in 4          55 in 4          30 in 3
+detailed route violations                        0                0                0
+worst setup, func at ss, routed (flow)           +0.242           +0.146           +0.285
+===============================================  ===============  ===============  ===============
 
 The overflow of the final layout stands in three tiles of 100 um at x 1,600 to 1,800 um and y
 600 to 800 um, under the corridor, on the nets of ``u_surface_detect.profile`` and the
@@ -76,6 +77,30 @@ The address and mask registers and the address multiplexer stand at the map's no
 corner (x 1,875 to 1,945 um, y 609 to 672 um), where the data and control faces meet, the map
 read register along its north face, and every port-1 tie beside its own pin, four at the east
 end of the data face. The memory gate of the map stands 13.8 um from ``clk0``.
+
+Closure of the final layout
+---------------------------
+
+``make wm-closure`` and release 2.2's ``make lp-closure`` give the classes of the half-cycle
+reads and the memory gate enables in both modes at both corners (setup / hold, ns):
+
+=============================  =====  ==============  ==============  ==============  ==============
+Class                          Mode   2.2 ss          2.2 ff          3.0 ss          3.0 ff
+=============================  =====  ==============  ==============  ==============  ==============
+bank read, half cycle          func   +0.973 / +5.41  +3.259 / +5.35  +1.225 / +5.61  +3.246 / +5.36
+bank read, half cycle          shift  +20.97 / +25.4  +23.26 / +25.3  +21.23 / +25.6  +23.25 / +25.4
+map read, half cycle           func   +0.804 / +6.54  +3.086 / +5.75  +3.447 / +5.26  +3.988 / +5.25
+map read, half cycle           shift  +20.80 / +26.5  +23.09 / +25.7  +23.45 / +25.3  +23.99 / +25.3
+map register to rotate         func   no register     no register     +6.774 / +0.81  +8.823 / +0.18
+map register to rotate         shift  no register     no register     +46.77 / +0.81  +48.82 / +0.18
+memory clock gate enables      func   +5.670 / +1.58  +8.378 / +0.46  +5.721 / +1.70  +8.366 / +0.53
+memory clock gate enables      shift  +45.65 / +1.58  +48.37 / +0.46  +45.72 / +1.70  +48.36 / +0.53
+=============================  =====  ==============  ==============  ==============  ==============
+
+Release 3.0 keeps release 2.0's constraints (``constraints/grade100``) with no new exception:
+the sign-off counts 15 exceptions in both releases, each with the reason written beside it,
+covering 1,734 endpoints in 3.0 and 1,742 in 2.2. The map's new register is an ordinary
+core-clock register and takes no exception.
 
 Not done: no other read register placement or tree setting was tried, and release 3.0 keeps
 release 2.2's settings otherwise.

@@ -1,5 +1,5 @@
 Run 35: release 3.0's sign-off in the working tree
-=================================================
+==================================================
 
 Run 35 is ``make wm-signoff SIGNOFF_FLAGS=--record`` on the working tree at commit e14a7ea: the
 final layout of run 34, its pictures, the project's checks, the hand-off set and the sign-off
