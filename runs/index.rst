@@ -56,6 +56,15 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 32    3a33214     2.0 sign-off      +0.274    0        +0.096    31 grt     0      230,660
 32    3a33214     2.1 sign-off      +0.272    0        +0.096    n/a        0      230,660
 32    3a33214     2.2 sign-off      +0.347    0        +0.100    53 grt     0      226,996
+33    64e0f60     bench, 3.0        n/a       n/a      n/a       n/a        n/a    n/a
+34    64e0f60     3.0 layouts       +0.344    0        +0.091    30 grt     0      227,371
+35    e14a7ea     3.0 sign-off      +0.344    0        +0.091    30 grt     0      227,371
+36    e65ccb2     whole sign-off    +0.724    0        +0.085    22 grt     0      222,563
+36    e65ccb2     ECO sign-off      +0.724    0        +0.103    n/a        0      222,766
+36    e65ccb2     2.0 sign-off      +0.274    0        +0.096    31 grt     0      230,660
+36    e65ccb2     2.1 sign-off      +0.272    0        +0.096    n/a        0      230,660
+36    e65ccb2     2.2 sign-off      +0.347    0        +0.100    53 grt     0      226,996
+36    e65ccb2     3.0 sign-off      +0.344    0        +0.091    30 grt     0      227,371
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
 Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``,
@@ -68,7 +77,8 @@ Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_sign
 ``23_status_cases_second_seed.rst``, ``24_second_draw_survivors.rst``, ``25_settling_both_sides.rst``,
 ``26_power_and_clock_trees.rst``, ``27_third_draw_probe.rst``, ``28_four_releases_new_bench.rst``,
 ``29_memory_gates_bench.rst``, ``30_release_2_2_layouts.rst``, ``31_release_2_2_signoff.rst``,
-``32_five_releases.rst``.
+``32_five_releases.rst``, ``33_release_3_0_bench.rst``, ``34_release_3_0_layouts.rst``,
+``35_release_3_0_signoff.rst``, ``36_six_releases.rst``.
 Runs 11 to 13 have a row for each configuration, release 1.0 and the ECO of release 1.1. Runs 14
 and 15 are the 100 MHz grade (release 2.0) at a 10 ns core clock, run 14 with the flow's
 extraction and run 15 from the sign-off. Run 16 has a row for each of the three configurations.
@@ -87,3 +97,8 @@ runs 23 and 24.
 Runs 29 to 31 are release 2.2: the bench and gate faults on its copy, its layouts, whose row
 gives the final one, and its sign-off in the working tree.
 Run 32 has a row for each of the five configurations, from a clean checkout.
+Runs 33 to 35 are release 3.0. Run 34's row is its final layout, with the sign-off's slack of
+run 35. Its first layout, without the map's read register, read +0.334 ns and +0.106 ns in the
+sign-off's slack check alone and 55 overflowed tracks.
+Run 36 has a row for each of the six configurations, from a clean checkout, with every final DEF
+equal to that of run 32 or, for 3.0, run 35.
