@@ -1137,7 +1137,8 @@ at the pins only the pace of a ``SURFACE`` read changes:
 The block is a new layout on new base layers, so the chip takes new masks for every layer, and
 test patterns come from the 3.0 netlist. ``make wm-handoff`` writes the set into
 ``build/widemap/handoff/`` with the same 13 files as the 2.2 set, checks it, and fails unless its
-abstract and its pin order file equal release 2.0's in ``build/grade100/handoff/``. Nine macros
+abstract and its pin order file equal release 2.0's in ``build/grade100/handoff/``, which
+``make grade-handoff`` must have built first, after ``make handoff`` for release 1.0's. Nine macros
 are clocked behind nine memory clock gates, which stay shut in shift as in release 2.2.
 
 Release 3.0 draws 69.84 mW on the workload at 10 ns against release 2.2's 70.01 mW, with the map

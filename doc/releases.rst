@@ -530,8 +530,10 @@ rule ``grade-NAME`` on its copy in ``build/widemap/``. The configuration is
 wm-handoff``, and the picture of its layout is ``doc/layout_3_0.png`` (``make
 wm-picture-spares``).
 
-Its sign-off in the working tree is `run 35 <../runs/35_release_3_0_signoff.rst>`__, and run 36
-is ``make signoff`` from a clean checkout for all six releases.
+Its sign-off in the working tree is `run 35 <../runs/35_release_3_0_signoff.rst>`__, and `run 36
+<../runs/36_six_releases.rst>`__ is ``make signoff`` from a clean checkout of e65ccb2 for all six
+releases, each with SIGNOFF PASS and 3.0's final DEF equal to run 35's, with ``--release``
+passing on a second clean checkout.
 
 Closed in release 3.0 (runs 33 to 35):
 
