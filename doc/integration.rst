@@ -409,10 +409,12 @@ The PHY must:
 - keep its four lanes within 8 words of each other at the block's pins,
 - run the four lane clocks at one frequency of 72 MHz, in any phase,
 - hold the lane data valid from 2.0 ns to 7.0 ns after the lane clock edge at the block's pins,
-- reset a lane, as above, whenever it loses lock, rather than let the lane go quiet. A lane
-  that stops inside a profile during acquisition ends the volume within a few cycles with a
-  sequence break, but one that goes quiet between profiles ends it only by the 4096-cycle
-  timeout.
+- reset a lane, as above, whenever it loses lock, rather than let the lane go quiet. During
+  acquisition a lane that stops inside a profile ends the volume within a few cycles with a
+  sequence break. A lane that goes quiet between profiles while the others stream ends it with
+  a sequence break at the next profile's slot, about 30 core cycles after that profile's first
+  marker, because it leaves the group after the marker wait and the profile is passed
+  unmerged. Only when every lane goes quiet does the volume end by the 4096-cycle timeout.
 
 The host link must:
 
@@ -755,8 +757,8 @@ period in ``func``, which is 0 to 2.0 ns at 10.0 ns. In ``shift`` they keep 0 to
 Every cycle count at the ports is that of release 1.1, so each read takes four fifths of its
 time there. With ``slice_ready`` held high an en-face slice ends 2.61 us after its request is
 accepted, a B-scan 1.33 us and the surface map 5.17 us. ``req_ready`` rises within 40 ns of
-the release of ``core_rst_n``, and a volume whose lanes go quiet ends by its timeout
-41.0 us after the last whole profile. Acquisition is paced by the lanes and still takes at
+the release of ``core_rst_n``, and a volume whose lanes all go quiet ends by its
+timeout 41.0 us after the last whole profile. Acquisition is paced by the lanes and still takes at
 least 242 us a frame.
 
 The host link's registers must run on the same ``core_clk`` at 100 MHz, with their tree

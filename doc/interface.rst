@@ -84,7 +84,7 @@ carries the sequence number the group expects there.
 
 The group passes every profile at the rate of its slowest lane. A profile is merged when all
 four lanes are in the group and their markers agree, and is skipped (popped, not merged)
-otherwise, so that a lost marker flag costs that profile alone. A lane that is reset, shows a
+otherwise, so that outside a volume a lost marker flag costs that profile alone. A lane that is reset, shows a
 marker where a sample is due because it lost words, or brings no sample for 4 core cycles
 inside a profile leaves the group. At a marker slot the group waits for a missing lane at most
 for the marker wait, which is 12 core cycles in releases 1.0 and 1.1 and 15 in releases 2.0
@@ -153,10 +153,12 @@ Cause               Condition
 ==================  ==============================================================
 ``lane_overflow``   A lane buffer dropped a word (one bit a lane)
 ``lane_reset``      A lane reset was seen (one bit a lane)
-``sequence_break``  A profile's sequence number is not the previous one plus 1, or a
-                    profile was cut short (a lane reset, lost words, or a lane that
-                    stopped inside it) while armed or acquiring, or the aligner passed
-                    a profile unmerged or broke up its group while acquiring
+``sequence_break``  A merged profile's sequence number is not that of the profile
+                    merged before it since the ``ARM`` plus 1 (the first profile merged
+                    after the ``ARM`` is not compared), or a profile was cut short (a
+                    lane reset, lost words, or a lane that stopped inside it) while armed
+                    or acquiring, or the aligner passed a profile unmerged or broke up
+                    its group while acquiring
 ``frame_error``     F set on a profile other than profile 0 of the volume
 ``timeout``         No complete profile merged for 4096 core cycles
 ==================  ==============================================================
@@ -301,8 +303,10 @@ is driven low until the chains are stitched. In functional mode `test_mode` and 
 
 With `test_mode` at 1 and `scan_en` at 0 the block keeps its function. Every lane takes a word
 at each rising edge of `core_clk` through its lane clock mux, the lane clock pins are not used,
-and since `core_rst_n` resets every register directly, `req_ready` can rise at the first edge
-after the release.
+and since `core_rst_n` resets every register directly, `req_ready` rises at the first edge
+after the release. The merge takes 18 core cycles a profile, so in test mode each lane must send
+at least 18 words a profile. Back-to-back profiles of 17 words overflow every lane buffer after
+about 23 profiles.
 
 Changes in release 1.1
 ----------------------

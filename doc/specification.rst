@@ -923,8 +923,10 @@ resets, and every setting of the bench returns to that of a new run.
        number, renumbered profiles with a lost flag, the break-up at the fifth skip, and a marker
        during a flush
 
-Each early end but the timeout must show ``error`` with its cause within 40 core cycles of
-the fault, and the next volume must be correct. For a lost marker the waiting lanes may
+Each early end but the timeout must show ``error`` with its cause within 40 core cycles of the
+fault, and the next volume must be correct. The fault is counted from the lane clock edge that
+samples the faulty word at the pins: the marker sent without its flag, the first lost word, or
+the first word that a stopped lane does not send. For a lost marker the waiting lanes may
 overflow before the break is seen, so the bench accepts ``lane_overflow`` on the other lanes,
 ``sequence_break``, or both. A lane reset may add ``sequence_break`` to ``lane_reset``. A lane
 that stops inside a profile must end the volume with ``sequence_break``, and lanes that go
