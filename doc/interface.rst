@@ -283,13 +283,13 @@ response in progress is cut off: `slice_valid` falls with the reset and the rema
 are never sent. The memories keep their contents. A request presented in the first cycle
 after the release waits until `req_ready` rises and is then accepted.
 
-`lane_rst_n[i]` touches only lane i. Its lane side stops writing into lane i's buffer two
-lane clock edges after the reset is asserted and starts again two edges after its release.
-The aligner discards the lane's words up to its next marker. Its core side sees the reset
-through a two-stage synchronizer and, while it is seen, reads lane i's buffer empty. The
-aligner drops a profile in progress, and lane i leaves the group until its next marker slot.
-A volume that is armed or acquiring ends with ``error`` and ``lane_reset[i]``. A lane reset
-has no effect at the request and slice ports in any other state.
+`lane_rst_n[i]` touches only lane i. Its lane side stops writing into lane i's buffer two lane
+clock edges after the reset is asserted and starts again two edges after its release. The
+aligner discards the lane's words up to its next marker. Its core side sees the reset through a
+two-stage synchronizer and discards every word that lane i wrote before the reset. The aligner
+drops a profile in progress, and lane i leaves the group until its next marker slot. A volume
+that is armed or acquiring ends with ``error`` and ``lane_reset[i]``. A lane reset has no
+effect at the request and slice ports in any other state.
 
 Scan
 ----

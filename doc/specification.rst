@@ -133,16 +133,17 @@ At a marker slot the group waits for a lane that has not shown its marker:
 
 - up to the marker wait for a lane that showed the marker of the profile the group was
   passing, because it trails the group and will bring the next marker soon,
-- up to the marker wait for a lane whose buffer is empty while every member has run empty
-  since the last slot, so that the members hold no backlog (lanes idle between frames),
+- up to the marker wait for any lane while every member has run empty since the last slot,
+  so that the members hold no backlog (lanes idle between frames, or a lane fresh from a lane
+  or core reset, whatever its buffer shows),
 - otherwise 2 cycles, which is as long as the compare of a full slot takes.
 
 The marker wait is 12 core cycles in releases 1.0 and 1.1 and 15 in release 2.0, which is
 150 ns in releases 1.0 and 2.0. At 12.5 ns twelve cycles cover 8 words of skew (8.9 cycles) and
 the synchronizers. Release 2.0, section Marker wait at 10 ns, derives both figures. A wait for a
 lane that does not come leaves every member with extra backlog, which drains only at 0.1 word a
-cycle at 12.5 ns. A lane that discards samples at the slot has as likely passed its marker
-already, so it gets the short wait. The decision to skip is registered and carried out in the
+cycle at 12.5 ns. While the members hold backlog, a lane that discards samples at the slot
+has as likely passed its marker already, so it gets the short wait. The decision to skip is registered and carried out in the
 next cycle, while the members still stand at the slot, to keep it off the pop path.
 
 Leaving and breaking up
@@ -458,15 +459,22 @@ Reset              Effect                                            Release
 ``lane_rst_n[i]``  clears no register. On the lane side it stops     two-stage synchronizer in
                    writes into lane i's buffer and the pointer       lane i's domain and in the
                    holds. On the core side the head is hidden and    core domain
-                   the buffer is read empty in Gray steps. Lane i
-                   leaves the group, a profile in progress is cut
-                   short, and an armed or acquiring volume ends
-                   with ``lane_reset[i]``.
+                   the buffer is read in Gray steps until the read
+                   pointer reaches the last write pointer seen
+                   during the reset. Lane i leaves the group, a
+                   profile in progress is cut short, and an armed
+                   or acquiring volume ends with ``lane_reset[i]``.
 =================  ================================================  ===========================
 
 A lane reset does not clear core-clock registers directly, because an asynchronous clear at a
 random phase of the core clock would leave the aligner and the other lanes' read pointers
 disagreeing. The memories keep their contents through both resets.
+
+A reset of three lane periods is seen in the core for only 3 to 5 cycles, less than a leading
+lane's backlog and the two words written after the assertion take to read. The read side
+therefore keeps the write pointer last seen during the reset and discards every word up to it
+after the reset is no longer seen. Otherwise an old marker would stay at the head, the lane
+would rejoin the group on it, and the merge would break a few beats later.
 
 No port accepts a transfer while the logic behind it is in reset. ``req_ready`` is low while
 ``core_rst_n`` is low and for up to four cycles after its release, ``slice_valid`` falls with
@@ -981,7 +989,7 @@ sources of both releases, with the same first voxel, en-face, B-scan and surface
 In the worst-phase case of ``skew`` the late marker is written 13 core edges after the others
 at 10.0 ns and 10 at 12.5 ns. With the 12-cycle marker wait of releases 1.0 and 1.1 the group
 stalls 12 cycles at the slot and the late lane leaves it, but because every member has run
-empty since the last slot it then waits up to 12 more cycles for that lane as a quiet one, and
+empty since the last slot it then waits up to 12 more cycles for that lane as a missing one, and
 the lane joins at the same slot. The profile is merged at both periods. With the 15 cycles of
 release 2.0 the lane joins within the first wait at 10.0 ns, as the scratch sweep in Release
 2.0, section Marker wait at 10 ns, shows.
@@ -1275,7 +1283,7 @@ early end after a lost marker or skew past the buffer comes up to 3 cycles later
 covers a lane word every 1.4 core cycles and the synchronizer's cycle, and the 4,096-cycle
 timeout, 41.0 us at 10 ns, is still far above any gap of a running PHY.
 
-A late lane that misses the wait leaves the group, waits again as a quiet lane and rejoins at
+A late lane that misses the wait leaves the group, is waited for again as a missing lane and rejoins at
 the same slot, but only while every member has run empty since the last slot. In the
 worst-phase case from idle lanes at 10 ns, a scratch copy of the bench with the late lane's
 phase as a plusarg merged the profile in the first wait up to 14 core edges late, after a

@@ -186,6 +186,19 @@ name = "registered_slice_ready"
 build = "patch -p1 -d $grade -s < tests/cases/registered_slice_ready.patch"
 fails = "bench"
 
+# FAULTS IN THE LANE ALIGNMENT AFTER RESETS
+# The slot wait and the discard after a lane reset as they were before release 3.1, each failing the
+# bench.
+[[fault]]
+name = "slot_wait_live_lanes_only"
+build = "patch -p1 -d $grade -s < tests/cases/slot_wait_live_lanes_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "short_reset_keeps_words"
+build = "patch -p1 -d $grade -s < tests/cases/short_reset_keeps_words.patch"
+fails = "bench"
+
 # PROJECT CHECKS ON BAD INPUTS
 # Release 2.2's faults on the release's copy and layout, through the release's own targets.
 [[fault]]

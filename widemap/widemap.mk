@@ -1,8 +1,9 @@
-# RELEASE 3.0, THE WORD-WIDE SURFACE MAP
+# RELEASE 3.1, THE WORD-WIDE SURFACE MAP
 # Release 2.2 with the surface map in the 32x256 macro, four entries a word, so that a SURFACE read gives
-# one beat a cycle, on new base layers in the same slot. Its sources are release 2.2's copy with the
-# patches of widemap/ on top. Every rule is the grade's, run in a sub-make on the release's own folder,
-# settings and configuration, so wm-NAME runs grade-NAME for release 3.0.
+# one beat a cycle, and with the lane alignment mended after resets, on new base layers in the same
+# slot. Its sources are release 2.2's copy with the patches of widemap/ on top. Every rule is the
+# grade's, run in a sub-make on the release's own folder, settings and configuration, so wm-NAME runs
+# grade-NAME for release 3.1.
 WM_DIR ?= build/widemap
 WM_SOURCE := widemap
 WM_PATCHES := $(LP_PATCHES) $(wildcard $(WM_SOURCE)/*.patch)
