@@ -91,7 +91,7 @@ $(eval $(call stage,9_clock_tree,clock_tree,$(FLOW_DIR)/8_detail_place.odb,MAX_F
 $(eval $(call stage,10_global_route,global_route,$(FLOW_DIR)/9_clock_tree.odb,GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stage,11_detail_route,detail_route,$(FLOW_DIR)/10_global_route.odb,))
 $(eval $(call stage,12_final,finish,$(FLOW_DIR)/11_detail_route.odb,FILL_CELLS MAX_FANOUT))
-$(eval $(call stage,13_eco,eco,$(FLOW_DIR)/12_final.odb,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS MAX_FANOUT EXTRACT_RULES_SLOW EXTRACT_RULES_FAST,$(EXTRACT_RULES_SLOW) $(EXTRACT_RULES_FAST)))
+$(eval $(call stage,13_eco,eco,$(FLOW_DIR)/12_final.odb,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS MAX_FANOUT EXTRACT_RULES_SLOW EXTRACT_RULES_FAST $(ECO_VARS),$(EXTRACT_RULES_SLOW) $(EXTRACT_RULES_FAST)))
 
 PLACED := $(FLOW_DIR)/8_detail_place
 FINAL := $(FLOW_DIR)/13_eco

@@ -155,14 +155,50 @@ report_corner_timing $::flow_dir/reports/13_eco_timing_before.txt
 set misses [report_margins $::flow_dir/reports/13_eco_margins_before.txt]
 set changed {}
 
+# CLOCK GATE DRIVE
+# A clock gate with no tree behind it drives its registers' clock pins over their whole spread, and
+# timing-driven placement can spread the eight flops of a read register byte over 100 um. With
+# ECO_GATE_CLOCK_SLEW set (ns at ss), each gate whose clock pins see more slew takes the next larger
+# master of its family and is kept from repair, which would size it back down.
+set weak_gates {}
+if {[info exists ::env(ECO_GATE_CLOCK_SLEW)] && $::env(ECO_GATE_CLOCK_SLEW) ne ""} {
+    foreach inst [$block getInsts] {
+        if {![regexp {^(sky130_fd_sc_hd__sdlclkp_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst > $::env(ECO_GATE_CLOCK_SLEW)} {
+            set larger [dict get {1 2 2 4 4 4} $size]
+            if {$larger == $size} {
+                error "clock gate drive: [$inst getName] is ${family}$size and still sees $worst ns"
+            }
+            lappend weak_gates $inst ${family}$larger $worst
+        }
+    }
+}
+puts "clock gate drive: [expr {[llength $weak_gates] / 3}] gates over the slew setting"
+
 # REPAIR
 # Fill comes out first, so that new and larger cells find free sites. Setup repair swaps no pins and
 # leaves out its last pass, so that the logic and the clock tree keep their form.
-if {$misses} {
+if {$misses || [llength $weak_gates]} {
     set cells_before [layout_cells]
     set nets_before [layout_nets]
     remove_fillers
     global_route -start_incremental
+    foreach {inst master worst} $weak_gates {
+        puts [format "clock gate drive: %s %s to %s, %.3f ns at ss" [$inst getName] \
+            [[$inst getMaster] getName] $master $worst]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set_dont_touch [get_cells [$inst getName]]
+    }
     repair_design
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_last_gasp
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)

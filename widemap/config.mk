@@ -31,6 +31,13 @@ GRADE_SETTINGS += CLOCK_TREE_VARS="LANE_LEAVES_IN_REGION CTS_BUF_LIST MEMORY_GAT
 GRADE_SETTINGS += CTS_CLUSTER_DIAMETER=150 CTS_ROOT_BUF=sky130_fd_sc_hd__clkinv_16 \
 	CTS_LEAF_BUF=sky130_fd_sc_hd__clkinv_4
 
+# ECO
+# The read register's byte gates drive their eight flops with no tree. One byte spread over 100 um
+# read 0.323 ns of clock slew at ss and 179 ps at tt (limit 150), while every clock pin that passed at
+# tt read at most 0.272 ns at ss. A gate over 0.28 ns at ss takes the next larger gate on the routed
+# layout.
+GRADE_SETTINGS += ECO_VARS="ECO_GATE_CLOCK_SLEW" ECO_GATE_CLOCK_SLEW=0.28
+
 # CHECKS
 # The spare flops exist only in the layout, so the four-state check also runs on the placed netlist and
 # on the routed one. The copy's map wrapper has a name of its own, so the RTL run reads the copy's
