@@ -187,30 +187,40 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V, which also feeds the macros'
 ``vccd1`` and ``vssd1``. Its supply pins are the met5 straps of its grid, 1.6 um wide at a
-27.2 um pitch, 62 on each net, which run north to south over the whole core and over the
-macros, as the LEF shows. The chip joins them from above or at their ends. The block uses met1
-to met4 for signals and met4 and met5 for power, so the chip routes nothing over it.
+27.2 um pitch, 62 on each net, which run west to east across the whole core and over the
+macros, from x = 10.58 um to x = 3399.86 um, as the LEF shows. met5 is the kit's top routing
+layer, so the chip can join the straps only at their west and east ends, at the core edge. The
+block uses met1 to met4 for signals and met4 and met5 for power, so the chip routes nothing over
+it.
+
+The chip must feed every strap at both ends. A strap fed from one end carries its share of the
+current along 3.39 mm, and the drop rises about fourfold.
 
 In a hierarchy the drops of the levels add, so the specification's 3% a rail (54 mV) is shared
-between the block's grid and the chip's grid up to the block's pins.
+between the block's grid and the chip's grid up to the ends of the block's straps.
 
-=====================================  ==============================================
-Figure                                 Value
-=====================================  ==============================================
-block power at the workload            86.8 mW (run 06), of which about 72 mW in the
-                                       macros
-block current                          about 48 mA
-block static drop, fed at every met5   0.038% on ``VDD``, 0.041% on ``VSS`` (run 06)
-pin shape
-share for the chip's grid up to the    2.9% a rail (52 mV)
-block's pins
-=====================================  ==============================================
+==========================================  =========================================
+Figure                                      Value
+==========================================  =========================================
+block power at the workload                 93.9 mW in releases 2.0 and 2.1, the most
+                                            of any release, 69.8 mW in release 3.1
+block current                               about 52 mA, and 39 mA in release 3.1
+block static drop, every strap fed at both  0.283% on ``VDD``, 0.278% on ``VSS`` in
+ends                                        release 2.0, 0.224% and 0.218% in release
+                                            3.1 (run 38)
+block static drop, fed at the west ends     1.05% on ``VDD``, 1.07% on ``VSS`` in
+alone                                       release 2.0 (run 38)
+share for the block's grid                  0.5% a rail (9 mV)
+share for the chip's grid up to the strap   2.5% a rail (45 mV)
+ends
+==========================================  =========================================
 
-The block's drop was measured with every met5 pin shape held at the supply, so it does not
-include the spread along the chip's straps. The chip's share of 2.9% leaves the block a
-margin of more than twice its measured drop. The macro figure counts the 6 mW for each
-512 x 32 bank and 3 mW for the 1024 x 8 that the sign-off charges on top of their clock
-power, and rests on the macros' typical-only views, so it is an estimate.
+The block's share holds its largest drop with a margin of 1.7 times. Release 3.1's sign-off
+feeds the straps at both ends. The sign-offs of releases 1.0 to 3.0 held every met5 pin shape at
+the supply, which leaves out the drop along the straps, and their drop figures in these notes
+are of that kind. The macro figure counts the 6 mW for each 512 x 32 bank and 3 mW for the map
+that the sign-off charges on top of their clock power, and rests on the macros' typical-only
+views, so it is an estimate.
 
 Power of release 2.1
 --------------------
@@ -771,8 +781,8 @@ Block power rises with the clock, since the core logic and the macros' clocks ru
 faster. In the grade's sign-off (run 15) the workload drew 93.9 mW at 10 ns, against 86.8 mW
 for release 1.0 at 12.5 ns, and 77.0 mW of it is charged to the macros. Both rest on the
 macros' typical-only views and are estimates. The grid and the supply pins are release 1.0's,
-and the block's own static drop is 0.044% a rail, so the split of the drop in Power still
-holds.
+and with the straps fed at both ends the grade draws the largest drop of any release, which
+sets the block's share in Power.
 
 The capture rules of Modes and test pins carry over with the grade's figures. In a capture
 cycle the core reset through the bypass misses removal by up to 0.713 ns at ss (0.483 ns in

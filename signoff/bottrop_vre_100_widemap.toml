@@ -29,6 +29,14 @@ lef = "$grade/pnr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$grade/pnr/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# SUPPLY FEEDS
+# The met5 straps run west to east and met5 is the kit's top layer, so the chip can join them only at
+# their ends. The drop is taken with each strap fed at both ends, 1.42 um inside the core edge. The
+# points are written by scripts/strap_feeds.py from the routed DEF.
+[power]
+sources.VDD = [["met5", 12.00, 32.64], ["met5", 3398.44, 32.64], ["met5", 12.00, 59.84], ["met5", 3398.44, 59.84], ["met5", 12.00, 87.04], ["met5", 3398.44, 87.04], ["met5", 12.00, 114.24], ["met5", 3398.44, 114.24], ["met5", 12.00, 141.44], ["met5", 3398.44, 141.44], ["met5", 12.00, 168.64], ["met5", 3398.44, 168.64], ["met5", 12.00, 195.84], ["met5", 3398.44, 195.84], ["met5", 12.00, 223.04], ["met5", 3398.44, 223.04], ["met5", 12.00, 250.24], ["met5", 3398.44, 250.24], ["met5", 12.00, 277.44], ["met5", 3398.44, 277.44], ["met5", 12.00, 304.64], ["met5", 3398.44, 304.64], ["met5", 12.00, 331.84], ["met5", 3398.44, 331.84], ["met5", 12.00, 359.04], ["met5", 3398.44, 359.04], ["met5", 12.00, 386.24], ["met5", 3398.44, 386.24], ["met5", 12.00, 413.44], ["met5", 3398.44, 413.44], ["met5", 12.00, 440.64], ["met5", 3398.44, 440.64], ["met5", 12.00, 467.84], ["met5", 3398.44, 467.84], ["met5", 12.00, 495.04], ["met5", 3398.44, 495.04], ["met5", 12.00, 522.24], ["met5", 3398.44, 522.24], ["met5", 12.00, 549.44], ["met5", 3398.44, 549.44], ["met5", 12.00, 576.64], ["met5", 3398.44, 576.64], ["met5", 12.00, 603.84], ["met5", 3398.44, 603.84], ["met5", 12.00, 631.04], ["met5", 3398.44, 631.04], ["met5", 12.00, 658.24], ["met5", 3398.44, 658.24], ["met5", 12.00, 685.44], ["met5", 3398.44, 685.44], ["met5", 12.00, 712.64], ["met5", 3398.44, 712.64], ["met5", 12.00, 739.84], ["met5", 3398.44, 739.84], ["met5", 12.00, 767.04], ["met5", 3398.44, 767.04], ["met5", 12.00, 794.24], ["met5", 3398.44, 794.24], ["met5", 12.00, 821.44], ["met5", 3398.44, 821.44], ["met5", 12.00, 848.64], ["met5", 3398.44, 848.64], ["met5", 12.00, 875.84], ["met5", 3398.44, 875.84], ["met5", 12.00, 903.04], ["met5", 3398.44, 903.04], ["met5", 12.00, 930.24], ["met5", 3398.44, 930.24], ["met5", 12.00, 957.44], ["met5", 3398.44, 957.44], ["met5", 12.00, 984.64], ["met5", 3398.44, 984.64], ["met5", 12.00, 1011.84], ["met5", 3398.44, 1011.84], ["met5", 12.00, 1039.04], ["met5", 3398.44, 1039.04], ["met5", 12.00, 1066.24], ["met5", 3398.44, 1066.24], ["met5", 12.00, 1093.44], ["met5", 3398.44, 1093.44], ["met5", 12.00, 1120.64], ["met5", 3398.44, 1120.64], ["met5", 12.00, 1147.84], ["met5", 3398.44, 1147.84], ["met5", 12.00, 1175.04], ["met5", 3398.44, 1175.04], ["met5", 12.00, 1202.24], ["met5", 3398.44, 1202.24], ["met5", 12.00, 1229.44], ["met5", 3398.44, 1229.44], ["met5", 12.00, 1256.64], ["met5", 3398.44, 1256.64], ["met5", 12.00, 1283.84], ["met5", 3398.44, 1283.84], ["met5", 12.00, 1311.04], ["met5", 3398.44, 1311.04], ["met5", 12.00, 1338.24], ["met5", 3398.44, 1338.24], ["met5", 12.00, 1365.44], ["met5", 3398.44, 1365.44], ["met5", 12.00, 1392.64], ["met5", 3398.44, 1392.64], ["met5", 12.00, 1419.84], ["met5", 3398.44, 1419.84], ["met5", 12.00, 1447.04], ["met5", 3398.44, 1447.04], ["met5", 12.00, 1474.24], ["met5", 3398.44, 1474.24], ["met5", 12.00, 1501.44], ["met5", 3398.44, 1501.44], ["met5", 12.00, 1528.64], ["met5", 3398.44, 1528.64], ["met5", 12.00, 1555.84], ["met5", 3398.44, 1555.84], ["met5", 12.00, 1583.04], ["met5", 3398.44, 1583.04], ["met5", 12.00, 1610.24], ["met5", 3398.44, 1610.24], ["met5", 12.00, 1637.44], ["met5", 3398.44, 1637.44], ["met5", 12.00, 1664.64], ["met5", 3398.44, 1664.64], ["met5", 12.00, 1691.84], ["met5", 3398.44, 1691.84]]
+sources.VSS = [["met5", 12.00, 19.04], ["met5", 3398.44, 19.04], ["met5", 12.00, 46.24], ["met5", 3398.44, 46.24], ["met5", 12.00, 73.44], ["met5", 3398.44, 73.44], ["met5", 12.00, 100.64], ["met5", 3398.44, 100.64], ["met5", 12.00, 127.84], ["met5", 3398.44, 127.84], ["met5", 12.00, 155.04], ["met5", 3398.44, 155.04], ["met5", 12.00, 182.24], ["met5", 3398.44, 182.24], ["met5", 12.00, 209.44], ["met5", 3398.44, 209.44], ["met5", 12.00, 236.64], ["met5", 3398.44, 236.64], ["met5", 12.00, 263.84], ["met5", 3398.44, 263.84], ["met5", 12.00, 291.04], ["met5", 3398.44, 291.04], ["met5", 12.00, 318.24], ["met5", 3398.44, 318.24], ["met5", 12.00, 345.44], ["met5", 3398.44, 345.44], ["met5", 12.00, 372.64], ["met5", 3398.44, 372.64], ["met5", 12.00, 399.84], ["met5", 3398.44, 399.84], ["met5", 12.00, 427.04], ["met5", 3398.44, 427.04], ["met5", 12.00, 454.24], ["met5", 3398.44, 454.24], ["met5", 12.00, 481.44], ["met5", 3398.44, 481.44], ["met5", 12.00, 508.64], ["met5", 3398.44, 508.64], ["met5", 12.00, 535.84], ["met5", 3398.44, 535.84], ["met5", 12.00, 563.04], ["met5", 3398.44, 563.04], ["met5", 12.00, 590.24], ["met5", 3398.44, 590.24], ["met5", 12.00, 617.44], ["met5", 3398.44, 617.44], ["met5", 12.00, 644.64], ["met5", 3398.44, 644.64], ["met5", 12.00, 671.84], ["met5", 3398.44, 671.84], ["met5", 12.00, 699.04], ["met5", 3398.44, 699.04], ["met5", 12.00, 726.24], ["met5", 3398.44, 726.24], ["met5", 12.00, 753.44], ["met5", 3398.44, 753.44], ["met5", 12.00, 780.64], ["met5", 3398.44, 780.64], ["met5", 12.00, 807.84], ["met5", 3398.44, 807.84], ["met5", 12.00, 835.04], ["met5", 3398.44, 835.04], ["met5", 12.00, 862.24], ["met5", 3398.44, 862.24], ["met5", 12.00, 889.44], ["met5", 3398.44, 889.44], ["met5", 12.00, 916.64], ["met5", 3398.44, 916.64], ["met5", 12.00, 943.84], ["met5", 3398.44, 943.84], ["met5", 12.00, 971.04], ["met5", 3398.44, 971.04], ["met5", 12.00, 998.24], ["met5", 3398.44, 998.24], ["met5", 12.00, 1025.44], ["met5", 3398.44, 1025.44], ["met5", 12.00, 1052.64], ["met5", 3398.44, 1052.64], ["met5", 12.00, 1079.84], ["met5", 3398.44, 1079.84], ["met5", 12.00, 1107.04], ["met5", 3398.44, 1107.04], ["met5", 12.00, 1134.24], ["met5", 3398.44, 1134.24], ["met5", 12.00, 1161.44], ["met5", 3398.44, 1161.44], ["met5", 12.00, 1188.64], ["met5", 3398.44, 1188.64], ["met5", 12.00, 1215.84], ["met5", 3398.44, 1215.84], ["met5", 12.00, 1243.04], ["met5", 3398.44, 1243.04], ["met5", 12.00, 1270.24], ["met5", 3398.44, 1270.24], ["met5", 12.00, 1297.44], ["met5", 3398.44, 1297.44], ["met5", 12.00, 1324.64], ["met5", 3398.44, 1324.64], ["met5", 12.00, 1351.84], ["met5", 3398.44, 1351.84], ["met5", 12.00, 1379.04], ["met5", 3398.44, 1379.04], ["met5", 12.00, 1406.24], ["met5", 3398.44, 1406.24], ["met5", 12.00, 1433.44], ["met5", 3398.44, 1433.44], ["met5", 12.00, 1460.64], ["met5", 3398.44, 1460.64], ["met5", 12.00, 1487.84], ["met5", 3398.44, 1487.84], ["met5", 12.00, 1515.04], ["met5", 3398.44, 1515.04], ["met5", 12.00, 1542.24], ["met5", 3398.44, 1542.24], ["met5", 12.00, 1569.44], ["met5", 3398.44, 1569.44], ["met5", 12.00, 1596.64], ["met5", 3398.44, 1596.64], ["met5", 12.00, 1623.84], ["met5", 3398.44, 1623.84], ["met5", 12.00, 1651.04], ["met5", 3398.44, 1651.04], ["met5", 12.00, 1678.24], ["met5", 3398.44, 1678.24]]
+
 # SCAN SHIFT PORTS
 # Shift runs at 50 ns as in release 1.0. The functional ports keep their functional budgets on
 # core_clk, and the scan ports take a fifth of the shift period on each side.
