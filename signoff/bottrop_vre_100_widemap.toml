@@ -2,8 +2,8 @@ include = "signoff/bottrop_vre_100_widemap.limits.toml"
 name = "bottrop_vre_100-widemap"
 design = "$grade/design.json"
 
-# Release 3.0: release 2.2 with the surface map in the 32x256 macro, four entries a word, on new base
-# layers in release 1.0's outline. A run on another build of the release sets its folder with
+# Release 3.1: release 2.2 with the surface map in the 32x256 macro, four entries a word, and the lane
+# alignment mended after resets, on new base layers in release 1.0's outline. A run on another build of the release sets its folder with
 # -D grade=FOLDER.
 [vars]
 grade = "build/widemap"

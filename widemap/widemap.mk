@@ -10,7 +10,7 @@ WM_PATCHES := $(LP_PATCHES) $(wildcard $(WM_SOURCE)/*.patch)
 WM_CONFIG := signoff/bottrop_vre_100_widemap.toml
 WM_SIGNOFF_DIR ?= build
 
-# The abstract and pin order file of release 3.0 must equal release 2.0's.
+# The abstract and pin order file of release 3.1 must equal release 2.0's.
 WM_BASE_HANDOFF_DIR ?= build/grade100/handoff
 WM_MAKE = $(MAKE) --no-print-directory GRADE_DIR=$(WM_DIR) GRADE_PATCHES="$(WM_PATCHES)" \
 	GRADE_SETTINGS_FILE=$(WM_SOURCE)/config.mk GRADE_CONFIG=$(WM_CONFIG) GRADE_SIGNOFF_NAME=wm \
@@ -29,7 +29,7 @@ $(addprefix wm-,$(WM_TARGETS)):
 	+$(WM_MAKE) $(patsubst wm-%,grade-%,$@)
 
 # SPARE GROUPS
-# Release 3.0's groups against its function's cells, with the group count from the spare stage.
+# Release 3.1's groups against its function's cells, with the group count from the spare stage.
 .PHONY: wm-spare-table
 
 wm-spare-table:
