@@ -1185,3 +1185,52 @@ g14        1665.0, 752.1     5,191
 g15        2277.9, 1151.9    237
 g16        515.2, 1171.0     139
 =========  ================  ===============
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with two mends in the lane alignment after resets (*BOTTROP-VRE
+specification*, section Release 3.1). It takes the same slot, and nothing changes at the pins:
+
+- the outline and die area, the pins with their order, layers and shapes, and the supply pins
+  are release 1.0's, and its abstract and pin order file equal release 2.0's,
+- the cycle counts, status word, clocks, budgets, modes and reset sequencing are release 3.0's,
+- a lane that rejoins after a lane or core reset, and a lane reset outside a volume, behave as
+  *BOTTROP-VRE interface* says, where releases 1.0 to 3.0 could lose a frame start or end a
+  volume armed just after a short lane reset.
+
+The block is a new layout on new base layers, so the chip takes new masks for every layer, and
+test patterns come from the 3.1 netlist: the lane chains hold 327 flops each and the core chains
+729, 729, 729 and 730. ``make wm-handoff`` writes the set into ``build/widemap/handoff/`` and
+holds it to release 2.0's as for release 3.0.
+
+Release 3.1 draws 69.81 mW on the workload at 10 ns. Its drop with every strap fed at both
+ends is 0.224% on ``VDD`` and 0.218% on ``VSS`` (run 38), inside the block's share in Power.
+Clock pin slew at tt is 146.8 ps, on a lane 1 leaf, and core_clk's insertion and skew at ss
+2.884 and 0.302 ns with the macro pins counted.
+
+The spare groups stand at the clusters of the placed cells as in release 3.0, 17 groups of 11
+cells with two reset scan flops each (``make wm-spare-table``). None has fewer than 133 function
+cells in its 400 um window, and 13 have more than 1,000.
+
+=========  ================  ===============
+Group      Centre (um)       Cells in window
+=========  ================  ===============
+g00        1224.8, 208.1     2,290
+g01        1376.3, 205.4     4,192
+g02        1459.1, 205.4     4,498
+g03        1611.2, 208.1     5,174
+g04        1794.9, 208.1     3,997
+g05        1861.8, 325.0     3,165
+g06        1755.8, 447.4     5,649
+g07        1535.7, 240.7     4,975
+g08        1473.6, 580.7     4,448
+g09        1553.0, 420.2     4,914
+g10        1641.5, 618.8     6,060
+g11        1871.7, 616.1     3,161
+g12        2926.3, 1132.9    133
+g13        1733.3, 1056.7    412
+g14        1652.1, 757.5     3,979
+g15        2273.3, 1154.6    231
+g16        851.9, 1162.8     161
+=========  ================  ===============

@@ -2008,3 +2008,69 @@ Release 3.0's sign-off (run 35) measured a first voxel at 6 cycles, en-face, B-s
 ``SURFACE`` reads of 261, 133 and 261 cycles, setup +0.344 ns at ss, hold +0.091 ns at ff,
 69.84 mW on the workload and a static drop of 0.031%. The map read class keeps +3.447 ns and
 the map register into the rotate stage +6.774 ns on the routed layout (run 34).
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with two mends in the lane alignment after resets, laid out on new
+base layers in the same slot. Its ports, cycle counts and goals are release 3.0's, and
+``make wm-NAME`` now builds it, so release 3.0 is built from its own commit, 06eaf92. The mends
+are those of the sections Marker slot and Resets:
+
+- At a marker slot the group gives the marker wait to any missing lane while every member has
+  run empty since the last slot. Releases 1.0 to 3.0 gave it there only to a lane with an empty
+  buffer that had shown a word since its last lane reset, so a lane fresh from a lane reset, or
+  one whose head still showed samples of a profile that a core reset had cut, got the short wait,
+  and the frame start was skipped.
+- After a lane reset the read side discards every word up to the last write pointer seen during
+  the reset. In releases 1.0 to 3.0 a reset of a few lane periods left the words written before
+  it took effect, and an ``ARM`` accepted within about 24 cycles of the release could end with
+  ``sequence_break``.
+
+Bench and results of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``widemap/tb_resets.patch`` adds four directed tests at fixed lane phases, each chained after a
+base test, so the bench still runs twelve times. Every other check of the bench is release
+3.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Test
+     - Run
+     - Case
+   * - ``lane_reset_rejoin``
+     - after ``lane_resets``
+     - a volume ends, the lanes send idle words, and lane 1 is reset for 230 ns. At the next
+       frame start lane 1's marker comes 65 ns after lane 0's, and the frame start must begin
+       a volume armed 99 cycles after the release (a whole frame, done with 1024 profiles) and
+       one armed in the first cycle after it (a short frame)
+   * - ``core_reset_rejoin``
+     - after ``align_markers``
+     - back-to-back profiles with lanes 2, 1 and 3 trailing lane 0 by 21, 59 and 61 ns, a
+       core reset of 16.7 ns inside the profile before a frame start, and an ``ARM`` accepted 4
+       cycles after the release. The frame start must begin the volume, done with 1024 profiles
+   * - ``short_lane_reset``
+     - after ``lane_resets`` at seed 2
+     - lanes back to back with lane 3 six words ahead, and lane 3 reset for three lane periods
+       just after its pins take the first sample of a profile. An ``ARM`` accepted 12 cycles
+       and one cycle after the release must wait for the frame start four profiles later
+   * - ``backlog_rejoin``
+     - after ``quiet``
+     - back-to-back profiles with one lane 3 words ahead, so the members always hold backlog,
+       and a late lane 4 words behind two others, reset from word 8 of one profile to word 3 of
+       the next. It rejoins showing the marker of the profile that the group passes, and the
+       group must wait for it at the next slot, where the frame start must begin a volume armed
+       10 cycles after the release (a whole frame with lane 3 late, a short one with lane 1)
+
+Each test checks the cycle of the ``ARM``, the status word and profile count, that
+``req_ready`` rises 1 to 60 cycles after the last word of the volume's last profile, and the
+written columns read back against the model. On release 3.0's sources every trial of the first
+three tests fails, with the status 0x10004002 (timeout) after the frame for the first two and
+0x10001002 (``sequence_break``, 0 profiles) right after the ``ARM`` for the third (run 37). Two
+planted faults each undo one mend and fail the bench in the sign-off. ``backlog_rejoin`` tells
+the wait for a lane that trails the group from the wait for a lane without a marker, which the
+mend made matter only while the members hold backlog, and the mutant check's mutant 17 (the
+marker compare of a trailing lane inverted) fails its first trial.
