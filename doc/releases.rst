@@ -1,7 +1,7 @@
 BOTTROP-VRE releases
 ====================
 
-BOTTROP-VRE is one flat hard block, ``bottrop_vre``, in sky130hd. Six releases are signed off.
+BOTTROP-VRE is one flat hard block, ``bottrop_vre``, in sky130hd. Seven releases are signed off.
 Each is named by its commit, because a tag does not travel with a handed-over branch, and each
 has a sign-off configuration of its own in ``signoff/``. RTL freeze is at commit 3b08e99, and
 no file under ``rtl/`` has changed since. Every later release applies its patches to a copy of
@@ -17,6 +17,7 @@ Release  Commit   Built as                                 Configuration        
 2.1      db34b57  metal-only change on 2.0's database      ``bottrop_vre_100_eco1.toml``     runs 21, 22
 2.2      3a33214  new implementation, gated macro clocks   ``bottrop_vre_100_lp.toml``       runs 31, 32
 3.0      06eaf92  new implementation, word-wide map        ``bottrop_vre_100_widemap.toml``  runs 35, 36
+3.1      cf0d89d  new implementation, mended lane resets   ``bottrop_vre_100_widemap.toml``  runs 38, 39
 =======  =======  =======================================  ================================  ===========
 
 Items that are still open and bear on the current releases stand once, in the README's open
@@ -510,6 +511,50 @@ Status word: ``ARM`` clears ``bad_opcode``, revision 4'h1 in [31:28]  as 1.0
 New nets at ss: slew, load                                            not applicable
 ====================================================================  ================================================================
 
+Release 3.1
+-----------
+
+Commit cf0d89d.
+
+Release 3.1 is release 3.0 with two mends in the lane alignment after resets, on new base
+layers in release 1.0's slot. Its ports, pins, cycle counts, status word and goals are release
+3.0's, and its abstract and pin order file equal release 2.0's. It draws 69.81 mW on the
+workload at 10 ns.
+
+Its sources are release 3.0's with ``widemap/rtl_resets.patch``, its bench release 3.0's with
+``widemap/tb_resets.patch``, and ``make wm-NAME`` builds it in ``build/widemap/`` under release
+3.0's configuration. Release 3.0 is therefore built from its own commit, 06eaf92. The picture of
+its layout is ``doc/layout_3_1.png``. Its sign-off in the working tree is `run 38
+<../runs/38_release_3_1_layout.rst>`__, with the record renewed and a clean checkout in `run 39
+<../runs/39_release_3_1_signoff.rst>`__.
+
+Closed in release 3.1 (runs 37 to 39):
+
+- The marker wait after a reset. While every member had run empty since the last slot, the
+  group gave the marker wait only to a lane with an empty buffer that had shown a word since
+  its last lane reset. A lane fresh from a lane reset, or one whose head still showed samples
+  of a profile that a core reset had cut, got the 2-cycle wait, which *BOTTROP-VRE interface*,
+  section Lane words, does not allow. The frame start was skipped, and the armed volume began a
+  frame late or ended by the timeout. The group now waits for any missing lane while the members
+  hold no backlog. Releases 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0 carry this fault.
+- A short lane reset outside a volume. While a reset of a few lane periods was seen, the read
+  side took only 3 to 5 words, so words that the lane wrote before the reset took effect stayed
+  in the buffer. The lane rejoined on such a marker, the merge broke a few beats later, and an
+  ``ARM`` accepted in the meantime ended with ``sequence_break``, although the interface's
+  section Resets gives a lane reset no effect at the ports outside a volume. The read side now
+  discards every word up to the last write pointer seen during the reset. Releases 1.0, 1.1,
+  2.0, 2.1, 2.2 and 3.0 carry this fault.
+- The supply straps. The integration notes had the met5 straps running north to south, joined
+  from above, and took the block's drop with every pin shape at the supply. The straps run west
+  to east, the chip can join them only at their ends, and release 3.1's sign-off feeds them
+  there. The notes now give 0.5% of the drop to the block and 2.5% to the chip. Releases 1.0 to
+  3.0 have the same grid, and their signed-off drop figures leave out the drop along the straps.
+- One read register byte spread over 100 um read 179 ps of clock slew at tt on the first layout.
+  The ECO stage now gives a clock gate over 0.28 ns at ss the next larger master
+  (``ECO_GATE_CLOCK_SLEW``), which releases 1.0 to 2.2 do not set.
+- Three directed bench tests, each failing on release 3.0's sources, and two planted faults that
+  undo one mend each and fail the bench (run 37).
+
 Release 3.0
 -----------
 
@@ -523,8 +568,8 @@ implementation on new base layers in release 1.0's slot, and its abstract and pi
 equal release 2.0's. It draws 69.84 mW on the workload at 10 ns, under the goal of 72 mW.
 
 Its sources are release 2.2's copy with ``widemap/rtl.patch``, its bench release 2.2's with
-``widemap/tb.patch``, its settings ``widemap/config.mk``, and ``make wm-NAME`` runs the grade's
-rule ``grade-NAME`` on its copy in ``build/widemap/``. The configuration is
+``widemap/tb.patch``, its settings ``widemap/config.mk``, and at its commit ``make wm-NAME`` runs
+the grade's rule ``grade-NAME`` on its copy in ``build/widemap/``. The configuration is
 ``signoff/bottrop_vre_100_widemap.toml`` with the locked
 ``signoff/bottrop_vre_100_widemap.limits.toml``, the hand-off set comes from ``make
 wm-handoff``, and the picture of its layout is ``doc/layout_3_0.png`` (``make
