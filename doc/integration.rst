@@ -422,9 +422,8 @@ The PHY must:
 - reset a lane, as above, whenever it loses lock, rather than let the lane go quiet. During
   acquisition a lane that stops inside a profile ends the volume within a few cycles with a
   sequence break. A lane that goes quiet between profiles while the others stream ends it with
-  a sequence break at the next profile's slot, about 30 core cycles after that profile's first
-  marker, because it leaves the group after the marker wait and the profile is passed
-  unmerged. Only when every lane goes quiet does the volume end by the 4096-cycle timeout.
+  a sequence break at the next profile's slot, where that profile is passed unmerged. Only when
+  every lane goes quiet does the volume end by the 4096-cycle timeout.
 
 The host link must:
 

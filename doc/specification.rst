@@ -932,13 +932,22 @@ resets, and every setting of the bench returns to that of a new run.
        during a flush
 
 Each early end but the timeout must show ``error`` with its cause within 40 core cycles of the
-fault, and the next volume must be correct. The fault is counted from the lane clock edge that
-samples the faulty word at the pins: the marker sent without its flag, the first lost word, or
-the first word that a stopped lane does not send. For a lost marker the waiting lanes may
-overflow before the break is seen, so the bench accepts ``lane_overflow`` on the other lanes,
-``sequence_break``, or both. A lane reset may add ``sequence_break`` to ``lane_reset``. A lane
-that stops inside a profile must end the volume with ``sequence_break``, and lanes that go
-quiet must end it with ``timeout``, 4096 to 4144 cycles after the last whole profile.
+fault, except for a lane that goes quiet between profiles (below), and the next volume must be
+correct. The fault is counted from the lane clock edge that samples the faulty word at the pins:
+the marker sent without its flag, the first lost word, or the first word that a stopped lane
+does not send. For a lost marker the waiting lanes may overflow before the break is seen, so the
+bench accepts ``lane_overflow`` on the other lanes, ``sequence_break``, or both. A lane reset
+may add ``sequence_break`` to ``lane_reset``. A lane that stops inside a profile must end the
+volume with ``sequence_break``, and lanes that go quiet must end it with ``timeout``, 4096 to
+4144 cycles after the last whole profile.
+
+A lane that goes quiet between profiles while the others stream is waited for twice at the slot,
+first as a member and then as a missing lane. The other lanes' markers can be sampled up to 8
+words of skew and one word of phase (125 ns) after the lane edge of its unsent marker. They
+reach their heads one lane period and up to 3 core cycles later (the pointer synchronizer and
+the head register), the group then waits the marker wait twice, and the volume ends 4 cycles
+after the second wait. The end therefore comes within 51 core cycles of that lane edge at 10.0
+ns (marker wait 15) and within 43 at 12.5 ns (marker wait 12).
 
 Lane overflow
 ~~~~~~~~~~~~~
