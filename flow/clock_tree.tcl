@@ -158,6 +158,37 @@ if {[info exists ::env(CTS_ROOT_BUF)] && $::env(CTS_ROOT_BUF) ne ""} {
     puts "core trunk: [llength $resized] inverters to [$root_master getName]: [join $resized {, }]"
 }
 
+# MEMORY GATE LEAVES
+# CTS_LEAF_BUF keeps the register leaves small, but the tree builder can also hang two memory gates
+# on one small leaf, with the gates some 430 um apart along the macro rows. That wire came on top of
+# the gates' own delay and put the two macro pins 0.4 ns after the earliest register. With
+# MEMORY_GATE_LEAF_BUF set, every tree inverter that drives a memory gate takes that master.
+if {[info exists ::env(MEMORY_GATE_LEAF_BUF)] && $::env(MEMORY_GATE_LEAF_BUF) ne ""} {
+    set leaf_master [[ord::get_db] findMaster $::env(MEMORY_GATE_LEAF_BUF)]
+    if {$leaf_master eq "NULL" || ![is_inverter $::env(MEMORY_GATE_LEAF_BUF)]} {
+        error "memory gate leaves: MEMORY_GATE_LEAF_BUF $::env(MEMORY_GATE_LEAF_BUF) is no inverter of the library"
+    }
+    set resized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_memory_gate $inst]} {
+            continue
+        }
+        set drivers [lmap iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+        }]
+        set driver [lindex $drivers 0]
+        if {[llength $drivers] != 1 || ![string match clkbuf_* [$driver getName]]
+            || ![is_inverter [[$driver getMaster] getName]]} {
+            error "memory gate leaves: [$inst getName] hangs on no inverter of the tree"
+        }
+        if {[$driver getMaster] ne $leaf_master} {
+            lappend resized "[$driver getName] [[$driver getMaster] getName]"
+            $driver swapMaster $leaf_master
+        }
+    }
+    puts "memory gate leaves: [llength $resized] inverters to [$leaf_master getName]: [join $resized {, }]"
+}
+
 # LANE LEAVES
 # The tree builder's legalization keeps its buffers out of the lane regions, so a lane leaf buffer
 # can stand 150 um above its flops, and that leaf wire gave 155 ps of clock slew at the typical

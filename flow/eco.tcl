@@ -160,41 +160,70 @@ set changed {}
 # timing-driven placement can spread the eight flops of a read register byte over 100 um. With
 # ECO_GATE_CLOCK_SLEW set (ns at ss), each gate whose clock pins see more slew takes the next larger
 # master of its family and is kept from repair, which would size it back down.
-set weak_gates {}
+proc worst_sink_slew {inst output} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
+set weak_drivers {}
 if {[info exists ::env(ECO_GATE_CLOCK_SLEW)] && $::env(ECO_GATE_CLOCK_SLEW) ne ""} {
     foreach inst [$block getInsts] {
         if {![regexp {^(sky130_fd_sc_hd__sdlclkp_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
             continue
         }
-        set worst 0.0
-        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-            set worst [expr {max($worst, $slew)}]
-        }
+        set worst [worst_sink_slew $inst GCLK]
         if {$worst > $::env(ECO_GATE_CLOCK_SLEW)} {
             set larger [dict get {1 2 2 4 4 4} $size]
             if {$larger == $size} {
                 error "clock gate drive: [$inst getName] is ${family}$size and still sees $worst ns"
             }
-            lappend weak_gates $inst ${family}$larger $worst
+            lappend weak_drivers $inst ${family}$larger $worst
         }
     }
 }
-puts "clock gate drive: [expr {[llength $weak_gates] / 3}] gates over the slew setting"
+puts "clock gate drive: [expr {[llength $weak_drivers] / 3}] gates over the slew setting"
+
+# CLOCK LEAF DRIVE
+# A leaf inverter of the tree can hold 20 flops over 150 um in the dense lane regions. With
+# ECO_LEAF_CLOCK_SLEW set (ns at ss), each leaf whose clock pins see more slew takes the next larger
+# inverter and is kept from repair.
+set weak_leaves 0
+if {[info exists ::env(ECO_LEAF_CLOCK_SLEW)] && $::env(ECO_LEAF_CLOCK_SLEW) ne ""} {
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]
+            || ![regexp {^(sky130_fd_sc_hd__clkinv_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+            continue
+        }
+        set worst [worst_sink_slew $inst Y]
+        if {$worst > $::env(ECO_LEAF_CLOCK_SLEW)} {
+            set larger [dict get {1 2 2 4 4 8 8 16 16 16} $size]
+            if {$larger == $size} {
+                error "clock leaf drive: [$inst getName] is ${family}$size and still sees $worst ns"
+            }
+            lappend weak_drivers $inst ${family}$larger $worst
+            incr weak_leaves
+        }
+    }
+}
+puts "clock leaf drive: $weak_leaves leaves over the slew setting"
 
 # REPAIR
 # Fill comes out first, so that new and larger cells find free sites. Setup repair swaps no pins and
 # leaves out its last pass, so that the logic and the clock tree keep their form.
-if {$misses || [llength $weak_gates]} {
+if {$misses || [llength $weak_drivers]} {
     set cells_before [layout_cells]
     set nets_before [layout_nets]
     remove_fillers
     global_route -start_incremental
-    foreach {inst master worst} $weak_gates {
-        puts [format "clock gate drive: %s %s to %s, %.3f ns at ss" [$inst getName] \
+    foreach {inst master worst} $weak_drivers {
+        puts [format "clock drive: %s %s to %s, %.3f ns at ss" [$inst getName] \
             [[$inst getMaster] getName] $master $worst]
         $inst swapMaster [[ord::get_db] findMaster $master]
         set_dont_touch [get_cells [$inst getName]]

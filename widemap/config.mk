@@ -21,7 +21,7 @@ GRADE_SETTINGS += SPARE_CLUSTER_FLOPS="sdfrtp_1 sdfrtp_1"
 # Lane leaf buffers are seated inside their lane region, next to their flops (see flow/clock_tree.tcl),
 # and each memory clock gate beside its macro's clock pin. The tree is built of inverters, as release
 # 2.0's, whose insertion held on several placements.
-GRADE_SETTINGS += CLOCK_TREE_VARS="LANE_LEAVES_IN_REGION CTS_BUF_LIST MEMORY_GATES_AT_PINS CTS_ROOT_BUF CTS_LEAF_BUF" \
+GRADE_SETTINGS += CLOCK_TREE_VARS="LANE_LEAVES_IN_REGION CTS_BUF_LIST MEMORY_GATES_AT_PINS CTS_ROOT_BUF CTS_LEAF_BUF MEMORY_GATE_LEAF_BUF" \
 	LANE_LEAVES_IN_REGION=1 MEMORY_GATES_AT_PINS=1 \
 	CTS_BUF_LIST="sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16"
 # Leaf clusters of 150 um hold about ten sinks, against six at 60 um, which cuts the leaf drivers by
@@ -30,13 +30,19 @@ GRADE_SETTINGS += CLOCK_TREE_VARS="LANE_LEAVES_IN_REGION CTS_BUF_LIST MEMORY_GAT
 # A strong root drives the trunk.
 GRADE_SETTINGS += CTS_CLUSTER_DIAMETER=150 CTS_ROOT_BUF=sky130_fd_sc_hd__clkinv_16 \
 	CTS_LEAF_BUF=sky130_fd_sc_hd__clkinv_4
+# A small leaf that drove the gates of banks 1 and 2, 430 um apart, put their macro pins 0.40 ns after
+# the earliest register and the tree 28 ps past its plan. The leaves of the memory gates are clkinv_16.
+GRADE_SETTINGS += MEMORY_GATE_LEAF_BUF=sky130_fd_sc_hd__clkinv_16
 
 # ECO
 # The read register's byte gates drive their eight flops with no tree. One byte spread over 100 um
 # read 0.323 ns of clock slew at ss and 179 ps at tt (limit 150), while every clock pin that passed at
 # tt read at most 0.272 ns at ss. A gate over 0.28 ns at ss takes the next larger gate on the routed
 # layout.
-GRADE_SETTINGS += ECO_VARS="ECO_GATE_CLOCK_SLEW" ECO_GATE_CLOCK_SLEW=0.28
+GRADE_SETTINGS += ECO_VARS="ECO_GATE_CLOCK_SLEW ECO_LEAF_CLOCK_SLEW" ECO_GATE_CLOCK_SLEW=0.28
+# A lane leaf of 19 flops over 146 um read 0.287 ns at ss and 154.8 ps at tt, and its neighbours came
+# within 10 ps of it. A leaf over 0.26 ns at ss, about 140 ps at tt, takes the next larger inverter.
+GRADE_SETTINGS += ECO_LEAF_CLOCK_SLEW=0.26
 
 # CHECKS
 # The spare flops exist only in the layout, so the four-state check also runs on the placed netlist and
