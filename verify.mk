@@ -25,7 +25,7 @@ ci:
 # renews runs/signoff.csv.
 # The release's sign-off comes first, then its timer gap, then the ECO's layout, checks and sign-off,
 # then the 100 MHz grade's, release 2.1's, the metal-only change on the grade, release 2.2's, and last
-# release 3.1's.
+# release 3.2's.
 signoff: final picture check-floorplan check-clocks gray-skew equivalence scan-shift four-state capture-hold handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full
 	$(MAKE) --no-print-directory timer-gap GAP_LAYOUT=$(FLOW_DIR)/final GAP_SIGNOFF=build/signoff_full/report.json \

@@ -2,9 +2,9 @@ include = "signoff/bottrop_vre_100_widemap.limits.toml"
 name = "bottrop_vre_100-widemap"
 design = "$grade/design.json"
 
-# Release 3.1: release 2.2 with the surface map in the 32x256 macro, four entries a word, and the lane
-# alignment mended after resets, on new base layers in release 1.0's outline. A run on another build of the release sets its folder with
-# -D grade=FOLDER.
+# Release 3.2: release 2.2 with the surface map in the 32x256 macro, four entries a word, and the lane
+# alignment mended after resets and for a member lost before the first beat, on new base layers in
+# release 1.0's outline. A run on another build of the release sets its folder with -D grade=FOLDER.
 [vars]
 grade = "build/widemap"
 
@@ -205,6 +205,12 @@ fails = "bench"
 [[fault]]
 name = "short_reset_keeps_words"
 build = "patch -p1 -d $grade -s < tests/cases/short_reset_keeps_words.patch"
+fails = "bench"
+
+# The abort of a merged profile reported only after its first beat, as before release 3.2.
+[[fault]]
+name = "abort_after_first_beat"
+build = "patch -p1 -d $grade -s < tests/cases/abort_after_first_beat.patch"
 fails = "bench"
 
 # PROJECT CHECKS ON BAD INPUTS
