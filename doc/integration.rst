@@ -203,11 +203,11 @@ between the block's grid and the chip's grid up to the ends of the block's strap
 Figure                                      Value
 ==========================================  =========================================
 block power at the workload                 93.9 mW in releases 2.0 and 2.1, the most
-                                            of any release, 69.8 mW in release 3.1
-block current                               about 52 mA, and 39 mA in release 3.1
+                                            of any release, 70.3 mW in release 3.2
+block current                               about 52 mA, and 39 mA in release 3.2
 block static drop, every strap fed at both  0.283% on ``VDD``, 0.278% on ``VSS`` in
-ends                                        release 2.0, 0.224% and 0.218% in release
-                                            3.1 (run 38)
+ends                                        release 2.0 (run 38), 0.222% and 0.217% in
+                                            release 3.2 (run 41)
 block static drop, fed at the west ends     1.05% on ``VDD``, 1.07% on ``VSS`` in
 alone                                       release 2.0 (run 38)
 share for the block's grid                  0.5% a rail (9 mV)
@@ -215,12 +215,12 @@ share for the chip's grid up to the strap   2.5% a rail (45 mV)
 ends
 ==========================================  =========================================
 
-The block's share holds its largest drop with a margin of 1.7 times. Release 3.1's sign-off
-feeds the straps at both ends. The sign-offs of releases 1.0 to 3.0 held every met5 pin shape at
-the supply, which leaves out the drop along the straps, and their drop figures in these notes
-are of that kind. The macro figure counts the 6 mW for each 512 x 32 bank and 3 mW for the map
-that the sign-off charges on top of their clock power, and rests on the macros' typical-only
-views, so it is an estimate.
+The block's share holds its largest drop with a margin of 1.7 times. The sign-offs of releases
+3.1 and 3.2 feed the straps at both ends. The sign-offs of releases 1.0 to 3.0 held every met5
+pin shape at the supply, which leaves out the drop along the straps, and their drop figures in
+these notes are of that kind. The macro figure counts the 6 mW for each 512 x 32 bank and 3 mW
+for the map that the sign-off charges on top of their clock power, and rests on the macros'
+typical-only views, so it is an estimate.
 
 Power of release 2.1
 --------------------
@@ -419,11 +419,13 @@ The PHY must:
 - keep its four lanes within 8 words of each other at the block's pins,
 - run the four lane clocks at one frequency of 72 MHz, in any phase,
 - hold the lane data valid from 2.0 ns to 7.0 ns after the lane clock edge at the block's pins,
-- reset a lane, as above, whenever it loses lock, rather than let the lane go quiet. During
-  acquisition a lane that stops inside a profile ends the volume within a few cycles with a
-  sequence break. A lane that goes quiet between profiles while the others stream ends it with
-  a sequence break at the next profile's slot, where that profile is passed unmerged. Only when
-  every lane goes quiet does the volume end by the 4096-cycle timeout.
+- reset a lane, as above, whenever it loses lock, rather than let the lane go quiet. While a
+  volume is armed or acquiring, a lane that stops inside a profile ends it within a few cycles
+  with a sequence break. During acquisition a lane that goes quiet between profiles while the
+  others stream ends it with a sequence break at the next profile's slot, where that profile is
+  passed unmerged, and only when every lane goes quiet does the volume end by the 4096-cycle
+  timeout. A marker is written into the buffer at the lane edge after the one that samples it,
+  so a lane clock that stops between the two leaves the lane quiet before that profile.
 
 The host link must:
 
@@ -1232,4 +1234,53 @@ g13        1733.3, 1056.7    412
 g14        1652.1, 757.5     3,979
 g15        2273.3, 1154.6    231
 g16        851.9, 1162.8     161
+=========  ================  ===============
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with one more mend in the lane alignment (*BOTTROP-VRE specification*,
+section Release 3.2). It takes the same slot, and nothing changes at the pins:
+
+- the outline and die area, the pins with their order, layers and shapes, and the supply pins
+  are release 1.0's, and its abstract and pin order file equal release 2.0's,
+- the cycle counts, status word, clocks, budgets, modes and reset sequencing are release 3.1's,
+- a lane that stops right after its marker ends an armed or acquiring volume with a sequence
+  break within a few cycles, as *BOTTROP-VRE interface* says, where releases 1.0 to 3.1 could
+  wait for the timeout or the next profile.
+
+The block is a new layout on new base layers, so the chip takes new masks for every layer, and
+test patterns come from the 3.2 netlist, whose chains are as long as release 3.1's (327 flops in
+each lane chain, 729, 729, 729 and 730 in the core chains). ``make wm-handoff`` writes the set
+into ``build/widemap/handoff/`` and holds it to release 2.0's.
+
+Release 3.2 draws 70.27 mW on the workload at 10 ns. Its drop with every strap fed at both ends
+is 0.222% on ``VDD`` and 0.217% on ``VSS`` (run 41), inside the block's share in Power. Clock pin
+slew at tt is 144.8 ps, on a lane 0 synchronizer, and core_clk's insertion and skew at ss 2.957
+and 0.312 ns with the macro pins counted.
+
+The spare groups stand at the clusters of the placed cells, 17 groups of 11 cells with two reset
+scan flops each (``make wm-spare-table``). None has fewer than 162 function cells in its 400 um
+window, and 13 have more than 1,000.
+
+=========  ================  ===============
+Group      Centre (um)       Cells in window
+=========  ================  ===============
+g00        1235.1, 208.1     2,377
+g01        1361.6, 205.4     3,943
+g02        1456.6, 205.4     4,513
+g03        1628.2, 208.1     5,135
+g04        1790.5, 205.4     3,870
+g05        1862.8, 292.4     3,080
+g06        1811.7, 496.4     5,172
+g07        1540.5, 240.7     4,859
+g08        1522.1, 450.2     4,565
+g09        1674.6, 695.0     5,190
+g10        1665.7, 439.3     5,872
+g11        1889.4, 635.1     2,919
+g12        2848.6, 1141.0    162
+g13        1442.1, 1130.2    164
+g14        1524.9, 613.4     5,065
+g15        2092.3, 1130.2    270
+g16        652.0, 1149.2     188
 =========  ================  ===============

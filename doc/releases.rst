@@ -1,7 +1,7 @@
 BOTTROP-VRE releases
 ====================
 
-BOTTROP-VRE is one flat hard block, ``bottrop_vre``, in sky130hd. Seven releases are signed off.
+BOTTROP-VRE is one flat hard block, ``bottrop_vre``, in sky130hd. Eight releases are signed off.
 Each is named by its commit, because a tag does not travel with a handed-over branch, and each
 has a sign-off configuration of its own in ``signoff/``. RTL freeze is at commit 3b08e99, and
 no file under ``rtl/`` has changed since. Every later release applies its patches to a copy of
@@ -18,6 +18,7 @@ Release  Commit   Built as                                 Configuration        
 2.2      3a33214  new implementation, gated macro clocks   ``bottrop_vre_100_lp.toml``       runs 31, 32
 3.0      06eaf92  new implementation, word-wide map        ``bottrop_vre_100_widemap.toml``  runs 35, 36
 3.1      cf0d89d  new implementation, mended lane resets   ``bottrop_vre_100_widemap.toml``  runs 38, 39
+3.2      7af8ca1  new implementation, mended early abort   ``bottrop_vre_100_widemap.toml``  run 41
 =======  =======  =======================================  ================================  ===========
 
 Items that are still open and bear on the current releases stand once, in the README's open
@@ -511,6 +512,43 @@ Status word: ``ARM`` clears ``bad_opcode``, revision 4'h1 in [31:28]  as 1.0
 New nets at ss: slew, load                                            not applicable
 ====================================================================  ================================================================
 
+Release 3.2
+-----------
+
+Commit 7af8ca1.
+
+Release 3.2 is release 3.1 with one more mend in the lane alignment, on new base layers in
+release 1.0's slot. Its ports, pins, cycle counts, status word and goals are release 3.1's, and
+its abstract and pin order file equal release 2.0's. It draws 70.27 mW on the workload at 10
+ns.
+
+Its sources are release 3.1's with ``widemap/rtl_stop.patch``, its bench release 3.1's with
+``widemap/tb_stop.patch``, and ``make wm-NAME`` builds it in ``build/widemap/`` under release
+3.0's configuration. Release 3.1 is therefore built from its own commit, cf0d89d. The picture of
+its layout is ``doc/layout_3_2.png``, and its sign-off in the working tree is `run 41
+<../runs/41_release_3_2_layout.rst>`__.
+
+Closed in release 3.2 (runs 40 and 41):
+
+- A member lost before the first beat. The aligner reported the abort of a merged profile only
+  once a beat had left. A lane that stopped right after its marker, or lost words that brought
+  its next marker where beat 0 was due, cut the merge without a report. An armed volume whose
+  frame start was cut that way ended by the timeout, and an acquiring one only at the next
+  slot, 80 to 96 cycles after the fault in run 40's trials, where *BOTTROP-VRE specification*,
+  section Verification, asks for ``sequence_break`` within 40 cycles. Every abort is now
+  reported. Releases 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 carry this fault.
+- The early end for a lane that goes quiet between profiles. The 40 cycles of the
+  specification's Verification do not hold for it, because the group waits for it twice at the
+  slot. The specification now gives 51 core cycles at 10.0 ns and 43 at 12.5 ns for it, and the
+  integration notes give no figure of their own. Only the documents changed, and every release
+  behaves so.
+- On the first layout the core tree missed its plan (3.028 ns against 3.0) and a lane leaf read
+  154.8 ps of clock slew at tt. The tree inverters that drive memory gates now take clkinv_16
+  (``MEMORY_GATE_LEAF_BUF``), and the ECO stage gives a leaf over 0.26 ns at ss the next larger
+  inverter (``ECO_LEAF_CLOCK_SLEW``), which releases 1.0 to 2.2 do not set.
+- One directed bench test, ``stop_after_marker``, whose six trials fail on release 3.1's sources,
+  and a planted fault that undoes the mend and fails the bench.
+
 Release 3.1
 -----------
 
@@ -522,9 +560,9 @@ layers in release 1.0's slot. Its ports, pins, cycle counts, status word and goa
 workload at 10 ns.
 
 Its sources are release 3.0's with ``widemap/rtl_resets.patch``, its bench release 3.0's with
-``widemap/tb_resets.patch``, and ``make wm-NAME`` builds it in ``build/widemap/`` under release
-3.0's configuration. Release 3.0 is therefore built from its own commit, 06eaf92. The picture of
-its layout is ``doc/layout_3_1.png``. Its sign-off in the working tree is `run 38
+``widemap/tb_resets.patch``, and at its commit ``make wm-NAME`` builds it in ``build/widemap/``
+under release 3.0's configuration. Release 3.0 is built from its own commit, 06eaf92. The
+picture of its layout is ``doc/layout_3_1.png``. Its sign-off in the working tree is `run 38
 <../runs/38_release_3_1_layout.rst>`__, with the record renewed and a clean checkout in `run 39
 <../runs/39_release_3_1_signoff.rst>`__.
 

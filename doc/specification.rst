@@ -152,11 +152,12 @@ Leaving and breaking up
 Inside a profile a member leaves the group when its lane is reset, when it shows a marker where
 a sample is due (it lost words), or when it brings no sample for 4 core cycles (its lane
 stopped). A lane word comes every 1.1 core cycles and the pointer synchronizer adds at most one
-cycle, so 4 cycles leave a margin for a running lane. A merged profile that loses a member
-after its first beat has left is cut short and reported to ``volume_write`` as an abort. At a
-slot, a member whose buffer stays empty for the marker wait (12 cycles, 15 in release 2.0)
-while another member shows its marker leaves as well. The lane that left discards up to its
-next marker and rejoins at a slot that carries the number the group expects.
+cycle, so 4 cycles leave a margin for a running lane. A merged profile that loses a member is
+cut short and reported to ``volume_write`` as an abort, also when no beat has left yet (a lane
+that stopped right after its marker), because the profile may be the frame start of an armed
+volume. At a slot, a member whose buffer stays empty for the marker wait (12 cycles, 15 in
+release 2.0) while another member shows its marker leaves as well. The lane that left discards
+up to its next marker and rejoins at a slot that carries the number the group expects.
 
 The group breaks up when no member shows the expected marker at a slot, or when, after four
 profiles in a row have been skipped with every lane out of reset, a fifth would be skipped.
@@ -2083,3 +2084,42 @@ planted faults each undo one mend and fail the bench in the sign-off. ``backlog_
 the wait for a lane that trails the group from the wait for a lane without a marker, which the
 mend made matter only while the members hold backlog, and the mutant check's mutant 17 (the
 marker compare of a trailing lane inverted) fails its first trial.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with one more mend in the lane alignment, laid out on new base layers
+in the same slot. Its ports, cycle counts and goals are release 3.1's, and ``make wm-NAME`` now
+builds it, so release 3.1 is built from its own commit, cf0d89d. A merged profile that loses a
+member before its first beat has left is reported as an abort, as section Leaving and breaking
+up says. Releases 1.0 to 3.1 reported an abort only after the first beat. A lane that stopped
+right after its marker then left an armed volume whose frame start it cut waiting for the
+timeout, and ended an acquiring one only at the next slot, as late as the next profile came.
+
+Bench and results of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``widemap/tb_stop.patch`` adds one directed test, chained after a base test like those of
+release 3.1. Every other check of the bench is release 3.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Test
+     - Run
+     - Case
+   * - ``stop_after_marker``
+     - after ``backlog_rejoin``
+     - six trials in which all four markers of a profile reach the aligner and one lane then
+       sends idle words, stops its clock, or loses the profile's samples so that its next marker
+       comes where beat 0 is due. Three cut the frame start of an armed volume and three a profile
+       of an acquiring one, with idle gaps of up to 29 words between profiles
+
+Each trial checks that ``req_ready`` rises within 40 cycles of the lane edge on which the bench
+drives the first unsent or lost word, which is one lane period earlier than the bound of
+Verification asks, that the status word shows ``error``, ``sequence_break`` and exactly the
+profiles before the cut, the written columns against the model, and the next volume. On release
+3.1's sources every trial fails, the first two by the timeout (0x10004002) and the others 80 to
+96 cycles after the fault (run 40). With the mend they end 11 to 17 cycles after it. A planted
+fault that undoes the mend fails the bench in the sign-off.

@@ -73,6 +73,8 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 39    cf0d89d     2.1 sign-off      +0.272    0        +0.096    n/a        0      230,660
 39    cf0d89d     2.2 sign-off      +0.347    0        +0.100    53 grt     0      226,996
 39    cf0d89d     3.1 sign-off      +0.525    0        +0.092    39 grt     0      228,414
+40    7af8ca1     bench, 3.2        n/a       n/a      n/a       n/a        n/a    n/a
+41    7af8ca1     3.2 sign-off      +0.149    0        +0.095    35 grt     0      230,227
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
 Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``,
@@ -87,7 +89,8 @@ Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_sign
 ``29_memory_gates_bench.rst``, ``30_release_2_2_layouts.rst``, ``31_release_2_2_signoff.rst``,
 ``32_five_releases.rst``, ``33_release_3_0_bench.rst``, ``34_release_3_0_layouts.rst``,
 ``35_release_3_0_signoff.rst``, ``36_six_releases.rst``, ``37_release_3_1_bench.rst``,
-``38_release_3_1_layout.rst``, ``39_release_3_1_signoff.rst``.
+``38_release_3_1_layout.rst``, ``39_release_3_1_signoff.rst``, ``40_release_3_2_bench.rst``,
+``41_release_3_2_layout.rst``.
 Runs 11 to 13 have a row for each configuration, release 1.0 and the ECO of release 1.1. Runs 14
 and 15 are the 100 MHz grade (release 2.0) at a 10 ns core clock, run 14 with the flow's
 extraction and run 15 from the sign-off. Run 16 has a row for each of the three configurations.
@@ -115,3 +118,5 @@ Runs 37 and 38 are release 3.1: its bench cases and their faults, and its layout
 gate ECO, the drop along the straps and the sign-off in the working tree.
 Run 39 has a row for each of the six configurations that the checkout builds, from a clean
 checkout, with every final DEF equal to that of run 36 or, for 3.1, run 38.
+Runs 40 and 41 are release 3.2: its bench case and fault, and its layout with the memory gate
+leaves and the leaf ECO, signed off in the working tree.

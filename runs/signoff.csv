@@ -94,16 +94,16 @@ bottrop_vre_100-widemap,bench_enface_cycles,261
 bottrop_vre_100-widemap,bench_first_voxel_cycles,6
 bottrop_vre_100-widemap,bench_surface_cycles,261
 bottrop_vre_100-widemap,bench_volume_cycles,24380
-bottrop_vre_100-widemap,cell_area_um2,228414
+bottrop_vre_100-widemap,cell_area_um2,230227
 bottrop_vre_100-widemap,core_area_um2,5.74334e+06
 bottrop_vre_100-widemap,die_area_um2,5.8163e+06
 bottrop_vre_100-widemap,excepted_endpoints,1782
 bottrop_vre_100-widemap,exceptions,15
-bottrop_vre_100-widemap,hold_slack_ns,0.092209
+bottrop_vre_100-widemap,hold_slack_ns,0.095264
 bottrop_vre_100-widemap,max_delays_ns,5
 bottrop_vre_100-widemap,period_ns,10
-bottrop_vre_100-widemap,power_mw,69.8098
-bottrop_vre_100-widemap,setup_slack_ns,0.525199
-bottrop_vre_100-widemap,synth_cells,13225
+bottrop_vre_100-widemap,power_mw,70.2689
+bottrop_vre_100-widemap,setup_slack_ns,0.149337
+bottrop_vre_100-widemap,synth_cells,13207
 bottrop_vre_100-widemap,timed_endpoints,23398
-bottrop_vre_100-widemap,wire_length_um,1.05642e+06
+bottrop_vre_100-widemap,wire_length_um,1.05869e+06
