@@ -1202,8 +1202,8 @@ specification*, section Release 3.1). It takes the same slot, and nothing change
 
 The block is a new layout on new base layers, so the chip takes new masks for every layer, and
 test patterns come from the 3.1 netlist: the lane chains hold 327 flops each and the core chains
-729, 729, 729 and 730. ``make wm-handoff`` writes the set into ``build/widemap/handoff/`` and
-holds it to release 2.0's as for release 3.0.
+729, 729, 729 and 730. At its commit ``make wm-handoff`` writes the set into
+``build/widemap/handoff/`` and holds it to release 2.0's as for release 3.0.
 
 Release 3.1 draws 69.81 mW on the workload at 10 ns. Its drop with every strap fed at both
 ends is 0.224% on ``VDD`` and 0.218% on ``VSS`` (run 38), inside the block's share in Power.

@@ -2023,9 +2023,9 @@ Release 3.1
 -----------
 
 Release 3.1 is release 3.0 with two mends in the lane alignment after resets, laid out on new
-base layers in the same slot. Its ports, cycle counts and goals are release 3.0's, and
-``make wm-NAME`` now builds it, so release 3.0 is built from its own commit, 06eaf92. The mends
-are those of the sections Marker slot and Resets:
+base layers in the same slot. Its ports, cycle counts and goals are release 3.0's. At its
+commit ``make wm-NAME`` builds it, and release 3.0 is built from its own commit, 06eaf92. The
+mends are those of the sections Marker slot and Resets:
 
 - At a marker slot the group gives the marker wait to any missing lane while every member has
   run empty since the last slot. Releases 1.0 to 3.0 gave it there only to a lane with an empty
