@@ -18,7 +18,7 @@ Release  Commit   Built as                                 Configuration        
 2.2      3a33214  new implementation, gated macro clocks   ``bottrop_vre_100_lp.toml``       runs 31, 32
 3.0      06eaf92  new implementation, word-wide map        ``bottrop_vre_100_widemap.toml``  runs 35, 36
 3.1      cf0d89d  new implementation, mended lane resets   ``bottrop_vre_100_widemap.toml``  runs 38, 39
-3.2      7af8ca1  new implementation, mended early abort   ``bottrop_vre_100_widemap.toml``  run 41
+3.2      7af8ca1  new implementation, mended early abort   ``bottrop_vre_100_widemap.toml``  runs 41, 42
 =======  =======  =======================================  ================================  ===========
 
 Items that are still open and bear on the current releases stand once, in the README's open
@@ -525,10 +525,12 @@ ns.
 Its sources are release 3.1's with ``widemap/rtl_stop.patch``, its bench release 3.1's with
 ``widemap/tb_stop.patch``, and ``make wm-NAME`` builds it in ``build/widemap/`` under release
 3.0's configuration. Release 3.1 is therefore built from its own commit, cf0d89d. The picture of
-its layout is ``doc/layout_3_2.png``, and its sign-off in the working tree is `run 41
-<../runs/41_release_3_2_layout.rst>`__.
+its layout is ``doc/layout_3_2.png``. Its sign-off in the working tree is `run 41
+<../runs/41_release_3_2_layout.rst>`__, and `run 42 <../runs/42_release_3_2_signoff.rst>`__ signs
+off every release that the checkout builds from a clean checkout, with ``--release`` passing on
+run 41's working tree.
 
-Closed in release 3.2 (runs 40 and 41):
+Closed in release 3.2 (runs 40 to 42):
 
 - A member lost before the first beat. The aligner reported the abort of a merged profile only
   once a beat had left. A lane that stopped right after its marker, or lost words that brought

@@ -75,6 +75,12 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 39    cf0d89d     3.1 sign-off      +0.525    0        +0.092    39 grt     0      228,414
 40    7af8ca1     bench, 3.2        n/a       n/a      n/a       n/a        n/a    n/a
 41    7af8ca1     3.2 sign-off      +0.149    0        +0.095    35 grt     0      230,227
+42    7af8ca1     whole sign-off    +0.724    0        +0.085    22 grt     0      222,563
+42    7af8ca1     ECO sign-off      +0.724    0        +0.103    n/a        0      222,766
+42    7af8ca1     2.0 sign-off      +0.274    0        +0.096    31 grt     0      230,660
+42    7af8ca1     2.1 sign-off      +0.272    0        +0.096    n/a        0      230,660
+42    7af8ca1     2.2 sign-off      +0.347    0        +0.100    53 grt     0      226,996
+42    7af8ca1     3.2 sign-off      +0.149    0        +0.095    35 grt     0      230,227
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
 Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``,
@@ -90,7 +96,7 @@ Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_sign
 ``32_five_releases.rst``, ``33_release_3_0_bench.rst``, ``34_release_3_0_layouts.rst``,
 ``35_release_3_0_signoff.rst``, ``36_six_releases.rst``, ``37_release_3_1_bench.rst``,
 ``38_release_3_1_layout.rst``, ``39_release_3_1_signoff.rst``, ``40_release_3_2_bench.rst``,
-``41_release_3_2_layout.rst``.
+``41_release_3_2_layout.rst``, ``42_release_3_2_signoff.rst``.
 Runs 11 to 13 have a row for each configuration, release 1.0 and the ECO of release 1.1. Runs 14
 and 15 are the 100 MHz grade (release 2.0) at a 10 ns core clock, run 14 with the flow's
 extraction and run 15 from the sign-off. Run 16 has a row for each of the three configurations.
@@ -120,3 +126,5 @@ Run 39 has a row for each of the six configurations that the checkout builds, fr
 checkout, with every final DEF equal to that of run 36 or, for 3.1, run 38.
 Runs 40 and 41 are release 3.2: its bench case and fault, and its layout with the memory gate
 leaves and the leaf ECO, signed off in the working tree.
+Run 42 has a row for each of the six configurations that the checkout builds, from a clean
+checkout, with every final DEF equal to that of run 39 or, for 3.2, run 41.

@@ -17,13 +17,13 @@ base layers.
 <img src="doc/layout_3_2.png" width="560" alt="Routed layout of release 3.2 (run 41), drawn by make wm-picture-spares, with its 17 spare groups at the centres of the cell clusters">
 
 **Status: releases 1.0, 1.1, 2.0, 2.1, 2.2, 3.0, 3.1 and 3.2 are signed off, each with SIGNOFF
-PASS.** Release 3.2 is the lead release, signed off by `make wm-signoff SIGNOFF_FLAGS=--record`
-on the working tree of its commit 7af8ca1 ([run 41](runs/41_release_3_2_layout.rst)). The last
-clean-checkout sign-off of every other release is [run 39](runs/39_release_3_1_signoff.rst),
-`make signoff SIGNOFF_FLAGS=--record` on commit cf0d89d, release 3.1's, with the locked limits
-beside the checkout. Release 3.2 changes the flow's clock tree and ECO stages only through its
-own settings, and releases 1.0, 2.0 and 2.2 rebuilt with those stages came out with run 39's
-final DEFs (run 41). Releases 3.0 and 3.1 stand signed off at their own commits. A release is
+PASS.** Release 3.2 is the lead release. The last clean-checkout sign-off is [run
+42](runs/42_release_3_2_signoff.rst), `make signoff SIGNOFF_FLAGS=--record` on commit 7af8ca1,
+release 3.2's, with the locked limits beside the checkout. It rebuilt and signed off releases
+1.0, 1.1, 2.0, 2.1, 2.2 and 3.2 in one call, the final DEFs of 1.0 to 2.2 came out
+byte-identical to run 39's and 3.2's to run 41's, and the `runs/signoff.csv` it wrote equals the
+committed one. `signoff run signoff/bottrop_vre_100_widemap.toml --release` passed on the
+working tree of run 41. Releases 3.0 and 3.1 stand signed off at their own commits. A release is
 named by its commit, because a tag does not travel with a handed-over branch. RTL freeze is at
 commit 3b08e99. No file under `rtl/` has changed since, because every later release patches a
 copy. The [release notes](doc/releases.rst) give what each release changes, its closed items,
@@ -39,7 +39,7 @@ later one mends, and the figures of releases 1.0, 1.1 and 2.0.
 | 2.2 | 3a33214 | 10.0 ns | `signoff/bottrop_vre_100_lp.toml` | [run 31](runs/31_release_2_2_signoff.rst), [run 32](runs/32_five_releases.rst), [run 36](runs/36_six_releases.rst) |
 | 3.0 | 06eaf92 | 10.0 ns | `signoff/bottrop_vre_100_widemap.toml` | [run 35](runs/35_release_3_0_signoff.rst), [run 36](runs/36_six_releases.rst) |
 | 3.1 | cf0d89d | 10.0 ns | `signoff/bottrop_vre_100_widemap.toml` | [run 38](runs/38_release_3_1_layout.rst), [run 39](runs/39_release_3_1_signoff.rst) |
-| 3.2 | 7af8ca1 | 10.0 ns | `signoff/bottrop_vre_100_widemap.toml` | [run 41](runs/41_release_3_2_layout.rst) |
+| 3.2 | 7af8ca1 | 10.0 ns | `signoff/bottrop_vre_100_widemap.toml` | [run 41](runs/41_release_3_2_layout.rst), [run 42](runs/42_release_3_2_signoff.rst) |
 
 Releases 3.1 and 3.2 add steps to the flow's clock tree and ECO stages that only their own
 settings turn on. Releases 1.0, 2.0 and 2.2 ran the new steps with their final DEFs unchanged
@@ -54,7 +54,7 @@ comes from the sign-off of its release's own layout under its own limits, at a c
 10.0 ns. The figures of releases 1.0 and 1.1 at 12.5 ns and release 2.0's column are in the
 release notes.
 
-| Target | Limit | 3.2: run 41, commit 7af8ca1 | 3.1: runs 38 and 39, commit cf0d89d | 3.0: runs 35 and 36, commit 06eaf92 | 2.2: runs 31 and 32, commit 3a33214 | 2.1: runs 21 and 22, commit db34b57 |
+| Target | Limit | 3.2: runs 41 and 42, commit 7af8ca1 | 3.1: runs 38 and 39, commit cf0d89d | 3.0: runs 35 and 36, commit 06eaf92 | 2.2: runs 31 and 32, commit 3a33214 | 2.1: runs 21 and 22, commit db34b57 |
 | --- | --- | --- | --- | --- | --- | --- |
 | Core clock period, func | 12.5 ns, 10.0 ns from 2.0 | 10.0 ns | 10.0 ns | 10.0 ns | 10.0 ns | 10.0 ns |
 | Setup slack, func and shift, ss_100C_1v60, 5% OCV | at least 0 | +0.149 ns | +0.525 ns | +0.344 ns | +0.347 ns | +0.272 ns |
@@ -191,9 +191,10 @@ or 1.1 are kept with that release in the release notes, as is every closed item.
 - `eco/cones.py` finds changed cones by random simulation. An endpoint whose change it missed
   would stay in the old logic, and only the sign-off's equivalence checks (which passed) would
   show it.
-- CI took 16 min 59 s alone on a host of 15 cores (run 36) and 16 min 20 s beside a sign-off
-  (run 39), under the 20-minute bar, and once 20 min 19 s beside one (run 36). Its longest
-  lane is release 3.2's, with the mutants step; each step compiles its own simulation, and no
+- CI took 16 min 59 s alone on a host of 15 cores (run 36), 16 min 20 s beside a sign-off (run
+  39) and 19 min 5 s beside one with release 3.2's new bench case (run 42), under the 20-minute
+  bar, and once 20 min 19 s beside one (run 36). Its longest lane is release 3.2's, with the
+  bench and mutants steps; each step compiles its own simulation, and no
   step was merged or dropped to gain time.
 - `make lp-signoff` and `make wm-signoff` compare their hand-off sets with release 2.0's
   folder, which `make handoff grade-handoff` must build first (run 36).
@@ -209,8 +210,8 @@ and 10.0 ns and the four-state check. For 1.0, 2.0, 2.2 and 3.2 it runs the flow
 detailed placement, the equivalence proof of the placed netlist against the RTL, the sign-off
 command's early check on the placed DEF and the floorplan check. The steps run in five lanes,
 one for releases 1.0 and 1.1, one for 2.0, one for 2.1 with 1.0's layout steps, one for 2.2 and
-one for 3.2. On a clean checkout of 5fc01de with an empty home, on a host of 15 cores, CI
-passed its 34 steps (`ci: 34 passed, 0 failed`) in 16 min 20 s beside part of run 39. On
+one for 3.2. On a clean checkout of 9488a34 with an empty home, on a host of 15 cores, CI
+passed its 34 steps (`ci: 34 passed, 0 failed`) in 19 min 5 s beside part of run 42. On
 e65ccb2 it took 16 min 59 s with nothing beside it, and up to 20 min 19 s beside run 36.
 
 `make signoff` runs outside CI. It rebuilds release 1.0 from a clean checkout to GDS, runs the
@@ -218,9 +219,9 @@ project checks (floorplan, clock insertion and skew, Gray pointer skew, scan shi
 eight chains, four-state, equivalence, capture hold), builds the hand-off and runs the whole
 sign-off. It then does the same for releases 1.1, 2.0, 2.1, 2.2 and 3.2 with `make
 eco-signoff`, `make grade-signoff`, `make sw-signoff`, `make lp-signoff` and `make wm-signoff`,
-and compares the layout flow's timer with each sign-off. A whole call took 175 min on a host of
-15 cores with two of its layouts built beside it (run 39), and 304 min with other runs beside it
-(run 36).
+and compares the layout flow's timer with each sign-off. A whole call took 180 min on a host of
+15 cores with CI and a release run beside it (run 42), 175 min with two of its layouts built
+beside it (run 39), and 304 min with other runs beside it (run 36).
 `build/` is not committed, and make rebuilds all of it. The stages and checks of the later
 releases also run alone under the prefixes `eco-`, `grade-`, `sw-`, `lp-` and `wm-` (for example
 `grade-synth`, `grade-paths`, `sw-layout`, `sw-net-report`, `lp-final`, `lp-four-state-netlist`),
