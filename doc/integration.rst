@@ -424,8 +424,8 @@ The PHY must:
   with a sequence break. During acquisition a lane that goes quiet between profiles while the
   others stream ends it with a sequence break at the next profile's slot, where that profile is
   passed unmerged, and only when every lane goes quiet does the volume end by the 4096-cycle
-  timeout. A marker is written into the buffer at the lane edge after the one that samples it,
-  so a lane clock that stops between the two leaves the lane quiet before that profile.
+  timeout. What a lane loses when its clock stops is in *BOTTROP-VRE interface*, section Lane
+  words.
 
 The host link must:
 
@@ -1245,8 +1245,8 @@ section Release 3.2). It takes the same slot, and nothing changes at the pins:
 - the outline and die area, the pins with their order, layers and shapes, and the supply pins
   are release 1.0's, and its abstract and pin order file equal release 2.0's,
 - the cycle counts, status word, clocks, budgets, modes and reset sequencing are release 3.1's,
-- a lane that stops right after its marker ends an armed or acquiring volume with a sequence
-  break within a few cycles, as *BOTTROP-VRE interface* says, where releases 1.0 to 3.1 could
+- a lane that stops once its marker is in the buffer ends an armed or acquiring volume with a
+  sequence break within a few cycles, as *BOTTROP-VRE interface* says, where releases 1.0 to 3.1 could
   wait for the timeout or the next profile.
 
 The block is a new layout on new base layers, so the chip takes new masks for every layer, and

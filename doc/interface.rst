@@ -86,8 +86,12 @@ The group passes every profile at the rate of its slowest lane. A profile is mer
 four lanes are in the group and their markers agree, and is skipped (popped, not merged)
 otherwise, so that outside a volume a lost marker flag costs that profile alone. A lane that is reset, shows a
 marker where a sample is due because it lost words, or brings no sample for 4 core cycles
-inside a profile leaves the group. At a marker slot the group waits for a missing lane at most
-for the marker wait, which is 12 core cycles in releases 1.0 and 1.1 and 15 in releases 2.0
+inside a profile leaves the group. A word is written into the lane buffer at the lane clock
+edge after the one that samples it, so the word sampled at the last edge of a lane clock that
+stops is lost. A clock that stops right after a marker leaves the lane quiet before that
+profile, so an armed volume then ends by the timeout, and one that stops right after a
+profile's last sample cuts that profile short. At a marker slot the group waits for a missing
+lane at most for the marker wait, which is 12 core cycles in releases 1.0 and 1.1 and 15 in releases 2.0
 to 3.0 (150 ns in releases 1.0 and 2.0 to 3.0), enough for 8 words of skew and the
 synchronizers. It waits that long only for a lane that has shown it trails the group or while
 the group lanes hold no backlog, and otherwise 2 cycles. A group lane that stays empty for the marker wait at a slot

@@ -533,7 +533,7 @@ run 41's working tree.
 Closed in release 3.2 (runs 40 to 42):
 
 - A member lost before the first beat. The aligner reported the abort of a merged profile only
-  once a beat had left. A lane that stopped right after its marker, or lost words that brought
+  once a beat had left. A lane that stopped once its marker was in the buffer, or lost words that brought
   its next marker where beat 0 was due, cut the merge without a report. An armed volume whose
   frame start was cut that way ended by the timeout, and an acquiring one only at the next
   slot, 80 to 96 cycles after the fault in run 40's trials, where *BOTTROP-VRE specification*,

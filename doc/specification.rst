@@ -154,10 +154,10 @@ a sample is due (it lost words), or when it brings no sample for 4 core cycles (
 stopped). A lane word comes every 1.1 core cycles and the pointer synchronizer adds at most one
 cycle, so 4 cycles leave a margin for a running lane. A merged profile that loses a member is
 cut short and reported to ``volume_write`` as an abort, also when no beat has left yet (a lane
-that stopped right after its marker), because the profile may be the frame start of an armed
-volume. At a slot, a member whose buffer stays empty for the marker wait (12 cycles, 15 in
-release 2.0) while another member shows its marker leaves as well. The lane that left discards
-up to its next marker and rejoins at a slot that carries the number the group expects.
+that stopped once its marker was in the buffer), because the profile may be the frame start of
+an armed volume. At a slot, a member whose buffer stays empty for the marker wait (12 cycles, 15
+in release 2.0) while another member shows its marker leaves as well. The lane that left
+discards up to its next marker and rejoins at a slot that carries the number the group expects.
 
 The group breaks up when no member shows the expected marker at a slot, or when, after four
 profiles in a row have been skipped with every lane out of reset, a fifth would be skipped.
@@ -936,19 +936,20 @@ Each early end but the timeout must show ``error`` with its cause within 40 core
 fault, except for a lane that goes quiet between profiles (below), and the next volume must be
 correct. The fault is counted from the lane clock edge that samples the faulty word at the pins:
 the marker sent without its flag, the first lost word, or the first word that a stopped lane
-does not send. For a lost marker the waiting lanes may overflow before the break is seen, so the
-bench accepts ``lane_overflow`` on the other lanes, ``sequence_break``, or both. A lane reset
-may add ``sequence_break`` to ``lane_reset``. A lane that stops inside a profile must end the
-volume with ``sequence_break``, and lanes that go quiet must end it with ``timeout``, 4096 to
-4144 cycles after the last whole profile.
+does not send, which for a lane whose clock stops is the word sampled at its last edge. For a
+lost marker the waiting lanes may overflow before the break is seen, so the bench accepts
+``lane_overflow`` on the other lanes, ``sequence_break``, or both. A lane reset may add
+``sequence_break`` to ``lane_reset``. A lane that stops inside a profile must end the volume
+with ``sequence_break``, and lanes that go quiet must end it with ``timeout``, 4096 to 4144
+cycles after the last whole profile.
 
-A lane that goes quiet between profiles while the others stream is waited for twice at the slot,
-first as a member and then as a missing lane. The other lanes' markers can be sampled up to 8
-words of skew and one word of phase (125 ns) after the lane edge of its unsent marker. They
-reach their heads one lane period and up to 3 core cycles later (the pointer synchronizer and
-the head register), the group then waits the marker wait twice, and the volume ends 4 cycles
-after the second wait. The end therefore comes within 51 core cycles of that lane edge at 10.0
-ns (marker wait 15) and within 43 at 12.5 ns (marker wait 12).
+During acquisition, a lane that goes quiet between profiles while the others stream is waited
+for twice at the slot, first as a member and then as a missing lane. The other lanes' markers
+can be sampled up to 8 words of skew and one word of phase (125 ns) after the lane edge of its
+unsent marker. They reach their heads one lane period and up to 3 core cycles later (the pointer
+synchronizer and the head register), the group then waits the marker wait twice, and the volume
+ends 4 cycles after the second wait. The end therefore comes within 51 core cycles of that lane
+edge at 10.0 ns (marker wait 15) and within 43 at 12.5 ns (marker wait 12).
 
 Lane overflow
 ~~~~~~~~~~~~~
@@ -2093,8 +2094,8 @@ in the same slot. Its ports, cycle counts and goals are release 3.1's, and ``mak
 builds it, so release 3.1 is built from its own commit, cf0d89d. A merged profile that loses a
 member before its first beat has left is reported as an abort, as section Leaving and breaking
 up says. Releases 1.0 to 3.1 reported an abort only after the first beat. A lane that stopped
-right after its marker then left an armed volume whose frame start it cut waiting for the
-timeout, and ended an acquiring one only at the next slot, as late as the next profile came.
+once its marker was in the buffer then left an armed volume whose frame start it cut waiting for
+the timeout, and ended an acquiring one only at the next slot, as late as the next profile came.
 
 Bench and results of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

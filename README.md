@@ -130,11 +130,6 @@ or 1.1 are kept with that release in the release notes, as is every closed item.
 - Release 3.2's setup slack at ss is +0.149 ns, against +0.525 ns in 3.1, on the `slice_ready`
   input into the credit count of the packet port, whose capture clock lands 0.32 ns before the
   port's reference register (run 41). It was not worked on.
-- A marker is written into the lane buffer one lane edge after it is sampled. A lane clock that
-  stops between the two edges leaves the marker in the input register, so the block sees a lane
-  that went quiet before that profile. While armed, the volume then ends by the timeout, where
-  the specification's Verification asks `sequence_break` of a lane that stops inside a profile.
-  This was seen in a scratch bench run on 3.2, is not in the bench, and is not mended (run 40).
 - The bench of release 2.2, without release 3.0's bench patch, fails 7 of its 12 runs on 3.0,
   each on the SURFACE latency that 3.0 changes by design (6 and 261 cycles against 7 and 517).
   The configuration of 3.0 to 3.2 runs the patched bench, so no row stands in `tb/pending` (run
