@@ -1,4 +1,4 @@
-# ANALYSES OF RELEASES 2.0 TO 3.2
+# ANALYSES OF RELEASES 2.0 TO 3.3
 # Each target reads a finished layout, a sign-off's reports or the PDK. The settling, spare and
 # crossing rules write into build/docs_review/, the power and clock tree rules into build/docs_power/.
 # None of them builds a layout or runs a sign-off: a missing input fails the target.
@@ -131,7 +131,7 @@ power-groups-lp:
 		POWER_DEF=$(LP_DIR)/pnr/final.def POWER_NAME=bottrop_vre_100-lp POWER_LIMITS=signoff/bottrop_vre_100_lp.limits.toml \
 		POWER_TABLE=power_groups_lp
 
-# Release 3.2 from its whole sign-off, with its groups against release 2.2's and each macro's clock
+# Release 3.3 from its whole sign-off, with its groups against release 2.2's and each macro's clock
 # pulses at the energy of its view. The macros' pin directions and energies come from the kit, since
 # the two releases' run-time views hold different masters.
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -165,7 +165,7 @@ clock-tree-cells:
 		> $(POWER_DIR)/clock_tree_cells.txt || { tail -5 $(POWER_DIR)/clock_tree_cells.txt; exit 1; }
 	@cat $(POWER_DIR)/clock_tree_cells.txt
 
-# CLOCK TREE CELLS OF RELEASES 2.2 AND 3.2
+# CLOCK TREE CELLS OF RELEASES 2.2 AND 3.3
 # Each tree with the power of its release's whole sign-off on the bench workload. The macros' pin
 # directions and capacitance come from the kit, for the masters of both releases.
 WM_TREE_POWER ?= $(WM_SIGNOFF_DIR)/signoff_wm/power/instances.tsv
@@ -174,7 +174,7 @@ clock-tree-cells-wm:
 	@mkdir -p $(POWER_DIR)
 	python3 scripts/clock_tree_cells.py \
 		--layout 2.2 $(LP_DIR)/pnr/final.def $(LP_DIR)/pnr/9_clock_tree.key $(LP_DIR)/pnr/final_slow.spef $(LP_TREE_POWER) \
-		--layout 3.2 $(WM_DIR)/pnr/final.def $(WM_DIR)/pnr/9_clock_tree.key $(WM_DIR)/pnr/final_slow.spef $(WM_TREE_POWER) \
+		--layout 3.3 $(WM_DIR)/pnr/final.def $(WM_DIR)/pnr/9_clock_tree.key $(WM_DIR)/pnr/final_slow.spef $(WM_TREE_POWER) \
 		--lef $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(wildcard $(SRAM_KIT)/lef/sky130_sram_*.lef) \
 		--liberty $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(wildcard $(SRAM_KIT)/lib/sky130_sram_*_TT_1p8V_25C.lib) \
 		> $(POWER_DIR)/clock_tree_cells_wm.txt || { tail -5 $(POWER_DIR)/clock_tree_cells_wm.txt; exit 1; }

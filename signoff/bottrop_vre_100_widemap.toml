@@ -2,9 +2,9 @@ include = "signoff/bottrop_vre_100_widemap.limits.toml"
 name = "bottrop_vre_100-widemap"
 design = "$grade/design.json"
 
-# Release 3.2: release 2.2 with the surface map in the 32x256 macro, four entries a word, and the lane
-# alignment mended after resets and for a member lost before the first beat, on new base layers in
-# release 1.0's outline. A run on another build of the release sets its folder with -D grade=FOLDER.
+# Release 3.3: release 2.2 with the surface map in the 32x256 macro, four entries a word, and the lane
+# alignment mended after resets, for a member lost before the first beat and for a lane fresh from a
+# reset, on new base layers in release 1.0's outline. A run on another build of the release sets its folder with -D grade=FOLDER.
 [vars]
 grade = "build/widemap"
 
@@ -211,6 +211,18 @@ fails = "bench"
 [[fault]]
 name = "abort_after_first_beat"
 build = "patch -p1 -d $grade -s < tests/cases/abort_after_first_beat.patch"
+fails = "bench"
+
+# A lane fresh from a reset without the marker wait of its own, as before release 3.3, and with it for
+# one slot that runs out in place of two.
+[[fault]]
+name = "fresh_lane_short_wait"
+build = "patch -p1 -d $grade -s < tests/cases/fresh_lane_short_wait.patch"
+fails = "bench"
+
+[[fault]]
+name = "fresh_lane_one_wait"
+build = "patch -p1 -d $grade -s < tests/cases/fresh_lane_one_wait.patch"
 fails = "bench"
 
 # PROJECT CHECKS ON BAD INPUTS

@@ -1,16 +1,16 @@
-# RELEASE 3.2, THE WORD-WIDE SURFACE MAP
+# RELEASE 3.3, THE WORD-WIDE SURFACE MAP
 # Release 2.2 with the surface map in the 32x256 macro, four entries a word, so that a SURFACE read gives
-# one beat a cycle, and with three mends in the lane alignment, on new base layers in the same slot.
+# one beat a cycle, and with four mends in the lane alignment, on new base layers in the same slot.
 # Its sources are release 2.2's copy with the patches of widemap/ on top. Every rule is the grade's,
 # run in a sub-make on the release's own folder, settings and configuration, so wm-NAME runs
-# grade-NAME for release 3.2.
+# grade-NAME for release 3.3.
 WM_DIR ?= build/widemap
 WM_SOURCE := widemap
 WM_PATCHES := $(LP_PATCHES) $(wildcard $(WM_SOURCE)/*.patch)
 WM_CONFIG := signoff/bottrop_vre_100_widemap.toml
 WM_SIGNOFF_DIR ?= build
 
-# The abstract and pin order file of release 3.2 must equal release 2.0's.
+# The abstract and pin order file of release 3.3 must equal release 2.0's.
 WM_BASE_HANDOFF_DIR ?= build/grade100/handoff
 WM_MAKE = $(MAKE) --no-print-directory GRADE_DIR=$(WM_DIR) GRADE_PATCHES="$(WM_PATCHES)" \
 	GRADE_SETTINGS_FILE=$(WM_SOURCE)/config.mk GRADE_CONFIG=$(WM_CONFIG) GRADE_SIGNOFF_NAME=wm \
@@ -29,7 +29,7 @@ $(addprefix wm-,$(WM_TARGETS)):
 	+$(WM_MAKE) $(patsubst wm-%,grade-%,$@)
 
 # SPARE GROUPS
-# Release 3.2's groups against its function's cells, with the group count from the spare stage.
+# Release 3.3's groups against its function's cells, with the group count from the spare stage.
 .PHONY: wm-spare-table
 
 wm-spare-table:
