@@ -176,4 +176,5 @@ include grade100/grade.mk
 include eco/status_word/status_word.mk
 include lowpower/lowpower.mk
 include widemap/widemap.mk
+include align80/align80.mk
 include analyses.mk

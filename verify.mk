@@ -24,8 +24,8 @@ ci:
 # Rebuilds every stage to GDS, runs the project's own checks and then the whole sign-off. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 # The release's sign-off comes first, then its timer gap, then the ECO's layout, checks and sign-off,
-# then the 100 MHz grade's, release 2.1's, the metal-only change on the grade, release 2.2's, and last
-# release 3.2's.
+# then the 100 MHz grade's, release 2.1's, the metal-only change on the grade, release 2.2's, release
+# 3.3's, and last release 1.2's.
 signoff: final picture check-floorplan check-clocks gray-skew equivalence scan-shift four-state capture-hold handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full
 	$(MAKE) --no-print-directory timer-gap GAP_LAYOUT=$(FLOW_DIR)/final GAP_SIGNOFF=build/signoff_full/report.json \
@@ -35,6 +35,7 @@ signoff: final picture check-floorplan check-clocks gray-skew equivalence scan-s
 	$(MAKE) --no-print-directory sw-signoff
 	$(MAKE) --no-print-directory lp-signoff
 	$(MAKE) --no-print-directory wm-signoff
+	$(MAKE) --no-print-directory al-signoff
 
 # ROUTED TIMING REPORTS
 # Each corner, and for the closure table each mode as well, is timed in a session of its own, as the

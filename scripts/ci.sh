@@ -25,7 +25,7 @@ run_step() {
     } >> build/ci/$lane.summary
 }
 
-# FUNCTION AND LAYOUT, IN FIVE LANES
+# FUNCTION AND LAYOUT, IN SIX LANES
 # Each release's steps stay in one lane, since steps of one release share its copy and keys.
 {
     run_step first bench make bench
@@ -71,16 +71,26 @@ run_step() {
     run_step fifth wm_early make wm-early
     run_step fifth wm_floorplan make wm-check-floorplan
 } &
+{
+    run_step sixth al_bench make al-bench
+    run_step sixth al_coverage make al-coverage
+    run_step sixth al_mutants make al-mutants
+    run_step sixth al_place make al-place
+    run_step sixth al_equivalence make al-equivalence
+    run_step sixth al_early make al-early
+    run_step sixth al_floorplan make al-check-floorplan
+} &
 wait
 cat build/ci/first.summary build/ci/second.summary build/ci/third.summary build/ci/fourth.summary \
-    build/ci/fifth.summary
+    build/ci/fifth.summary build/ci/sixth.summary
 
 # RESULTS
 # A step without a result file did not run to its end, and counts as failed.
 steps="bench mutants coverage four_state eco_bench eco_bench_10ns grade_bench grade_coverage
     grade_mutants sw_bench sw_coverage sw_mutants place equivalence early floorplan grade_place
     grade_equivalence grade_early grade_floorplan lp_bench lp_coverage lp_mutants lp_place lp_equivalence
-    lp_early lp_floorplan wm_bench wm_coverage wm_mutants wm_place wm_equivalence wm_early wm_floorplan"
+    lp_early lp_floorplan wm_bench wm_coverage wm_mutants wm_place wm_equivalence wm_early wm_floorplan
+    al_bench al_coverage al_mutants al_place al_equivalence al_early al_floorplan"
 passed=0
 failed=0
 failures=""
