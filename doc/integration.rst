@@ -216,7 +216,7 @@ ends
 ==========================================  =========================================
 
 The block's share holds its largest drop with a margin of 1.7 times. The sign-offs of releases
-3.1 and 3.2 feed the straps at both ends. The sign-offs of releases 1.0 to 3.0 held every met5
+3.1, 3.2 and 1.2, and release 3.3's sign-off run, feed the straps at both ends. The sign-offs of releases 1.0 to 3.0 held every met5
 pin shape at the supply, which leaves out the drop along the straps, and their drop figures in
 these notes are of that kind. The macro figure counts the 6 mW for each 512 x 32 bank and 3 mW
 for the map that the sign-off charges on top of their clock power, and rests on the macros'
@@ -1196,9 +1196,10 @@ specification*, section Release 3.1). It takes the same slot, and nothing change
 - the outline and die area, the pins with their order, layers and shapes, and the supply pins
   are release 1.0's, and its abstract and pin order file equal release 2.0's,
 - the cycle counts, status word, clocks, budgets, modes and reset sequencing are release 3.0's,
-- a lane that rejoins after a lane or core reset, and a lane reset outside a volume, behave as
-  *BOTTROP-VRE interface* says, where releases 1.0 to 3.0 could lose a frame start or end a
-  volume armed just after a short lane reset.
+- a lane that rejoins after a lane or core reset while the other lanes hold no backlog, and a
+  lane reset outside a volume, behave as *BOTTROP-VRE interface* says, where releases 1.0 to 3.0
+  could lose a frame start or end a volume armed just after a short lane reset. With backlog a
+  lane reset can still cost the next frame start, until release 3.3.
 
 The block is a new layout on new base layers, so the chip takes new masks for every layer, and
 test patterns come from the 3.1 netlist: the lane chains hold 327 flops each and the core chains
@@ -1284,3 +1285,53 @@ g14        1524.9, 613.4     5,065
 g15        2092.3, 1130.2    270
 g16        652.0, 1149.2     188
 =========  ================  ===============
+
+Release 3.3
+-----------
+
+Release 3.3 is not signed off. Its sign-off (run 43) missed one planted fault of a project
+check, as the README says, so release 3.2 stays the signed-off release for this slot at 10 ns.
+
+Release 3.3 is release 3.2 with one more mend in the lane alignment (*BOTTROP-VRE
+specification*, section Release 3.3). It takes the same slot, and nothing changes at the pins:
+
+- the outline and die area, the pins with their order, layers and shapes, and the supply pins
+  are release 1.0's, and its abstract and pin order file equal release 2.0's,
+- the cycle counts, status word, clocks, budgets, modes and reset sequencing are release 3.2's,
+- a lane fresh from a lane or core reset rejoins at the first slot for which its marker comes,
+  also while the other lanes hold backlog, so an ``ARM`` accepted after a lane reset takes the
+  next frame start, where releases 1.0 to 3.2 could skip it.
+
+The block is a new layout on new base layers, so the chip takes new masks for every layer, and
+test patterns come from the 3.3 netlist: the lane chains hold 327 flops each and the core chains
+731, 731, 731 and 732. ``make wm-handoff`` writes the set into ``build/widemap/handoff/`` and
+holds it to release 2.0's.
+
+Release 3.3 draws 70.14 mW on the workload at 10 ns. Its drop with every strap fed at both ends
+is 0.223% (run 43), inside the block's share in Power. Clock pin slew at tt is 132.6 ps, and
+core_clk's insertion and skew at ss 2.985 and 0.324 ns with the macro pins counted.
+
+Release 1.2
+-----------
+
+Release 1.2 is the block at 80 MHz with release 1.1's function and the four mends in the lane
+alignment of releases 3.1 to 3.3 (*BOTTROP-VRE specification*, section Release 1.2). It takes
+release 1.0's slot, and nothing changes at the pins:
+
+- the outline and die area, the pins with their order, layers and shapes, and the supply pins
+  are release 1.0's, and its abstract and pin order file equal release 1.0's,
+- the cycle counts, status word, clocks (``core_clk`` at 12.5 ns), budgets, modes and reset
+  sequencing are release 1.1's,
+- a lane reset or a lost lane behaves at the ports as *BOTTROP-VRE interface* says, where
+  releases 1.0 and 1.1 could lose a frame start after a reset, end a volume armed just after a
+  short lane reset, or leave a volume whose frame start a stopped lane cut waiting for the
+  timeout.
+
+The block is a new layout on new base layers, so the chip takes new masks for every layer, and
+test patterns come from the 1.2 netlist: the lane chains hold 327 flops each and the core chains
+724, 725, 725 and 725, and 34 spare scan flops stand in them. ``make al-handoff`` writes the set
+into ``build/align80/handoff/`` and holds it to release 1.0's.
+
+Release 1.2 draws 87.01 mW on the workload at 12.5 ns, against 86.8 mW for release 1.1. Its drop
+with every strap fed at both ends is 0.262% (run 44). Clock pin slew at tt is 143.3 ps, and
+core_clk's insertion and skew at ss 2.890 and 0.410 ns with the macro pins counted.

@@ -5,10 +5,12 @@ BOTTROP-VRE has four lane inputs from the deserializer PHY, a 32-bit request por
 32-bit slice port to the host link, and scan ports. This note gives every port, the lane
 word format, the request and status formats, and what is seen at the ports when requests,
 resets and errors meet. It is written so that a testbench can be built from it alone. It
-covers releases 1.0 to 3.0. Releases 1.0 and 1.1 differ only in the surface map entry, release
+covers releases 1.0 to 3.3. Releases 1.0 and 1.1 differ only in the surface map entry, release
 2.0 is release 1.1 with a faster core clock, release 2.1 is release 2.0 with two changes in the
 status word, release 2.2 is release 2.1 at every port, and release 3.0 is release 2.2 with a
-faster ``SURFACE`` read.
+faster ``SURFACE`` read. Releases 3.1 to 3.3 are release 3.0, and release 1.2 is release 1.1,
+with mends in the lane alignment that make them behave as this note says after resets and
+lost lanes.
 
 Ports
 -----
@@ -19,7 +21,7 @@ clock. Resets are active low and asserted asynchronously.
 ================  ====  ====  ===========  ==============================================================
 Port              Dir   Bits  Clock        Description
 ================  ====  ====  ===========  ==============================================================
-``core_clk``      in    1                  Core clock, 80 MHz, 100 MHz in releases 2.0 to 3.0 (20 MHz in scan shift)
+``core_clk``      in    1                  Core clock, 80 MHz, 100 MHz in releases 2.0 to 3.3 (20 MHz in scan shift)
 ``core_rst_n``    in    1     async        Core reset, clears every register
 ``lane_clk``      in    4                  Lane i clock from the PHY, 72 MHz
 ``lane_rst_n``    in    4     async        Lane i reset
@@ -46,10 +48,10 @@ the request port and on the slice port alike. `req_ready`, `slice_valid`, `slice
 The lane pins are sampled on the rising edge of their lane clock. The PHY holds them valid
 from 2.0 ns to 7.0 ns after that edge at the pin.
 
-Releases 2.0 to 3.0 run `core_clk` at 100 MHz in functional mode, and at 20 MHz in scan
-shift as the earlier releases do. Every cycle count in this note holds for them unchanged,
-except the marker wait (see Lane words), so a count of core cycles such as a read or the
-4096-cycle timeout takes four fifths of the time that it takes in releases 1.0 and 1.1. The
+Releases 2.0 to 3.3 run `core_clk` at 100 MHz in functional mode, and at 20 MHz in scan
+shift as the others do. Every cycle count in this note holds for them unchanged, except the
+marker wait (see Lane words), so a count of core cycles such as a read or the 4096-cycle
+timeout takes four fifths of the time that it takes in releases 1.0 to 1.2. The
 lane clocks and the PHY's window do not change.
 
 Lane words
@@ -84,17 +86,18 @@ carries the sequence number the group expects there.
 
 The group passes every profile at the rate of its slowest lane. A profile is merged when all
 four lanes are in the group and their markers agree, and is skipped (popped, not merged)
-otherwise, so that outside a volume a lost marker flag costs that profile alone. A lane that is reset, shows a
-marker where a sample is due because it lost words, or brings no sample for 4 core cycles
-inside a profile leaves the group. A word is written into the lane buffer at the lane clock
-edge after the one that samples it, so the word sampled at the last edge of a lane clock that
-stops is lost. A clock that stops right after a marker leaves the lane quiet before that
-profile, so an armed volume then ends by the timeout, and one that stops right after a
+otherwise, so that outside a volume a lost marker flag costs that profile alone. A lane that is
+reset, shows a marker where a sample is due because it lost words, or brings no sample for 4
+core cycles inside a profile leaves the group. A word is written into the lane buffer at the
+lane clock edge after the one that samples it, so the word sampled at the last edge of a lane
+clock that stops is lost. A clock that stops right after a marker leaves the lane quiet before
+that profile, so an armed volume then ends by the timeout, and one that stops right after a
 profile's last sample cuts that profile short. At a marker slot the group waits for a missing
-lane at most for the marker wait, which is 12 core cycles in releases 1.0 and 1.1 and 15 in releases 2.0
-to 3.0 (150 ns in releases 1.0 and 2.0 to 3.0), enough for 8 words of skew and the
-synchronizers. It waits that long only for a lane that has shown it trails the group or while
-the group lanes hold no backlog, and otherwise 2 cycles. A group lane that stays empty for the marker wait at a slot
+lane at most for the marker wait, which is 12 core cycles at 12.5 ns (releases 1.0 to 1.2) and
+15 at 10 ns (releases 2.0 to 3.3), 150 ns in both, enough for 8 words of skew and the
+synchronizers. It waits that long only for a lane that has shown it trails the group, for a lane
+fresh from a reset at up to two slots where it does not come, and while the group lanes hold no
+backlog, and otherwise 2 cycles. A group lane that stays empty for the marker wait at a slot
 leaves the group. When a fifth profile in a row would be skipped while no lane is in reset, or
 no group lane shows the expected marker at a slot, every lane discards until its buffer has run
 empty and a new group is formed. Each lane buffer holds 32 words, and a head register one more.
@@ -205,12 +208,12 @@ Request        Beats    Beat t, byte k
 A read returns what the memories hold. Before the first volume, or for columns that an
 early end left unwritten, that is the last value written there (unknown after power-up).
 
-With `slice_ready` held high, the first beat of ``ENFACE`` and ``BSCAN`` is transferred 6
-cycles after the accepting edge, the first beat of ``SURFACE`` 7 cycles after it, and the
-``STATUS`` beat at most 7 cycles after it. ``ENFACE`` and ``BSCAN`` beats then follow one
-a cycle and ``SURFACE`` beats two cycles apart, so ``ENFACE`` ends at cycle 261, ``BSCAN`` at
-133 and ``SURFACE`` at 517. In release 3.0 ``SURFACE`` is timed as ``ENFACE``: its first beat
-is transferred 6 cycles after the accepting edge, its beats follow one a cycle, and it ends at
+With `slice_ready` held high, the first beat of ``ENFACE`` and ``BSCAN`` is transferred 6 cycles
+after the accepting edge, the first beat of ``SURFACE`` 7 cycles after it, and the ``STATUS``
+beat at most 7 cycles after it. ``ENFACE`` and ``BSCAN`` beats then follow one a cycle and
+``SURFACE`` beats two cycles apart, so ``ENFACE`` ends at cycle 261, ``BSCAN`` at 133 and
+``SURFACE`` at 517. In releases 3.0 to 3.3 ``SURFACE`` is timed as ``ENFACE``: its first beat is
+transferred 6 cycles after the accepting edge, its beats follow one a cycle, and it ends at
 cycle 261. `slice_ready` may be low at any beat, which stalls the response without loss.
 
 Surface map entry
@@ -240,8 +243,8 @@ The ``STATUS`` beat carries the status word. Bits 0 to 26 are flags and counts, 
 every release. From release 2.1 on, bits 31 to 28 carry the revision of the register interface.
 
 =========  ==================  ===============================================  ==================
-Bits       Field               Releases 2.1 to 3.0                              Releases 1.0 to
-                                                                                2.0
+Bits       Field               Releases 2.1 to 3.3                              Releases 1.0 to
+                                                                                2.0, 1.2
 =========  ==================  ===============================================  ==================
 0          ``done``            The last volume ended with 1024 profiles         the same
 1          ``error``           The last volume ended early                      the same
@@ -260,20 +263,20 @@ Bits       Field               Releases 2.1 to 3.0                              
 31:28      ``revision``        4'h1, a constant                                 reserved, 0
 =========  ==================  ===============================================  ==================
 
-The flags are bits 0, 1 and 3 to 14. In releases 2.1 to 3.0 ``ARM`` clears every flag,
-``bad_opcode`` included, and the profile count, and an unknown opcode accepted after the
-``ARM`` sets ``bad_opcode`` again. In releases 1.0 to 2.0 ``ARM`` clears the same fields but
-``bad_opcode``. In every release ``STATUS`` clears ``bad_opcode`` after reporting it, and a
-core reset clears every flag and the count.
+The flags are bits 0, 1 and 3 to 14. In releases 2.1 to 3.3 ``ARM`` clears every flag,
+``bad_opcode`` included, and the profile count, and an unknown opcode accepted after the ``ARM``
+sets ``bad_opcode`` again. In releases 1.0 to 2.0 and 1.2 ``ARM`` clears the same fields but
+``bad_opcode``. In every release ``STATUS`` clears ``bad_opcode`` after reporting it, and a core
+reset clears every flag and the count.
 
 Requests are accepted one at a time, so ``ARM``, ``STATUS`` and an unknown opcode never take
 effect in the same cycle, and the order of their accepts decides the outcome. An unknown
 opcode leaves `req_ready` high, so ``ARM`` or ``STATUS`` can be accepted on the very next edge.
 That ``STATUS`` reports ``bad_opcode`` as 1, and that ``ARM`` clears it in releases 2.1 to
-3.0. While a volume is armed or acquiring no request is accepted, so an unknown opcode after an
+3.3. While a volume is armed or acquiring no request is accepted, so an unknown opcode after an
 ``ARM`` arrives after the volume has ended.
 
-The revision numbers the register interface, not the release. Releases 2.1, 2.2 and 3.0 have
+The revision numbers the register interface, not the release. Releases 2.1 to 3.3 have
 the same interface and read 4'h1 in every status beat, the first one after a core reset included.
 Only status beats carry it, and bits 31 to 28 of every ``ENFACE``, ``BSCAN`` and ``SURFACE``
 beat are still data.
@@ -291,7 +294,9 @@ after the release waits until `req_ready` rises and is then accepted.
 clock edges after the reset is asserted and starts again two edges after its release. The
 aligner discards the lane's words up to its next marker. Its core side sees the reset through a
 two-stage synchronizer and discards every word that lane i wrote before the reset. The aligner
-drops a profile in progress, and lane i leaves the group until its next marker slot. A volume
+drops a profile in progress, and lane i leaves the group. It rejoins at the first marker slot
+after the reset for which its marker comes, at any skew within 8 words, so an ``ARM`` accepted
+after the reset takes the next frame start. A volume
 that is armed or acquiring ends with ``error`` and ``lane_reset[i]``. A lane reset has no
 effect at the request and slice ports in any other state.
 
@@ -300,7 +305,7 @@ Scan
 
 With `test_mode` high, `core_clk` clocks every register, lane registers included, each
 reset synchronizer is bypassed so that `core_rst_n` resets directly, and the clock gates
-are held open while `scan_en` is high. Releases 2.2 and 3.0 hold the memories' own clock gates
+are held open while `scan_en` is high. Releases 2.2 to 3.3 hold the memories' own clock gates
 shut instead, so that no memory is clocked or written during shift. There are eight chains,
 `scan_in[i]` to `scan_out[i]`: one for each lane's registers and four for the core. `scan_out`
 is driven low until the chains are stitched. In functional mode `test_mode` and `scan_en` are 0.

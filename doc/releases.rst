@@ -1,12 +1,12 @@
 BOTTROP-VRE releases
 ====================
 
-BOTTROP-VRE is one flat hard block, ``bottrop_vre``, in sky130hd. Eight releases are signed off.
-Each is named by its commit, because a tag does not travel with a handed-over branch, and each
-has a sign-off configuration of its own in ``signoff/``. RTL freeze is at commit 3b08e99, and
-no file under ``rtl/`` has changed since. Every later release applies its patches to a copy of
-the frozen sources, so ``make`` still rebuilds release 1.0 and each later one from the same
-checkout.
+BOTTROP-VRE is one flat hard block, ``bottrop_vre``, in sky130hd. Nine releases are signed off,
+and release 3.3 is built but not signed off. Each is named by its commit, because a tag does not
+travel with a handed-over branch, and each has a sign-off configuration of its own in
+``signoff/``. RTL freeze is at commit 3b08e99, and no file under ``rtl/`` has changed since.
+Every later release applies its patches to a copy of the frozen sources, so ``make`` still
+rebuilds release 1.0 and each later one from the same checkout.
 
 =======  =======  =======================================  ================================  ===========
 Release  Commit   Built as                                 Configuration                     Sign-off
@@ -19,18 +19,21 @@ Release  Commit   Built as                                 Configuration        
 3.0      06eaf92  new implementation, word-wide map        ``bottrop_vre_100_widemap.toml``  runs 35, 36
 3.1      cf0d89d  new implementation, mended lane resets   ``bottrop_vre_100_widemap.toml``  runs 38, 39
 3.2      7af8ca1  new implementation, mended early abort   ``bottrop_vre_100_widemap.toml``  runs 41, 42
+3.3      4793527  new implementation, fresh-lane wait      ``bottrop_vre_100_widemap.toml``  not yet
+1.2      4793527  new implementation at 12.5 ns, mended    ``bottrop_vre_align80.toml``      run 44
+                  aligner
 =======  =======  =======================================  ================================  ===========
 
 Items that are still open and bear on the current releases stand once, in the README's open
 list. The lists below give every other item with its state, including those still open that
 concern only the frozen flow or configuration of release 1.0 or 1.1.
 
-Figures of releases 1.0 and 1.1
--------------------------------
+Figures of releases 1.0, 1.1 and 1.2
+------------------------------------
 
 The README's table of targets gives the releases at 10 ns. These are the figures of releases
-1.0 and 1.1 at 12.5 ns, from run 09 on commit 15233bc and run 12 on commit 22e22d7, which run 28
-recorded again from a clean checkout.
+1.0, 1.1 and 1.2 at 12.5 ns, from run 09 on commit 15233bc and run 12 on commit 22e22d7, which
+run 28 recorded again from a clean checkout, and from run 44 on commit 4793527.
 
 .. list-table::
    :header-rows: 1
@@ -39,120 +42,150 @@ recorded again from a clean checkout.
      - Limit
      - 1.0
      - 1.1
+     - 1.2
    * - Core clock period, func
      - 12.5 ns, 10.0 ns in 2.0
+     - 12.5 ns
      - 12.5 ns
      - 12.5 ns
    * - Setup slack, func and shift, ss_100C_1v60, 5% OCV
      - at least 0
      - +0.724 ns
      - +0.724 ns
+     - +0.727 ns
    * - Hold slack, every mode and corner
      - at least 0
      - +0.085 ns at ff
      - +0.103 ns at ff
+     - +0.096 ns at ff
    * - First voxel after a request is accepted
      - at most 7 cycles
      - 7 (SURFACE), 6 (ENFACE, BSCAN) (87.5 ns, 75 ns)
+     - 7, 6, 6
      - 7, 6, 6
    * - En-face slice
      - at most 262 cycles
      - 261 (3,262.5 ns)
      - 261
+     - 261
    * - B-scan
      - at most 134 cycles
      - 133 (1,662.5 ns)
+     - 133
      - 133
    * - Surface map
      - two entries a cycle
      - 517 cycles (6,462.5 ns)
      - 517 cycles
+     - 517 cycles
    * - core_clk insertion and skew, ss
      - 3.5 ns, 0.7 ns
      - 2.615 ns, 0.329 ns
      - 2.632 ns, 0.344 ns
+     - 2.890 ns, 0.410 ns
    * - Lane clock insertion and skew, ss
      - 3.0 ns, 0.5 ns
      - at most 1.248 ns, 0.137 ns
      - at most 1.248 ns, 0.137 ns
+     - at most 1.588 ns, 0.239 ns
    * - Gray pointer skew, 8 buses, ss and ff
      - spread 0.8 ns, longest 5.0 ns
      - 16 of 16 pass; worst spread 0.153 ns, longest 0.972 ns
      - 16 of 16; 0.153 ns, 0.972 ns
+     - 16 of 16; 0.106 ns, 0.978 ns
    * - Lane pins against the PHY pin view
      - order, within 2.76 um
+     - 44 of 44, 0.00 um off
      - 44 of 44, 0.00 um off
      - 44 of 44, 0.00 um off
    * - Power at the release's period, workload
      - estimate
      - 86.8 mW
      - 86.8 mW
+     - 87.0 mW
    * - Static IR drop
      - 3% a rail
      - 0.041% (fed over all met5 pin shapes)
      - 0.041%
+     - 0.262%, each met5 strap fed at both ends
    * - Maximum fanout
      - 20
      - met (electrical check)
+     - met
      - met
    * - Outline, starting utilization
      - 2:1, 46%
      - 2.0001:1, 45.99%
      - unchanged
+     - release 1.0's; 46.01% of its core
    * - Die area
      - at most 5,820,000 um2
+     - 5,816,300 um2
      - 5,816,300 um2
      - 5,816,300 um2
    * - Synthesized cells
      - at most 1.5 x 36,000
      - 13,082
      - 13,095
+     - 13,142
    * - Placed cells
      - about 18,000 (corrected from 36,000, runs 02 and 06)
      - 17,837 at SEARCH_DEPTH 48
      - 17,861
+     - 18,362, 187 of them spare cells
    * - DRC, LVS, antennas
      - clean
      - 0 DRC markers, LVS pass, 0 antenna
+     - 0, pass, 0
      - 0, pass, 0
    * - Coverage, mutants
      - 90%, 85% and 70%
      - 100% lines, 100% branches; 29 of 30 and 19 of 20
      - 100%, 100%; 29 of 30, 19 of 20
+     - 100%, 100%; 27 of 30, 19 of 20
    * - ``no_surface`` in bit 7 of each ``SURFACE`` byte
      - as the interface specification
      - not in 1.0, bit 7 reads 0
      - checked in every entry (``stalls`` run); the case fails on 1.0's RTL (run 10)
+     - checked in every entry, as 1.1
    * - Ports, pins, pin order and outline against release 1.0
      - unchanged
      - not applicable, the start layout
      - 0 changes (frozen check); pin order file equal
+     - abstract and pin order file equal 1.0's (hand-off check)
    * - ECO: cells moved, resized, added; nets rerouted
      - 0, 0, at most 115, at most 320
      - not applicable
      - 0, 0, 89 and 5 antenna diodes (70 removed), 291
+     - not applicable, new base layers
    * - Planted faults caught by the sign-off
      - every one
      - 9 of 9
      - 8 of 8 in the flag logic (run 13)
+     - 22 of 22 (five in the lane alignment, eight in the flag logic)
    * - Bench at core periods 10.0, 11.0 and 12.5 ns (``make bench-period``)
      - 12 of 12 runs at each
      - 12 of 12 at each (run 13)
      - 12 of 12 at each (run 13)
+     - 12 of 12 at 12.5 ns, its period
    * - Timer of the ECO repair against the sign-off
      - within 5 ps
      - 2 ps at most (``make timer-gap``)
      - 1.6 ps at most
+     - 1.9 ps at most
    * - Spare cells for metal-only changes
      - about 1% of placed cells
      - none
      - none
+     - 187 in 17 groups at the cell clusters (1.02%), 34 of them scan flops
    * - Status word: ``ARM`` clears ``bad_opcode``, revision 4'h1 in [31:28]
      - as the interface specification, 2.1
      - reads 0, kept through ``ARM``
      - as 1.0
+     - as 1.0
    * - New nets at ss: slew, load
      - 0.75 ns, Liberty
+     - not applicable
      - not applicable
      - not applicable
 
@@ -512,6 +545,79 @@ Status word: ``ARM`` clears ``bad_opcode``, revision 4'h1 in [31:28]  as 1.0
 New nets at ss: slew, load                                            not applicable
 ====================================================================  ================================================================
 
+Release 3.3
+-----------
+
+Commit 4793527.
+
+Release 3.3 is release 3.2 with one more mend in the lane alignment, on new base layers in
+release 1.0's slot. Its ports, pins, cycle counts, status word and goals are release 3.2's, and
+its abstract and pin order file equal release 2.0's. It draws 70.14 mW on the workload at 10 ns.
+
+Its sources are release 3.2's with ``widemap/rtl_wait.patch``, its bench release 3.2's with
+``widemap/tb_wait.patch``, ``widemap/tb_wait_drained.patch`` and
+``widemap/tb_wait_second.patch``, and ``make wm-NAME`` builds it in ``build/widemap/`` under
+release 3.0's configuration. Release 3.2 is therefore built from its own commit, 7af8ca1. The
+picture of its layout is ``doc/layout_3_3.png``. Its sign-off in the working tree, `run 43
+<../runs/43_release_3_3.rst>`__, ended in SIGNOFF FAIL on one item, so release 3.3 is not signed
+off. The planted fault ``narrow_outline`` was not caught, because with its taller outline two
+spare groups overlap in detailed placement and the flow stops before the floorplan check runs.
+The item stands in ``signoff/pending``. Every other check passed.
+
+Closed in release 3.3 (run 43):
+
+- A lane fresh from a reset while the members hold backlog. Release 3.1 gave a missing lane the
+  marker wait only while every member had run empty since the last slot. In a stream without
+  idle words a leading member keeps its lead as backlog, so a lane reset that cut the lane's
+  marker of a volume's last profile left it the 2-cycle wait at the next frame start, and the
+  armed volume began a frame late, where *BOTTROP-VRE interface*, section Resets, has the lane
+  rejoin at its next marker slot. A lane fresh from a lane or core reset now gets the marker
+  wait at each slot until it joins, for at most two slots where it does not come. Releases 1.0
+  to 3.2 carry this fault, 1.0 to 3.0 in the wider form that release 3.1 narrowed.
+- One directed bench test, ``fresh_lane_rejoin``, of whose ten trials nine fail on release 3.2's
+  sources, and two more tests, ``drained_rejoin`` and ``fresh_lane_second_slot``, that catch the
+  planted faults of the quiet-lane wait and of a fresh-lane wait for a single slot, which the
+  older tests no longer see.
+
+Open at release 3.3: the planted fault ``narrow_outline`` (``signoff/pending``), and mutants 17
+(a trailing lane's marker compare inverted), which ``backlog_rejoin`` no longer catches because
+its reset lane now gets the wait as a fresh lane, and 29 (bit 1 of the sequence number taken at
+a skip stuck at 1), beside mutants 11 and 91, which are equivalent at the ports.
+
+Release 1.2
+-----------
+
+Commit 4793527.
+
+Release 1.2 is the 80 MHz block again: release 1.1's function at the 12.5 ns core clock with the
+four mends in the lane alignment of releases 3.1 to 3.3, on new base layers in release 1.0's
+slot. Its ports, pins, cycle counts, status word, limits and goals are release 1.1's, and its
+abstract and pin order file equal release 1.0's. It draws 87.01 mW on the workload at 12.5 ns.
+Releases 1.0 and 1.1 keep their layouts and faults.
+
+Its sources are the frozen sources with release 1.1's patches and ``widemap/rtl_resets.patch``,
+``widemap/rtl_stop.patch`` and ``widemap/rtl_wait.patch``, its bench release 1.1's with
+``align80/tb.patch``, ``align80/tb_drained.patch`` and ``align80/tb_second.patch``, and ``make
+al-NAME`` builds it in ``build/align80/`` under ``signoff/bottrop_vre_align80.toml``, with the
+grade's rules, release 1.0's constraints, release 2.2's spare groups and an inverter clock tree.
+The picture of its layout is ``doc/layout_1_2.png``. Its sign-off in the working tree is `run 44
+<../runs/44_release_1_2.rst>`__. No clean-checkout ``make signoff`` has run on it yet.
+
+Closed in release 1.2 (run 44), at 80 MHz:
+
+- The marker wait after a reset, as in releases 3.1 and 3.3.
+- A short lane reset outside a volume, as in release 3.1.
+- A member lost before the first beat, as in release 3.2.
+- The bench runs the directed tests of releases 3.1 to 3.3 at 12.5 ns. Those of releases 3.1 and
+  3.2 and ``fresh_lane_rejoin`` each fail on release 1.1's sources in at least one trial.
+  ``fresh_lane_second_slot`` passes there and ``drained_rejoin`` was not run there, and each
+  fails with its planted fault on release 1.2. The five planted faults that undo one mend each
+  fail the bench.
+
+Open at release 1.2: mutants 28 (a lane's fresh flag kept when it joins) and 30 (bit 1 of the
+sequence number of the profile in progress held at 1 after a skip) survive the bench, beside
+mutants 10 and 92, which are equivalent at the ports as in release 1.0.
+
 Release 3.2
 -----------
 
@@ -576,7 +682,10 @@ Closed in release 3.1 (runs 37 to 39):
   of a profile that a core reset had cut, got the 2-cycle wait, which *BOTTROP-VRE interface*,
   section Lane words, does not allow. The frame start was skipped, and the armed volume began a
   frame late or ended by the timeout. The group now waits for any missing lane while the members
-  hold no backlog. Releases 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0 carry this fault.
+  hold no backlog. Releases 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0 carry this fault. Release 3.1 mends
+  it only while the members hold no backlog, so releases 3.1 and 3.2 still skip the frame start
+  after a lane reset that cut the lane's marker while a member held backlog, which release 3.3
+  mends.
 - A short lane reset outside a volume. While a reset of a few lane periods was seen, the read
   side took only 3 to 5 words, so words that the lane wrote before the reset took effect stayed
   in the buffer. The lane rejoined on such a marker, the merge broke a few beats later, and an

@@ -133,18 +133,30 @@ At a marker slot the group waits for a lane that has not shown its marker:
 
 - up to the marker wait for a lane that showed the marker of the profile the group was
   passing, because it trails the group and will bring the next marker soon,
+- up to the marker wait for a lane fresh from a lane or core reset that has not joined the
+  group since, at no more than two slots where it does not come,
 - up to the marker wait for any lane while every member has run empty since the last slot,
-  so that the members hold no backlog (lanes idle between frames, or a lane fresh from a lane
-  or core reset, whatever its buffer shows),
+  so that the members hold no backlog (lanes idle between frames),
 - otherwise 2 cycles, which is as long as the compare of a full slot takes.
 
-The marker wait is 12 core cycles in releases 1.0 and 1.1 and 15 in release 2.0, which is
-150 ns in releases 1.0 and 2.0. At 12.5 ns twelve cycles cover 8 words of skew (8.9 cycles) and
+The marker wait is 12 core cycles at 12.5 ns (releases 1.0 to 1.2) and 15 at 10 ns (releases
+2.0 to 3.3), 150 ns in both. At 12.5 ns twelve cycles cover 8 words of skew (8.9 cycles) and
 the synchronizers. Release 2.0, section Marker wait at 10 ns, derives both figures. A wait for a
 lane that does not come leaves every member with extra backlog, which drains only at 0.1 word a
 cycle at 12.5 ns. While the members hold backlog, a lane that discards samples at the slot
-has as likely passed its marker already, so it gets the short wait. The decision to skip is registered and carried out in the
-next cycle, while the members still stand at the slot, to keep it off the pop path.
+has as likely passed its marker already, so it gets the short wait.
+
+A fresh lane is the exception, because its buffer starts empty at the reset and its next
+marker comes within 8 words of the other lanes' at the pins. The reset can cut its marker of
+the first slot after the reset, and the lane then shows samples or nothing there, so it keeps
+the wait for one more slot. Where the reset cut two markers, the members' backlog is more than
+a profile, and the lane's next marker stands at its head before its slot comes. Two waits that
+run out cost the members about 22 words of backlog, which from a backlog no larger than the
+skew stays within the 32-word buffer. After the second the lane is no longer fresh and waits as
+any other lane, until its next reset.
+
+The decision to skip is registered and carried out in the next cycle, while the members still
+stand at the slot, to keep it off the pop path.
 
 Leaving and breaking up
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,9 +167,11 @@ stopped). A lane word comes every 1.1 core cycles and the pointer synchronizer a
 cycle, so 4 cycles leave a margin for a running lane. A merged profile that loses a member is
 cut short and reported to ``volume_write`` as an abort, also when no beat has left yet (a lane
 that stopped once its marker was in the buffer), because the profile may be the frame start of
-an armed volume. At a slot, a member whose buffer stays empty for the marker wait (12 cycles, 15
-in release 2.0) while another member shows its marker leaves as well. The lane that left
+an armed volume. At a slot, a member whose buffer stays empty for the marker wait (12 cycles at
+12.5 ns, 15 at 10 ns) while another member shows its marker leaves as well. The lane that left
 discards up to its next marker and rejoins at a slot that carries the number the group expects.
+A lane that left by a reset rejoins at the first slot after the reset for which its marker
+comes, at any skew within 8 words, because it gets the marker wait there (section Marker slot).
 
 The group breaks up when no member shows the expected marker at a slot, or when, after four
 profiles in a row have been skipped with every lane out of reset, a fifth would be skipped.
@@ -2124,3 +2138,107 @@ profiles before the cut, the written columns against the model, and the next vol
 3.1's sources every trial fails, the first two by the timeout (0x10004002) and the others 80 to
 96 cycles after the fault (run 40). With the mend they end 11 to 17 cycles after it. A planted
 fault that undoes the mend fails the bench in the sign-off.
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 with one more mend in the lane alignment, laid out on new base layers
+in the same slot. Its ports, cycle counts and goals are release 3.2's, and ``make wm-NAME`` now
+builds it, so release 3.2 is built from its own commit, 7af8ca1. A lane fresh from a lane or
+core reset gets the marker wait at each slot until it joins, for at most two slots where it does
+not come, as section Marker slot says. Release 3.1's mend gave that lane the long wait only
+while every member had run empty since the last slot. In a stream without idle words a leading
+member keeps its lead as backlog, so a lane reset that cut the lane's marker of a volume's last
+profile left it the 2-cycle wait at the next frame start, and an armed volume began a frame
+late.
+
+Bench and results of release 3.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``widemap/tb_wait.patch``, ``widemap/tb_wait_drained.patch`` and
+``widemap/tb_wait_second.patch`` add three directed tests, each chained after a base test like
+those of releases 3.1 and 3.2. Every other check of the bench is release 3.2's. No test can
+follow ``lanes`` in its run, because that test leaves a process taking words from the lane model
+at every core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Test
+     - Run
+     - Case
+   * - ``fresh_lane_rejoin``
+     - after ``surface_words``
+     - ten trials with back-to-back profiles and no idle words, in which a lane reset cuts the
+       reset lane's marker of an acquiring volume's last profile, the host reads the status and
+       arms 4 cycles after the release, 38 to 48 ns before the next frame start reaches the pins,
+       and the reset lane trails the last of the other lanes there by 1 to 8 words. In eight
+       trials another lane leads the reset lane by 8 words, so the members hold backlog, and in
+       two every member has run empty before the slot of the last profile
+   * - ``fresh_lane_second_slot``
+     - after ``skew`` at seed 2
+     - four trials with 12 idle words after each profile, in which the reset lane leads by 4
+       words and a reset of 4 lane periods cuts only its marker of the volume's last profile,
+       so the group waits for it there in vain. The other lanes then send fewer idle words,
+       keep backlog, and the reset lane trails them by 6 to 8 words at the frame start, which
+       must begin the volume armed after the release
+   * - ``drained_rejoin``
+     - after ``errors``
+     - three trials with 5 idle words between profiles and nothing armed, in which a lane's
+       clock stops for 9 to 13 edges inside the profile before a frame start, so the lane
+       leaves, and then sends that profile's tail up to its frame-start marker, 3 to 7 words
+       behind the others. The frame start must begin a volume armed 12 cycles after the stall
+
+Each trial checks the first volume's status word (``error``, ``lane_reset`` of the reset lane
+and the profiles sent before the reset), that the next frame start begins the armed volume (done
+with 1024 profiles in the first trial, a short frame of 12 in the others), that ``req_ready``
+rises 1 to 60 cycles after the volume's last word, and the written columns against the model. On
+release 3.2's sources nine trials of ``fresh_lane_rejoin`` fail, the volume left armed and ended
+by the timeout after the frame (0x10004002 and 0x10014002), and the tenth, a drained trial at 8
+words with a lane phase 5 ns later, passes, and every trial of ``fresh_lane_second_slot`` fails
+(run 43). Two planted faults, one that takes the fresh lane's wait away and one that keeps it
+for a single slot that runs out, fail the bench in the sign-off. ``drained_rejoin`` catches
+release 3.1's planted fault, the long wait at a drained slot only for a quiet lane, which the
+reset tests no longer see now that a fresh lane has a wait of its own, in two of its three
+trials.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function at the 12.5 ns core clock with the four mends in the lane
+alignment of releases 3.1 to 3.3, laid out on new base layers in release 1.0's slot. Its ports,
+cycle counts, status word and goals are release 1.1's, with the marker wait of 12 cycles. Its
+sources are the frozen sources with release 1.1's patches and the aligner patches
+``widemap/rtl_resets.patch``, ``widemap/rtl_stop.patch`` and ``widemap/rtl_wait.patch``, and
+``make al-NAME`` builds it in ``build/align80/`` with the grade's rules, release 1.0's
+constraints and ``signoff/bottrop_vre_align80.toml``.
+
+Bench and results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``align80/tb.patch`` adds to release 1.1's bench the directed tests of releases 3.1 to 3.3, each
+chained after a base test, so the bench still runs twelve times. The tests are those of the
+sections above, at 12.5 ns, and ``backlog_rejoin`` has a third trial, in which the late lane is
+reset from word 8 of one profile to word 2 of the one after the next, so it shows no marker
+after the reset before the frame start. Release 1.1 gives it the short wait there, and its
+first two trials pass on release 1.1.
+
+=====================  ==================================  ==================================
+Test                   On release 1.1's sources            On release 1.2's sources
+=====================  ==================================  ==================================
+``lane_reset_rejoin``  timeout (0x00004002) in the first   the frame start begins the volume
+                       trial, ended 387 cycles late in
+                       the second
+``short_lane_reset``   ``sequence_break`` before the       waits for the frame start
+                       frame start, both trials
+``core_reset_rejoin``  timeout (0x00004002)                done, 1024 profiles
+``backlog_rejoin``     third trial: frame start skipped    every trial passes
+``stop_after_marker``  timeout in the first two trials,    10 to 18 cycles after the fault
+                       69 to 78 cycles in the others
+``fresh_lane_rejoin``  six of ten trials: frame start      every trial passes
+                       missed, volume left armed
+=====================  ==================================  ==================================
+
+The figures are those of run 44. The trials of ``fresh_lane_rejoin`` at 1, 2, 4 and 6 words and
+the first two of ``backlog_rejoin`` pass on release 1.1 as well and stay in as coverage.

@@ -81,6 +81,8 @@ Run   Commit      Stage reached     WNS       TNS      Hold WNS  Overflow   DRC 
 42    7af8ca1     2.1 sign-off      +0.272    0        +0.096    n/a        0      230,660
 42    7af8ca1     2.2 sign-off      +0.347    0        +0.100    53 grt     0      226,996
 42    7af8ca1     3.2 sign-off      +0.149    0        +0.095    35 grt     0      230,227
+43    4793527     3.3 sign-off      +0.348    0        +0.083    18 grt     0      230,073
+44    4793527     1.2 sign-off      +0.727    0        +0.096    24 grt     0      228,111
 ====  ==========  ================  ========  =======  ========  =========  =====  =================
 
 Records: ``01_trial_placement.rst``, ``02_search_depth_48.rst``, ``03_first_signoff.rst``, ``04_signoff_32_word_buffers.rst``,
@@ -128,3 +130,5 @@ Runs 40 and 41 are release 3.2: its bench case and fault, and its layout with th
 leaves and the leaf ECO, signed off in the working tree.
 Run 42 has a row for each of the six configurations that the checkout builds, from a clean
 checkout, with every final DEF equal to that of run 39 or, for 3.2, run 41.
+Runs 43 and 44 are releases 3.3 and 1.2: their bench cases, new layouts and sign-offs in the
+working tree, run side by side.

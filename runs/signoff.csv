@@ -17,6 +17,24 @@ bottrop_vre,setup_slack_ns,0.724445
 bottrop_vre,synth_cells,13082
 bottrop_vre,timed_endpoints,22873
 bottrop_vre,wire_length_um,1.06238e+06
+bottrop_vre-align80,bench_bscan_cycles,133
+bottrop_vre-align80,bench_enface_cycles,261
+bottrop_vre-align80,bench_first_voxel_cycles,7
+bottrop_vre-align80,bench_surface_cycles,517
+bottrop_vre-align80,bench_volume_cycles,19503
+bottrop_vre-align80,cell_area_um2,228111
+bottrop_vre-align80,core_area_um2,5.74334e+06
+bottrop_vre-align80,die_area_um2,5.8163e+06
+bottrop_vre-align80,excepted_endpoints,1806
+bottrop_vre-align80,exceptions,15
+bottrop_vre-align80,hold_slack_ns,0.096341
+bottrop_vre-align80,max_delays_ns,5
+bottrop_vre-align80,period_ns,12.5
+bottrop_vre-align80,power_mw,87.0082
+bottrop_vre-align80,setup_slack_ns,0.727228
+bottrop_vre-align80,synth_cells,13142
+bottrop_vre-align80,timed_endpoints,23279
+bottrop_vre-align80,wire_length_um,1.10448e+06
 bottrop_vre-eco1,bench_bscan_cycles,133
 bottrop_vre-eco1,bench_enface_cycles,261
 bottrop_vre-eco1,bench_first_voxel_cycles,7
@@ -94,16 +112,16 @@ bottrop_vre_100-widemap,bench_enface_cycles,261
 bottrop_vre_100-widemap,bench_first_voxel_cycles,6
 bottrop_vre_100-widemap,bench_surface_cycles,261
 bottrop_vre_100-widemap,bench_volume_cycles,24380
-bottrop_vre_100-widemap,cell_area_um2,230227
+bottrop_vre_100-widemap,cell_area_um2,230073
 bottrop_vre_100-widemap,core_area_um2,5.74334e+06
 bottrop_vre_100-widemap,die_area_um2,5.8163e+06
-bottrop_vre_100-widemap,excepted_endpoints,1782
+bottrop_vre_100-widemap,excepted_endpoints,1798
 bottrop_vre_100-widemap,exceptions,15
-bottrop_vre_100-widemap,hold_slack_ns,0.095264
+bottrop_vre_100-widemap,hold_slack_ns,0.082673
 bottrop_vre_100-widemap,max_delays_ns,5
 bottrop_vre_100-widemap,period_ns,10
-bottrop_vre_100-widemap,power_mw,70.2689
-bottrop_vre_100-widemap,setup_slack_ns,0.149337
-bottrop_vre_100-widemap,synth_cells,13207
-bottrop_vre_100-widemap,timed_endpoints,23398
-bottrop_vre_100-widemap,wire_length_um,1.05869e+06
+bottrop_vre_100-widemap,power_mw,70.1371
+bottrop_vre_100-widemap,setup_slack_ns,0.347554
+bottrop_vre_100-widemap,synth_cells,13223
+bottrop_vre_100-widemap,timed_endpoints,23454
+bottrop_vre_100-widemap,wire_length_um,1.05831e+06
